@@ -1,0 +1,321 @@
+Severn-GPC design specification
+===============================
+
+Severn-GPC is the ground-projection symbol compositor of a DMD headlamp controller, built on IHP
+SG13G2. A host writes up to 16 road symbols over AXI4-Lite. The top draws them as 4-bit coverage
+into a double-buffered 320 x 128 road-plane raster. Four identical warp lanes project the raster
+onto their 288-row bands of the 1152 x 1152 mirror array, scale each mirror by a glare-free
+attenuation map, and send eight bit-planes per row block to the DMD formatter. The main clock,
+clk_px, runs at 119.44 MHz.
+
+What is seen at the ports and registers, and the arithmetic, are in the interface specification.
+This document gives the structure, the clocks, the memories, the floorplan and the budgets from
+which the implementation follows.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Contents
+   * - top
+     - ``gpc_top``
+     - once
+     - AXI4-Lite slave and registers, descriptor store, rasterizer, ten raster SRAMs, fetch hub,
+       row mapping, pitch and mask crossings, mask loader, lane clock and reset control, output
+       merge
+   * - warp lane
+     - ``gpc_lane``
+     - hardened once, placed four times (R0, MY, MX, R180)
+     - row setup, fetch and line cache, samplers, attenuation map, transposer, output port
+
+Each level has its own constraints for the modes ``func`` and ``shift``
+(``constraints/gpc_top.*.sdc`` and ``constraints/gpc_lane.*.sdc``) and its own sign-off
+configuration in ``signoff/``.
+
+Field and throughput
+--------------------
+
+At 240 fields per second a field lasts 119.44 MHz / 240 = 497,667 cycles, which the field timer
+rounds to 497,664 = 1.5 x 331,776. A band is 288 rows x 1152 mirrors = 331,776 mirrors, so each lane,
+at one mirror per clock, is busy for two thirds of the field. No unit may lose a cycle at a row,
+block or band boundary while bp_ready is high.
+
+Each lane sends eight plane words per 64 mirrors, so the four lanes together send 32 words per 64
+cycles, half the capacity of the bit-plane port. The merge serves the lanes round-robin and each
+lane's transposer drains its eight words in at most 32 cycles, well inside the 64 cycles in which
+the next block fills.
+
+The sample count per mirror, SAMPLES, sets most of the lane's size. The samplers work in parallel,
+so throughput stays at one mirror per clock for any value from 2 to 6. SAMPLES is chosen after the
+first synthesis as the value whose lane cell count comes nearest 15,000 (see Size).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain contents
+   * - clk_px
+     - 8.372 ns
+     - rasterizer, raster SRAMs, fetch hub, row mapping, mask loader, merge, lane control, lanes
+   * - clk_cfg
+     - 16.744 ns
+     - AXI4-Lite slave, register file, shadow descriptors
+   * - clk_imu
+     - 62.5 ns
+     - pitch input register and its side of the handshake
+   * - clk_msk
+     - 20.0 ns
+     - mask stream write side of the crossing FIFO
+   * - clk_px in shift
+     - 40.0 ns
+     - every flop of every domain
+
+clk_cfg is synchronous with clk_px at half its rate, with aligned rising edges at the pins, so paths
+between the two are timed as ordinary paths and the clk_cfg tree is balanced to the mean clk_px
+insertion. clk_imu and clk_msk reach clk_px only through synchronizers: a toggle handshake for the
+pitch sample and a 16-entry Gray-pointer FIFO for the mask stream. Each crossing and the reset input
+are bounded by a maximum delay of 8 ns that ignores clock latency, with the hold check removed.
+
+In test mode a clock mux at clk_cfg, clk_imu and clk_msk selects clk_px, so scan shift runs every
+chain from the clk_px pin at 25 MHz. The balancing delay of each of these clocks sits after its mux,
+so every flop stays inside the skew window in both modes.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+clk_px enters at the west edge on the spine's centre line and runs in a trunk to the hub at the die
+centre. The hub drives four lane branches, each through its own integrated clock gate, and the top's
+own branches. At the slow corner the insertion budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - Trunk, west pin to hub
+     - 1.0 ns
+   * - Hub and lane clock gate
+     - 1.0 ns
+   * - Lane tree
+     - 2.0 ns
+   * - Margin under the 5.1 ns limit
+     - 1.1 ns
+
+The top's flops and the ten raster SRAMs are balanced to the lanes' mean flop arrival, and the raster
+SRAMs are clocked at that mean, not early. The 0.7 ns skew window is shared as about 0.3 ns of
+derate between the longest branches and 0.4 ns of spread, including the difference between gated and
+free branches.
+
+Stage budget
+~~~~~~~~~~~~
+
+A register-to-register path at the slow corner has 8.372 ns, less 0.25 ns of setup uncertainty,
+0.41 ns of clock-to-output, 0.355 ns of scan flop setup and about 0.3 ns of local skew, which leaves
+7.06 ns. With the 5% late derate, logic and wire may take 7.06 / 1.05 = 6.72 ns, so the RTL is
+pipelined to at most 6.6 ns of logic and wire per stage, and 6.4 ns into SRAM control pins, whose
+setup is longer.
+
+The 512 x 64 SRAM read takes about 6.45 ns at the slow corner (6.8 ns with derate), so every SRAM
+output is captured in a flop beside its pins with no logic between, leaving about 0.96 ns.
+
+Resets
+------
+
+rst_n asserts asynchronously everywhere and is released through a two-flop synchronizer
+(``gpc_reset_sync``) in each top domain and inside each lane, on the lane's own gated clock. In test
+mode each synchronizer is bypassed. The lane controller's reset output is a scan flop, so in test mode
+a reset mux in the top selects rst_n onto each lane's reset, and shifting never resets a lane. In
+shift mode rst_n is timed as a clk_px input, so recovery and removal are checked in both modes.
+
+A lane's synchronized reset reaches most of its flops and must meet recovery in one period. It is
+buffered as a balanced tree from the synchronizer's output flop.
+
+The lane control register holds a run bit and a reset bit per lane. The lane controller stops a lane
+by closing its clock gate and then asserting its reset, and restarts it by opening the gate and then
+releasing the reset. The restarted lane waits for the next field start before it renders. A stopped
+lane is held in reset and isolated: the top discards its fetch requests, its in-flight read data, its
+merge words and its mask words. The minimum reset lengths and the behaviour of each port during reset
+are in the interface specification.
+
+Units
+-----
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - AXI4-Lite slave and registers
+     - cfg
+     - control, status, lane control, geometry, field length, shadow descriptors
+   * - descriptor store
+     - px
+     - the active set of 16 descriptors, copied from the shadow set at a field start after a commit
+   * - rasterizer
+     - px
+     - setup of each primitive's edge functions, then four pixels per cycle with read-modify-write
+       of raster words
+   * - raster buffer
+     - px
+     - ten ``gpc_sram_sp512x64``, two halves of five banks
+   * - fetch hub
+     - px
+     - the top's registers for each lane's ports, four request queues and the arbiter onto the
+       five front-half banks
+   * - row mapping
+     - px
+     - horizon of the field from the latched pitch
+   * - pitch crossing
+     - imu to px
+     - newest complete sample, toggle handshake
+   * - mask crossing and loader
+     - msk to px
+     - Gray-pointer FIFO, then 64-bit words into each lane's back map half
+   * - lane clock and reset control
+     - px
+     - four clock gates, stop, reset and restart sequencing
+   * - output merge
+     - px
+     - four-word queue per lane, round-robin onto the bit-plane port, field_start strobe
+
+Warp lane
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - row setup
+     - iterative reciprocal of each row during the previous row: source row, fraction, scale, start
+       column, sample offsets
+   * - fetch and line cache
+     - ``gpc_sram_tp256x32``, four source rows of 40 words, rows for the next mirror row fetched
+       during the current one
+   * - samplers
+     - SAMPLES parallel bilinear samplers fed from per-row 16-pixel windows, with a second window
+       set filled for the next mirror row during the current one
+   * - attenuation
+     - ``gpc_sram_sp512x64``, two 256-word halves of 9 x 9 mirror tiles
+   * - transposer
+     - two 512-bit buffers, eight plane words per 64 mirrors
+   * - output port
+     - words with their tag, credit-based flow control towards the merge
+
+Line fetch
+----------
+
+A line fetch takes exactly six cycles from the lane's request register to its data register without
+contention. Edge 1 registers the request in the hub. At edge 2 the SRAM samples the address, driven
+through the arbiter with no register between; that path has over 3 ns of slack across the spine.
+Edge 3 captures the read data beside the SRAM, edge 4 registers it on the hub's read bus for the lane,
+edge 5 in the lane's input register and edge 6 in the lane's data register.
+
+A raster row is 20 words in five banks, so word w of every row lies in bank w mod 5, and lanes in
+lockstep would meet on every word. Lane k therefore starts each row at word k, and the arbiter
+rotates its priority every cycle. A lane needs at most two new source rows per mirror row, 80 line
+cache words written in two halves each, about 90 cycles against 1,152 cycles per row, so collisions
+cost cycles that the row schedule absorbs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Macro
+     - Where
+     - Use
+   * - 10
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - top spine
+     - raster, 2 x 2,560 words (320 x 128 pixels x 4 bits per half)
+   * - 4
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - one per lane
+     - attenuation map, 2 x 256 words (4,096 tiles x 4 bits per half)
+   * - 4
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - one per lane
+     - line cache, 160 of 256 words (4 rows x 40 words)
+
+The wrappers tie the BIST inputs off and A_DLY and B_DLY high, and register the read data beside the
+macro. The testbench and gate-level simulation use the kit's models.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1. The lanes sit in the four corners, placed R0, MY, MX and
+R180, so that every lane's pin corner faces the hub at the die centre. A horizontal spine across the
+full width holds the ten raster SRAMs and the top's logic. Plain channels between the lanes are at
+most 30 um wide.
+
+The first estimate, before RTL freeze, is a die of about 4,110 x 2,570 um, lanes of about 2,030 x
+767 um and a spine about 990 um high. At 52% lane utilization a lane's core is its cell and macro area
+divided by 0.52. About 5,000 scan flops of 63.5 um2 and 10,000 other cells of about 11 um2, plus 15 to
+20% for the clock tree and repair, take about 500,000 um2. With the two lane SRAMs (246,370 um2) the
+core is about 1.43 to 1.46 mm2 plus its margin. The outline is recomputed from the placed lane's
+area at RTL freeze.
+
+The SRAMs' pins are all on their bottom edge on Metal2, and Metal3 is blocked over each macro, so
+every SRAM is placed R0 or MX with its pins facing a logic band. The spine holds the raster SRAMs in
+three columns of 4, 4 and 2, each column a stack of face-to-face pairs sharing a band of about 90 um
+for the capture and address registers. The hub sits at the die centre and holds the rasterizer,
+descriptor store, fetch arbiter, lane clock gates and output merge. The AXI, pitch and mask logic
+sits at the west end beside its pins. The output path runs east to a register stage beside the east
+pins.
+
+In the lane's own frame its pins are on the south edge near the east end, which is the spine side
+and the inner corner in every placement. Its two SRAMs sit along the north edge with their pins
+facing south, the line cache nearer the pin corner.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port is registered on both sides of the boundary, in the lane and in the hub beside the
+lane's pin corner. The lane's constraints give each port a budget derived from the hub's registers;
+the derivation is kept with the lane constraints.
+
+Power grid
+----------
+
+Each lane has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins and TopMetal1 straps as
+its supply pins. The top uses the same structure in the spine and adds TopMetal2 straps across the
+whole die, joined to each lane's TopMetal1 straps and fed at the west and east ends. The 3% static
+drop limit is split 1.5% to each level, since their drops add. TopMetal2 lines wider than 5 um that
+run side by side for more than 50 um keep 5 um apart, straps and rings included.
+
+Verification
+------------
+
+The interface specification and a Python reference model come before the RTL. The model is bit-exact
+with the interface specification and writes the expected signatures that the testbench reads. The
+self-checking top-level testbench is written from the specification, independently of the RTL. Its
+runs are listed in the design review table, and its workload run measures the band time
+(``FIGURE band_cycles``) and gives the activity for power.
+
+The project's own scripts cover what the sign-off command does not measure: a scan shift simulation
+through every chain, a four-state simulation in which no control output is unknown after reset, flat
+timing across the levels, clk_px insertion and skew over every flop and SRAM pin in both modes, lane
+utilization, and the TopMetal2 spacing rule.
+
+Size
+----
+
+The lane is estimated at about 15,000 cells and the top at about 15,000 cells plus the ten raster
+SRAMs, so the design holds about 75,000 cells and 18 SRAMs as placed. Measured counts are recorded in
+runs/.
