@@ -9,7 +9,8 @@ everything that can be seen at the ports and registers of the two levels, ``gpc_
 Conventions
 -----------
 
-Numbers are decimal unless written as ``0x...``. A *qN* value is a two's-complement or unsigned
+Numbers are decimal unless written as ``0x...``. ``a mod n`` is the remainder of floor division,
+from 0 to n - 1 also for negative a. A *qN* value is a two's-complement or unsigned
 integer that counts units of 2^-N. ``>>`` is a logical shift of an unsigned value, ``>>>`` an
 arithmetic shift (floor division by a power of two), and ``/`` on integers is floor division. All
 clk_px counts are cycles of the main clock. Bit 0 is the least significant bit.
@@ -371,7 +372,9 @@ quarter-pixel raster coordinates::
 
 The edge from vertex Pi to the next vertex Pj (P3 to P0 closes the primitive) has the edge function
 E(X, Y) = (Xj - Xi) * (Y - Yi) - (Yj - Yi) * (X - Xi). A sample point is inside a primitive when
-E >= 0 for all four edges; an edge with Pi = Pj gives E = 0 everywhere.
+E >= 0 for all four edges; an edge with Pi = Pj gives E = 0 everywhere. A descriptor with LENGTH 0
+or WIDTH 0 draws nothing, since its primitives would otherwise cover the sample points that lie
+exactly on the line through them.
 
 Each pixel has four sample points, at quarter-pixel coordinates (4x + 1, 4y + 1), (4x + 3, 4y + 1),
 (4x + 1, 4y + 3) and (4x + 3, 4y + 3). A primitive that covers n of them gives the pixel coverage

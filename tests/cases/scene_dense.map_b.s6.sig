@@ -1,0 +1,4 @@
+3ad66335
+9b95d65a
+0c68daab
+d78ac1ee

@@ -1,0 +1,4 @@
+5162261e
+955e5feb
+e7e98ded
+ab4aa39b

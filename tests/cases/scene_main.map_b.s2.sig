@@ -1,0 +1,4 @@
+f93d5421
+866cbbe6
+b3b0dacc
+2d0d061c
