@@ -150,7 +150,8 @@ run that covers it. Test names are runs of the top-level testbench (``+test=NAME
      - Two descriptors that touch one raster word within the read-modify-write pipeline lose
        coverage.
      - obligation
-     - The rasterizer forwards or stalls; the raster is the maximum over all primitives.
+     - The rasterizer writes each word back before it reads the next, checked by an assertion in
+       every simulation; the raster is the maximum over all primitives.
      - workload (scene with overlapping symbols)
    * - 21
      - Lanes must change maps in the same field.

@@ -304,7 +304,7 @@ continue it and then wait, and field_start is not raised. The next attempt is FI
 later. A joined lane blanks (outputs zero for every mirror) for a whole field when RASTER_VALID or
 its own MAP_VALID was 0 at that field start.
 
-The rasterizer finishes any descriptor set within 339,000 cycles, and a lane its band within
+The rasterizer finishes any descriptor set within 92,150 cycles, and a lane its band within
 331,776 cycles plus its start-up of at most 400 cycles, so the lower limit of 340,000 on
 FIELD_LENGTH gives an overrun only under back-pressure on bp_ready.
 
@@ -380,9 +380,9 @@ Each pixel has four sample points, at quarter-pixel coordinates (4x + 1, 4y + 1)
 (4x + 1, 4y + 3) and (4x + 3, 4y + 3). A primitive that covers n of them gives the pixel coverage
 0, 4, 8, 12 or 15 for n = 0 to 4. The raster value of a pixel is the largest coverage that any
 primitive of any active descriptor with TYPE other than 0 gives it, and 0 where none covers it.
-The result does not depend on the order in which the rasterizer visits primitives or pixels. Two
-primitives that touch one raster word in succession are handled inside the rasterizer (its
-read-modify-write forwards or stalls), so no coverage is lost.
+The result does not depend on the order in which the rasterizer visits primitives or pixels. The
+rasterizer writes each raster word back before it reads the next one, so two primitives that touch
+one word in succession lose no coverage.
 
 Raster memory
 ~~~~~~~~~~~~~
