@@ -19,3 +19,11 @@ sdc = ["constraints/gpc_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gpc_lane.shift.sdc"]
+
+# Lane port budgets, derived in the lane constraints from the hub's registers
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,70 @@
+# Warp lane flow settings
+
+export DESIGN_NAME = gpc_lane
+export DESIGN_NICKNAME = gpc_lane
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+LANE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LANE_REPO := $(abspath $(LANE_FLOW)/../..)
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(LANE_REPO)/rtl/common/*.sv)) $(sort $(wildcard $(LANE_REPO)/rtl/lane/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export LANE_FUNC_SDC = $(LANE_REPO)/constraints/gpc_lane.func.sdc
+export SDC_FILE = $(LANE_FLOW)/flow.sdc
+
+# Macro views, every corner
+export ADDITIONAL_LEFS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_SCRIPT = $(LANE_FLOW)/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 16
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+# Give ABC the period itself, since the flow's SDC only sources the functional one
+export ABC_CLOCK_PERIOD_IN_PS = 8372
+
+# Floorplan
+# The core is sized so that the placed cells, grown by the tree and its repair, and the SRAMs fill 52% of it.
+# Its shape keeps the die at 1.6:1 round the 990 um spine.
+export DIE_AREA = 0 0 1847.52 672.84
+export CORE_AREA = 4.80 3.78 1842.72 669.06
+export LANE_UTILIZATION = 52
+# The stock tree took 14% of the placed cell area in clock buffers and its hold repair another 6%
+export LANE_TREE_GROWTH = 0.20
+export MAKE_TRACKS = $(LANE_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(LANE_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_replace.tcl
+
+# Macros and their keep-outs
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 12 12
+# Two halos wide, so that the keep-outs of neighbouring SRAMs meet
+export MACRO_CHANNEL = 24
+
+# Power grid
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pin_place.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+
+# Placement and repair
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(LANE_FLOW)/repair_place.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
