@@ -302,7 +302,8 @@ A failed attempt is an overrun: OVERRUN is set, and nothing else changes. The ra
 pitch, the mapping, the descriptors and the maps are kept, lanes that have not finished their band
 continue it and then wait, and field_start is not raised. The next attempt is FIELD_LENGTH cycles
 later. A joined lane blanks (outputs zero for every mirror) for a whole field when RASTER_VALID or
-its own MAP_VALID was 0 at that field start.
+its own MAP_VALID is 0 after the updates of that field start, so a map that is swapped in at a field
+start is used in that field.
 
 The rasterizer finishes any descriptor set within 92,150 cycles, and a lane its band within
 331,776 cycles plus its start-up of at most 400 cycles, so the lower limit of 340,000 on
@@ -316,8 +317,9 @@ follows the request:
 
 * Stop (request falls): in the next cycle the lane's clock gate closes; one cycle later the lane's
   reset asserts. From the cycle the request falls, the top discards the lane's fetch requests and
-  queued requests, read data in flight to it, words that it sent to the merge and have not left on
-  bp_*, and mask words addressed to it. Its MAP_VALID and map waiting flags clear, and it is no
+  queued requests, read data in flight to it, its words in the merge queue, and mask words addressed
+  to it. Words that have already entered the shared output stage (the skid buffer and the bp_*
+  register, at most four) still leave on bp_*. Its MAP_VALID and map waiting flags clear, and it is no
   longer joined. A stopped lane stays in reset.
 * Restart (request rises): the lane stays in reset for at least 8 cycles from when its reset
   asserted, then its clock gate opens, and two cycles later its reset is released. 16 cycles
@@ -501,13 +503,14 @@ A map is 2048 words of 32 bits for the four bands. Stream word n goes to lane n 
 msk_last is 1 on word 2047 and on no other.
 
 The loader counts words from 0. A lane is *missed* for the map in progress when one of its words
-arrives while it is not ready, or when it stops at any time between the map's first word and its
+arrives while it is not ready (LANE_READY), or when it stops at any time between the map's first word and its
 msk_last. A missed lane's words are discarded, so the stream never waits for a stopped lane. At
 msk_last, every lane that was not missed holds a complete waiting map, and MAP_WAITING is set if
 any lane does. msk_last on a word other than word 2047, or word 2047 without msk_last, sets
 MAP_ERROR; no lane then holds a waiting map from it, and the next word is word 0 of a new map.
 
-While MAP_WAITING is 1 the loader accepts no word, so msk_ready falls once the 16-word crossing FIFO
+After reset the lanes become ready about 30 cycles after the px domain, so a map should be sent
+once LANE_READY shows the running lanes. While MAP_WAITING is 1 the loader accepts no word, so msk_ready falls once the 16-word crossing FIFO
 is full, and the waiting map cannot be overwritten by the next one. At the next successful field
 start each lane that holds a waiting map swaps its map halves and sets MAP_VALID; MAP_WAITING then
 clears. A lane that missed the map keeps its old map and MAP_VALID, or blanks if it was stopped
