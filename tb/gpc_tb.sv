@@ -1821,8 +1821,12 @@ module gpc_tb;
     endcase
 
     say($sformatf("%0d bands checked, %0d bit-plane words, %0d cycles", bands_checked, bp_words, px_cycle));
-    if (error_count == 0) $display("BENCH PASS %s", test_name);
-    else $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    if (error_count == 0) begin
+      say($sformatf("test %s passed", test_name));
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    end
     $finish;
   end
 

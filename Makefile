@@ -1,0 +1,84 @@
+# Severn-GPC build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR ?= /tmp
+
+LANE_WORK := $(CURDIR)/build/gpc_lane
+TOP_WORK := $(CURDIR)/build/gpc_top
+LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/gpc_lane/base
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/gpc_top/base
+ORFS_LANE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(LANE_WORK)
+ORFS_TOP := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+            FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK)
+
+.PHONY: all model bench mutants lane-place lane-place-views top-place early floorplan ci \
+        lane-final lane-views top-final views signoff signoff-lane signoff-top clean
+
+all: signoff
+
+# Reference model and the cases that it generates
+model:
+	python3 model/gpc_model.py --selftest
+	python3 model/gen_cases.py --check
+
+# Testbench on RTL, both levels
+bench:
+	signoff lock
+	signoff run signoff/gpc_top.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run signoff/gpc_lane.toml --only lock,design,bench --out build/signoff/bench_lane
+
+mutants:
+	signoff run signoff/gpc_top.toml --only lock,design,bench,mutants --out build/signoff/mutants_top
+
+# Placement of each level
+lane-place:
+	$(ORFS_LANE) place
+
+lane-place-views: lane-place
+	flow/lane/views.sh 3_place.odb
+
+top-place: lane-place-views
+	$(ORFS_TOP) place
+
+# Constraints and floorplan checks on the placed levels
+early: top-place
+	signoff run signoff/gpc_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/early_lane
+	signoff run signoff/gpc_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early_top
+
+floorplan: top-place
+	openroad -python -exit scripts/check_floorplan.py --level lane --db $(LANE_RESULTS)/3_place.odb
+	openroad -python -exit scripts/check_floorplan.py --level top --db $(TOP_RESULTS)/3_place.odb
+
+# Continuous integration: model, testbench and mutants, lane flow through placement, early checks
+ci: model mutants
+	signoff run signoff/gpc_lane.toml --only lock,design,bench --out build/signoff/bench_lane
+	flow/lane/ci.sh
+	signoff run signoff/gpc_lane.toml --early $(LANE_WORK)/ci/results/ihp-sg13g2/gpc_lane/base/3_place.odb \
+	  --out build/signoff/early_lane
+	signoff run signoff/gpc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
+
+# Lane to GDS and its views, then the top
+lane-final:
+	$(ORFS_LANE) finish
+
+lane-views: lane-final
+	flow/lane/views.sh 6_final.odb
+
+top-final: lane-views
+	$(ORFS_TOP) finish
+
+views: top-final
+
+# Full sign-off of both levels, lane first
+signoff-lane: lane-views
+	signoff run signoff/gpc_lane.toml --out build/signoff/gpc_lane
+
+signoff-top: top-final signoff-lane
+	signoff run signoff/gpc_top.toml --out build/signoff/gpc_top
+
+signoff: signoff-top
+
+clean:
+	rm -rf build/gpc_lane build/gpc_top build/signoff
