@@ -317,9 +317,9 @@ follows the request:
 
 * Stop (request falls): in the next cycle the lane's clock gate closes; one cycle later the lane's
   reset asserts. From the cycle the request falls, the top discards the lane's fetch requests and
-  queued requests, read data in flight to it, its words in the merge queue, and mask words addressed
-  to it. Words that have already entered the shared output stage (the skid buffer and the bp_*
-  register, at most four) still leave on bp_*. Its MAP_VALID and map waiting flags clear, and it is no
+  queued requests, read data in flight to it, its words in the merge queue and in the skid buffer of
+  the output stage, and mask words addressed to it. Only a word that is already in the bp_*
+  output register still leaves on bp_*. Its MAP_VALID and map waiting flags clear, and it is no
   longer joined. A stopped lane stays in reset.
 * Restart (request rises): the lane stays in reset for at least 8 cycles from when its reset
   asserted, then its clock gate opens, and two cycles later its reset is released. 16 cycles
