@@ -72,7 +72,7 @@ module gpc_cfg_registers (
   logic [6:0] symbol_length [16];
   logic [5:0] symbol_width [16];
 
-  logic        commit_pending_q;
+  logic        commit_stored;
   logic        overrun;
   logic        map_error;
 
@@ -118,7 +118,7 @@ module gpc_cfg_registers (
   assign read_take = read_address_valid & read_offered;
 
   // Hide a pending commit as soon as the px side has taken it
-  assign commit_pending = commit_pending_q & ~commit_taken;
+  assign commit_pending = commit_stored & ~commit_taken;
 
   // Decode the write
   logic [9:0]  write_index;
@@ -180,14 +180,14 @@ module gpc_cfg_registers (
   // Update the commit and status bits, an event winning over its clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      commit_pending_q <= 1'b0;
+      commit_stored <= 1'b0;
       overrun <= 1'b0;
       map_error <= 1'b0;
     end else begin
       if (commit_request) begin
-        commit_pending_q <= 1'b1;
+        commit_stored <= 1'b1;
       end else if (commit_taken) begin
-        commit_pending_q <= 1'b0;
+        commit_stored <= 1'b0;
       end
       if (overrun_event) begin
         overrun <= 1'b1;

@@ -48,6 +48,15 @@ module gpc_fetch_hub (
     end
   end
 
+  // Sort the candidates by bank
+  logic [19:0] bank_request;
+
+  for (genvar bank = 0; bank < 5; bank++) begin : gen_bank
+    for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
+      assign bank_request[4*bank + lane] = candidate_valid[lane] & candidate_bank[lane][bank];
+    end
+  end
+
   // Grant each bank to one lane, straight onto the SRAM pins
   always_comb begin
     grant = 4'd0;
@@ -57,7 +66,7 @@ module gpc_fetch_hub (
       for (int offset = 0; offset < 4; offset++) begin
         logic [1:0] lane;
         lane = first_lane + 2'(offset);
-        if (!fetch_enable[bank] && candidate_valid[lane] && candidate_bank[lane][bank]) begin
+        if (!fetch_enable[bank] && bank_request[4*bank + int'(lane)]) begin
           fetch_enable[bank] = 1'b1;
           fetch_address[9*bank +: 9] = candidate_address[lane];
           grant[lane] = 1'b1;
@@ -90,8 +99,8 @@ module gpc_fetch_hub (
   // Select each lane's word from its bank
   assign return_valid = captured_valid;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_return
+    always_comb begin
       return_data[lane] = 64'd0;
       for (int bank = 0; bank < 5; bank++) begin
         if (captured_bank[lane][bank]) begin

@@ -20,7 +20,7 @@ module gpc_fetch_queue (
   logic [8:0] entry_address [Depth];
   logic [2:0] count;
 
-  // Offer the oldest waiting request, else the new one straight from the hub request register
+  // Offer the oldest request
   logic queued;
 
   assign queued = count != 3'd0;

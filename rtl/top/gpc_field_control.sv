@@ -55,7 +55,7 @@ module gpc_field_control (
     end
   end
 
-  // Start only when the back half is drawn, every joined lane is done and the merge is empty
+  // Test the start conditions
   logic field_success;
 
   assign field_success = attempt & raster_done & (&(lane_done | ~joined)) & merge_empty;

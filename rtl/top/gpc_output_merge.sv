@@ -97,7 +97,7 @@ module gpc_output_merge (
     transit_word <= head[chosen_lane];
   end
 
-  // Keep the skid entries, marking a stopped lane's words dead in place
+  // Skid buffer, where a stopped lane's words die in place
   logic [SkidDepth-1:0] skid_live;
   logic [1:0]           skid_lane [SkidDepth];
   logic [83:0]          skid_word [SkidDepth];
@@ -161,7 +161,7 @@ module gpc_output_merge (
     end
   end
 
-  // Report an empty merge when no kept word is left anywhere, the output stage included
+  // Report an empty merge, the output stage included
   assign empty = (&queue_empty) & ~(transit_full & keep[transit_lane]) & ~(|skid_kept) & ~bp_valid;
 
 endmodule
