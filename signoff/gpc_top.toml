@@ -26,3 +26,21 @@ sdc = ["constraints/gpc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gpc_top.shift.sdc"]
+
+# Ports that the specification gives no budget: clocks, reset and scan in functional mode, and every
+# port in shift mode. Their budgets are the project's own, written in the top constraints.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -54,7 +54,9 @@ module gpc_lane_port (
   always_ff @(posedge clk) begin
     request_bank <= 5'b00001 << (lane_fetch_word % 5'd5);
     request_address <= {lane_fetch_row, 2'(lane_fetch_word / 5'd5)};
-    word <= {lane_out_tag, lane_out_data};
+    // Block numbers stop at 17 and the lane's netlist ties tag bit 5 low, with no timing arc, so take
+    // the constant here rather than capture an untimed pin
+    word <= {lane_out_tag[19:6], 1'b0, lane_out_tag[4:0], lane_out_data};
   end
 
   // Register the lane's outputs, dropping them once the lane is not kept

@@ -1,0 +1,69 @@
+# Compositor top (gpc_top) on IHP SG13G2
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = gpc_top
+export DESIGN_NICKNAME = gpc_top
+export NUM_CORES = 4
+
+TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+REPO := $(abspath $(TOP_FLOW)/../..)
+SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RASTER_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Views of the hardened lane, written by the lane flow
+LANE_VIEWS ?= $(REPO)/build/gpc_lane/views
+
+# Sources and constraints
+# The lane is a black box here: synthesis takes its ports from the lane's Liberty view.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(REPO)/rtl/common/*.sv)) $(sort $(wildcard $(REPO)/rtl/top/*.sv))
+export TOP_FUNC_SDC = $(REPO)/constraints/gpc_top.func.sdc
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+
+# Macros and corners
+export ADDITIONAL_LEFS = $(SRAM_REF)/lef/$(RASTER_SRAM).lef \
+                         $(LANE_VIEWS)/gpc_lane.lef
+export ADDITIONAL_GDS = $(SRAM_REF)/gds/$(RASTER_SRAM).gds \
+                        $(LANE_VIEWS)/gpc_lane.gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_REF)/lib/$(RASTER_SRAM)_typ_1p20V_25C.lib \
+                             $(LANE_VIEWS)/gpc_lane_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_REF)/lib/$(RASTER_SRAM)_slow_1p08V_125C.lib \
+                              $(LANE_VIEWS)/gpc_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_REF)/lib/$(RASTER_SRAM)_fast_1p32V_m55C.lib \
+                              $(LANE_VIEWS)/gpc_lane_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# Synthesis
+# Give ABC the clk_px period itself, since the flow's SDC only sources the functional one
+export ABC_CLOCK_PERIOD_IN_PS = 8372
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The core is two lanes and a 30 um channel wide, and two lanes and the 990 um spine high.
+# The die adds a margin of a few rows, which gives 3745 x 2359 um, 1.59:1.
+export DIE_AREA = 0 0 3745.44 2358.72
+export CORE_AREA = 10.08 11.34 3735.36 2347.38
+export LANE_CHANNEL = 30.24
+export SRAM_BAND = 90.0
+export SPINE_EDGE_GAP = 15.0
+export LANE_PIN_CLEARANCE = 20.0
+export MACRO_PLACE_HALO = 10 5
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Placement
+# The hub packs most of the logic round the middle SRAM pair, and a density of 0.6 overflowed its routing there.
+export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,127 @@
+# Lane and raster SRAM placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set centre_x [expr {($core_west + $core_east) / 2.0}]
+
+# Place an instance on the site grid and fix it there
+proc place_fixed {inst x y orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  lassign [$row getOrigin] row_x row_y
+  set step_x [$site getWidth]
+  set step_y [$site getHeight]
+  $inst setOrient $orient
+  $inst setLocation [expr {$row_x + round(($x * $dbu - $row_x) / $step_x) * $step_x}] \
+    [expr {$row_y + round(($y * $dbu - $row_y) / $step_y) * $step_y}]
+  $inst setPlacementStatus FIRM
+}
+
+# Find the lanes and the raster SRAMs by master
+set lanes_by_name {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "gpc_lane"} {
+    dict set lanes_by_name [$inst getName] $inst
+  } elseif {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    lappend srams $inst
+  }
+}
+set lanes [lmap name [lsort -dictionary [dict keys $lanes_by_name]] {dict get $lanes_by_name $name}]
+if {[llength $lanes] != 4 || [llength $srams] != 10} {
+  error "macros: expected 4 lanes and 10 raster SRAMs, found [llength $lanes] and [llength $srams]"
+}
+
+# Put the lanes in the corners, each turned so that its pin corner faces the die centre
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+set channel $::env(LANE_CHANNEL)
+if {2 * $lane_width + $channel > $core_east - $core_west + 0.01} {
+  error "macros: two lanes of $lane_width um and a $channel um channel do not fit the core"
+}
+set lane_east_x [expr {$core_west + $lane_width + $channel}]
+set corners [list \
+  [list $core_west [expr {$core_north - $lane_height}] R0] \
+  [list $lane_east_x [expr {$core_north - $lane_height}] MY] \
+  [list $core_west $core_south MX] \
+  [list $lane_east_x $core_south R180]]
+foreach lane $lanes corner $corners {
+  place_fixed $lane {*}$corner
+  puts "macros: [$lane getName] at [lrange $corner 0 1] [lindex $corner 2]"
+}
+
+# Keep cells out of the channels between west and east lanes
+set channel_west [expr {$core_west + $lane_width}]
+create_blockage -region [list $channel_west $core_south $lane_east_x [expr {$core_south + $lane_height}]]
+create_blockage -region [list $channel_west [expr {$core_north - $lane_height}] $lane_east_x $core_north]
+
+# Pair the SRAMs of one bank in the two raster halves, since they share the bank's address and capture logic
+set pairs {}
+foreach sram $srams {
+  if {![regexp {gen_half\\?\[(\d+)\\?\].*gen_bank\\?\[(\d+)\\?\]} [$sram getName] -> half bank]} {
+    error "macros: no raster half and bank in [$sram getName]"
+  }
+  dict set pairs $bank $half $sram
+}
+
+# Stack the pairs face to face in three columns of 2, 1 and 2 pairs, the middle one at the hub
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set band $::env(SRAM_BAND)
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set pair_height [expr {2 * $sram_height + $band}]
+set spine_south [expr {$core_south + $lane_height}]
+set spine_north [expr {$core_north - $lane_height}]
+set edge_gap $::env(SPINE_EDGE_GAP)
+set middle_gap [expr {$spine_north - $spine_south - 2 * $edge_gap - 2 * $pair_height}]
+if {$middle_gap < 0} {
+  error "macros: two SRAM pairs do not fit the [expr {$spine_north - $spine_south}] um spine"
+}
+set hub_x [expr {$centre_x - $sram_width / 2.0}]
+
+# Keep the side columns clear of the lanes' pin rows, so that every lane port reaches the hub past no SRAM
+set pin_reach 0.0
+foreach mterm [$lane_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin_reach [expr {max($pin_reach, $lane_width - [[$mterm getBBox] xMin] / double($dbu))}]
+}
+set hub_half_width [expr {max($channel / 2.0 + $pin_reach + $::env(LANE_PIN_CLEARANCE), $sram_width / 2.0 + 2 * $halo_x)}]
+set west_x [expr {$centre_x - $hub_half_width - $sram_width}]
+set east_x [expr {$centre_x + $hub_half_width}]
+if {$west_x < $core_west || $east_x + $sram_width > $core_east} {
+  error "macros: the side SRAM columns do not fit beside a [expr {2 * $hub_half_width}] um hub"
+}
+puts "macros: lane pins reach $pin_reach um from the pin corner, hub [expr {2 * $hub_half_width}] um wide"
+set low_y [expr {$spine_south + $edge_gap}]
+set high_y [expr {$spine_north - $edge_gap - $pair_height}]
+set hub_y [expr {($spine_south + $spine_north - $pair_height) / 2.0}]
+set slots [list [list $west_x $low_y] [list $west_x $high_y] [list $hub_x $hub_y] [list $east_x $low_y] [list $east_x $high_y]]
+
+# Turn the lower SRAM of each pair MX and the upper one R0, so both pin edges face the band between them
+foreach bank [lsort -integer [dict keys $pairs]] slot $slots {
+  lassign $slot x y
+  place_fixed [dict get $pairs $bank 0] $x $y MX
+  place_fixed [dict get $pairs $bank 1] $x [expr {$y + $sram_height + $band}] R0
+  puts "macros: bank $bank pair at $x $y"
+}
+
+# Keep cells out of the slivers between the side columns and the lanes
+foreach x [list $west_x $east_x] {
+  set x_end [expr {$x + $sram_width}]
+  create_blockage -region [list $x $spine_south $x_end $low_y]
+  create_blockage -region [list $x [expr {$high_y + $pair_height}] $x_end $spine_north]
+  # Leave the channel between the two pairs to clock and repair buffers, not to logic
+  create_blockage -soft -region [list $x [expr {$low_y + $pair_height}] $x_end $high_y]
+}

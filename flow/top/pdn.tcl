@@ -1,0 +1,30 @@
+# Power grid of the top
+
+# Supply nets, with the SRAMs' array supply on VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine grid: Metal1 rails, TopMetal1 straps, and TopMetal2 straps across the whole die
+# TopMetal2 straps are 10 um wide and 40 um apart, well over the 5 um that TM2.bR asks of lines wider than 5 um.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.8 -offset 20.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM grid: Metal5 straps across the macros' upright Metal4 supply pins, up to TopMetal1
+define_pdn_grid -macro -name sram -cells RM_IHPSG13_1P_512x64_c2_bm_bist -halo {5 5}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 30.24 -offset 5.04
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Lane grid: TopMetal2 straps onto each lane's TopMetal1 supply pins
+define_pdn_grid -macro -name lane -cells gpc_lane
+add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,5 @@
+# Row cutting around macros
+
+# Cut the rows under the lanes and SRAMs, with a halo so no cell abuts a macro edge
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
