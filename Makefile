@@ -51,12 +51,18 @@ floorplan: top-place
 	openroad -python -exit scripts/check_floorplan.py --level lane --db $(LANE_RESULTS)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py --level top --db $(TOP_RESULTS)/3_place.odb
 
-# Continuous integration: model, testbench and mutants, lane flow through placement, early checks
+# Continuous integration: model, testbench and mutants, lane flow through placement with its checks,
+# the lane's views from that placement, top synthesis, and the early constraint checks of both levels
+CI_LANE := $(LANE_WORK)/ci
 ci: model mutants
 	signoff run signoff/gpc_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 	flow/lane/ci.sh
-	signoff run signoff/gpc_lane.toml --early $(LANE_WORK)/ci/results/ihp-sg13g2/gpc_lane/base/3_place.odb \
+	LANE_WORK=$(CI_LANE) flow/lane/views.sh 3_place.odb
+	mkdir -p $(LANE_WORK)/views
+	cp $(CI_LANE)/views/gpc_lane.lef $(CI_LANE)/views/gpc_lane_*.lib $(LANE_WORK)/views/
+	signoff run signoff/gpc_lane.toml --early $(CI_LANE)/results/ihp-sg13g2/gpc_lane/base/3_place.odb \
 	  --out build/signoff/early_lane
+	$(ORFS_TOP) synth
 	signoff run signoff/gpc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 # Lane to GDS and its views, then the top
