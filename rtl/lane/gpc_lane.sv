@@ -90,8 +90,10 @@ module gpc_lane #(
   logic [3:0]  coverage;
   logic [7:0]  intensity;
 
-  logic [12:1] valid_stage;
-  logic [11:1] blank_stage;
+  logic        scan_valid;
+  logic        scan_blank;
+  logic [12:2] valid_stage;
+  logic [11:2] blank_stage;
   logic [3:0]  fy_stage [3:1];
 
   logic        word_valid;
@@ -246,8 +248,8 @@ module gpc_lane #(
     .consume       (consume),
     .swap          (swap),
     .pop           (pop),
-    .valid         (valid_stage[1]),
-    .blank         (blank_stage[1]),
+    .valid         (scan_valid),
+    .blank         (scan_blank),
     .fy            (fy_stage[1]),
     .position      (position)
   );
@@ -255,19 +257,19 @@ module gpc_lane #(
   // Carry each mirror's flags beside its data
   always_ff @(posedge clk_px or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
-      valid_stage[12:2] <= '0;
+      valid_stage <= '0;
     end else if (field_start_q) begin
-      valid_stage[12:2] <= '0;
+      valid_stage <= '0;
     end else if (enable) begin
-      valid_stage[12:2] <= valid_stage[11:1];
+      valid_stage <= {valid_stage[11:2], scan_valid};
     end
   end
 
   always_ff @(posedge clk_px) begin
     if (enable) begin
-      blank_stage[11:2] <= blank_stage[10:1];
-      fy_stage[2]       <= fy_stage[1];
-      fy_stage[3]       <= fy_stage[2];
+      blank_stage <= {blank_stage[10:2], scan_blank};
+      fy_stage[2] <= fy_stage[1];
+      fy_stage[3] <= fy_stage[2];
     end
   end
 

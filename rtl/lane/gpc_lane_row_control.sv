@@ -180,7 +180,11 @@ module gpc_lane_row_control (
             current_bottom_used <= bottom_present;
             setup_row           <= setup_row + 11'd1;
             rows_left           <= rows_left - 9'd1;
-            state               <= (rows_left == 9'd1) ? IDLE : SETUP;
+            if (rows_left == 9'd1) begin
+              state <= IDLE;
+            end else begin
+              state <= SETUP;
+            end
           end
         end
 

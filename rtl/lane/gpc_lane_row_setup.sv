@@ -296,8 +296,12 @@ module gpc_lane_row_setup #(
         MULTIPLY_Y, MULTIPLY_X: begin
           step <= step + 5'd1;
           if (step == 5'(STEPS_RECIPROCAL - 1)) begin
-            step  <= 5'd0;
-            state <= (state == MULTIPLY_Y) ? SUM_Y : SUM_X;
+            step <= 5'd0;
+            if (state == MULTIPLY_Y) begin
+              state <= SUM_Y;
+            end else begin
+              state <= SUM_X;
+            end
           end
         end
 
@@ -366,7 +370,11 @@ module gpc_lane_row_setup #(
         OFFSET: begin
           phase <= !phase;
           if (phase) begin
-            state <= (sample == 3'd0) ? FIRST_SAMPLE : DELTA;
+            if (sample == 3'd0) begin
+              state <= FIRST_SAMPLE;
+            end else begin
+              state <= DELTA;
+            end
           end
         end
 

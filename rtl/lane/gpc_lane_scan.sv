@@ -39,7 +39,7 @@ module gpc_lane_scan #(
   logic [SAMPLES-1:0][8:0] row_delta;
 
   logic [11:0]             fraction_next;
-  logic [SAMPLES-1:0][11:0] sample_fraction;
+  logic [11:0]             sample_fraction [SAMPLES];
   logic                    row_end;
 
   // Step the first sample by the scale, carrying into the next cache word
