@@ -48,7 +48,8 @@
     "plusargs": [
       "+test=workload +samples=6",
       "+test=stop_restart +samples=6",
-      "+test=axi +samples=6"
+      "+test=axi +samples=6",
+      "+test=capture +samples=6"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,7 +17,7 @@ module gpc_tb;
   localparam int MAX_FIELDS = 8;
   localparam int FILE_WORDS = MAP_WORDS + 1;
   localparam int TXN_SLOTS = 256;
-  localparam int STOP_WORD_LIMIT = 4;
+  localparam int STOP_EFFECT_CYCLES = 2;
   localparam int MASK_STALL_LIMIT = 32;
 
   // Clock and reset figures
@@ -60,6 +60,7 @@ module gpc_tb;
   localparam int EXPECT_ANY = 0;
   localparam int EXPECT_BLANK = 1;
   localparam int EXPECT_SIGNATURE = 2;
+  localparam int EXPECT_ABSENT = 3;
 
   // Map slots
   localparam int MAP_A = 0;
@@ -194,27 +195,32 @@ module gpc_tb;
     $finish;
   endfunction
 
-  // Toggle clk_cfg on clk_px rising edges
+  // Toggle clk_cfg on clk_px rising edges, and hold it low in test mode
   always @(posedge clk_px) begin
-    clk_cfg = ~clk_cfg;
+    clk_cfg = test_mode ? 1'b0 : ~clk_cfg;
   end
+
+  // Drive each port from the clock that its domain runs on, clk_px in test mode
+  wire cfg_port_clock = test_mode ? clk_px : clk_cfg;
+  wire imu_port_clock = test_mode ? clk_px : clk_imu;
+  wire msk_port_clock = test_mode ? clk_px : clk_msk;
 
   // Count each domain's edges since reset release
   int cfg_edges = 0;
   int imu_edges = 0;
   int msk_edges = 0;
 
-  always @(posedge clk_cfg or negedge rst_n) begin
+  always @(posedge cfg_port_clock or negedge rst_n) begin
     if (!rst_n) cfg_edges <= 0;
     else cfg_edges <= cfg_edges + 1;
   end
 
-  always @(posedge clk_imu or negedge rst_n) begin
+  always @(posedge imu_port_clock or negedge rst_n) begin
     if (!rst_n) imu_edges <= 0;
     else imu_edges <= imu_edges + 1;
   end
 
-  always @(posedge clk_msk or negedge rst_n) begin
+  always @(posedge msk_port_clock or negedge rst_n) begin
     if (!rst_n) msk_edges <= 0;
     else msk_edges <= msk_edges + 1;
   end
@@ -340,8 +346,10 @@ module gpc_tb;
   bit          band_bad [LANES];
   bit          band_cut [LANES];
   int          band_stop_txn [LANES];
-  longint      band_stop_cycle [LANES];
   int          band_stop_words [LANES];
+  bit          band_stop_held [LANES];
+  logic [19:0] band_stop_tag [LANES];
+  logic [63:0] band_stop_data [LANES];
   string       band_stem [LANES];
   logic [31:0] band_row_crc [LANES];
   logic [31:0] band_row_sig [LANES][0:BAND_ROWS-1];
@@ -386,6 +394,7 @@ module gpc_tb;
       band_done[k] = 1'b0;
       band_bad[k] = 1'b0;
       band_cut[k] = 1'b0;
+      band_stop_txn[k] = -1;
     end
   endfunction
 
@@ -427,13 +436,13 @@ module gpc_tb;
   function automatic void open_band(int lane, int field);
     band_kind[lane] = expect_kind[field][lane];
     band_expected[lane] = band_kind[lane] == EXPECT_BLANK ? blank_sig[lane] : expect_sig[field][lane];
-    band_open[lane] = 1'b1;
+    band_open[lane] = band_kind[lane] != EXPECT_ABSENT;
     band_done[lane] = 1'b0;
     band_bad[lane] = 1'b0;
     band_cut[lane] = 1'b0;
     band_stop_txn[lane] = -1;
-    band_stop_cycle[lane] = -1;
     band_stop_words[lane] = 0;
+    band_stop_held[lane] = 1'b0;
     band_stem[lane] = expect_stem[field][lane];
     band_row_crc[lane] = 32'hFFFF_FFFF;
     band_field[lane] = field;
@@ -524,11 +533,13 @@ module gpc_tb;
       fail($sformatf("lane %0d sent a word outside a band (row %0d block %0d plane %0d)", lane, row, block, plane));
       return;
     end
-    if (band_stop_txn[lane] >= 0 && band_stop_cycle[lane] < 0) band_stop_cycle[lane] = txn[band_stop_txn[lane]].accept_cycle;
-    if (band_stop_cycle[lane] >= 0 && px_cycle > band_stop_cycle[lane] + 2) begin
+    if (band_stop_txn[lane] >= 0 && txn[band_stop_txn[lane]].accept_cycle >= 0
+        && px_cycle > txn[band_stop_txn[lane]].accept_cycle + STOP_EFFECT_CYCLES) begin
       band_stop_words[lane]++;
-      if (band_stop_words[lane] == STOP_WORD_LIMIT + 1) begin
-        fail($sformatf("lane %0d sent more than %0d words after its stop", lane, STOP_WORD_LIMIT));
+      if (band_stop_words[lane] > 1 || !band_stop_held[lane] || tag !== band_stop_tag[lane] || data !== band_stop_data[lane]) begin
+        if (!band_bad[lane])
+          fail($sformatf("lane %0d sent row %0d block %0d plane %0d after its stop, which was not in the bp_* register when the stop took effect",
+                         lane, row, block, plane));
         band_bad[lane] = 1'b1;
       end
     end
@@ -567,8 +578,24 @@ module gpc_tb;
   function automatic void lane_stopping(int lane, int id);
     band_cut[lane] = 1'b1;
     band_stop_txn[lane] = id;
-    band_stop_cycle[lane] = -1;
     band_stop_words[lane] = 0;
+    band_stop_held[lane] = 1'b0;
+  endfunction
+
+  // Note the word in the bp_* register once a lane's stop has taken effect. The bench samples in
+  // mid-cycle, a LANE_CTRL write accepted at sample N lands on the clk_cfg edge that follows, and
+  // clk_px sees the new request by the next clk_cfg edge, two clk_px cycles later. From that cycle
+  // the lane's queued and skid words are discarded, and only the word then in the bp_* register,
+  // seen at sample N + 3, may still leave. Words taken up to sample N + 2 left before the stop.
+  function automatic void note_stop_word();
+    for (int k = 0; k < LANES; k++) begin
+      if (band_stop_txn[k] >= 0 && txn[band_stop_txn[k]].accept_cycle >= 0
+          && px_cycle == txn[band_stop_txn[k]].accept_cycle + STOP_EFFECT_CYCLES + 1) begin
+        band_stop_held[k] = bp_valid === 1'b1 && int'(bp_tag[16:6]) / BAND_ROWS == k;
+        band_stop_tag[k] = bp_tag;
+        band_stop_data[k] = bp_data;
+      end
+    end
   endfunction
 
   // Bit-plane port
@@ -611,6 +638,7 @@ module gpc_tb;
     end
 
     // Decide bp_ready for the next edge
+    if (reset_seen && rst_n) note_stop_word();
     ready = bp_ready_choice();
     bp_held = 1'b0;
     if (reset_seen && rst_n && bp_valid) begin
@@ -730,7 +758,7 @@ module gpc_tb;
       r_held = 1'b0;
       return;
     end
-    if (cfg_edges < 3 && (s_axi_awready || s_axi_wready || s_axi_arready))
+    if (!test_mode && cfg_edges < 3 && (s_axi_awready || s_axi_wready || s_axi_arready))
       fail($sformatf("AXI ready high at clk_cfg edge %0d after reset release", cfg_edges + 1));
 
     // Check responses held from the last cycle
@@ -827,14 +855,14 @@ module gpc_tb;
   int          imu_first_edge = 0;
   realtime     imu_accept_time = 0.0;
 
-  always @(negedge clk_imu) begin : imu_engine
+  always @(negedge imu_port_clock) begin : imu_engine
     if (reset_seen && !rst_n) begin
       if (imu_ready !== 1'b0) fail("imu_ready high while in reset");
       imu_busy = 1'b0;
       imu_after_transfer = 1'b0;
       imu_valid = 1'b0;
     end else if (reset_seen) begin
-      if (imu_edges < 3 && imu_ready) fail($sformatf("imu_ready high at clk_imu edge %0d after reset release", imu_edges + 1));
+      if (!test_mode && imu_edges < 3 && imu_ready) fail($sformatf("imu_ready high at clk_imu edge %0d after reset release", imu_edges + 1));
       if (imu_after_transfer && imu_ready) fail("imu_ready high in the cycle after a pitch transfer");
       imu_after_transfer = 1'b0;
       if (!imu_busy && imu_queue.size() > 0) begin
@@ -863,14 +891,14 @@ module gpc_tb;
   int          msk_first_edge = 0;
   realtime     msk_accept_time [0:4095];
 
-  always @(negedge clk_msk) begin : msk_engine
+  always @(negedge msk_port_clock) begin : msk_engine
     if (reset_seen && !rst_n) begin
       if (msk_ready !== 1'b0) fail("msk_ready high while in reset");
       msk_busy = 1'b0;
       msk_valid = 1'b0;
       msk_last = 1'b0;
     end else if (reset_seen) begin
-      if (msk_edges < 3 && msk_ready) fail($sformatf("msk_ready high at clk_msk edge %0d after reset release", msk_edges + 1));
+      if (!test_mode && msk_edges < 3 && msk_ready) fail($sformatf("msk_ready high at clk_msk edge %0d after reset release", msk_edges + 1));
       if (!msk_busy && msk_queue.size() > 0) begin
         msk_word = msk_queue.pop_front();
         msk_busy = 1'b1;
@@ -1028,7 +1056,7 @@ module gpc_tb;
     // Wait for the acknowledge to return
     cycles = 0;
     do begin
-      @(negedge clk_imu);
+      @(negedge imu_port_clock);
       cycles++;
       if (cycles > 16) fatal("imu_ready did not return within 16 clk_imu cycles of a pitch transfer");
     end while (!imu_ready || cycles < 2);
@@ -1173,7 +1201,7 @@ module gpc_tb;
     return longint'($realtime - (px_cycle - field_cycle[field]) * period_ns);
   endfunction
 
-  // Test: map errors, a held map, an overrun, then the sustained workload
+  // Test: map errors, lane 2 alone through an overrun, a held map, then the sustained workload
   task automatic test_workload();
     logic [15:0] other_pitch;
     int          base;
@@ -1190,29 +1218,42 @@ module gpc_tb;
     status_wait(ST_LANE_READY, ST_LANE_READY, 2000, "lanes ready after reset");
     check_map_errors();
 
-    // Complete map_b, then offer map_a, which must wait for field start 1
-    send_map(MAP_B, "map_b");
-    offer_held_map(MAP_A, base, held);
+    // Hold lanes 0, 1 and 3, so that lane 2 alone takes map_b and joins field 1
+    lane_control(32'h0000_0004, 4'h0);
+    status_wait(ST_LANE_READY, ready_bits(4'h4), 400, "lanes 0, 1 and 3 held");
+    send_map(MAP_B, "map_b for lane 2");
+    status_expect(ST_MAP_VALID, 0, "no map valid before field start 1");
     overrun_allowed = 1'b1;
-    expect_field(1, EXPECT_BLANK, blank_sig);
+    expect_field(1, EXPECT_ABSENT, blank_sig);
+    expect_band(1, 2, EXPECT_BLANK, 0);
     expect_scene(2, "scene_dense", "map_a");
     wait_field(1);
-    if (field_mask_words[1] - base != held) fail("words of map_a accepted before field start 1");
-    check_field_status(1, 4'hF, 4'hF, "after field start 1");
+    check_field_status(1, 4'h4, 4'h4, "after field start 1");
     reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{scene_pitch[15]}}, scene_pitch}, "pitch latched at field start 1");
 
-    // Hold bp_ready low for longer than the field has spare
+    // Hold bp_ready low for longer than the field has spare, so lane 2 alone is late
     bp_low_until = px_cycle + 20000;
     say("bp_ready held low for 20000 cycles");
-    mask_wait_count(base + MAP_WORDS, 12000, "map_a after field start 1");
-    status_wait(ST_MAP_WAITING, ST_MAP_WAITING, 400, "map_a waiting");
+
+    // Restart the held lanes, which wait for field start 2, and send them map_a
+    lane_control(32'h0000_000F, 4'h0);
+    status_wait(ST_LANE_READY | ST_LANE_JOINED, ST_LANE_READY | joined_bits(4'h4), 400, "lanes 0, 1 and 3 ready, not joined");
+    send_map(MAP_A, "map_a");
+
+    // Offer map_b, which must wait for field start 2
+    offer_held_map(MAP_B, base, held);
     send_pitch(other_pitch);
+
+    // Stall lane 2 again and let its words drain 50 cycles ahead of the attempt, so that only its
+    // unfinished band can hold the field start back
+    px_wait_until(field_cycle[1] + field_length - 400);
+    bp_low_until = field_cycle[1] + field_length - 50;
 
     // The attempt fails and keeps halves, pitch, maps and descriptors
     px_wait_until(field_cycle[1] + field_length + 300);
     if (fields_seen != 1) fail("field start raised at an overrun");
     status_expect(ST_OVERRUN | ST_MAP_WAITING | ST_MAP_VALID | ST_RASTER_VALID | ST_COMMIT_PENDING,
-                  ST_OVERRUN | ST_MAP_WAITING | valid_bits(4'hF) | ST_RASTER_VALID, "after the overrun");
+                  ST_OVERRUN | ST_MAP_WAITING | valid_bits(4'h4) | ST_RASTER_VALID, "after the overrun");
     reg_expect(REG_FIELD_COUNT, 32'hFFFF_FFFF, 1, "field count after the overrun");
     reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{scene_pitch[15]}}, scene_pitch}, "pitch kept at the overrun");
     reg_write(REG_CTRL, 32'd1);
@@ -1226,6 +1267,7 @@ module gpc_tb;
 
     // The next attempt succeeds with the kept raster half and swaps in map_a
     wait_field(2);
+    if (field_mask_words[2] - base != held) fail("words of map_b accepted before field start 2");
     $display("FIGURE content_start_ns %0d", field_start_ns(2));
     if (field_cycle[2] - field_cycle[1] != 2 * field_length) fail("second field start not two field lengths after the first");
     check_field_status(2, 4'hF, 4'hF, "after field start 2");
@@ -1241,6 +1283,22 @@ module gpc_tb;
     $display("FIGURE band_cycles %0d", slowest);
     if (slowest > BAND_CYCLE_LIMIT) fail($sformatf("band takes %0d cycles, more than %0d", slowest, BAND_CYCLE_LIMIT));
     finish_checks();
+  endtask
+
+  // Hold bp_ready low in short stretches that each stall the lanes, with an occasional long one, so
+  // that the mirror pipelines stop and resume at many points of the content
+  int bp_stretches = 0;
+  int bp_stretch_cycles = 0;
+
+  task automatic back_pressure(int stretches);
+    int low;
+    for (int i = 0; i < stretches; i++) begin
+      px_wait(random_range(600, 1800));
+      low = random_range(0, 19) == 0 ? random_range(150, 300) : random_range(60, 100);
+      bp_low_until = px_cycle + low;
+      bp_stretches++;
+      bp_stretch_cycles += low;
+    end
   endtask
 
   // Background register traffic under ready drops
@@ -1387,7 +1445,8 @@ module gpc_tb;
     field_length = FIELD_CYCLES;
   endtask
 
-  // Test: chip resets, then lane 1 stopped while a map streams, lane 2 reset, two scenes and three maps
+  // Test: chip resets, every lane stopped in the blank field, lane 1 stopped while a map streams,
+  // lane 2 reset, stretches of back-pressure, two scenes and three maps
   task automatic test_stop_restart();
     logic [15:0] main_pitch;
     logic [15:0] horizon_pitch;
@@ -1428,6 +1487,24 @@ module gpc_tb;
     end
     send_pitch(main_pitch);
 
+    // Stop lanes 1 to 3, then lane 0 while bp_ready is low, so that the merge queue and the skid
+    // buffer hold only lane 0 words when its stop takes effect
+    px_wait(20000);
+    lane_control(32'h0000_0001, 4'hE);
+    px_wait(200);
+    bp_low_until = px_cycle + 100000;
+    px_wait(300);
+    lane_control(32'h0000_0000, 4'h1);
+    status_wait(ST_LANE_READY | ST_LANE_JOINED | ST_MAP_VALID, 0, 200, "every lane stopped");
+    bp_low_until = px_cycle;
+    say("lanes 1 to 3 stopped, then lane 0 with bp_ready low");
+
+    // Restart every lane for field 2 and send map_a again, since the stops cleared the maps
+    px_wait(500);
+    lane_control(32'h0000_000F, 4'h0);
+    status_wait(ST_LANE_READY | ST_LANE_JOINED, ST_LANE_READY, 400, "lanes ready, not joined");
+    send_map(MAP_A, "map_a after the stops");
+
     // Drop every ready from field 2 on
     wait_field(2);
     reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{main_pitch[15]}}, main_pitch}, "pitch latched at field start 2");
@@ -1436,6 +1513,7 @@ module gpc_tb;
     axi_traffic_on = 1'b1;
     fork
       axi_traffic();
+      back_pressure(250);
     join_none
 
     // Commit scene_horizon descriptors, drawn in field 3 and shown in field 4
@@ -1480,6 +1558,9 @@ module gpc_tb;
     status_expect(ST_MAP_WAITING, 0, "map_full swapped at field start 3");
 
     // Set the horizon mapping for field 4 while field 3 renders
+    fork
+      back_pressure(250);
+    join_none
     write_scene(1'b0);
     send_pitch(horizon_pitch);
     px_wait(30000);
@@ -1504,6 +1585,8 @@ module gpc_tb;
     wait_field(4);
     reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{horizon_pitch[15]}}, horizon_pitch}, "pitch latched at field start 4");
     check_field_status(4, 4'hB, 4'hF, "after field start 4");
+    say($sformatf("%0d stretches of bp_ready low, %0d cycles in all", bp_stretches, bp_stretch_cycles));
+
     wait_bands(4);
     axi_traffic_on = 1'b0;
     bp_drops = 1'b0;
@@ -1731,6 +1814,78 @@ module gpc_tb;
     if (fields_seen != 0) fail("field start during the register test");
   endtask
 
+  // Check in test mode that no output moves at a falling edge of clk_px, since every domain then
+  // runs on its rising edges and every output comes straight from a flop
+  function automatic logic [128:0] port_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready, s_axi_rdata, s_axi_rresp,
+            s_axi_rvalid, imu_ready, msk_ready, bp_data, bp_tag, bp_valid, field_start};
+  endfunction
+
+  always @(posedge clk_px) begin : capture_edges
+    logic [128:0] outputs;
+    bit           steady;
+    if (test_mode && reset_seen) begin
+      #(period_ns / 4.0);
+      outputs = port_outputs();
+      steady = rst_n;
+      #(period_ns / 2.0);
+      if (steady && rst_n && port_outputs() !== outputs)
+        fail("an output changed between the falling and the rising edge of clk_px in test mode");
+    end
+  end
+
+  // Test: register, pitch and mask transfers in test mode with every domain on clk_px
+  task automatic test_capture();
+    logic [31:0] view;
+    logic [15:0] pitch;
+    max_cycles = 420_000;
+    load_map("map_a", MAP_A);
+    load_map("map_b", MAP_B);
+    pitch = 16'(random_next());
+    chip_reset(250.0);
+
+    // Registers on clk_px
+    say("registers with clk_cfg from clk_px");
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test mode");
+    reg_expect(REG_FIELD_LENGTH, 32'hFFFF_FFFF, FIELD_LENGTH_RESET, "FIELD_LENGTH reset in test mode");
+    view = FIELD_LENGTH_RESET;
+    write_check(REG_FIELD_LENGTH, FIELD_CYCLES, 4'hF, view);
+    field_length = FIELD_CYCLES;
+    view = 32'hFFFF_F380;
+    write_check(REG_HORIZON, 32'h0000_8421, 4'hF, view);
+    write_check(REG_HORIZON, 32'h1234_5678, 4'b0010, view);
+    view = 32'd40960;
+    write_check(REG_X_CENTER, 32'hFFFF_FFFF, 4'hF, view);
+    write_check(REG_X_CENTER, 32'h0002_0000, 4'b0100, view);
+    view = 0;
+    write_check(REG_DESC + 12'h05C, 32'hA5A5_A5A5, 4'hF, view);
+    view = 32'd135;
+    same_cycle_check(REG_K_X, 32'h0000_0F0F, view);
+    status_wait(32'hFFFF_FFFF, ST_LANE_READY, 2000, "STATUS once the lanes are ready in test mode");
+
+    // Pitch samples on clk_px
+    say("pitch samples with clk_imu from clk_px");
+    send_pitch(~pitch);
+    send_pitch(pitch);
+    say($sformatf("pitch acknowledge within %0d clk_px cycles", pitch_ack_cycles));
+
+    // Mask stream on clk_px
+    say("mask stream with clk_msk from clk_px");
+    check_map_errors();
+    send_map(MAP_A, "map_a in test mode");
+
+    // Take the pitch and the map at field start 1, and watch the first words of the bands
+    expect_field(1, EXPECT_BLANK, blank_sig);
+    wait_field(1);
+    reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{pitch[15]}}, pitch}, "pitch latched at field start 1 in test mode");
+    check_field_status(1, 4'hF, 4'hF, "after field start 1 in test mode");
+    status_expect(ST_MAP_WAITING, 0, "map_a swapped at field start 1 in test mode");
+    px_wait(2000);
+    if (bp_words == 0) fail("no bit-plane word in the first 2000 cycles of field 1 in test mode");
+    say($sformatf("%0d bit-plane words in order in test mode", bp_words));
+    finish_checks();
+  endtask
+
   // First accesses after a reset
   task automatic first_accesses(logic [15:0] pitch, int map_slot, output int write_id, output int read_id);
     write_id = axi_issue(1'b1, REG_FIELD_LENGTH, FIELD_CYCLES, 4'hF);
@@ -1776,6 +1931,7 @@ module gpc_tb;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("samples=%d", samples)) samples = 4;
+    test_mode = test_name == "capture";
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
     for (int i = 0; i < 8; i++) void'(random_next());
@@ -1789,11 +1945,11 @@ module gpc_tb;
       forever #(period_ns / 2.0) clk_px = ~clk_px;
       begin
         #(imu_phase);
-        forever #(IMU_PERIOD_NS / 2.0) clk_imu = ~clk_imu;
+        forever #(IMU_PERIOD_NS / 2.0) clk_imu = test_mode ? 1'b0 : ~clk_imu;
       end
       begin
         #(msk_phase);
-        forever #(MSK_PERIOD_NS / 2.0) clk_msk = ~clk_msk;
+        forever #(MSK_PERIOD_NS / 2.0) clk_msk = test_mode ? 1'b0 : ~clk_msk;
       end
     join_none
 
@@ -1817,6 +1973,7 @@ module gpc_tb;
       "workload": test_workload();
       "stop_restart": test_stop_restart();
       "axi": test_axi();
+      "capture": test_capture();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
