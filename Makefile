@@ -13,7 +13,7 @@ ORFS_LANE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 ORFS_TOP := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK)
 
-.PHONY: all model bench mutants lane-place lane-place-views top-place early floorplan ci \
+.PHONY: all model xcheck bench mutants lane-place lane-place-views top-place early floorplan ci \
         lane-final lane-views top-final views signoff signoff-lane signoff-top clean
 
 all: signoff
@@ -28,6 +28,9 @@ bench:
 	signoff lock
 	signoff run signoff/gpc_top.toml --only lock,design,bench --out build/signoff/bench_top
 	signoff run signoff/gpc_lane.toml --only lock,design,bench --out build/signoff/bench_lane
+
+xcheck:
+	scripts/xcheck.sh
 
 mutants:
 	signoff run signoff/gpc_top.toml --only lock,design,bench,mutants --out build/signoff/mutants_top
@@ -54,7 +57,7 @@ floorplan: top-place
 # Continuous integration: model, testbench and mutants, lane flow through placement with its checks,
 # the lane's views from that placement, top synthesis, and the early constraint checks of both levels
 CI_LANE := $(LANE_WORK)/ci
-ci: model mutants
+ci: model xcheck mutants
 	signoff run signoff/gpc_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 	flow/lane/ci.sh
 	LANE_WORK=$(CI_LANE) flow/lane/views.sh 3_place.odb

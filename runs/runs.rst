@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a flow run that decided something. Slack figures are at the slow corner (1.08 V, 125 C)
+with 5% derate and 0.25 ns setup uncertainty, from the flow's own timer with estimated parasitics
+unless the stage says otherwise. Hold is before hold repair where the stage has none. Area is standard
+cell area without the SRAMs and lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - lane-place-1
+     - d9c3037
+     - 3_place
+     - +1.02
+     - 0
+     - -0.40
+     - 0 (global route estimate)
+     - not run
+     - 324,819
+     - gpc_lane_place.rst
+   * - top-place-A
+     - 15215e4
+     - 3_place
+     - -0.087
+     - -0.137
+     - -0.323
+     - 10,229 (global route probe)
+     - not run
+     - 802,654
+     - gpc_top_place.rst
+   * - top-place-B
+     - 15215e4
+     - 3_place
+     - -0.009
+     - -0.009
+     - not read
+     - 8,292 (global route probe)
+     - not run
+     - not read
+     - gpc_top_place.rst
+   * - top-place-2
+     - 46481b6
+     - 3_place
+     - -0.243
+     - -0.283
+     - -0.487
+     - 9,016 (global route probe)
+     - not run
+     - 800,397
+     - gpc_top_place.rst
