@@ -58,4 +58,4 @@ was not attempted.
 
 Not run: scan stitching (6,844 scan inputs undriven), the clock tree, routing, power analysis and the
 top's GDS. The layout picture (runs/gpc_top_placed.png) was drawn by scripts/layout_png.py from a DEF
-written off 3_place.odb of top-place-A.
+written off 3_place.odb of top-place-2.
