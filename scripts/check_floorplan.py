@@ -9,6 +9,7 @@ import sys
 import odb
 
 LANE_UTILIZATION_TOLERANCE = 2.0
+LANE_CHANNEL_MAX_UM = 30.0
 TREE_SINKS = 64
 SIGNAL_TOP_LAYER = "Metal5"
 SUPPLY_LAYER = {"lane": "TopMetal1", "top": "TopMetal2"}
@@ -280,6 +281,22 @@ def check_macros(report, block, halo_um):
                     break
 
 
+def check_lane_channels(report, block):
+    micron = block.getDbUnitsPerMicron()
+    lanes = [rect(inst.getBBox()) for inst in block_macros(block) if inst.getMaster().getName() == "gpc_lane"]
+    for lane in lanes:
+        for other in lanes:
+            beside = other[0] >= lane[2] and other[1] < lane[3] and lane[1] < other[3]
+            if not beside:
+                continue
+            gap = (other[0] - lane[2]) / micron
+            if gap > LANE_CHANNEL_MAX_UM:
+                report.fail(f"channel of {gap:g} um between lanes at x = {lane[2] / micron:g} um, "
+                            f"more than {LANE_CHANNEL_MAX_UM:g} um")
+            else:
+                report.ok(f"channel of {gap:g} um between lanes at x = {lane[2] / micron:g} um")
+
+
 def check_lane_orientation(report, block, inst, die):
     box = rect(inst.getBBox())
     centre_x = (die[0] + die[2]) / 2
@@ -403,6 +420,8 @@ def main():
         check_utilization(report, block, arguments.level, settings)
     if "macros" in groups:
         check_macros(report, block, halo)
+        if arguments.level == "top":
+            check_lane_channels(report, block)
     if "pins" in groups:
         check_pins(report, block, arguments.level)
     if "supply" in groups:

@@ -41,11 +41,12 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The core is two lanes and a 30 um channel wide, and two lanes and the 990 um spine high.
+# The core is two lanes and a 29.76 um channel wide (the requirement allows 30 um, on the 0.48 um site),
+# and two lanes and the 990 um spine high.
 # The die adds a margin of a few rows, which gives 3745 x 2359 um, 1.59:1.
-export DIE_AREA = 0 0 3745.44 2358.72
-export CORE_AREA = 10.08 11.34 3735.36 2347.38
-export LANE_CHANNEL = 30.24
+export DIE_AREA = 0 0 3744.96 2358.72
+export CORE_AREA = 10.08 11.34 3734.88 2347.38
+export LANE_CHANNEL = 29.76
 export SRAM_BAND = 90.0
 export SPINE_EDGE_GAP = 15.0
 export LANE_PIN_CLEARANCE = 20.0
