@@ -33,6 +33,10 @@ middle SRAM pair. Before a repair step was added at placement, WNS was -1.14 ns 
      - B's settings, RTL of 46481b6, lane views of lane-place-1
      - -0.243 / -0.283
      - 9,016
+   * - top-place-3
+     - lane channel 29.76 um, die 3,744.96 um wide, RTL of 780e50f
+     - +0.105 / 0
+     - 8,955
 
 For top-place-2: 49,131 standard cells, 800,397 um2, 6,844 scan flops, 84% core utilization with the
 SRAMs and lanes (35.9% of the free core area), hold -0.487 ns with ideal clocks before any hold repair.
@@ -50,6 +54,12 @@ the worst path and is open.
 Before these runs signoff --early found the lane's tag bit 5 unconstrained at the hub: block numbers
 stop at 17, so the lane's netlist ties the pin low and its timing view has no arc. The hub now
 registers the constant (commit a48d4b9).
+
+top-place-3 narrowed the channel between west and east lanes from 30.24 um to 29.76 um, since the
+requirement allows at most 30 um; the floorplan check, which failed on top-place-2 with "channel of
+30.24 um between lanes ... more than 30 um", passed. It also carried the registered tag bit 5. Setup
+came to +0.105 ns with TNS 0 at the slow corner, 49,140 cells and 799,267 um2; hold with ideal clocks
+was -0.565 ns before any hold repair.
 
 The global route overflow of about 9,000 (Metal2 3,335, Metal3 2,325, Metal4 2,442, Metal5 914) is
 the main open item of the top. The top holds about 37,500 cells before buffering against the planned

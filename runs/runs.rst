@@ -59,3 +59,13 @@ cell area without the SRAMs and lanes.
      - not run
      - 800,397
      - gpc_top_place.rst
+   * - top-place-3
+     - 780e50f
+     - 3_place
+     - +0.105
+     - 0
+     - -0.565
+     - 8,955 (global route probe)
+     - not run
+     - 799,267
+     - gpc_top_place.rst

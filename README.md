@@ -24,18 +24,18 @@ parasitics; sign-off figures need the routed design and are open.
 | Testbench, bit-exact against the reference model | every run passes | 4 of 4 runs pass at both levels | CI dry run, 01a2792 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 18 of 20 | CI dry run, 01a2792 |
 | Lane size | about 15,000 cells | 13,741 at first synthesis (SAMPLES = 6), 16,977 placed with ties and buffers | runs/size.rst, 4a784f0; lane-place-1, d9c3037 |
-| Top size | about 15,000 cells and 10 SRAMs | about 37,500 before buffering, 49,131 placed | top-place-2, 46481b6 |
+| Top size | about 15,000 cells and 10 SRAMs | about 37,500 before buffering, 49,140 placed | top-place-3, 780e50f |
 | Lane setup WNS at placement | no worse than -0.42 ns | +1.02 ns, TNS 0 | lane-place-1, d9c3037 |
-| Top setup WNS at placement | no worse than -0.42 ns | -0.243 ns, TNS -0.283 ns | top-place-2, 46481b6 |
+| Top setup WNS at placement | no worse than -0.42 ns | +0.105 ns, TNS 0 | top-place-3, 780e50f |
 | Lane utilization | 52% | 46.7% at placement, 52.0% projected after the tree and repair | lane-place-1, d9c3037 |
-| Outline | about 1.6:1 | 3,744.96 x 2,358.72 um, 1.59:1 | flow/top/config.mk, after a48d4b9 |
-| Channel between lanes | at most 30 um | 29.76 um in the settings; 30.24 um in top-place-2 | check_floorplan, top-place-2 |
+| Outline | about 1.6:1 | 3,744.96 x 2,358.72 um, 1.59:1 | top-place-3, 780e50f |
+| Channel between lanes | at most 30 um | 29.76 um | check_floorplan, top-place-3, 780e50f |
 | Setup at sign-off, hold at slow and fast | met, with OCV | not measured (not routed) | open |
 | clk_px insertion | at most 5.1 ns | not measured (no tree at the top) | open |
 | clk_px skew across top and lanes | at most 0.7 ns | not measured | open |
 | Recovery and removal | met in every domain and mode | not measured | open |
 | Static IR drop | 3% per rail, 1.5% per level | not measured | open |
-| Top global route overflow | 0 | 9,016 (probe at placement) | top-place-2, 46481b6 |
+| Top global route overflow | 0 | 8,955 (probe at placement) | top-place-3, 780e50f |
 
 
 ## Status
@@ -59,7 +59,7 @@ Open (signoff/pending lists the sign-off items):
 
 - The design is not routed at the top and has not had a whole `signoff run`; clock trees, routing,
   GDS and the hand-off views of the top are the next work. The lane's back end is in progress.
-- The top's global route probe overflows by about 9,000 at placement: the top holds about 37,500
+- The top's global route probe overflows by 8,955 at placement (top-place-3): the top holds about 37,500
   cells against the planned 15,000 (the rasterizer alone is about 9,800), and the hub logic crosses
   the SRAM columns.
 - The top's worst path runs from the lane run and reset bits through the combinational keep select
@@ -68,7 +68,6 @@ Open (signoff/pending lists the sign-off items):
   scale of 2.0, the line cache's burst count under fetch contention, a stale row slot in lane 3,
   the arbiter's rotation and a lane clock enable in a restart sequence. The first three need new
   model cases; the last two show only inside the design.
-- The 29.76 um lane channel is in the settings; the recorded top placement used 30.24 um.
 - Project scripts still to write: scan shift through every chain, flat timing across the levels,
   clk_px insertion and skew, clock-tree slew and TopMetal2 spacing.
 
