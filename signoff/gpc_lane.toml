@@ -27,3 +27,23 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Scan, added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for a scan flop after the floorplan, and four chains are stitched after global placement; clock gates take scan_en as their test enable"
+
+# Lane reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts at any time and releases through the lane's two-flop synchronizer u_reset_sync, which test_mode bypasses"
+
+# Tag bits that the arithmetic never sets
+[[allow]]
+what = "constant_output"
+names = ["out_tag[5]"]
+reason = "the tag's block field is 6 bits wide and holds a block index of 0 to 17, so its top bit is always 0"

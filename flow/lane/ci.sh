@@ -22,6 +22,13 @@ for mode in func shift; do
     "${orfs[@]}" run RUN_SCRIPT="$repo/flow/lane/ci_checks.tcl" RUN_LOG_NAME_STEM="ci_checks_$mode"
 done
 
+# Shift through every scan chain of the placed netlist
+echo "lane ci: scan shift"
+echo "read_db $results/3_place.odb
+write_verilog $results/3_place.v" > "$work/write_netlist.tcl"
+openroad -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
+python3 "$repo/scripts/scan_shift.py" lane --netlist "$results/3_place.v" --work "$work/scan_shift"
+
 # Hold the macros, pins and grid to the floorplan
 echo "lane ci: floorplan"
 (cd "$repo" && FLOW_HOME="$FLOW_HOME" openroad -python -exit scripts/check_floorplan.py \

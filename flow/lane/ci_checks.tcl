@@ -39,32 +39,25 @@ if {[catch {read_sdc $sdc} message]} {
 }
 estimate_parasitics -placement
 
-# List setup problems, apart from scan inputs that wait for chain stitching
+# List setup problems, unconstrained endpoints included
 set report_file $::env(RESULTS_DIR)/ci_check_setup_[file rootname [file tail $sdc]].txt
 check_setup -verbose > $report_file
 set stream [open $report_file]
 set heading ""
-set scan_inputs 0
 while {[gets $stream line] >= 0} {
   if {[regexp {^Warning: (.*)$} $line -> heading]} {
-    if {![string match "*unconstrained endpoint*" $heading]} {
-      puts "ci_checks: FAIL, $heading"
-      incr failures
-    }
+    puts "ci_checks: FAIL, $heading"
+    incr failures
   } elseif {[regexp {^\s+(\S+)$} $line -> item]} {
-    if {[string match "*unconstrained endpoint*" $heading] && [string match */SCD $item]} {
-      incr scan_inputs
-    } else {
-      puts "ci_checks: FAIL, $heading $item"
-      incr failures
-    }
+    puts "ci_checks: FAIL, $heading $item"
+    incr failures
   } elseif {[string trim $line] ne ""} {
     puts "ci_checks: FAIL, unread line from check_setup: $line"
     incr failures
   }
 }
 close $stream
-puts "ci_checks: $scan_inputs scan inputs (SCD) wait for chain stitching and are not counted"
+puts "ci_checks: check_setup done"
 
 # Connect every supply pin to a supply net of its kind
 set block [ord::get_db_block]

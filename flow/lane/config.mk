@@ -14,7 +14,8 @@ LANE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export VERILOG_FILES ?= $(sort $(wildcard $(LANE_REPO)/rtl/common/*.sv)) $(sort $(wildcard $(LANE_REPO)/rtl/lane/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export LANE_FUNC_SDC = $(LANE_REPO)/constraints/gpc_lane.func.sdc
-export SDC_FILE = $(LANE_FLOW)/flow.sdc
+export LANE_FLOW_SDC = $(LANE_FLOW)/flow.sdc
+export SDC_FILE = $(LANE_FLOW_SDC)
 
 # Macro views, every corner
 export ADDITIONAL_LEFS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
@@ -66,5 +67,27 @@ export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(LANE_FLOW)/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.03
+# Sign-off times the fast corner with 12% less capacitance than the flow, and read 18 ps less hold slack at the
+# lane's inputs than the 0.05 ns margin left
+export HOLD_SLACK_MARGIN = 0.10
 export TNS_END_PERCENT = 100
+
+# Scan chains, stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 binds the clock nets too. Buffers 200 um apart took 0.24 ns off the insertion
+# that 100 um gave, with the same skew.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
+
+# Global routing
+# The hook repairs antennas with a margin, in place of the stock pass, after a second slew repair
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/post_global_route.tcl
+
+# Fill after detailed routing, with plain filler cells, since decap cells break Metal1 spacing next to some
+# cells. Filling ahead of routing left no room for the diodes of the router's own antenna repair.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

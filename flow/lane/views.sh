@@ -4,7 +4,8 @@ set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 work=${LANE_WORK:-$repo/build/gpc_lane}
-database=${1:-3_place.odb}
+database=${1:-6_final.odb}
+results=$work/results/ihp-sg13g2/gpc_lane/base
 : "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}"
 mkdir -p "$work/views"
 
@@ -16,4 +17,10 @@ for corner in slow typ fast; do
       FLOW_HOME="$FLOW_HOME" WORK_HOME="$work" run RUN_SCRIPT="$repo/flow/lane/views.tcl" \
       RUN_LOG_NAME_STEM="views_$corner"
 done
+
+# Take the layout that goes with a routed database
+if [[ $database == 6_final.odb ]]; then
+  cp "$results/6_final.gds" "$work/views/gpc_lane.gds"
+  echo "lane views: copied 6_final.gds"
+fi
 ls -l "$work/views"

@@ -11,27 +11,117 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(VIEW_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Tell a routed database from a placed one
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 # Read the functional constraints without drivers, and with the test controls free so that the view holds the
 # scan and reset bypass arcs too. Leave the derates to the top, which applies its own to the lane's arcs.
 set ::timing_view 1
 set ::test_controls_free 1
+set ::clock_tree_built $routed
 read_sdc $::env(LANE_FUNC_SDC)
 unset_timing_derate
 
-# Take parasitics from the extracted layout where there is one, else from placement
-set spef [file rootname $::env(RESULTS_DIR)/$::env(VIEW_DATABASE)].spef
-if {[file exists $spef]} {
+# Extract a routed layout at the corner's RC. The flow's rules are nominal, and the slow and fast corners
+# take about 11% more and less.
+if {$routed} {
+  set factor [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  set spef $::env(RESULTS_DIR)/views_$corner.spef
+  write_spef $spef
   read_spef $spef
   set_propagated_clock [all_clocks]
+  puts "views: $corner parasitics extracted, scaled by $factor"
 } else {
   estimate_parasitics -placement
+  puts "views: $corner parasitics estimated from placement"
 }
 set_clock_latency -source 0 [all_clocks]
 
-# Write the views
+# Write the timing view
 write_timing_model -library_name gpc_lane_$corner -cell_name gpc_lane $views/gpc_lane_$corner.lib
 puts "views: wrote $views/gpc_lane_$corner.lib"
+
+# Read the antenna areas of every cell pin from the LEFs
+proc antenna_areas {files} {
+  set areas [dict create]
+  foreach file $files {
+    set stream [open $file]
+    set macro ""
+    set pin ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {[regexp {^\s*(ANTENNAGATEAREA|ANTENNADIFFAREA)\s+([0-9.eE+-]+)} $line -> kind value]} {
+        if {$macro ne "" && $pin ne "" && ![dict exists $areas $macro/$pin $kind]} {
+          dict set areas $macro/$pin $kind $value
+        }
+      }
+    }
+    close $stream
+  }
+  return $areas
+}
+
+# Write the abstract, giving each lane input the gate area behind it and each output the diffusion of its
+# driver, since the abstract carries no antenna values and the top must protect its wires into the lane
+proc write_lane_abstract {block lef} {
+  set areas [antenna_areas [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]]
+  set pin_antenna [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set kind [expr {[$bterm getIoType] eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
+    set total 0.0
+    foreach iterm [$net getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      set wanted [expr {$kind eq "ANTENNAGATEAREA" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$wanted && [dict exists $areas $key $kind]} {
+        set total [expr {$total + [dict get $areas $key $kind]}]
+      }
+    }
+    if {$total > 0} {
+      dict set pin_antenna [$bterm getName] [format "    %s%s %.4f ;" \
+        [expr {$kind eq "ANTENNAGATEAREA" ? "ANTENNAMODEL OXIDE1 ;\n    " : ""}] $kind $total]
+    }
+  }
+
+  # Add the antenna values after each pin's USE statement
+  write_abstract_lef -bloat_occupied_layers $lef
+  set stream [open $lef]
+  set text [split [read $stream] "\n"]
+  close $stream
+  set stream [open $lef w]
+  set pin ""
+  set added 0
+  foreach line $text {
+    puts $stream $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s*USE\s+SIGNAL} $line] && [dict exists $pin_antenna $pin]} {
+      puts $stream [dict get $pin_antenna $pin]
+      incr added
+    }
+  }
+  close $stream
+  puts "views: wrote $lef, antenna values on $added of [dict size $pin_antenna] pins"
+  if {$added != [dict size $pin_antenna]} {
+    error "views: [expr {[dict size $pin_antenna] - $added}] pins of the abstract lack antenna values"
+  }
+}
+
+# Write the layout view with the slow corner
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/gpc_lane.lef
-  puts "views: wrote $views/gpc_lane.lef"
+  write_lane_abstract $block $views/gpc_lane.lef
 }
