@@ -68,8 +68,10 @@ Open (signoff/pending lists the sign-off items):
   scale of 2.0, the line cache's burst count under fetch contention, a stale row slot in lane 3,
   the arbiter's rotation and a lane clock enable in a restart sequence. The first three need new
   model cases; the last two show only inside the design.
-- Project scripts still to write: scan shift through every chain, flat timing across the levels,
-  clk_px insertion and skew, clock-tree slew and TopMetal2 spacing.
+- Scan chains are stitched in the lane only (four chains of 831 flops, shifted clean by
+  `scripts/scan_shift.py` in CI); the top's own chains and lockup latches are not stitched yet.
+- Project scripts still to write: flat timing across the levels, clk_px insertion and skew,
+  clock-tree slew and TopMetal2 spacing.
 
 Tools the project needs beyond OpenROAD-flow-scripts: the `signoff` command, which is the project's
 sign-off, and Icarus Verilog 13 for the four-state check.
@@ -83,7 +85,7 @@ from the committed files into `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference model check, four-state reset check, testbench and mutants, lane flow through placement with its checks, early constraint checks of both levels |
+| `make ci` | The test command: reference model check, four-state reset check, testbench and mutants, lane flow through placement with its constraint, scan shift and floorplan checks, early constraint checks of both levels |
 | `make model` | Reference model self-test and a check that the generated cases are current |
 | `make bench` | The testbench on RTL at both levels |
 | `make lane-place`, `make top-place` | Each level through placement |
