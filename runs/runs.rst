@@ -69,3 +69,13 @@ cell area without the SRAMs and lanes.
      - not run
      - 799,267
      - gpc_top_place.rst
+   * - lane-route-4
+     - 2a6b443
+     - 6_final, whole sign-off run
+     - +0.758 (extracted)
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 390,092
+     - gpc_lane_route.rst

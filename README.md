@@ -30,11 +30,13 @@ parasitics; sign-off figures need the routed design and are open.
 | Lane utilization | 52% | 46.7% at placement, 52.0% projected after the tree and repair | lane-place-1, d9c3037 |
 | Outline | about 1.6:1 | 3,744.96 x 2,358.72 um, 1.59:1 | top-place-3, 780e50f |
 | Channel between lanes | at most 30 um | 29.76 um | check_floorplan, top-place-3, 780e50f |
-| Setup at sign-off, hold at slow and fast | met, with OCV | not measured (not routed) | open |
-| clk_px insertion | at most 5.1 ns | not measured (no tree at the top) | open |
-| clk_px skew across top and lanes | at most 0.7 ns | not measured | open |
+| Lane sign-off (whole run) | SIGNOFF PASS | every check passes but record (no recorded row yet) | lane-route-4, 2a6b443 |
+| Lane setup and hold at sign-off | met, with OCV | setup +0.758 ns slow, hold +0.137 ns slow and +0.025 ns fast | lane-route-4, 2a6b443 |
+| Top setup and hold at sign-off | met, with OCV | not measured (not routed) | open |
+| clk_px insertion | at most 5.1 ns | lane tree alone 1.508 to 1.798 ns at slow (budget 2.0 ns); top not built | lane-route-4, 2a6b443 |
+| clk_px skew across top and lanes | at most 0.7 ns | lane alone 0.289 ns slow, 0.103 ns fast; top not built | lane-route-4, 2a6b443 |
 | Recovery and removal | met in every domain and mode | not measured | open |
-| Static IR drop | 3% per rail, 1.5% per level | not measured | open |
+| Static IR drop | 3% per rail, 1.5% per level | lane 0.059% at 13.36 mW; top not measured | lane-route-4, 2a6b443 |
 | Top global route overflow | 0 | 8,955 (probe at placement) | top-place-3, 780e50f |
 
 
@@ -57,8 +59,11 @@ Closed:
 
 Open (signoff/pending lists the sign-off items):
 
-- The design is not routed at the top and has not had a whole `signoff run`; clock trees, routing,
-  GDS and the hand-off views of the top are the next work. The lane's back end is in progress.
+- The lane is routed to GDS with its views, and its whole sign-off run (lane-route-4) passes every
+  check but `record`, which needs a run with `--record`. The top is not routed and has not had a
+  whole `signoff run`; its clock tree, routing, GDS and hand-off views are the next work.
+- The lane's skew is 0.289 ns at the slow corner after routing, most of the 0.4 ns spread that the
+  plan shares between the top and the lanes.
 - The top's global route probe overflows by 8,955 at placement (top-place-3): the top holds about 37,500
   cells against the planned 15,000 (the rasterizer alone is about 9,800), and the hub logic crosses
   the SRAM columns.
