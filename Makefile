@@ -14,7 +14,7 @@ ORFS_TOP := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK)
 
 .PHONY: all model xcheck bench mutants lane-place lane-place-views top-place early floorplan ci \
-        lane-final lane-views top-final views signoff signoff-lane signoff-top clean
+        lane-final lane-views top-final views handoff signoff signoff-lane signoff-top project-checks clean
 
 all: signoff
 
@@ -67,6 +67,8 @@ ci: model xcheck mutants
 	  --out build/signoff/early_lane
 	$(ORFS_TOP) synth
 	signoff run signoff/gpc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
+	signoff run signoff/gpc_lane.toml --only lock,design,coverage --out build/signoff/coverage_lane
+	signoff run signoff/gpc_top.toml --only lock,design,coverage --out build/signoff/coverage_top
 
 # Lane to GDS and its views, then the top
 lane-final:
@@ -74,11 +76,16 @@ lane-final:
 
 lane-views: lane-final
 	flow/lane/views.sh 6_final.odb
+	flow/lane/clock_report.sh 6_final.odb > $(LANE_WORK)/clock_report_final.txt
 
 top-final: lane-views
 	$(ORFS_TOP) finish
 
-views: top-final
+views: top-final handoff
+
+# Hand-off views of the top: GDS, LEF, Liberty and SPEF per corner, netlist and constraints
+handoff: top-final
+	flow/top/handoff.sh
 
 # Full sign-off of both levels, lane first
 signoff-lane: lane-views
@@ -87,7 +94,12 @@ signoff-lane: lane-views
 signoff-top: top-final signoff-lane
 	signoff run signoff/gpc_top.toml --out build/signoff/gpc_top
 
-signoff: signoff-top
+# The project's own checks beside sign-off: flat timing with clock insertion, skew and recovery and
+# removal, TopMetal2 spacing and lane utilization
+project-checks: signoff-top
+	scripts/project_checks.sh
+
+signoff: signoff-top project-checks
 
 clean:
-	rm -rf build/gpc_lane build/gpc_top build/signoff
+	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/scripts

@@ -102,3 +102,12 @@ set_false_path -hold -from [get_clocks clk_msk] -to [get_clocks clk_px]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_px] -to [get_clocks clk_msk]
 # Asynchronous clocks: the Gray read pointer and the px reset release have no hold relation to clk_msk.
 set_false_path -hold -from [get_clocks clk_px] -to [get_clocks clk_msk]
+
+# Scan chain hops between asynchronous clocks
+# With scan_en held low a scan flop loads D and never SCD, so the lockup latches that pass a chain from the clk_imu
+# flops to the clk_msk flops and from the clk_msk flops to the clk_cfg flops carry nothing in this mode. The latches
+# exist only once the chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_false_path -from $lockups -to [get_clocks {clk_msk clk_cfg}]
+}

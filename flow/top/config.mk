@@ -59,12 +59,52 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
+# Reports
+# The stage reports time every clock pair, and clk_msk against clk_cfg has no common period; the hooks print
+# what each stage needs
+export SKIP_REPORT_METRICS = 1
+
 # Placement
 # The hub packs most of the logic round the middle SRAM pair, and a density of 0.6 overflowed its routing there.
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
 export TNS_END_PERCENT = 100
 
+# Scan chains of the top's own flops, stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# Clock tree
+# The project's own trunk runs clk_px from the west pin to the hub in buffers 450 um apart; the tree builder
+# then builds only the top's tree and the three test clock muxes' trees, and the hook after it balances each
+# to the lanes' mean flop arrival. The kit's fanout limit of 8 binds the clock nets too.
+export LANE_FLOW = $(REPO)/flow/lane
+export LANE_CLOCK_REPORT ?= $(REPO)/build/gpc_lane/clock_report_final.txt
+export TOP_FLOW_SDC = $(TOP_FLOW)/flow.sdc
+export CLOCK_TRUNK_STEP = 450
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.10
+
 # Routing
+# The specification keeps the top's signals at Metal5 and below, with TopMetal1 and TopMetal2 for supply only.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Global routing
+# Most of the probe's overflow lies in cells over the SRAMs, which have no capacity on their blocked layers,
+# next to the SRAMs' pins: global routing goes on past it, and detailed routing judges
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -verbose
+# The hook repairs antennas with a margin, in place of the stock pass, after a second slew repair
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/post_global_route.tcl
+
+# Detailed routing, bounded so that a run with leftover violations still ends
+export DETAILED_ROUTE_END_ITERATION = 12
+
+# Fill after detailed routing, with plain filler cells and no decap cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -20,8 +20,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 straps across the macros' upright Metal4 supply pins, up to TopMetal1
+# Metal5 is the only signal layer across the SRAM columns. Straps 30.24 um apart, with their via arrays
+# onto every Metal4 pin, doubled the global route probe's overflow over the macros, so they stand three to
+# a macro.
 define_pdn_grid -macro -name sram -cells RM_IHPSG13_1P_512x64_c2_bm_bist -halo {5 5}
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 30.24 -offset 5.04
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 60.48 -offset 5.04
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

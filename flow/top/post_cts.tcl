@@ -1,0 +1,169 @@
+# Clock balancing and timing repair on the built tree
+
+source $::env(LANE_FLOW)/balance_leaves.tcl
+set_propagated_clock [all_clocks]
+split_clock_fanout 8
+detailed_placement
+estimate_parasitics -placement
+
+# Read the lanes' mean flop insertion at the slow corner from the lane's own clock report
+set stream [open $::env(LANE_CLOCK_REPORT)]
+set lane_insertion ""
+set corner ""
+while {[gets $stream line] >= 0} {
+  regexp {^clock report: (\w+) corner} $line -> corner
+  if {$corner eq "slow" && [regexp {^clock report: flop +\d+ sinks, insertion min [0-9.]+ mean ([0-9.]+)} $line -> mean]} {
+    set lane_insertion $mean
+  }
+}
+close $stream
+if {$lane_insertion eq ""} {
+  error "clock balance: no slow-corner flop insertion in $::env(LANE_CLOCK_REPORT)"
+}
+
+# Late arrival of a pin from its clock's pin. The flow loads both corners, so only the late edge, which is the
+# slow corner's, is read here.
+proc clock_origin {port} {
+  set origin 1e9
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set origin [expr {min($origin, [get_property $pin arrival_max_rise])}]
+  }
+  return $origin
+}
+
+proc mean_arrival {pins origin} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise] - $origin}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Sort the clock sinks of the top by clock
+set px_origin [clock_origin clk_px]
+set lane_pins {}
+set sram_pins {}
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {$master eq "gpc_lane"} {
+    continue
+  }
+  if {[string match RM_IHPSG13_* $master]} {
+    lappend sram_pins $pin
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "clock balance: [get_full_name $pin] has clocks [lmap clock $clocks {get_name $clock}]"
+  }
+  dict lappend sinks [get_name $clocks] $pin
+}
+foreach lane [get_cells -filter "ref_name == gpc_lane" *] {
+  lappend lane_pins [get_pins [get_full_name $lane]/clk_px]
+}
+if {[llength $lane_pins] != 4 || [llength $sram_pins] != 10} {
+  error "clock balance: found [llength $lane_pins] lane clock pins and [llength $sram_pins] raster SRAM clock pins"
+}
+
+# The lanes' flops are the reference: their pin arrival plus their own tree
+set target [expr {[mean_arrival $lane_pins $px_origin] + $lane_insertion}]
+puts [format "clock balance: lane pins at %.3f ns, lane flops at %.3f ns (lane tree %.3f ns)" \
+  [mean_arrival $lane_pins $px_origin] $target $lane_insertion]
+
+# Report the trunk stage by stage
+foreach pin [get_pins clk_px_trunk_*/X] {
+  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
+    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
+}
+
+# Delay a group's clock in front of one pin until its mean reaches the target. Each new delay cell starts as
+# the largest and steps down to a smaller one, by a swap of its master, while it overshoots by more than half.
+set ::delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set ::delays_added 0
+proc delay_to {name front pins origin target} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  while {[mean_arrival $pins $origin] < $target} {
+    set before [mean_arrival $pins $origin]
+    set box [[sta::sta_to_db_pin $front] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [list $front] -location [list $x $y] \
+      -buffer_name clock_delay_$::delays_added -net_name clock_delay_net_$::delays_added
+    incr ::delays_added
+    set driver [get_pins -of_objects [get_nets -of_objects $front] -filter "direction == output"]
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    estimate_parasitics -placement
+    foreach smaller [lrange $::delay_cells 1 end] {
+      set after [mean_arrival $pins $origin]
+      if {$after <= $target + ($after - $before) / 2.0} {
+        break
+      }
+      $cell swapMaster [[ord::get_db] findMaster $smaller]
+      estimate_parasitics -placement
+    }
+    if {[mean_arrival $pins $origin] > $target} {
+      break
+    }
+  }
+  puts [format "clock balance: %s at %.3f ns for %.3f ns" $name [mean_arrival $pins $origin] $target]
+}
+
+# Bring the top's clk_px flops, latches and SRAMs to the lanes' mean in front of their root buffer
+set top_pins [concat [dict get $sinks clk_px] $sram_pins]
+set top_root [get_pins clk_px_top_root/A]
+delay_to "top clk_px sinks" $top_root $top_pins $px_origin $target
+
+# Delay the lanes instead where the top's tree alone is later than their flops
+set top_mean [mean_arrival $top_pins $px_origin]
+if {$top_mean > $target + 0.05} {
+  foreach pin $lane_pins {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    delay_to "lane [get_full_name $pin]" [get_pins [get_full_name $gate]/CLK] [list $pin] $px_origin \
+      [expr {$top_mean - $lane_insertion}]
+  }
+  set target $top_mean
+}
+
+# Bring clk_cfg to the same mean, and the clk_imu and clk_msk flops too, which clk_px reaches through the
+# same muxes in shift mode. The delay sits after each test clock mux, so both modes see it.
+foreach clock {clk_cfg clk_imu clk_msk} {
+  set pins [dict get $sinks $clock]
+  set mux [get_cells *[string range $clock 4 end]_clock_mux*]
+  set mux_out [get_pins -of_objects $mux -filter "direction == output"]
+  set fronts [get_pins -of_objects [get_nets -of_objects $mux_out] -filter "direction == input"]
+  if {[llength $fronts] != 1} {
+    error "clock balance: the $clock mux drives [llength $fronts] pins, not one tree root"
+  }
+  delay_to "$clock sinks" $fronts $pins [clock_origin $clock] $target
+}
+
+# Clock each raster SRAM no earlier than the mean
+foreach pin $sram_pins {
+  delay_to "SRAM [get_full_name $pin]" $pin [list $pin] $px_origin $target
+}
+puts "clock balance: $::delays_added delay cells added"
+detailed_placement
+global_connect
+
+# Read the constraints again, so that port delays count from the registers' mean clock arrival
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+
+# Repair setup and hold, scan paths included, and legalize the new cells
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,289 @@
+# Scan chain stitching of the top's own flops, by clock branch and location
+#
+# The top's chains run from scan_in[16 + k] to scan_out[16 + k]; the lower scan ports belong to the lanes'
+# chains and are wired in the RTL. Each chain takes one clock branch after another, the small domains first,
+# and where it passes from one branch to the next a lockup latch (sg13g2_dllrq_1, open while the launching
+# branch's clock is low) holds the bit for half a cycle, so that the two branches may be skewed in shift.
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set first_port 16
+set chains 8
+for {set k 0} {$k < $chains} {incr k} {
+  foreach name [list "scan_in\[[expr {$first_port + $k}]\]" "scan_out\[[expr {$first_port + $k}]\]"] {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "scan stitch: no port $name"
+    }
+  }
+}
+
+# The port or clock mux output at the root of a flop's clock, through clock gates only
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "scan stitch: [$inst getName] has no clock"
+  }
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "scan stitch: the clock of [$inst getName] has no driver"
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[string match sg13g2_mux2_* $master] && [string match *clock_mux* [$driver_inst getName]]} {
+      return [list [$driver_inst getName] $net]
+    }
+    if {$master ne "sg13g2_slgcp_1"} {
+      error "scan stitch: [$inst getName] is clocked through [$driver_inst getName] ($master)"
+    }
+    set net [[$driver_inst findITerm CLK] getNet]
+  }
+  return [list [[lindex [$net getBTerms] 0] getName] $net]
+}
+
+# Collect the top's scan flops by branch
+set branch_flops [dict create]
+set branch_net [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  lassign [clock_branch $inst] branch net
+  dict lappend branch_flops $branch $inst
+  dict set branch_net $branch $net
+  incr flop_count
+}
+dict for {branch flops} $branch_flops {
+  puts "scan stitch: [llength $flops] scan flops on the $branch branch"
+}
+if {![dict exists $branch_flops clk_px]} {
+  error "scan stitch: no scan flop on the clk_px branch"
+}
+
+# Keep each synchronizer's first stage directly ahead of its second, so that no chain ends on a first stage
+# and its output feeds nothing but the second stage
+set flop_set [dict create]
+dict for {branch flops} $branch_flops {
+  foreach inst $flops {
+    dict set flop_set $inst $branch
+  }
+}
+set following [dict create]
+dict for {branch flops} $branch_flops {
+  foreach inst $flops {
+    if {![string match *stage1* [$inst getName]]} {
+      continue
+    }
+    set next ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [dict exists $flop_set [$iterm getInst]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      error "scan stitch: synchronizer stage [$inst getName] drives no second stage"
+    }
+    if {[dict get $flop_set $next] ne $branch} {
+      error "scan stitch: [$next getName] follows [$inst getName] on another clock branch"
+    }
+    dict set following $inst $next
+  }
+}
+puts "scan stitch: [dict size $following] synchronizer pairs kept together"
+
+# Order one branch's flops in upright columns, up one and down the next, as pairs where a synchronizer is
+proc branch_order {flops following} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set seconds [dict values $following]
+  set units {}
+  set x_low 1e12
+  set x_high -1e12
+  set y_low 1e12
+  set y_high -1e12
+  foreach inst $flops {
+    if {[lsearch -exact $seconds $inst] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($micron)}]
+    set y [expr {$y / double($micron)}]
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+    set members [list $inst]
+    if {[dict exists $following $inst]} {
+      lappend members [dict get $following $inst]
+    }
+    lappend units [list $x $y $members]
+  }
+  set spacing [expr {sqrt(max(1.0, $x_high - $x_low) * max(1.0, $y_high - $y_low) / max(1, [llength $units]))}]
+  set width [expr {max(2.0, 4.0 * $spacing)}]
+  set keyed {}
+  foreach unit $units {
+    set column [expr {int(([lindex $unit 0] - $x_low) / $width)}]
+    set height [lindex $unit 1]
+    if {$column % 2} {
+      set height [expr {-$height}]
+    }
+    lappend keyed [list $column $height [lindex $unit 2]]
+  }
+  set order {}
+  foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $unit 2]
+  }
+  return $order
+}
+
+# Line up the branches, the small ones first, and cut the line into chains of equal length, never between
+# the two stages of a synchronizer
+set sized {}
+dict for {branch flops} $branch_flops {
+  lappend sized [list $branch [llength $flops]]
+}
+set branches [lmap entry [lsort -integer -index 1 $sized] {lindex $entry 0}]
+set line {}
+foreach branch $branches {
+  foreach members [branch_order [dict get $branch_flops $branch] $following] {
+    lappend line [list $branch $members]
+  }
+}
+set target [expr {double($flop_count) / $chains}]
+set cut {}
+set chain {}
+set count 0
+foreach unit $line {
+  lappend chain $unit
+  incr count [llength [lindex $unit 1]]
+  if {$count >= $target * ([llength $cut] + 1) && [llength $cut] < $chains - 1} {
+    lappend cut $chain
+    set chain {}
+  }
+}
+lappend cut $chain
+
+# Take the buffer that buffer_ports chose for the other inputs
+set port_buffer ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "A"} {
+    set port_buffer [[$iterm getInst] getMaster]
+  }
+}
+if {$port_buffer eq ""} {
+  error "scan stitch: scan_en has no port buffer to copy"
+}
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+if {$latch_master eq "NULL" || $tie_master eq "NULL"} {
+  error "scan stitch: sg13g2_dllrq_1 or sg13g2_tiehi not in the library"
+}
+
+# Place a new cell at a point of the core
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc add_port_buffer {block master name bterm input output} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  set box [$bterm getBBox]
+  place_near $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A lockup latch from one branch's last flop to the next branch's first
+proc add_lockup {block latch_master tie_master name data clock} {
+  set latch [odb::dbInst_create $block $latch_master $name]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_reset_n]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm GATE_N] connect $clock
+  [$latch findITerm D] connect $data
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      place_near $latch $x $y
+      place_near $tie $x $y
+    }
+  }
+  return $output
+}
+
+# Stitch each chain from its scan_in buffer to its scan_out buffer, dropping the tie cell that held the output
+set latches 0
+for {set k 0} {$k < $chains} {incr k} {
+  set port [expr {$first_port + $k}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  set input [$scan_in getNet]
+  if {$input eq "NULL"} {
+    set input [odb::dbNet_create $block "scan_in_$port"]
+    $scan_in connect $input
+  }
+  set previous [odb::dbNet_create $block "scan_chain${port}_in"]
+  add_port_buffer $block $port_buffer "scan_in${port}_buffer" $scan_in $input $previous
+  set previous_branch clk_px
+  set flops 0
+  set branch_list {}
+  foreach unit [lindex $cut $k] {
+    lassign $unit branch members
+    if {$branch ne $previous_branch && $flops > 0} {
+      set previous [add_lockup $block $latch_master $tie_master "scan_lockup_${port}_$latches" $previous \
+        [dict get $branch_net $previous_branch]]
+      incr latches
+    }
+    if {$flops == 0 || $branch ne $previous_branch} {
+      lappend branch_list $branch
+    }
+    set previous_branch $branch
+    foreach inst $members {
+      set scan_data [$inst findITerm SCD]
+      if {[$scan_data getNet] ne "NULL"} {
+        $scan_data disconnect
+      }
+      $scan_data connect $previous
+      set previous [[$inst findITerm Q] getNet]
+      incr flops
+    }
+  }
+
+  # Free the output from its tie cell
+  set output [$scan_out getNet]
+  if {$output ne "NULL"} {
+    $scan_out disconnect
+    foreach iterm [$output getITerms] {
+      set tie [$iterm getInst]
+      if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        error "scan stitch: [$scan_out getName] is driven by [$tie getName], not a tie cell"
+      }
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set output [odb::dbNet_create $block "scan_out_$port"]
+  $scan_out connect $output
+  add_port_buffer $block $port_buffer "scan_out${port}_buffer" $scan_out $previous $output
+  puts "scan stitch: chain $port has $flops flops over [join $branch_list {, }]"
+}
+puts "scan stitch: [expr {$flop_count}] flops in $chains chains, $latches lockup latches"
+
+global_connect

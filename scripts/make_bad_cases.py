@@ -1,0 +1,123 @@
+# Bad inputs for the project's own checks
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from tm2_spacing import drawing_layer  # noqa: E402
+
+BAR_LENGTH_UM = 60.0
+
+
+def progress(text):
+    print(f"make_bad_cases: {text}", flush=True)
+
+
+def write_bars(path, layer_map, width_um, gap_um):
+    """Write two TopMetal2 bars side by side."""
+    layer, datatype = drawing_layer(layer_map)
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("tm2_bars")
+    index = layout.layer(layer, datatype)
+    scale = 1 / layout.dbu
+    width = round(width_um * scale)
+    length = round(BAR_LENGTH_UM * scale)
+    gap = round(gap_um * scale)
+    cell.shapes(index).insert(db.Box(0, 0, width, length))
+    cell.shapes(index).insert(db.Box(width + gap, 0, 2 * width + gap, length))
+    layout.write(path)
+    progress(f"wrote {path}: two {width_um:g} um bars, {gap_um:g} um apart over {BAR_LENGTH_UM:g} um")
+
+
+def write_short_period(path, source):
+    """Copy the functional constraints with clk_px at half its period."""
+    with open(source) as text:
+        constraints = text.read()
+    pattern = r"(create_clock -name clk_px -period )([0-9.]+)"
+    match = re.search(pattern, constraints)
+    if match is None:
+        sys.exit(f"make_bad_cases: {source} has no clk_px period to change")
+    period = float(match.group(2)) / 2
+    constraints = re.sub(pattern, lambda found: f"{found.group(1)}{period:g}", constraints, count=1)
+    with open(path, "w") as text:
+        text.write(constraints)
+    progress(f"wrote {path}: clk_px at {period:g} ns")
+
+
+def write_clock_slew_limit(path, source):
+    """Copy the functional constraints with a slew limit on clock paths added."""
+    with open(source) as text:
+        constraints = text.read()
+    with open(path, "w") as text:
+        text.write(constraints)
+        text.write("\nset_max_transition 0.5 -clock_path [all_clocks]\n")
+    progress(f"wrote {path}: a 0.5 ns slew limit on clock paths")
+
+
+def write_foreign_parasitics(path, source):
+    """Copy the lane's parasitics with one net renamed to a name that the netlist lacks."""
+    with open(source) as text:
+        lines = text.readlines()
+    for number, line in enumerate(lines):
+        if re.match(r"^\*1 \S+$", line):
+            lines[number] = "*1 no_such_net\n"
+            break
+    else:
+        sys.exit(f"make_bad_cases: {source} has no first name map entry")
+    with open(path, "w") as text:
+        text.writelines(lines)
+    progress(f"wrote {path}: first net renamed to no_such_net")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bad inputs that the project's checks must reject.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "scripts", "cases"))
+    parser.add_argument("--layer-map", default=os.path.join(
+        os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.map"))
+    parser.add_argument("--lane-parasitics", default=os.path.join(
+        ROOT, "build", "signoff", "gpc_lane", "parasitics", "slow_1p08V_125C.spef"))
+    arguments = parser.parse_args()
+
+    # Write wide TopMetal2 bars too close, and two passing pairs, at the space and too narrow for the rule
+    os.makedirs(arguments.out, exist_ok=True)
+    write_bars(os.path.join(arguments.out, "tm2_close_bars.gds"), arguments.layer_map, 10.0, 4.0)
+    write_bars(os.path.join(arguments.out, "tm2_spaced_bars.gds"), arguments.layer_map, 10.0, 5.0)
+    write_bars(os.path.join(arguments.out, "tm2_narrow_bars.gds"), arguments.layer_map, 5.0, 4.0)
+
+    # Write a lane database that cannot be read
+    corrupt = os.path.join(arguments.out, "lane_corrupt")
+    os.makedirs(corrupt, exist_ok=True)
+    for name in ("3_place.odb", "6_final.odb"):
+        with open(os.path.join(corrupt, name), "w") as text:
+            text.write("not an OpenROAD database\n")
+    progress(f"wrote {corrupt}: two databases that cannot be read")
+
+    # Write constraints that the design cannot meet
+    functional = os.path.join(ROOT, "constraints", "gpc_top.func.sdc")
+    constraints = os.path.join(arguments.out, "constraints")
+    os.makedirs(constraints, exist_ok=True)
+    write_short_period(os.path.join(constraints, "gpc_top.func.sdc"), functional)
+
+    # Write constraints that limit the clock-path slew
+    limited = os.path.join(arguments.out, "constraints_clock_slew")
+    os.makedirs(limited, exist_ok=True)
+    write_clock_slew_limit(os.path.join(limited, "gpc_top.func.sdc"), functional)
+
+    # Write lane parasitics that name a missing net
+    if os.path.isfile(arguments.lane_parasitics):
+        foreign = os.path.join(arguments.out, "parasitics_foreign")
+        os.makedirs(foreign, exist_ok=True)
+        write_foreign_parasitics(os.path.join(foreign, os.path.basename(arguments.lane_parasitics)),
+                                 arguments.lane_parasitics)
+    else:
+        progress(f"no {arguments.lane_parasitics}, so no foreign parasitics case")
+
+
+if __name__ == "__main__":
+    main()
