@@ -271,6 +271,42 @@ divided by 0.52. About 5,000 scan flops of 63.5 um2 and 10,000 other cells of ab
 core is about 1.43 to 1.46 mm2 plus its margin. The outline is recomputed from the placed lane's
 area at RTL freeze.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit f960fcf, the last commit that changed rtl/. Later RTL changes need a
+reason from a report, a review finding or a failing test, and CI runs the coverage check of both
+levels from the freeze on.
+
+The outline follows from the placed lane of lane-place-1. Its standard cells take 324,819 um2 and its
+two SRAMs 246,370 um2. The clock tree and its repair add about 20% to the cell area (the lane's first
+tree added 14% in buffers and its hold repair 6%), so the lane's core at 52% utilization is
+(1.20 x 324,819 + 246,370) / 0.52 = 1,223,371 um2. The core is 665.28 um high, so that the die stays
+near 1.6:1 around the 990.36 um spine, and so about 1,839 um wide, 1,837.92 um on the 0.48 um site
+grid. With its margins the lane is 1,847.52 x 672.84 um. The
+routed lane (lane-route-4) came to 390,092 um2 of cells, 52.1% of that core.
+
+The die is two lanes and a 29.76 um channel wide, and two lanes and the spine high, with a margin of
+10.08 um at the west and east and 11.34 um at the south and north edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Lane
+     - 1,847.52
+     - 672.84
+     - 1.243
+   * - Die
+     - 3,744.96
+     - 2,358.72
+     - 8.833
+
+The die is 1.59:1. Its area, 8,833,312 um2, is the outline goal for die_area_um2.
+
 The SRAMs' pins are all on their bottom edge on Metal2, and Metal3 is blocked over each macro, so
 every SRAM is placed R0 or MX with its pins facing a logic band. The spine holds the raster SRAMs in
 three columns of 4, 4 and 2, each column a stack of face-to-face pairs sharing a band of about 90 um

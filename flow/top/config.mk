@@ -98,7 +98,8 @@ export MAX_ROUTING_LAYER = Metal5
 # Global routing
 # Most of the probe's overflow lies in cells over the SRAMs, which have no capacity on their blocked layers,
 # next to the SRAMs' pins: global routing goes on past it, and detailed routing judges
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -verbose
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 15 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # The hook repairs antennas with a margin, in place of the stock pass, after a second slew repair
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/post_global_route.tcl
