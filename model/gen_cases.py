@@ -89,6 +89,25 @@ SCENES = {
             NONE, NONE, NONE,
         ],
     },
+    "scene_fetch": {
+        "regs": {
+            "HORIZON": 16,
+            "PITCH_GAIN": 256,
+            "K_Y": 0,
+            "Y_OFFSET": -8,
+            "K_X": 65535,
+            "X_CENTER": 131071,
+        },
+        "pitch": 0,
+        "descriptors": [
+            (20, 0, 1, 0, 90, 2),
+            (150, 1, 2, 0, 60, 3),
+            (262, 0, 3, 16, 20, 10),
+            (300, 2, 1, 32, 30, 1),
+            (120, 1, 1, 0, 8, 1),
+            NONE, NONE, NONE, NONE, NONE, NONE, NONE, NONE, NONE, NONE, NONE,
+        ],
+    },
 }
 
 MAP_SEEDS = {"map_a": 0x5EED0A, "map_b": 0x5EED0B}
@@ -96,6 +115,7 @@ SCENE_MAPS = {
     "scene_main": ("map_a", "map_b", "map_full"),
     "scene_dense": ("map_a", "map_b"),
     "scene_horizon": ("map_a", "map_b"),
+    "scene_fetch": ("map_b",),
 }
 
 
@@ -187,6 +207,10 @@ The scenes are these:
   all blank rows and lane 1 partly. SY saturates on the first row below the horizon and SCALE
   on the first hundred, and X_CENTER is shifted so that part of each row falls outside
   the raster.
+* ``scene_fetch`` sets K_Y to 0 and K_X to its maximum, so every mirror row reads raster rows 0
+  and 1 at SCALE 2.0, and X_CENTER at its maximum brings mirrors 320 to 479 onto the raster. The
+  horizon blanks mirror row 0 alone, so lane 0 fetches for its row 1 while the other lanes fetch
+  for their first rows. Raster row 0 is the first top row of every lane.
 """
     (folder / "README.rst").write_text(text)
 

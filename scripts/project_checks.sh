@@ -69,6 +69,7 @@ else
   results+=("PASS  clock_slew (the constraints set no clock-path slew limit)")
 fi
 
+run scan_shift_top "scan_shift: PASS" 3600 python3 scripts/scan_shift.py top --work "$out/scan_shift_top"
 run lane_utilization "LANE UTILIZATION DONE" 600 openroad -python -exit scripts/lane_utilization.py --results "$lane_results"
 run tm2_spacing_lane "TM2 SPACING PASS" 600 "$PYTHON_EXE" scripts/tm2_spacing.py "$lane_gds"
 run tm2_spacing_top "TM2 SPACING PASS" 1800 "$PYTHON_EXE" scripts/tm2_spacing.py --expect-shapes "$top_gds"

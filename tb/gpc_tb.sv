@@ -1075,6 +1075,10 @@ module gpc_tb;
     for (int n = 0; n < words; n++) msk_queue.push_back({n == last_at, maps[slot][n % MAP_WORDS]});
   endfunction
 
+  function automatic void queue_map_part(int slot, int first, int words);
+    for (int n = first; n < first + words; n++) msk_queue.push_back({n == MAP_WORDS - 1, maps[slot][n]});
+  endfunction
+
   function automatic void queue_map(int slot);
     queue_map_words(slot, MAP_WORDS, MAP_WORDS - 1);
   endfunction
@@ -1886,6 +1890,81 @@ module gpc_tb;
     finish_checks();
   endtask
 
+  // Compare the first rows of every band of a field with the model's row signatures
+  task automatic check_first_rows(int field, int rows);
+    longint deadline;
+    int     count;
+    deadline = px_cycle + 4000 + longint'(rows) * 1400;
+    for (int k = 0; k < LANES; k++) begin
+      while (band_open[k] && !band_bad[k] && band_words[k] < rows * BLOCKS * PLANES) begin
+        @(negedge clk_px);
+        if (px_cycle > deadline) fatal($sformatf("lane %0d sent %0d words of field %0d, waiting for its first %0d rows",
+                                                 k, band_words[k], field, rows));
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (!band_open[k] || band_field[k] != field || band_stem[k] == "") begin
+        fail($sformatf("lane %0d has no band of field %0d to compare", k, field));
+        continue;
+      end
+      if (band_bad[k]) continue;
+      count = read_hex(case_path({band_stem[k], ".rows"}));
+      if (count != BAND_ROWS * LANES) fatal($sformatf("%s.rows holds %0d words", band_stem[k], count));
+      for (int r = 0; r < rows; r++) begin
+        if (band_row_sig[k][r] != file_words[BAND_ROWS * k + r])
+          fail($sformatf("lane %0d row %0d: signature %08h, expected %08h from %s.rows", k, BAND_ROWS * k + r,
+                         band_row_sig[k][r], file_words[BAND_ROWS * k + r], band_stem[k]));
+      end
+    end
+    say($sformatf("first %0d rows of every band of field %0d compared", rows, field));
+  endtask
+
+  // Test: lane 1 restarted while its words of a map stream, then the first rows of scene_fetch,
+  // whose blank first row puts lane 0's fetch beside the other lanes' first fetches
+  task automatic test_fetch();
+    int base;
+    load_scene("scene_fetch");
+    load_map("map_a", MAP_A);
+    load_map("map_b", MAP_B);
+    max_cycles = 760_000;
+    chip_reset(250.0);
+    program_scene();
+    send_pitch(scene_pitch);
+    status_wait(ST_LANE_READY, ST_LANE_READY, 2000, "lanes ready after reset");
+
+    // Stop lane 1, send the words of lane 0, then restart lane 1 and send its words at once, so
+    // that they arrive while it is requested to run but not yet ready
+    lane_control(32'h0000_000D, 4'h0);
+    status_wait(ST_LANE_READY, ready_bits(4'hD), 400, "lane 1 stopped before map_a");
+    base = msk_count;
+    queue_map_part(MAP_A, 0, MAP_WORDS / 4);
+    mask_wait_count(base + MAP_WORDS / 4, 4000, "words of lane 0 in map_a");
+    lane_control(32'h0000_000F, 4'h0);
+    queue_map_part(MAP_A, MAP_WORDS / 4, MAP_WORDS - MAP_WORDS / 4);
+    say("lane 1 restarted after the words of lane 0");
+    status_expect(ST_LANE_READY, ready_bits(4'hD), "lane 1 not ready at its first word of map_a");
+    mask_wait_count(base + MAP_WORDS, 12000, "map_a");
+    status_wait(ST_MAP_WAITING | ST_LANE_READY, ST_MAP_WAITING | ST_LANE_READY, 400, "map_a waiting");
+
+    // Lane 1 missed map_a, so it joins field 1 without a map
+    expect_field(1, EXPECT_BLANK, blank_sig);
+    expect_scene(2, "scene_fetch", "map_b");
+    wait_field(1);
+    check_field_status(1, 4'hD, 4'hF, "lane 1 missed map_a");
+    send_map(MAP_B, "map_b for field 2");
+
+    // Move field start 2 by one cycle, so that lane 0 meets the other lanes at the odd steps of the
+    // rotating fetch priority
+    reg_write(REG_FIELD_LENGTH, FIELD_CYCLES + 1);
+    field_length = FIELD_CYCLES + 1;
+
+    // Render the first rows of scene_fetch
+    wait_field(2);
+    check_field_status(2, 4'hF, 4'hF, "after field start 2");
+    check_first_rows(2, 8);
+    finish_checks();
+  endtask
+
   // First accesses after a reset
   task automatic first_accesses(logic [15:0] pitch, int map_slot, output int write_id, output int read_id);
     write_id = axi_issue(1'b1, REG_FIELD_LENGTH, FIELD_CYCLES, 4'hF);
@@ -1974,6 +2053,7 @@ module gpc_tb;
       "stop_restart": test_stop_restart();
       "axi": test_axi();
       "capture": test_capture();
+      "fetch": test_fetch();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 

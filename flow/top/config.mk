@@ -100,9 +100,11 @@ export MAX_ROUTING_LAYER = Metal5
 # next to the SRAMs' pins: global routing goes on past it, and detailed routing judges
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 15 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
-# The hook repairs antennas with a margin, in place of the stock pass, after a second slew repair
+# The hook repairs slew and antennas in place of the stock passes. The stock repair's repeaters on long nets
+# over the SRAM columns could not be legalized within its reach (DPL-0036).
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/post_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # Detailed routing, bounded so that a run with leftover violations still ends
 export DETAILED_ROUTE_END_ITERATION = 12
