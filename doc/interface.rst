@@ -4,7 +4,7 @@ Severn-GPC interface specification
 Severn-GPC draws up to 16 road symbols into a road-plane raster and projects the raster onto the
 1152 x 1152 mirror array of a DMD headlamp as eight bit-planes per field. This document gives
 everything that can be seen at the ports and registers of the two levels, ``gpc_top`` and
-``gpc_lane``, with the arithmetic that the reference model follows bit for bit. The plan, the floorplan and the clocking are in the design specification.
+``gpc_lane``, with the arithmetic that the reference model follows bit for bit. The structure, the floorplan and the clocking are in the design specification.
 
 Conventions
 -----------

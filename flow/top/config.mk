@@ -100,8 +100,8 @@ export MAX_ROUTING_LAYER = Metal5
 # next to the SRAMs' pins: global routing goes on past it, and detailed routing judges
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 15 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
-# The hook repairs slew and antennas in place of the stock passes. The stock repair's repeaters on long nets
-# over the SRAM columns could not be legalized within its reach (DPL-0036).
+# The hook repairs antennas in place of the stock pass. The stock slew and timing repair is skipped, since its
+# repeaters on long nets over the SRAM columns could not be legalized (DPL-0036).
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl

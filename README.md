@@ -45,7 +45,7 @@ parasitics; sign-off figures need the routed design and are open.
 Closed:
 
 - The interface and design specifications, the design review table with every plan finding and
-  the second review's cases, and the Python reference model with its generated test cases.
+  the later cases 13 to 18, and the Python reference model with its generated test cases.
 - The full RTL of both levels at full size: 16 descriptors, the double-buffered raster in ten SRAMs,
   four lanes each with its attenuation map and line cache. SAMPLES is 6, the value nearest the
   15,000-cell lane estimate.
