@@ -70,3 +70,46 @@ reached it at 1.079 ns, with a slew of 0.047 to 0.088 ns. The same test showed t
 setup on scan_en and test_mode paths into clk_cfg flops for over 1,700 iterations at -0.76 ns; the
 flow's constraints now time the test controls for hold only, since sign-off's shift mode times them at
 40 ns.
+
+Routed top (top-route-5)
+------------------------
+
+This run placed the top with the SRAM grid's straps 60.48 um apart and the layer adjustments of probe
+b, stitched its chains, built its tree and routed it. The stages that decided something:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What happened
+     - What followed
+   * - Placement
+     - 6,844 scan flops in eight chains of 855 or 856 flops with 3 lockup latches; WNS -1.51 ns
+       on scan paths between asynchronous branches that the flow then timed
+     - The functional constraints declare the lockup latches' hops into clk_msk and clk_cfg false,
+       since scan_en is held low in that mode
+   * - Clock tree
+     - Trunk of five stages to the hub at 1.058 ns; lane pins at 2.42 ns, so lanes' flops at 4.04 ns;
+       top flops 3.97 ns, clk_cfg 4.02 ns, clk_msk 3.99 ns, clk_imu 4.18 ns; the middle SRAM pair
+       0.26 ns late on the macro tree; 55 delay cells. After repair WNS +0.02 ns, hold +0.10 ns
+       over its margin, TNS 0, with 831 hold buffers
+     - Kept
+   * - Global route, first try
+     - Overflow left after 30 iterations; the router then took the tree's non-default rule off one
+       clock net (GRT-0273) and began its 30 iterations again
+     - Stopped; a hook takes the non-default rules off the 37 clock nets before global routing
+   * - Global route, second try
+     - Overflow 7,230 (Metal2 2,087, Metal3 1,432, Metal4 3,010, Metal5 701); the stock repair
+       inserted 296 repeaters, and 93 could not be legalized (DPL-0036)
+     - The stock repair is skipped and the hook repairs with a wider reach
+   * - Global route, third try
+     - The stock power recovery's incremental route stopped on the overflow (GRT-0116)
+     - Every incremental route of the stage now allows the overflow
+   * - Global route, fourth and fifth tries
+     - The hook's repair inserted 448 repeaters; 94 failed to legalize even 2,000 um and 250 rows
+       away (DPL-0036)
+     - No slew repair at global routing; the placement repair is the last
+   * - Global route, sixth try
+     - Antenna repair found 567 violations, inserted 355 jumpers and 563 diodes, and then rerouted
+       for over 17 minutes
+     - Stopped; antennas are reported, not repaired, in this run

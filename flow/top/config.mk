@@ -100,10 +100,11 @@ export MAX_ROUTING_LAYER = Metal5
 # next to the SRAMs' pins: global routing goes on past it, and detailed routing judges
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 15 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
-# The hook repairs antennas in place of the stock pass. The stock slew and timing repair is skipped, since its
-# repeaters on long nets over the SRAM columns could not be legalized (DPL-0036).
+# The stock slew and timing repair is skipped, since its repeaters on long nets over the SRAM columns could not
+# be legalized (DPL-0036), and antennas are only reported, here and after detailed routing
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # Detailed routing, bounded so that a run with leftover violations still ends
