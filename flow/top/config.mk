@@ -107,8 +107,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
-# Detailed routing, bounded so that a run with leftover violations still ends
-export DETAILED_ROUTE_END_ITERATION = 12
+# Detailed routing, bounded so that a run with leftover violations still ends. A run of 12 iterations had 4,319
+# violations after the tenth, down from 4,593 after the sixth, and its eleventh took over 25 minutes.
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # Fill after detailed routing, with plain filler cells and no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
