@@ -105,9 +105,11 @@ set_false_path -hold -from [get_clocks clk_px] -to [get_clocks clk_msk]
 
 # Scan chain hops between asynchronous clocks
 # With scan_en held low a scan flop loads D and never SCD, so the lockup latches that pass a chain from the clk_imu
-# flops to the clk_msk flops and from the clk_msk flops to the clk_cfg flops carry nothing in this mode. The latches
-# exist only once the chains are stitched.
+# flops to the clk_msk flops and from the clk_msk flops to the clk_cfg flops carry nothing in this mode. They are
+# bounded like the other crossings. The latches exist only once the chains are stitched.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-  set_false_path -from $lockups -to [get_clocks {clk_msk clk_cfg}]
+  set_max_delay 8.0 -ignore_clock_latency -from $lockups -to [get_clocks {clk_msk clk_cfg}]
+  # Asynchronous clocks: the lockup latches have no hold relation to the next branch in this mode.
+  set_false_path -hold -from $lockups -to [get_clocks {clk_msk clk_cfg}]
 }

@@ -113,3 +113,90 @@ b, stitched its chains, built its tree and routed it. The stages that decided so
      - Antenna repair found 567 violations, inserted 355 jumpers and 563 diodes, and then rerouted
        for over 17 minutes
      - Stopped; antennas are reported, not repaired, in this run
+
+Detailed routing of top-route-5
+-------------------------------
+
+Twelve iterations of the router on this global route went from 41,301 violations after the first to
+11,169, 10,375, 4,593 after the sixth and 4,319 after the tenth, and the eleventh ran over 25 minutes
+before it was stopped. The route that the top keeps stops after four iterations, at 4,718:
+
+.. code-block:: text
+
+   3803 Short          Metal4
+    415 Metal Spacing  Metal4
+    329 Metal Spacing  Metal5
+    120 Short          Metal5
+     31 Metal Spacing  Metal2
+      9 Short          Metal2
+      6 Short          Metal3
+      5 Recheck        Metal2
+
+Most of them lie over the SRAMs, above all the middle pair at the hub (x 1,600 to 2,000 um, y 1,000
+to 1,300 um) and the west column. They are the global route's overflow over the SRAM bodies: wires
+that run north and south across a macro on Metal4, where the macro's horizontal Metal4 bars leave no
+track. The design needs such crossings because the middle pair sits where the four lanes' pin
+corners meet, and the side columns wall the hub off from the west and east ends except through
+their bands and the 15 um gap between their pairs. A floorplan that keeps the hub clear between the
+lanes' pin corners, with upright channels through the columns, is the next step. The final report
+found 513 nets with antenna violations (636 pins), which this run did not repair.
+
+The routed top holds 52,026 cells (883,769 um2) besides 107,452 filler cells. The flow's own static
+analysis of the grid read a worst drop of 56.3 mV (4.69%).
+
+Sign-off of top-route-5
+-----------------------
+
+The whole sign-off run of the top (commit 1cf1b91) gave, for the checks that had ended when the
+session closed (the failures of size, placement, structure, grid, equiv, crossings, parasitics,
+corners, macros, exceptions, sdc, gatesim, power, ir and rtl were only pending rows left from
+placement, which are now removed):
+
+.. code-block:: text
+
+   PASS  bench        11 of 11 items passed, 134 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   OPEN  antenna      0 of 1 items passed, 129 s
+           fail nets: 513 nets break an antenna rule: _00308_ on Metal4 at _53199_/A_N (ratio 308.26, at most 200.00)
+   OPEN  electrical   7 of 19 items passed, 182 s
+           fail slew/func/slow_1p08V_125C: 679 pins over; worst _53661_/C 8.358 ns (at most 2.507)
+   OPEN  slack        34 of 42 items passed, 185 s
+           fail setup/func/slow_1p08V_125C: -4.7522 ns (at least 0), u_raster_buffer.gen_half[0].gen_bank[0].u_sram.read_data[11]$_DFF_P_/Q to u_rasterizer.port_data[9]$_SDFFE_PP0P_/D
+           fail hold/func/slow_1p08V_125C: -0.40619 ns (at least 0), u_rasterizer.port_address[0]$_DFFE_PN1P_/Q to u_raster_buffer.gen_half[1].gen_bank[0].u_sram.u_macro/A_ADDR[0]
+   OPEN  clocks       17 of 19 items passed, 364 s
+           fail slew/func/typ_1p20V_25C: 173.28 ps (at most 150), u_cfg_registers.map_error$_DFFE_PN0P_/CLK; 1 of 6847 pins over
+   OPEN  constrained  18 of 19 items passed, 364 s
+           fail crossings/func: clk_imu to clk_msk: no bound on the paths to u_mask_fifo.storage[5][22]$_DFFE_PP_/SCD
+   OPEN  routing      4 of 12 items passed, 735 s
+           fail rules/Short/Metal4: 4063 in routing/violations.txt: VDD and _10091_ ...
+   OPEN  lvs          10 of 11 items passed, 1110 s
+           fail shorts: 26 shorts: VDD [hold31726/VDD (212.88, 1374.03)] with VSS ...
+
+The constrained failure came from the lockup latches' hops between asynchronous clocks, which the
+functional constraints had declared false. They are now bounded like the other crossings, and a
+run of constrained, exceptions and sdc alone then passed every item. Drc, mutants and levels had
+not ended when the session closed.
+
+Project checks on top-route-5
+-----------------------------
+
+``scripts/project_checks.sh`` after the sign-off run: the scan shift of all 24 chains on the routed
+netlist, lane utilization, and TopMetal2 spacing of the lane and of the top passed; flat timing
+failed:
+
+.. code-block:: text
+
+   flat timing: group                   sinks   min ns  mean ns   max ns   late ns
+   flat timing: top clk_cfg flops         812    4.037    4.212    4.490     4.724
+   flat timing: top clk_px flops         5404    3.831    4.037    4.578     4.807
+   flat timing: top raster SRAMs           10    4.429    4.554    4.749     4.986
+   flat timing: u_lane0 flops            3324    4.563    4.672    4.856     5.099
+   flat timing: u_lane3 flops            3324    4.598    4.707    4.892     5.136
+   flat timing: skew over 19534 sinks of clk_px and clk_cfg, 1.061 ns nominal (limit 0.7 ns)
+   flat timing: FAIL clk_px insertion 5.136 ns is over 5.1 ns
+
+The lanes' flops arrive 0.63 ns later than the top's in flat timing, against none in the flow's
+balance, which took the lane's tree at the 1.618 ns of its own clock report. That report drives the
+lane's pin from the driving cell of the lane's constraints, while in the top a clock gate and its
+wire drive it. At the fast corner skew was 0.551 ns and insertion 2.31 ns. Recovery and removal met
+in every domain of the top and of each lane copy in both modes.

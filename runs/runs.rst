@@ -79,3 +79,33 @@ cell area without the SRAMs and lanes.
      - 0
      - 390,092
      - gpc_lane_route.rst
+   * - top-probe-4
+     - ac61b75
+     - 3_place, global route probes
+     - -1.51 (scan paths between asynchronous branches)
+     - -1.75
+     - not read
+     - 31,841 (0.3 on every layer), 13,371 (0.5, 0.3, 0.1, 0.1), 5,378 without the grid
+     - not run
+     - 799,742
+     - gpc_top_route.rst
+   * - lane-signoff-6
+     - 9146eaf
+     - whole sign-off run of lane-route-4
+     - +0.758 (extracted)
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 390,092
+     - gpc_lane_route.rst
+   * - top-route-5
+     - 1cf1b91
+     - 6_final, whole sign-off run started
+     - +0.02 after the tree (flow)
+     - 0 after the tree (flow)
+     - +0.10 over a 0.10 margin after the tree (flow)
+     - 7,230 (global route)
+     - 4,718 after four detailed routing iterations
+     - 883,769
+     - gpc_top_route.rst

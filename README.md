@@ -9,77 +9,102 @@ and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
 ![Placed top](runs/gpc_top_placed.png)
 
-The design is **not signed off**. Both levels are placed on the designed floorplan; routing and the
-whole sign-off run are open (see Status).
+The design is **not signed off**. The lane is: its whole sign-off run ends in SIGNOFF PASS. The top
+is placed, has its scan chains and its own clock trunk, and is routed for the first time with
+violations left; signoff/pending lists every check of the top that does not pass (see Status).
 
 ## Targets and results
 
 Figures name the run (runs/runs.rst) and the commit that made them. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty, from the flow's timer with estimated
-parasitics; sign-off figures need the routed design and are open.
+(1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty. Sign-off figures come from `signoff
+run`; the others come from the flow's own timer with estimated parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Band time at one mirror per clock (`bench_band_cycles`) | at most 331,776 cycles | 331,776 | testbench workload, 01a2792 |
-| Testbench, bit-exact against the reference model | every run passes | 4 of 4 runs pass at both levels | CI dry run, 01a2792 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 18 of 20 | CI dry run, 01a2792 |
+| Testbench, bit-exact against the reference model | every run passes | 5 of 5 runs pass at the top, 4 of 4 at the lane | CI dry run, 9146eaf |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | mutants check, d629407 |
+| Coverage of lines and branches | 90% | passes at both levels | CI dry run, 5acb453 |
 | Lane size | about 15,000 cells | 13,741 at first synthesis (SAMPLES = 6), 16,977 placed with ties and buffers | runs/size.rst, 4a784f0; lane-place-1, d9c3037 |
-| Top size | about 15,000 cells and 10 SRAMs | about 37,500 before buffering, 49,140 placed | top-place-3, 780e50f |
-| Lane setup WNS at placement | no worse than -0.42 ns | +1.02 ns, TNS 0 | lane-place-1, d9c3037 |
-| Top setup WNS at placement | no worse than -0.42 ns | +0.105 ns, TNS 0 | top-place-3, 780e50f |
-| Lane utilization | 52% | 46.7% at placement, 52.0% projected after the tree and repair | lane-place-1, d9c3037 |
-| Outline | about 1.6:1 | 3,744.96 x 2,358.72 um, 1.59:1 | top-place-3, 780e50f |
-| Channel between lanes | at most 30 um | 29.76 um | check_floorplan, top-place-3, 780e50f |
-| Lane sign-off (whole run) | SIGNOFF PASS | every check passes but record (no recorded row yet) | lane-route-4, 2a6b443 |
+| Top size | about 15,000 cells and 10 SRAMs | about 37,500 before buffering, 52,026 routed (883,769 um2) | top-route-5, 1cf1b91 |
+| Lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the recorded figures matched | lane-signoff-6 on lane-route-4, 9146eaf |
 | Lane setup and hold at sign-off | met, with OCV | setup +0.758 ns slow, hold +0.137 ns slow and +0.025 ns fast | lane-route-4, 2a6b443 |
-| Top setup and hold at sign-off | met, with OCV | not measured (not routed) | open |
-| clk_px insertion | at most 5.1 ns | lane tree alone 1.508 to 1.798 ns at slow (budget 2.0 ns); top not built | lane-route-4, 2a6b443 |
-| clk_px skew across top and lanes | at most 0.7 ns | lane alone 0.289 ns slow, 0.103 ns fast; top not built | lane-route-4, 2a6b443 |
-| Recovery and removal | met in every domain and mode | not measured | open |
-| Static IR drop | 3% per rail, 1.5% per level | lane 0.059% at 13.36 mW; top not measured | lane-route-4, 2a6b443 |
-| Top global route overflow | 0 | 8,955 (probe at placement) | top-place-3, 780e50f |
-
+| Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL. Every item but the pending rows left from placement (now removed) passed in lock, design, size, placement, structure, bench, grid, equiv, crossings, parasitics, corners, macros, coverage, exceptions, sdc, gatesim, power, ir, rtl, and constrained once the lockup latches' hops were bounded. Open: routing, antenna, electrical, slack, clocks, and lvs with 26 shorts from the routing violations. Not finished at the end of the session: drc, mutants, levels, record | top-route-5, 1cf1b91 |
+| Top setup and hold | met, with OCV | after the tree (flow): setup +0.02 ns, hold +0.10 ns over its margin; sign-off: setup -4.75 ns, hold -0.41 ns at slow, on long nets that detour round the SRAMs | top-route-5, 1cf1b91 |
+| Lane utilization | 52% | 46.8% placed, 52.1% routed | lane_utilization.py on lane-route-4 |
+| Outline | about 1.6:1, from the lane at 52% | 3,744.96 x 2,358.72 um, 8.833 mm2, 1.59:1 | RTL freeze, design specification |
+| Channel between lanes | at most 30 um | 29.76 um | check_floorplan, top-place-3, 780e50f |
+| clk_px insertion | at most 5.1 ns | flow estimate after the tree: trunk 1.06 ns, lane pins 2.42 ns, lane flops 4.04 ns, top flops 3.97 ns; flat: latest late edge 5.136 ns at slow, in lane 3; 2.31 ns at fast | top-route-5, 1cf1b91 |
+| clk_px skew across top and lanes | at most 0.7 ns | lane alone 0.289 ns slow; flat: 1.061 ns nominal at slow (lane flops 0.63 ns later than the top's), 0.551 ns at fast | lane-route-4; top-route-5 |
+| Recovery and removal | met in every domain and mode | met in every domain of the top and of each lane copy, in both modes at both corners (flat timing); the worst removal slack is 0.21 ns (clk_msk, fast) | flat timing, top-route-5 |
+| Static IR drop | 3% per rail, 1.5% per level | lane 0.059% at 13.36 mW; top passes the 1.5% limit (sign-off ir check) | lane-route-4; top-route-5 |
+| Top global route overflow | 0 | 7,230, almost all in cells over the SRAMs | top-route-5, 1cf1b91 |
+| Top detailed route violations | 0 | 4,718 after four iterations, 3,803 of them Metal4 shorts over the SRAMs | top-route-5, 1cf1b91 |
+| Scan shift at 25 MHz through every chain | clean | 24 chains (8 top, 16 through the lanes), 20,140 flops, shifted clean on the top's netlist after the tree | scan_shift.py top, 4_cts of top-route-5 |
 
 ## Status
 
 Closed:
 
-- The interface and design specifications, the design review table with every plan finding and
-  the later cases 13 to 18, and the Python reference model with its generated test cases.
+- The interface and design specifications, the design review table with every finding and the
+  later cases 13 to 18, and the Python reference model with its generated test cases.
 - The full RTL of both levels at full size: 16 descriptors, the double-buffered raster in ten SRAMs,
   four lanes each with its attenuation map and line cache. SAMPLES is 6, the value nearest the
   15,000-cell lane estimate.
-- The self-checking testbench (four runs), passing at both levels, with mutants in CI.
-- Constraints for both modes at both levels, and the flow through placement on the designed
-  floorplan at both levels, with timing inside 5% of the period.
-- The four-state reset check (`scripts/xcheck.sh`) and the floorplan check
-  (`scripts/check_floorplan.py`). Each was seen to fail once on a bad input: xcheck on a copy of the RTL
-  with the reset of s_axi_arready removed, the floorplan check on a turned SRAM and on the 30.24 um
-  lane channel.
+- RTL freeze at f960fcf, declared in the design specification with the outline computed from the
+  placed lane: a 1,847.52 x 672.84 um lane and a 3,744.96 x 2,358.72 um die (8.833 mm2). CI runs the
+  coverage check of both levels from the freeze on.
+- The self-checking testbench (five runs at the top: workload, stop_restart, axi, capture, fetch),
+  with mutants and coverage in CI.
+- Constraints for both modes at both levels.
+- The lane: placed, scan-stitched (four chains of 831 flops), clock tree, routed to GDS with its
+  views (one Liberty file a corner, each in a session of its own), its figures recorded in
+  runs/signoff.csv, and its whole sign-off run ending in SIGNOFF PASS (lane-signoff-6).
+- The top's scan: every flop a scan flop, eight chains on scan_in/scan_out[23:16] stitched by clock
+  branch and location, with three lockup latches (sg13g2_dllrq_1) where a chain changes branch and
+  no chain ending on a synchronizer's first stage. `scripts/scan_shift.py top` shifts all 24 chains
+  (the lanes' 16 through the top) at 25 MHz and failed, as it should, on a netlist with one scan
+  input tied low.
+- The top's own clock tree script: a five-stage clk_px trunk from the west pin to the hub, the four
+  gated lane branches on the hub, and the top's flops, SRAMs and the clk_cfg, clk_imu and clk_msk
+  trees delayed to the lanes' mean flop arrival after the tree is built (55 delay cells).
+- Project scripts, each seen to fail once on a bad input: the four-state reset check, the floorplan
+  check, the scan shift, flat timing with clock insertion, skew and recovery and removal, TopMetal2
+  spacing and lane utilization. `make signoff` runs them after the sign-off command. The
+  constraints set no clock-path slew limit, so no clock slew script is needed; the project checks
+  fail if one appears.
 
-Open (signoff/pending lists the sign-off items):
+Open (signoff/pending lists every sign-off item with its figure):
 
-- The lane is routed to GDS with its views, and its whole sign-off run (lane-route-4) passes every
-  check but `record`, which needs a run with `--record`. The top is not routed and has not had a
-  whole `signoff run`; its clock tree, routing, GDS and hand-off views are the next work.
-- The lane's skew is 0.289 ns at the slow corner after routing, most of the 0.4 ns spread that the
-  plan shares between the top and the lanes.
-- The top's global route probe overflows by 8,955 at placement (top-place-3): the top holds about 37,500
-  cells against the planned 15,000 (the rasterizer alone is about 9,800), and the hub logic crosses
-  the SRAM columns.
-- The top's worst path runs from the lane run and reset bits through the combinational keep select
-  into the output merge (20 levels); registering that select is a candidate RTL change.
-- Surviving mutants that the testbench does not yet reach: the lane window's in-flight count at a
-  scale of 2.0, the line cache's burst count under fetch contention, a stale row slot in lane 3,
-  the arbiter's rotation and a lane clock enable in a restart sequence. The first three need new
-  model cases; the last two show only inside the design.
-- Scan chains are stitched in the lane only (four chains of 831 flops, shifted clean by
-  `scripts/scan_shift.py` in CI); the top's own chains and lockup latches are not stitched yet.
-- Project scripts still to write: flat timing across the levels, clk_px insertion and skew,
-  clock-tree slew and TopMetal2 spacing.
+- The top's routing: top-route-5 ends detailed routing with 4,718 violations. Sign-off's router check
+  counts 4,998 markers, 4,063 of them Metal4 shorts, 3,909 of those with a supply net over the SRAMs. The SRAM columns leave no upright track on Metal2 to Metal4,
+  Metal5 crosses them only east and west, and the specification keeps signals below TopMetal1, so
+  wires that must cross a column north and south have nowhere to go. The middle SRAM pair sits where
+  the four lanes' pin corners meet. A floorplan that keeps the hub clear and opens upright channels
+  through the side columns is the next step (runs/gpc_top_route.rst).
+- Because of that route: no slew repair after global routing (679 pins over the slew limit, 321 over
+  capacitance), antennas reported but not repaired (513 nets), setup -4.75 ns and hold -0.41 ns at
+  sign-off, and one clock pin over the clock slew limit.
+- Clock balance: the flow balanced the top to the lanes' flops by the lane's own clock report
+  (1.618 ns from its pin), but flat timing on the routed top puts the lanes' flops 0.63 ns later
+  than the top's, so skew is 1.061 ns at slow and insertion 5.136 ns, over 0.7 and 5.1 ns. The
+  lane's tree is slower behind the top's clock gate and its wire than behind the driving cell of the
+  lane's own constraints; the balance must come from flat timing.
+- The whole sign-off run of the top had not finished drc, mutants and levels when the
+  session ended, and the top has no recorded figures.
+- The top holds 52,026 cells against the planned 15,000 (the rasterizer alone is about 9,800 at
+  synthesis); the size check passes against the specification's 30,000 cells, which allow 1.5 times as many.
+- Surviving mutants: the lane window's in-flight count, the fetch arbiter's rotation on a lone
+  request and lane 3's clock enable while it is held. They change nothing at the ports that a bench
+  can see, so they need assertions in the RTL, which is frozen.
+- Design review case 9, the six-cycle line-fetch latency, is not covered by any run or assertion.
+- Questions on the interface specification: what a lane stop and restart do in test mode; whether
+  the merge's round-robin order may be checked, since the order of words from different lanes is
+  free; and the blank rule's RASTER_VALID clause, which the same field start always sets.
 
 Tools the project needs beyond OpenROAD-flow-scripts: the `signoff` command, which is the project's
-sign-off, and Icarus Verilog 13 for the four-state check.
+sign-off, Icarus Verilog 13 for the four-state check, and KLayout's Python module for the TopMetal2
+spacing check.
 
 ## Building
 
@@ -95,8 +120,9 @@ from the committed files into `build/`.
 | `make bench` | The testbench on RTL at both levels |
 | `make lane-place`, `make top-place` | Each level through placement |
 | `make early`, `make floorplan` | Constraint and floorplan checks on the placed levels |
-| `make views` | Both levels to GDS, and the lane's LEF, Liberty and GDS views |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the lane and the top |
+| `make views` | Both levels to GDS, the lane's LEF, Liberty and GDS views, and the top's hand-off views |
+| `make handoff` | The top's hand-off views in `build/handoff/`: GDS, LEF, netlist, constraints, and Liberty and SPEF for each corner |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the lane and the top, then the project checks |
 
 ## Repository
 
