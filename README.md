@@ -7,7 +7,7 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Placed top](runs/gpc_top_placed.png)
+![Routed top, top-route-5](runs/gpc_top_routed.png)
 
 The design is **not signed off**. The lane is: its whole sign-off run ends in SIGNOFF PASS. The top
 is placed, has its scan chains and its own clock trunk, and is routed for the first time with
