@@ -23,13 +23,13 @@ run`; the others come from the flow's own timer with estimated parasitics.
 |---|---|---|---|
 | Band time at one mirror per clock (`bench_band_cycles`) | at most 331,776 cycles | 331,776 | testbench workload, 01a2792 |
 | Testbench, bit-exact against the reference model | every run passes | 5 of 5 runs pass at the top, 4 of 4 at the lane | CI dry run, 9146eaf |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | mutants check, d629407 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | whole sign-off run of top-route-5, 1cf1b91 |
 | Coverage of lines and branches | 90% | passes at both levels | CI dry run, 5acb453 |
 | Lane size | about 15,000 cells | 13,741 at first synthesis (SAMPLES = 6), 16,977 placed with ties and buffers | runs/size.rst, 4a784f0; lane-place-1, d9c3037 |
 | Top size | about 15,000 cells and 10 SRAMs | about 37,500 before buffering, 52,026 routed (883,769 um2) | top-route-5, 1cf1b91 |
 | Lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the recorded figures matched | lane-signoff-6 on lane-route-4, 9146eaf |
 | Lane setup and hold at sign-off | met, with OCV | setup +0.758 ns slow, hold +0.137 ns slow and +0.025 ns fast | lane-route-4, 2a6b443 |
-| Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL. Every item but the pending rows left from placement (now removed) passed in lock, design, size, placement, structure, bench, grid, equiv, crossings, parasitics, corners, macros, coverage, exceptions, sdc, gatesim, power, ir, rtl, and constrained once the lockup latches' hops were bounded. Open: routing, antenna, electrical, slack, clocks, and lvs with 26 shorts from the routing violations. Not finished at the end of the session: drc, mutants, levels, record | top-route-5, 1cf1b91 |
+| Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL. Every item but the pending rows left from placement (now removed) passed in lock, design, size, placement, structure, bench, grid, equiv, crossings, parasitics, corners, macros, coverage, exceptions, sdc, gatesim, power, ir, rtl, mutants (28 of 30 and 19 of 20 caught), and constrained once the lockup latches' hops were bounded. Open: routing, antenna, electrical, slack, clocks, and lvs with 26 shorts from the routing violations. Not finished at the end of the session: drc, levels, record | top-route-5, 1cf1b91 |
 | Top setup and hold | met, with OCV | after the tree (flow): setup +0.02 ns, hold +0.10 ns over its margin; sign-off: setup -4.75 ns, hold -0.41 ns at slow, on long nets that detour round the SRAMs | top-route-5, 1cf1b91 |
 | Lane utilization | 52% | 46.8% placed, 52.1% routed | lane_utilization.py on lane-route-4 |
 | Outline | about 1.6:1, from the lane at 52% | 3,744.96 x 2,358.72 um, 8.833 mm2, 1.59:1 | RTL freeze, design specification |
@@ -90,7 +90,7 @@ Open (signoff/pending lists every sign-off item with its figure):
   than the top's, so skew is 1.061 ns at slow and insertion 5.136 ns, over 0.7 and 5.1 ns. The
   lane's tree is slower behind the top's clock gate and its wire than behind the driving cell of the
   lane's own constraints; the balance must come from flat timing.
-- The whole sign-off run of the top had not finished drc, mutants and levels when the
+- The whole sign-off run of the top had not finished drc and levels when the
   session ended, and the top has no recorded figures.
 - The top holds 52,026 cells against the planned 15,000 (the rasterizer alone is about 9,800 at
   synthesis); the size check passes against the specification's 30,000 cells, which allow 1.5 times as many.
@@ -98,6 +98,12 @@ Open (signoff/pending lists every sign-off item with its figure):
   request and lane 3's clock enable while it is held. They change nothing at the ports that a bench
   can see, so they need assertions in the RTL, which is frozen.
 - Design review case 9, the six-cycle line-fetch latency, is not covered by any run or assertion.
+- The top's five bench runs take 52 to 53 s together, over the 40 s that the sign-off command asks
+  for, since the fetch run was added; folding it into the workload run as a third field would save
+  about 340,000 cycles.
+- The top's scan stitching and tree repair repeat parts of the lane's hooks (port buffers,
+  synchronizer pairs, the repair after the tree); they are to be shared when the lane's flow next
+  changes, since the lane is signed off on the present files.
 - Questions on the interface specification: what a lane stop and restart do in test mode; whether
   the merge's round-robin order may be checked, since the order of words from different lanes is
   free; and the blank rule's RASTER_VALID clause, which the same field start always sets.
