@@ -2,7 +2,7 @@ Lane placement (lane-place-1)
 =============================
 
 The lane was taken from synthesis through detailed placement with resizer repair, with the outline
-computed from its own area. The first floorplan used the plan's estimate of 2,030 x 767 um. A trial
+computed from its own area. The first floorplan used the specification's first estimate of 2,030 x 767 um. A trial
 run with the stock clock tree showed that the tree added 14% of the placed cell area in clock buffers
 and hold repair another 6%, so the core was sized for 52% utilization after a growth of 20%:
 (324,819 x 1.20 + 246,369) / 0.52, about 1.22 mm2. The lane die became 1,847.52 x 672.84 um, which

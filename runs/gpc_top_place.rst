@@ -4,7 +4,7 @@ Top placement (top-place-A, top-place-B, top-place-2)
 The top was placed with the four lanes as abstracts of the placed lane (lane-place-1), in the corners
 of a 3,745.44 x 2,358.72 um die (1.59:1), placed R0, MY, MX and R180 so that each lane's pin corner
 faces the hub. The outline follows the lane's own outline (two lanes and a 30.24 um channel wide, two
-lanes and a 990.36 um spine high) rather than the plan's first estimate of 4,110 x 2,570 um. The spine
+lanes and a 990.36 um spine high) rather than the specification's first estimate of 4,110 x 2,570 um. The spine
 holds the ten raster SRAMs as five face-to-face pairs, one bank of each raster half per pair with a
 90 um band between them: banks 0 and 1 in the west column, bank 2 at the hub, banks 3 and 4 in the
 east column. The side columns stay clear of the lane pin rows, which leaves a hub 1,250 um wide.

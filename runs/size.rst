@@ -41,5 +41,5 @@ clock gating later removes.
      - 3,324
 
 SAMPLES = 6 comes nearest the estimate of 15,000 cells per lane and is the design value. Even at 6 the
-lane is about 8% below the estimate, and its 3,324 flops are well below the plan's 5,000, so the lane
-area estimate of the plan is high; the outline is recomputed from the placed lane.
+lane is about 8% below the estimate, and its 3,324 flops are well below the specification's 5,000, so the lane
+area estimate of the specification is high; the outline is recomputed from the placed lane.

@@ -98,7 +98,7 @@ Open (signoff/pending lists every sign-off item with its figure):
   request and lane 3's clock enable while it is held. They change nothing at the ports that a bench
   can see, so they need assertions in the RTL, which is frozen.
 - Design review case 9, the six-cycle line-fetch latency, is not covered by any run or assertion.
-- The top's five bench runs take 52 to 53 s together, over the 40 s that the sign-off command asks
+- The top's five bench runs take 44 to 53 s together, over the 40 s that the sign-off command asks
   for, since the fetch run was added; folding it into the workload run as a third field would save
   about 340,000 cycles.
 - The top's scan stitching and tree repair repeat parts of the lane's hooks (port buffers,
