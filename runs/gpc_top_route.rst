@@ -147,8 +147,7 @@ analysis of the grid read a worst drop of 56.3 mV (4.69%).
 Sign-off of top-route-5
 -----------------------
 
-The whole sign-off run of the top (commit 1cf1b91) gave, for the checks that had ended when the
-session closed (the failures of size, placement, structure, grid, equiv, crossings, parasitics,
+The whole sign-off run of the top (commit 1cf1b91) ended in SIGNOFF FAIL after 48 minutes (the failures of size, placement, structure, grid, equiv, crossings, parasitics,
 corners, macros, exceptions, sdc, gatesim, power, ir and rtl were only pending rows left from
 placement, which are now removed):
 
@@ -175,7 +174,16 @@ placement, which are now removed):
 The constrained failure came from the lockup latches' hops between asynchronous clocks, which the
 functional constraints had declared false. They are now bounded like the other crossings, and a
 run of constrained, exceptions and sdc alone then passed every item. Mutants passed (28 of 30 and
-19 of 20 caught, in 1,355 s); drc and levels had not ended when the session closed.
+19 of 20 caught, in 1,355 s) and levels passed. Drc, after 2,901 s, found only spacing markers on
+the routing layers, all at the routing violations over the SRAMs:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 7 items passed, 2901 s
+           fail rule/M2.b: 21 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+           fail rule/M4.b: 180 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.'
+           fail rule/M4.e: 64 of '5.17. M4.e Min. space of Metal4 lines ...'
+           fail rule/M5.b: 165 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.'
 
 Project checks on top-route-5
 -----------------------------

@@ -29,7 +29,7 @@ run`; the others come from the flow's own timer with estimated parasitics.
 | Top size | about 15,000 cells and 10 SRAMs | about 37,500 before buffering, 52,026 routed (883,769 um2) | top-route-5, 1cf1b91 |
 | Lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the recorded figures matched | lane-signoff-6 on lane-route-4, 9146eaf |
 | Lane setup and hold at sign-off | met, with OCV | setup +0.758 ns slow, hold +0.137 ns slow and +0.025 ns fast | lane-route-4, 2a6b443 |
-| Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL. Every item but the pending rows left from placement (now removed) passed in lock, design, size, placement, structure, bench, grid, equiv, crossings, parasitics, corners, macros, coverage, exceptions, sdc, gatesim, power, ir, rtl, mutants (28 of 30 and 19 of 20 caught), and constrained once the lockup latches' hops were bounded. Open: routing, antenna, electrical, slack, clocks, and lvs with 26 shorts from the routing violations. Not finished at the end of the session: drc, levels, record | top-route-5, 1cf1b91 |
+| Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL. Every item but the pending rows left from placement (now removed) passed in lock, design, size, placement, structure, bench, grid, equiv, crossings, parasitics, corners, macros, coverage, exceptions, sdc, gatesim, power, ir, rtl, mutants (28 of 30 and 19 of 20 caught), levels, goals, and constrained once the lockup latches' hops were bounded. Open: routing, antenna, electrical, slack, clocks, lvs with 26 shorts and drc with 430 spacing markers, both from the routing violations, and record | top-route-5, 1cf1b91 |
 | Top setup and hold | met, with OCV | after the tree (flow): setup +0.02 ns, hold +0.10 ns over its margin; sign-off: setup -4.75 ns, hold -0.41 ns at slow, on long nets that detour round the SRAMs | top-route-5, 1cf1b91 |
 | Lane utilization | 52% | 46.8% placed, 52.1% routed | lane_utilization.py on lane-route-4 |
 | Outline | about 1.6:1, from the lane at 52% | 3,744.96 x 2,358.72 um, 8.833 mm2, 1.59:1 | RTL freeze, design specification |
@@ -90,8 +90,9 @@ Open (signoff/pending lists every sign-off item with its figure):
   than the top's, so skew is 1.061 ns at slow and insertion 5.136 ns, over 0.7 and 5.1 ns. The
   lane's tree is slower behind the top's clock gate and its wire than behind the driving cell of the
   lane's own constraints; the balance must come from flat timing.
-- The whole sign-off run of the top had not finished drc and levels when the
-  session ended, and the top has no recorded figures.
+- The top's whole sign-off run ended in SIGNOFF FAIL after 48 minutes; drc found 430 spacing
+  markers on Metal2, Metal4 and Metal5 (M2.b 21, M4.b 180, M4.e 64, M5.b 165), all from the routing
+  violations. The top has no recorded figures.
 - The top holds 52,026 cells against the planned 15,000 (the rasterizer alone is about 9,800 at
   synthesis); the size check passes against the specification's 30,000 cells, which allow 1.5 times as many.
 - Surviving mutants: the lane window's in-flight count, the fetch arbiter's rotation on a lone
