@@ -93,6 +93,8 @@ Open (signoff/pending lists every sign-off item with its figure):
 - The top's whole sign-off run ended in SIGNOFF FAIL after 48 minutes; drc found 430 spacing
   markers on Metal2, Metal4 and Metal5 (M2.b 21, M4.b 180, M4.e 64, M5.b 165), all from the routing
   violations. The top has no recorded figures.
+- `make signoff` has not been run end to end from a clean checkout: top-route-5 was built stage by
+  stage while its global routing hooks changed, with the committed settings of its last stages.
 - The top holds 52,026 cells against the planned 15,000 (the rasterizer alone is about 9,800 at
   synthesis); the size check passes against the specification's 30,000 cells, which allow 1.5 times as many.
 - Surviving mutants: the lane window's in-flight count, the fetch arbiter's rotation on a lone
