@@ -13,7 +13,7 @@ ORFS_LANE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 ORFS_TOP := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK)
 
-.PHONY: all model xcheck bench mutants lane-place lane-place-views top-place early floorplan ci \
+.PHONY: all model xcheck bench inside mutants lane-place lane-place-views top-place early floorplan ci \
         lane-final lane-views top-final views handoff signoff signoff-lane signoff-top project-checks clean
 
 all: signoff
@@ -31,6 +31,11 @@ bench:
 
 xcheck:
 	scripts/xcheck.sh
+
+# Testbench runs with the fetch, arbiter, lane clock gate and window checks inside the design
+INSIDE_OUT := $(CURDIR)/build/inside
+inside:
+	tb/inside.sh --out $(INSIDE_OUT) --jobs 4
 
 mutants:
 	signoff run signoff/gpc_top.toml --only lock,design,bench,mutants --out build/signoff/mutants_top
@@ -54,10 +59,11 @@ floorplan: top-place
 	openroad -python -exit scripts/check_floorplan.py --level lane --db $(LANE_RESULTS)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py --level top --db $(TOP_RESULTS)/3_place.odb
 
-# Continuous integration: model, testbench and mutants, lane flow through placement with its checks,
-# the lane's views from that placement, top synthesis, and the early constraint checks of both levels
+# Continuous integration: model, four-state check, testbench and mutants, the checks inside the design,
+# lane flow through placement with its checks, the lane's views from that placement, top synthesis, and
+# the early constraint checks of both levels
 CI_LANE := $(LANE_WORK)/ci
-ci: model xcheck mutants
+ci: model xcheck mutants inside
 	signoff run signoff/gpc_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 	flow/lane/ci.sh
 	LANE_WORK=$(CI_LANE) flow/lane/views.sh 3_place.odb
@@ -99,7 +105,7 @@ signoff-top: top-final signoff-lane
 project-checks: signoff-top
 	scripts/project_checks.sh
 
-signoff: signoff-top project-checks
+signoff: signoff-top project-checks inside
 
 clean:
-	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/scripts
+	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/scripts build/inside

@@ -49,8 +49,7 @@
       "+test=workload +samples=6",
       "+test=stop_restart +samples=6",
       "+test=axi +samples=6",
-      "+test=capture +samples=6",
-      "+test=fetch +samples=6"
+      "+test=capture +samples=6"
     ]
   },
   "spec": "doc/interface.rst",

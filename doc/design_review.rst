@@ -5,9 +5,10 @@ The design was reviewed before the RTL by working concrete cases through it from
 Cases 13 to 18 were added later, for hazards in the map swap, lane restart and descriptor commit
 sequences, and rows 19 to 22 are obligations that the specification must meet. Each row gives the
 failing case, its severity, the fix that went into the specification, and the test or run that
-covers it. Test names are runs of the top-level testbench (``+test=NAME``), of which there are five:
-workload, stop_restart, axi, capture and fetch. A case that nothing covers yet says so, and is an
-open item.
+covers it. Test names are runs of the top-level testbench (``+test=NAME``), of which there are four:
+workload, stop_restart, axi and capture. ``tb/inside.sh`` repeats workload and stop_restart, the runs
+that fetch raster rows, with further checks on signals inside the design. A case that nothing covers
+yet says so, and is an open item.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,10 @@ open item.
        no spare cycle.
      - workload, which prints ``FIGURE band_cycles`` for a field with bp_ready high and fails above
        331,776. The bands of workload and stop_restart, in which consecutive mirror rows share
-       source rows, are compared whole with the model. fetch, in which every mirror row reads raster
-       rows 0 and 1, compares the first eight rows of each band.
+       source rows, are compared whole with the model. Field 3 of workload (scene_fetch), in which
+       every mirror row reads raster rows 0 and 1, compares the first eight rows of each band.
+       ``tb/inside.sh`` also checks that a sampler never selects a pixel whose window word has not
+       yet arrived.
    * - 2
      - A ready input that only feeds a flop: the output flop's next value is chosen before ready is
        known, so a word is lost or sent twice, and with RREADY held high a read is taken twice.
@@ -46,11 +49,16 @@ open item.
      - medium
      - One hub arbiter grants at most one request per lane and per bank each cycle with rotating
        priority, and lane k starts each row at word k.
-     - fetch, in which all four lanes read raster rows 0 and 1 at the start of field 2, lane 0 for
-       its second mirror row and the others for their first. Field 2 starts one cycle late, so that
-       lane 0 meets the others at the odd steps of the rotating priority, and the first eight rows
-       of each band are compared with the model. workload starts the four lanes together in field 2
-       and compares whole bands. No run measures the fetch latency (case 9).
+     - workload, in which all four lanes read raster rows 0 and 1 at the start of field 3 (scene_fetch),
+       lane 0 for its second mirror row and the others for their first. Field 3 starts one cycle
+       late, so that lane 0 meets the others at the odd steps of the rotating priority, and the first
+       eight rows of each band are compared with the model. Field 2 of workload starts the four lanes
+       together and compares whole bands. ``tb/inside.sh`` repeats the runs with checks inside the
+       design: a request alone on its bank is granted in its cycle, no bank is granted to two lanes,
+       a waiting request is granted within four cycles, and each word returns in request order with
+       the fetch latency of case 9. No check follows the order of the rotation itself, and a copy of
+       the RTL whose priority steps by two lanes each cycle passes workload and stop_restart with
+       these checks.
    * - 4
      - A 20-word burst at one word per cycle meets a 32-bit line cache write port that takes ten in
        that time.
@@ -97,18 +105,21 @@ open item.
        are kept, a commit written meanwhile waits, and the next start comes one field length after
        the failed one. Lane 2 reads the empty raster of the first field, and its band must still
        match the blank signature, which a swap to the newly drawn half would break. axi checks the
-       lower limit of FIELD_LENGTH, and stop_restart and fetch run at that limit and fail on a late
-       field start.
+       lower limit of FIELD_LENGTH. stop_restart runs at that limit and fails on a late field start,
+       and workload runs at it too, with its third field one cycle longer.
    * - 9
      - An address register beside each bank makes the SRAM sample one edge later, so line fetch
        takes 7 cycles against the required 6.
      - high
      - The SRAM samples the arbiter's output at edge 2, with no register between the hub's request
        register and the macro pins.
-     - Not covered. No run or assertion measures the six-cycle fetch latency, and the lane takes its
-       read data on rd_valid, so a longer latency shows only if it costs band cycles. The top's
-       setup timing at the slow corner includes the path from the hub's request register through the
-       arbiter to the SRAM address pins, but no report gives its slack on its own.
+     - ``tb/inside.sh``, which repeats the testbench runs with checks inside the design. A request
+       that meets no other request for its bank must reach the lane's data register at edge 6 with
+       the word that the front raster half holds, and a run that checks no such request fails. The
+       sign-off command's bench and mutants checks cannot run these checks, since they take the
+       design only at its ports. The top's setup timing at the slow corner includes the path from
+       the hub's request register through the arbiter to the SRAM address pins, but no report gives
+       its slack on its own.
    * - 10
      - 5,000 scan flops and 10,000 other cells with 15 to 20% for tree and repair need a lane core
        of 1.42 to 1.46 mm2 at 52%, not 1.33 mm2.
@@ -141,9 +152,9 @@ open item.
        map swap at the next successful field start; a lane that missed a word keeps blanking and
        delays nobody.
      - stop_restart, in which lane 1 is stopped, reset and restarted during map_full and rejoins
-       blank in field 3 while the other three show map_full. fetch restarts lane 1 just before its
-       words of map_a, so it misses them, and checks that the other three take map_a at field
-       start 1.
+       blank in field 3 while the other three show map_full. workload restarts lane 1 just before
+       its words of map_b, so it misses them, and checks that lane 2 takes map_b at field start 1
+       while lane 1 joins blank.
    * - 14
      - A lane with only its reset bit set still counts as running: its mask port stalls the loader,
        and its unfinished band makes every field an overrun until the reset ends.
@@ -196,8 +207,8 @@ open item.
      - obligation
      - Every sample of a row reads the same two source rows, so two rows need at most four.
      - workload (scene_dense) and stop_restart (scene_main, and scene_horizon in field 4 with the
-       horizon inside lane 1's band), with bands compared whole with the model, and fetch on its
-       first eight rows.
+       horizon inside lane 1's band), with bands compared whole with the model, and workload's
+       field 3 (scene_fetch) on its first eight rows.
    * - 20
      - Two descriptors that touch one raster word within the read-modify-write pipeline lose
        coverage.
@@ -212,13 +223,14 @@ open item.
      - obligation
      - Every lane that received the whole map swaps at the same successful field start.
      - stop_restart, in which lanes 0, 2 and 3 change to map_full together at field start 3 and
-       lanes 0, 1 and 3 to map_b at field start 4, and workload, in which all four change to map_a
-       at field start 2, each band compared with the model. fetch checks through STATUS that lanes
-       0, 2 and 3 take map_a at field start 1 without lane 1.
+       lanes 0, 1 and 3 to map_b at field start 4, each band compared with the model. In workload
+       all four change to map_a at field start 2, with whole bands compared, and to map_b at field
+       start 3, with the first eight rows compared. workload also checks through STATUS that lane 2
+       takes map_b at field start 1 without lane 1.
    * - 22
      - A lane's output must be zero until its front raster half and its map have been written.
      - obligation
      - A lane blanks for a field when RASTER_VALID or its MAP_VALID was 0 at that field start.
-     - workload, stop_restart and fetch, whose first field after a chip reset must match the blank
-       signature, and stop_restart, in which lane 1 in field 3 and lane 2 in field 4 rejoin without
-       a map and must stay blank for the whole field.
+     - workload and stop_restart, whose first field after a chip reset must match the blank
+       signature. In workload lane 1 joins field 1 without a map, and in stop_restart lane 1 in
+       field 3 and lane 2 in field 4 rejoin without a map. Each must stay blank for the whole field.

@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import shutil
 import sys
 
 import klayout.db as db
@@ -75,6 +76,22 @@ def write_foreign_parasitics(path, source):
     progress(f"wrote {path}: first net renamed to no_such_net")
 
 
+def write_open_gate(path):
+    """Copy the RTL with the lane clock gate left open when the lane controller stops a lane."""
+    shutil.rmtree(path, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl"), path)
+    control = os.path.join(path, "top", "gpc_lane_control.sv")
+    with open(control) as text:
+        source = text.read()
+    pattern = r"(state <= Close;\n)\s*clock_enable <= 1'b0;\n"
+    source, count = re.subn(pattern, r"\1", source)
+    if count != 1:
+        sys.exit(f"make_bad_cases: {control} has no gate close on the way to Close")
+    with open(control, "w") as text:
+        text.write(source)
+    progress(f"wrote {path}: the lane controller keeps the clock gate open from Run into Close and Hold")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bad inputs that the project's checks must reject.")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "scripts", "cases"))
@@ -108,6 +125,9 @@ def main():
     limited = os.path.join(arguments.out, "constraints_clock_slew")
     os.makedirs(limited, exist_ok=True)
     write_clock_slew_limit(os.path.join(limited, "gpc_top.func.sdc"), functional)
+
+    # Write RTL whose lane clock gate stays open in a stop, which only the checks inside the design see
+    write_open_gate(os.path.join(arguments.out, "rtl_open_gate"))
 
     # Write lane parasitics that name a missing net
     if os.path.isfile(arguments.lane_parasitics):

@@ -1205,47 +1205,72 @@ module gpc_tb;
     return longint'($realtime - (px_cycle - field_cycle[field]) * period_ns);
   endfunction
 
-  // Test: map errors, lane 2 alone through an overrun, a held map, then the sustained workload
+  // Test: map errors, lane 1 missing map_b, lane 2 alone through an overrun, a held map, the
+  // sustained workload, the first rows of scene_fetch, whose blank first row in lane 0 puts its
+  // second row's fetch beside the other lanes' first fetches, and a reset in mid-traffic
   task automatic test_workload();
+    logic [15:0] dense_pitch;
+    logic [15:0] fetch_pitch;
     logic [15:0] other_pitch;
     int          base;
     int          held;
     longint      slowest;
+    load_scene("scene_fetch");
+    fetch_pitch = scene_pitch;
     load_scene("scene_dense");
+    dense_pitch = scene_pitch;
     load_map("map_a", MAP_A);
     load_map("map_b", MAP_B);
-    other_pitch = scene_pitch ^ 16'h0155;
+    other_pitch = dense_pitch ^ 16'h0155;
     max_cycles = 1_450_000;
     chip_reset(250.0);
     program_scene();
-    send_pitch(scene_pitch);
+    send_pitch(dense_pitch);
     status_wait(ST_LANE_READY, ST_LANE_READY, 2000, "lanes ready after reset");
     check_map_errors();
 
-    // Hold lanes 0, 1 and 3, so that lane 2 alone takes map_b and joins field 1
+    // Hold lanes 0, 1 and 3, send the words of lane 0 in map_b, then restart lane 1 and send its words
+    // at once, so that they arrive while it is requested to run but not yet ready
     lane_control(32'h0000_0004, 4'h0);
     status_wait(ST_LANE_READY, ready_bits(4'h4), 400, "lanes 0, 1 and 3 held");
-    send_map(MAP_B, "map_b for lane 2");
+    base = msk_count;
+    queue_map_part(MAP_B, 0, MAP_WORDS / 4);
+    mask_wait_count(base + MAP_WORDS / 4, 4000, "words of lane 0 in map_b");
+    lane_control(32'h0000_0006, 4'h0);
+    queue_map_part(MAP_B, MAP_WORDS / 4, MAP_WORDS - MAP_WORDS / 4);
+    say("lane 1 restarted after the words of lane 0 in map_b");
+    status_expect(ST_LANE_READY, ready_bits(4'h4), "lane 1 not ready at its first word of map_b");
+    mask_wait_count(base + MAP_WORDS, 12000, "map_b");
+    status_wait(ST_MAP_WAITING | ST_MAP_ERROR | ST_LANE_READY, ST_MAP_WAITING | ready_bits(4'h6), 400,
+                "map_b waiting for lane 2 alone");
     status_expect(ST_MAP_VALID, 0, "no map valid before field start 1");
+
+    // Lane 1 missed map_b, so it joins field 1 blank beside lane 2
     overrun_allowed = 1'b1;
     expect_field(1, EXPECT_ABSENT, blank_sig);
+    expect_band(1, 1, EXPECT_BLANK, 0);
     expect_band(1, 2, EXPECT_BLANK, 0);
     expect_scene(2, "scene_dense", "map_a");
+    expect_scene(3, "scene_fetch", "map_b");
     wait_field(1);
-    check_field_status(1, 4'h4, 4'h4, "after field start 1");
-    reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{scene_pitch[15]}}, scene_pitch}, "pitch latched at field start 1");
+    check_field_status(1, 4'h4, 4'h6, "lane 1 missed map_b at field start 1");
+    reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{dense_pitch[15]}}, dense_pitch}, "pitch latched at field start 1");
 
-    // Hold bp_ready low for longer than the field has spare, so lane 2 alone is late
+    // Stop lane 1 again, so that lane 2 alone decides the overrun, and hold bp_ready low for longer
+    // than the field has spare, so that lane 2 is late
+    lane_control(32'h0000_0004, 4'h2);
     bp_low_until = px_cycle + 20000;
-    say("bp_ready held low for 20000 cycles");
+    say("lane 1 stopped, bp_ready held low for 20000 cycles");
 
     // Restart the held lanes, which wait for field start 2, and send them map_a
     lane_control(32'h0000_000F, 4'h0);
     status_wait(ST_LANE_READY | ST_LANE_JOINED, ST_LANE_READY | joined_bits(4'h4), 400, "lanes 0, 1 and 3 ready, not joined");
     send_map(MAP_A, "map_a");
 
-    // Offer map_b, which must wait for field start 2
+    // Offer map_b, which must wait for field start 2, and write the descriptors of scene_fetch
     offer_held_map(MAP_B, base, held);
+    load_scene("scene_fetch");
+    write_scene(1'b1);
     send_pitch(other_pitch);
 
     // Stall lane 2 again and let its words drain 50 cycles ahead of the attempt, so that only its
@@ -1259,10 +1284,12 @@ module gpc_tb;
     status_expect(ST_OVERRUN | ST_MAP_WAITING | ST_MAP_VALID | ST_RASTER_VALID | ST_COMMIT_PENDING,
                   ST_OVERRUN | ST_MAP_WAITING | valid_bits(4'h4) | ST_RASTER_VALID, "after the overrun");
     reg_expect(REG_FIELD_COUNT, 32'hFFFF_FFFF, 1, "field count after the overrun");
-    reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{scene_pitch[15]}}, scene_pitch}, "pitch kept at the overrun");
+    reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{dense_pitch[15]}}, dense_pitch}, "pitch kept at the overrun");
+
+    // Commit scene_fetch during the overrun, so that field 2 draws it for field 3
     reg_write(REG_CTRL, 32'd1);
     status_expect(ST_COMMIT_PENDING, ST_COMMIT_PENDING, "commit written during the overrun");
-    send_pitch(scene_pitch);
+    send_pitch(dense_pitch);
     reg_write(REG_STATUS, 32'hFFFF_FFFD);
     status_expect(ST_OVERRUN, ST_OVERRUN, "OVERRUN kept when its bit is written 0");
     reg_write(REG_STATUS, ST_OVERRUN);
@@ -1276,8 +1303,15 @@ module gpc_tb;
     if (field_cycle[2] - field_cycle[1] != 2 * field_length) fail("second field start not two field lengths after the first");
     check_field_status(2, 4'hF, 4'hF, "after field start 2");
     status_expect(ST_MAP_WAITING | ST_OVERRUN, 0, "map_a swapped at field start 2");
-    reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{scene_pitch[15]}}, scene_pitch}, "pitch latched at field start 2");
+    reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{dense_pitch[15]}}, dense_pitch}, "pitch latched at field start 2");
+
+    // Set the mapping of scene_fetch for field 3, and move field start 3 by one cycle, so that lane 0
+    // meets the other lanes at the odd steps of the rotating fetch priority
+    write_scene(1'b0);
+    send_pitch(fetch_pitch);
+    reg_write(REG_FIELD_LENGTH, FIELD_CYCLES + 1);
     wait_bands(2);
+    field_length = FIELD_CYCLES + 1;
     $display("FIGURE content_end_ns %0d", longint'($realtime));
 
     // Report the slowest band
@@ -1286,6 +1320,15 @@ module gpc_tb;
       if (band_cycles[2][k] > slowest) slowest = band_cycles[2][k];
     $display("FIGURE band_cycles %0d", slowest);
     if (slowest > BAND_CYCLE_LIMIT) fail($sformatf("band takes %0d cycles, more than %0d", slowest, BAND_CYCLE_LIMIT));
+
+    // Render the first rows of scene_fetch with map_b, which every lane took during field 2
+    wait_field(3);
+    check_field_status(3, 4'hF, 4'hF, "after field start 3");
+    reg_expect(REG_PITCH, 32'hFFFF_FFFF, {{16{fetch_pitch[15]}}, fetch_pitch}, "pitch latched at field start 3");
+    check_first_rows(3, 8);
+
+    // Reset while scene_fetch streams out, with map_b's words flowing
+    traffic_reset(fetch_pitch ^ 16'h0AAA, dense_pitch, 100, 1'b1, 1);
     finish_checks();
   endtask
 
@@ -1410,29 +1453,28 @@ module gpc_tb;
     reset_with_accesses(MAP_A, "after repeated resets");
   endtask
 
-  // Reset during every kind of traffic, bit-plane output included
-  task automatic traffic_reset(logic [15:0] first_pitch);
+  // Reset the chip while a register write and read wait for their responses, mask words cross and
+  // a pitch sample is on its way, then make the first accesses after the release. A run that renders
+  // resets with bit-plane output in flight too.
+  task automatic traffic_reset(logic [15:0] lost_pitch, logic [15:0] first_pitch, int mask_words, bit output_flowing,
+                               int map_copies);
     int pitches;
     int base;
     int write_id;
     int read_id;
     say("reset in mid-traffic");
-    expect_field(1, EXPECT_BLANK, blank_sig);
-    bring_up(-1, "");
-    wait_field(1);
-    px_wait(20000);
     bready_hold = 1'b1;
     rready_hold = 1'b1;
     write_id = axi_issue(1'b1, REG_K_X, 32'd135, 4'hF);
     read_id = axi_issue(1'b0, REG_ID, '0, '0);
     base = msk_count;
     queue_map(MAP_B);
-    mask_wait_count(base + 100, 4000, "mask words before the traffic reset");
+    mask_wait_count(base + mask_words, 4000, "mask words before the traffic reset");
     pitches = imu_count + 1;
-    imu_queue.push_back(scene_pitch ^ 16'h0AAA);
+    imu_queue.push_back(lost_pitch);
     while (imu_count < pitches) @(negedge clk_px);
     #(2.0 * IMU_PERIOD_NS + 3.1);
-    if (px_cycle - bp_last_cycle > 16) fail("no bit-plane output at the traffic reset");
+    if (output_flowing && px_cycle - bp_last_cycle > 16) fail("no bit-plane output at the traffic reset");
     if (txn[write_id].accept_cycle < 0 || txn[read_id].accept_cycle < 0 || txn[write_id].done || txn[read_id].done)
       fail("register responses not pending at the traffic reset");
     reset_assert();
@@ -1440,13 +1482,18 @@ module gpc_tb;
     rready_hold = 1'b0;
     pitches = imu_count + 1;
 
-    // Lane 0 may miss the first map after a reset, so a second copy follows for every lane
+    // Lane 0 may miss the first map after a reset, so a second copy can follow for every lane
     first_accesses(first_pitch, MAP_A, write_id, read_id);
-    queue_map(MAP_A);
+    for (int copy = 1; copy < map_copies; copy++) queue_map(MAP_A);
+    base = msk_count;
     #(RESET_MIN_NS);
     reset_release();
     check_first_accesses(write_id, read_id, pitches, "after the traffic reset");
     field_length = FIELD_CYCLES;
+    if (map_copies == 1) begin
+      mask_wait_count(base + MAP_WORDS, 12000, "map after the traffic reset");
+      status_wait(ST_MAP_WAITING | ST_MAP_ERROR, ST_MAP_WAITING, 400, "map after the traffic reset");
+    end
   endtask
 
   // Test: chip resets, every lane stopped in the blank field, lane 1 stopped while a map streams,
@@ -1467,7 +1514,9 @@ module gpc_tb;
     load_map("map_full", MAP_FULL);
     max_cycles = 2_400_000;
     reset_phases();
-    traffic_reset(other_pitch);
+
+    // Reset with the mask words of map_b held in the crossing, since map_a waits
+    traffic_reset(main_pitch ^ 16'h0AAA, other_pitch, FIFO_WORDS, 1'b0, 2);
 
     // Render scene_main after the last reset
     expect_field(1, EXPECT_BLANK, blank_sig);
@@ -1819,23 +1868,25 @@ module gpc_tb;
   endtask
 
   // Check in test mode that no output moves at a falling edge of clk_px, since every domain then
-  // runs on its rising edges and every output comes straight from a flop
+  // runs on its rising edges and every output comes straight from a flop. Both samples are taken
+  // as an edge arrives, before the flops that it clocks have changed, so that the check adds no
+  // time step to the simulation.
   function automatic logic [128:0] port_outputs();
     return {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready, s_axi_rdata, s_axi_rresp,
             s_axi_rvalid, imu_ready, msk_ready, bp_data, bp_tag, bp_valid, field_start};
   endfunction
 
-  always @(posedge clk_px) begin : capture_edges
-    logic [128:0] outputs;
-    bit           steady;
-    if (test_mode && reset_seen) begin
-      #(period_ns / 4.0);
-      outputs = port_outputs();
-      steady = rst_n;
-      #(period_ns / 2.0);
-      if (steady && rst_n && port_outputs() !== outputs)
-        fail("an output changed between the falling and the rising edge of clk_px in test mode");
-    end
+  logic [128:0] falling_outputs = '0;
+  bit           falling_steady = 1'b0;
+
+  always @(negedge clk_px) begin : capture_falling
+    falling_outputs = port_outputs();
+    falling_steady = test_mode && reset_seen && rst_n;
+  end
+
+  always @(posedge clk_px) begin : capture_rising
+    if (falling_steady && rst_n && port_outputs() !== falling_outputs)
+      fail("an output changed between the falling and the rising edge of clk_px in test mode");
   end
 
   // Test: register, pitch and mask transfers in test mode with every domain on clk_px
@@ -1919,52 +1970,6 @@ module gpc_tb;
     say($sformatf("first %0d rows of every band of field %0d compared", rows, field));
   endtask
 
-  // Test: lane 1 restarted while its words of a map stream, then the first rows of scene_fetch,
-  // whose blank first row puts lane 0's fetch beside the other lanes' first fetches
-  task automatic test_fetch();
-    int base;
-    load_scene("scene_fetch");
-    load_map("map_a", MAP_A);
-    load_map("map_b", MAP_B);
-    max_cycles = 760_000;
-    chip_reset(250.0);
-    program_scene();
-    send_pitch(scene_pitch);
-    status_wait(ST_LANE_READY, ST_LANE_READY, 2000, "lanes ready after reset");
-
-    // Stop lane 1, send the words of lane 0, then restart lane 1 and send its words at once, so
-    // that they arrive while it is requested to run but not yet ready
-    lane_control(32'h0000_000D, 4'h0);
-    status_wait(ST_LANE_READY, ready_bits(4'hD), 400, "lane 1 stopped before map_a");
-    base = msk_count;
-    queue_map_part(MAP_A, 0, MAP_WORDS / 4);
-    mask_wait_count(base + MAP_WORDS / 4, 4000, "words of lane 0 in map_a");
-    lane_control(32'h0000_000F, 4'h0);
-    queue_map_part(MAP_A, MAP_WORDS / 4, MAP_WORDS - MAP_WORDS / 4);
-    say("lane 1 restarted after the words of lane 0");
-    status_expect(ST_LANE_READY, ready_bits(4'hD), "lane 1 not ready at its first word of map_a");
-    mask_wait_count(base + MAP_WORDS, 12000, "map_a");
-    status_wait(ST_MAP_WAITING | ST_LANE_READY, ST_MAP_WAITING | ST_LANE_READY, 400, "map_a waiting");
-
-    // Lane 1 missed map_a, so it joins field 1 without a map
-    expect_field(1, EXPECT_BLANK, blank_sig);
-    expect_scene(2, "scene_fetch", "map_b");
-    wait_field(1);
-    check_field_status(1, 4'hD, 4'hF, "lane 1 missed map_a");
-    send_map(MAP_B, "map_b for field 2");
-
-    // Move field start 2 by one cycle, so that lane 0 meets the other lanes at the odd steps of the
-    // rotating fetch priority
-    reg_write(REG_FIELD_LENGTH, FIELD_CYCLES + 1);
-    field_length = FIELD_CYCLES + 1;
-
-    // Render the first rows of scene_fetch
-    wait_field(2);
-    check_field_status(2, 4'hF, 4'hF, "after field start 2");
-    check_first_rows(2, 8);
-    finish_checks();
-  endtask
-
   // First accesses after a reset
   task automatic first_accesses(logic [15:0] pitch, int map_slot, output int write_id, output int read_id);
     write_id = axi_issue(1'b1, REG_FIELD_LENGTH, FIELD_CYCLES, 4'hF);
@@ -2001,6 +2006,8 @@ module gpc_tb;
   endtask
 
   // Run the selected test
+  event run_end;
+
   initial begin : bench_main
     real imu_phase;
     real msk_phase;
@@ -2022,13 +2029,13 @@ module gpc_tb;
     // Start the clocks
     fork
       forever #(period_ns / 2.0) clk_px = ~clk_px;
-      begin
+      if (!test_mode) begin
         #(imu_phase);
-        forever #(IMU_PERIOD_NS / 2.0) clk_imu = test_mode ? 1'b0 : ~clk_imu;
+        forever #(IMU_PERIOD_NS / 2.0) clk_imu = ~clk_imu;
       end
-      begin
+      if (!test_mode) begin
         #(msk_phase);
-        forever #(MSK_PERIOD_NS / 2.0) clk_msk = test_mode ? 1'b0 : ~clk_msk;
+        forever #(MSK_PERIOD_NS / 2.0) clk_msk = ~clk_msk;
       end
     join_none
 
@@ -2053,11 +2060,14 @@ module gpc_tb;
       "stop_restart": test_stop_restart();
       "axi": test_axi();
       "capture": test_capture();
-      "fetch": test_fetch();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
     say($sformatf("%0d bands checked, %0d bit-plane words, %0d cycles", bands_checked, bp_words, px_cycle));
+
+    // Give checks that a wrapper adds one cycle to report before the verdict
+    -> run_end;
+    @(negedge clk_px);
     if (error_count == 0) begin
       say($sformatf("test %s passed", test_name));
       $display("BENCH PASS");
