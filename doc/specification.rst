@@ -309,11 +309,25 @@ The die is 1.59:1. Its area, 8,833,312 um2, is the outline goal for die_area_um2
 
 The SRAMs' pins are all on their bottom edge on Metal2, and Metal3 is blocked over each macro, so
 every SRAM is placed R0 or MX with its pins facing a logic band. The spine holds the raster SRAMs in
-three columns of 4, 4 and 2, each column a stack of face-to-face pairs sharing a band of about 90 um
-for the capture and address registers. The hub sits at the die centre and holds the rasterizer,
-descriptor store, fetch arbiter, lane clock gates and output merge. The AXI, pitch and mask logic
-sits at the west end beside its pins. The output path runs east to a register stage beside the east
-pins.
+three columns of 4, 4 and 2, each column a stack of face-to-face pairs sharing a band of about 90 um.
+The hub sits at the die centre, round the middle pair, and holds the rasterizer, descriptor store,
+fetch arbiter, lane clock gates and output merge. The side columns stand at the spine's west and east
+ends, 60 um in from the die edge, which leaves a strip for the wires of the pins. The AXI, pitch and
+mask logic sits between the west column and the hub, and the output register stage between the hub
+and the east column, so that only the pins' own nets cross a side column.
+
+No signal layer crosses an SRAM upright: Metal2 and Metal3 are blocked over the macro, its Metal4
+carries its supply pins, and Metal5 runs east and west. A band, and the gap between two pairs of one
+column, can therefore be left only at the column's ends. Each band holds only the cells that serve
+its two SRAMs, the capture flops of the read data and the tie cells of the constant inputs, fixed in
+the rows nearest their pins, and every other site of the band and the gap is closed to placement.
+A net that reaches a band and anything else gets a buffer of its own for the band, beside the band's
+end nearer the centre. Logic and buffers then sit where a wire to them needs no track across a
+macro, and the scan chains run in rows lower than half an SRAM, so that no link joins two bands.
+Global routing in the flow takes no track at all over an SRAM, Metal5 included, so the bands and
+the gaps beside the pairs are the only ways across a column that it sees. The clk_px trunk ends in
+the free strip beside the middle pair, where the lane clock gates and the buffers that drive the
+lane pins sit.
 
 In the lane's own frame its pins are on the south edge near the east end, which is the spine side
 and the inner corner in every placement. Its two SRAMs sit along the north edge with their pins
@@ -343,6 +357,27 @@ with the interface specification and writes the expected signatures that the tes
 self-checking top-level testbench is written from the specification, independently of the RTL. Its
 runs are listed in the design review table, and its workload run measures the band time
 (``FIGURE band_cycles``) and gives the activity for power.
+
+The sign-off command runs the testbench with the design seen only at its ports, so the line fetch
+latency, the arbiter and the lane clock gates cannot be checked there. ``tb/inside.sh`` builds the
+same testbench inside a wrapper that also watches signals in the top and the lanes, and repeats the
+runs that fetch raster rows, workload and stop_restart. ``make inside`` runs it, and so do
+``make ci`` and ``make signoff``. It checks the following:
+
+* A line fetch that meets no other request for its bank reaches the lane's data register at edge 6,
+  and every fetched word is the one that the front raster half holds.
+* The arbiter grants a request that is alone on its bank in its own cycle, never grants one bank to
+  two lanes, and serves a waiting request within four cycles.
+* Each lane clock gate is open exactly when the lane controller's state says so, from its opening in
+  a restart to its closing in a stop, and the lane clock gives one whole high phase of clk_px for
+  each cycle that the gate is open. A stop and a restart follow the sequence of the interface
+  specification: the gate closes in the cycle after the request falls, the reset asserts one cycle
+  later, the gate opens after at least 8 cycles of reset, the reset is released two cycles later,
+  and the lane is ready 16 cycles after that.
+* A sampler selects a pixel only once its window word has arrived.
+
+A run in which no uncontended fetch or no pixel select was checked fails. The script ends with
+``INSIDE PASS`` or ``INSIDE FAIL``.
 
 The project's own scripts cover what the sign-off command does not measure: a scan shift simulation
 through every chain, a four-state simulation in which no control output is unknown after reset, flat

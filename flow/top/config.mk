@@ -49,6 +49,10 @@ export CORE_AREA = 10.08 11.34 3734.88 2347.38
 export LANE_CHANNEL = 29.76
 export SRAM_BAND = 90.0
 export SPINE_EDGE_GAP = 15.0
+export SPINE_END_ESCAPE = 60.0
+export BAND_BUFFER = sg13g2_buf_4
+# The global router's cell, 15 Metal2 pitches, to which the SRAMs' pin edges are aligned
+export GLOBAL_ROUTE_GCELL = 7.2
 export LANE_PIN_CLEARANCE = 20.0
 export MACRO_PLACE_HALO = 10 5
 export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
@@ -67,11 +71,16 @@ export SKIP_REPORT_METRICS = 1
 # Placement
 # The hub packs most of the logic round the middle SRAM pair, and a density of 0.6 overflowed its routing there.
 export PLACE_DENSITY = 0.55
+# Buffers that land over an SRAM column move beyond its end, where the nearest free row is
+export DETAIL_PLACEMENT_REACH = 500 400
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(DETAIL_PLACEMENT_REACH)}
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
 export TNS_END_PERCENT = 100
 
-# Scan chains of the top's own flops, stitched once the flops have their places
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+# Buffers of the SRAM bands' nets, and the scan chains of the top's own flops, once the cells have their places.
+# Timing repair removes no buffer, so that each band keeps its own.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export SKIP_BUFFER_REMOVAL = 1
 
 # Clock tree
 # The project's own trunk runs clk_px from the west pin to the hub in buffers 450 um apart; the tree builder
@@ -100,16 +109,16 @@ export MAX_ROUTING_LAYER = Metal5
 # next to the SRAMs' pins: global routing goes on past it, and detailed routing judges
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 15 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
-# The stock slew and timing repair is skipped, since its repeaters on long nets over the SRAM columns could not
-# be legalized (DPL-0036), and antennas are only reported, here and after detailed routing
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew and timing repair after global routing, with the legalizer's reach widened for repeaters that land over
+# the SRAM columns. Antennas are only reported, here and after detailed routing: the repair's own legalization
+# of its diodes, at the stock reach, failed on 14 cells (DPL-0036).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # Detailed routing, bounded so that a run with leftover violations still ends. A run of 12 iterations had 4,319
 # violations after the tenth, down from 4,593 after the sixth, and its eleventh took over 25 minutes.
-export DETAILED_ROUTE_END_ITERATION = 4
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # Fill after detailed routing, with plain filler cells and no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -98,10 +98,15 @@ foreach mterm [$lane_master getMTerms] {
   set pin_reach [expr {max($pin_reach, $lane_width - [[$mterm getBBox] xMin] / double($dbu))}]
 }
 set hub_half_width [expr {max($channel / 2.0 + $pin_reach + $::env(LANE_PIN_CLEARANCE), $sram_width / 2.0 + 2 * $halo_x)}]
-set west_x [expr {$centre_x - $hub_half_width - $sram_width}]
-set east_x [expr {$centre_x + $hub_half_width}]
-if {$west_x < $core_west || $east_x + $sram_width > $core_east} {
-  error "macros: the side SRAM columns do not fit beside a [expr {2 * $hub_half_width}] um hub"
+
+# Stand the side columns at the spine's ends, a strip for the pins' wires away from the die edges, so that
+# the interface and output logic sits between them and the hub. No signal layer crosses an SRAM upright, and
+# global routing takes none across it either, so only the pins' own nets cross a side column.
+set escape $::env(SPINE_END_ESCAPE)
+set west_x [expr {$core_west + $escape}]
+set east_x [expr {$core_east - $escape - $sram_width}]
+if {$west_x + $sram_width > $centre_x - $hub_half_width || $east_x < $centre_x + $hub_half_width} {
+  error "macros: the side SRAM columns reach into the [expr {2 * $hub_half_width}] um hub"
 }
 puts "macros: lane pins reach $pin_reach um from the pin corner, hub [expr {2 * $hub_half_width}] um wide"
 set low_y [expr {$spine_south + $edge_gap}]
@@ -109,19 +114,58 @@ set high_y [expr {$spine_north - $edge_gap - $pair_height}]
 set hub_y [expr {($spine_south + $spine_north - $pair_height) / 2.0}]
 set slots [list [list $west_x $low_y] [list $west_x $high_y] [list $hub_x $hub_y] [list $east_x $low_y] [list $east_x $high_y]]
 
-# Turn the lower SRAM of each pair MX and the upper one R0, so both pin edges face the band between them
-foreach bank [lsort -integer [dict keys $pairs]] slot $slots {
-  lassign $slot x y
-  place_fixed [dict get $pairs $bank 0] $x $y MX
-  place_fixed [dict get $pairs $bank 1] $x [expr {$y + $sram_height + $band}] R0
-  puts "macros: bank $bank pair at $x $y"
+# Find the rows near y, within a few rows, at which a pin edge at the given height above the row lies in a
+# window of the global router's cells. A cell that holds the pins but lies mostly over the SRAM has no
+# capacity, and every pin in it overflows.
+proc aligned_rows {y edge low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row [lindex [$block getRows] 0]
+  set row_y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+  set step [expr {[[$row getSite] getHeight] / double($dbu)}]
+  set nearest [expr {round(($y - $row_y) / $step)}]
+  set rows {}
+  for {set index [expr {$nearest - 6}]} {$index <= $nearest + 6} {incr index} {
+    set candidate [expr {$row_y + $index * $step}]
+    set phase [expr {fmod($candidate + $edge, $::env(GLOBAL_ROUTE_GCELL))}]
+    if {$phase >= $low && $phase <= $high} {
+      lappend rows $candidate
+    }
+  }
+  return $rows
 }
 
-# Keep cells out of the slivers between the side columns and the lanes
+# Turn the lower SRAM of each pair MX and the upper one R0, so both pin edges face the band between them, and
+# put each pin edge just inside the band side of a global router's cell boundary, keeping the band nearest
+# its nominal height
+set pin_depth 0.52
+set gcell $::env(GLOBAL_ROUTE_GCELL)
+foreach bank [lsort -integer [dict keys $pairs]] slot $slots {
+  lassign $slot x y
+  set best ""
+  foreach lower [aligned_rows $y $sram_height $pin_depth [expr {$pin_depth + 2.0}]] {
+    foreach upper [aligned_rows [expr {$y + $sram_height + $band}] 0.0 [expr {$gcell - $pin_depth - 2.0}] [expr {$gcell - $pin_depth}]] {
+      set cost [expr {abs($upper - $lower - $sram_height - $band) + abs($lower - $y) / 2.0}]
+      if {$lower >= $spine_south + $edge_gap / 2.0 && $upper + $sram_height <= $spine_north - $edge_gap / 2.0
+          && ($best eq "" || $cost < [lindex $best 0])} {
+        set best [list $cost $lower $upper]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "macros: no rows near $y um align bank $bank's pin edges with the global router's cells"
+  }
+  lassign $best cost lower_y upper_y
+  place_fixed [dict get $pairs $bank 0] $x $lower_y MX
+  place_fixed [dict get $pairs $bank 1] $x $upper_y R0
+  puts [format "macros: bank %d pair at %.2f %.2f, band %.2f um" $bank $x $lower_y [expr {$upper_y - $lower_y - $sram_height}]]
+}
+
+# Keep cells out of the slivers between the side columns and the lanes, and logic out of the pins' strips
 foreach x [list $west_x $east_x] {
   set x_end [expr {$x + $sram_width}]
   create_blockage -region [list $x $spine_south $x_end $low_y]
   create_blockage -region [list $x [expr {$high_y + $pair_height}] $x_end $spine_north]
-  # Leave the channel between the two pairs to clock and repair buffers, not to logic
-  create_blockage -soft -region [list $x [expr {$low_y + $pair_height}] $x_end $high_y]
 }
+create_blockage -soft -region [list $core_west $spine_south $west_x $spine_north]
+create_blockage -soft -region [list [expr {$east_x + $sram_width}] $spine_south $core_east $spine_north]

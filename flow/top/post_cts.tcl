@@ -21,6 +21,11 @@ if {$lane_insertion eq ""} {
   error "clock balance: no slow-corner flop insertion in $::env(LANE_CLOCK_REPORT)"
 }
 
+# Scale the lane's mean to a late edge. The report gives it midway between the derated edges, and this hook
+# reads late arrivals, so an unscaled mean put the lanes 0.08 ns later than balanced.
+set late_derate 1.05
+set lane_insertion [expr {$lane_insertion * $late_derate}]
+
 # Late arrival of a pin from its clock's pin. The flow loads both corners, so only the late edge, which is the
 # slow corner's, is read here.
 proc clock_origin {port} {
@@ -72,6 +77,10 @@ if {[llength $lane_pins] != 4 || [llength $sram_pins] != 10} {
 set target [expr {[mean_arrival $lane_pins $px_origin] + $lane_insertion}]
 puts [format "clock balance: lane pins at %.3f ns, lane flops at %.3f ns (lane tree %.3f ns)" \
   [mean_arrival $lane_pins $px_origin] $target $lane_insertion]
+foreach pin $lane_pins {
+  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
+    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
+}
 
 # Report the trunk stage by stage
 foreach pin [get_pins clk_px_trunk_*/X] {
@@ -121,6 +130,10 @@ set top_mean [mean_arrival $top_pins $px_origin]
 if {$top_mean > $target + 0.05} {
   foreach pin $lane_pins {
     set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    while {[get_pins -quiet [get_full_name $gate]/CLK] eq ""} {
+      set feed [get_nets -of_objects [get_pins [get_full_name $gate]/A]]
+      set gate [get_cells -of_objects [get_pins -of_objects $feed -filter "direction == output"]]
+    }
     delay_to "lane [get_full_name $pin]" [get_pins [get_full_name $gate]/CLK] [list $pin] $px_origin \
       [expr {$top_mean - $lane_insertion}]
   }

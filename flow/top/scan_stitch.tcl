@@ -97,9 +97,18 @@ dict for {branch flops} $branch_flops {
 }
 puts "scan stitch: [dict size $following] synchronizer pairs kept together"
 
-# Order one branch's flops in upright columns, up one and down the next, as pairs where a synchronizer is
+# Order one branch's flops in rows, east along one and west along the next, as pairs where a synchronizer
+# is. A row stays lower than half the shortest macro, so that no link joins two SRAM bands of one column,
+# which only a wire across an SRAM could.
 proc branch_order {flops following} {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set macro_height 1e12
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set macro_height [expr {min($macro_height, [[$inst getMaster] getHeight] / double($micron))}]
+    }
+  }
   set seconds [dict values $following]
   set units {}
   set x_low 1e12
@@ -124,15 +133,15 @@ proc branch_order {flops following} {
     lappend units [list $x $y $members]
   }
   set spacing [expr {sqrt(max(1.0, $x_high - $x_low) * max(1.0, $y_high - $y_low) / max(1, [llength $units]))}]
-  set width [expr {max(2.0, 4.0 * $spacing)}]
+  set height [expr {min(max(2.0, 4.0 * $spacing), $macro_height / 2.0)}]
   set keyed {}
   foreach unit $units {
-    set column [expr {int(([lindex $unit 0] - $x_low) / $width)}]
-    set height [lindex $unit 1]
-    if {$column % 2} {
-      set height [expr {-$height}]
+    set row [expr {int(([lindex $unit 1] - $y_low) / $height)}]
+    set along [lindex $unit 0]
+    if {$row % 2} {
+      set along [expr {-$along}]
     }
-    lappend keyed [list $column $height [lindex $unit 2]]
+    lappend keyed [list $row $along [lindex $unit 2]]
   }
   set order {}
   foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
