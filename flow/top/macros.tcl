@@ -161,11 +161,16 @@ foreach bank [lsort -integer [dict keys $pairs]] slot $slots {
   puts [format "macros: bank %d pair at %.2f %.2f, band %.2f um" $bank $x $lower_y [expr {$upper_y - $lower_y - $sram_height}]]
 }
 
-# Keep cells out of the slivers between the side columns and the lanes, and logic out of the pins' strips
+# Keep cells out of the slivers between the side columns and the lanes and out of the lanes' keep-outs, and
+# logic out of the pins' strips
 foreach x [list $west_x $east_x] {
   set x_end [expr {$x + $sram_width}]
   create_blockage -region [list $x $spine_south $x_end $low_y]
   create_blockage -region [list $x [expr {$high_y + $pair_height}] $x_end $spine_north]
 }
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set keep_out [expr {ceil($halo_y / $row_height) * $row_height}]
+create_blockage -region [list $core_west $spine_south $core_east [expr {$spine_south + $keep_out}]]
+create_blockage -region [list $core_west [expr {$spine_north - $keep_out}] $core_east $spine_north]
 create_blockage -soft -region [list $core_west $spine_south $west_x $spine_north]
 create_blockage -soft -region [list [expr {$east_x + $sram_width}] $spine_south $core_east $spine_north]
