@@ -123,3 +123,62 @@ A variant with one pair at the west end, two pairs side by side at the hub with 
 between them, and the east column as before, met timing after the tree (+0.01 ns, 362 hold
 buffers), but its global route overflowed by 9,472, mostly upright on Metal2 and Metal4 round the
 1.57 mm wide pair of pairs at the hub. It was dropped.
+
+Detailed routing of top-route-8
+-------------------------------
+
+Twelve iterations of the router (8 threads) went from 39,449 violations after the first to 10,144,
+1,445 after the fourth, 1,013 after the seventh and 955 after the last, against 4,718 for
+top-route-5 after four and 4,319 after ten. Every one of the 955 lies over an SRAM of the west
+column:
+
+.. code-block:: text
+
+   657  Metal4  short          signal with VDD or VSS
+   140  Metal5  short          signal with signal
+    92  Metal5  spacing        signal with VDD or VSS
+    24  Metal4  spacing        signal with VDD or VSS
+    41  Metal4  short, spacing signal with the SRAM's own shapes
+     1  Metal5  short          in a band of the west column
+
+They are the west column's global overflow: its two bands and three gaps carry the 444 nets that
+leave its bands for the hub, the 169 nets from the west pins, and 53 between the two, and the
+router, which sees no track over the SRAMs, sent the rest across them, where the detailed router
+climbs to Metal5 past the SRAMs' Metal4 supply pins. The middle pair and the east column route
+clean. The routed top holds 52,008 cells (885,759 um2) besides 87,690 filler cells.
+
+Sign-off of top-route-8
+-----------------------
+
+The whole sign-off run of the top (commit 7a002e3, ``-j 12``) took about 48 minutes and ended in SIGNOFF
+OPEN with 23 checks passed. The open ones all carry a row in signoff/pending:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed      731 nets
+   OPEN  electrical   1 of 19 items passed     87 pins over slew, 248 over capacitance at slow
+   OPEN  slack        36 of 42 items passed    setup -1.4807 ns func slow, hold -0.55854 ns shift slow
+   OPEN  clocks       17 of 19 items passed    368.12 ps at u_mask_loader.write_data[62]/CLK, typical
+   OPEN  routing      4 of 9 items passed      708 Metal4 and 141 Metal5 shorts, 139 spacings
+   OPEN  lvs          10 of 11 items passed    one short
+   OPEN  drc          3 of 6 items passed      M4.b 24, M4.e 8, M5.b 46
+   OPEN  record       0 of 1 items passed
+
+The worst setup path runs from scan_in[16] at the west edge across the west column to the first flop
+of a top chain; the worst internal ones, on the rasterizer's word bank select, miss by 0.64 ns. The
+shift-mode hold misses are in the pitch crossing's acknowledge synchronizer.
+
+The project checks then ran on this layout (scripts/project_checks.sh): the scan shift, lane
+utilization and TopMetal2 spacing pass, and flat timing fails on setup (-1.379 ns), on skew
+(1.097 ns in func mode, 1.426 ns in shift mode) and on shift-mode insertion (5.129 ns at a clk_cfg
+flop); func-mode insertion is 4.768 ns. The lanes' flops now arrive with the top's:
+
+.. code-block:: text
+
+   flat timing: group                   sinks   min ns  mean ns   max ns   late ns
+   flat timing: top clk_px flops         5404    3.543    3.702    4.333     4.550
+   flat timing: top raster SRAMs           10    3.859    4.110    4.541     4.768
+   flat timing: u_lane0 flops            3324    3.454    3.562    3.742     3.929
+   flat timing: u_lane3 flops            3324    3.461    3.569    3.749     3.936
+
+In top-route-5 the lanes' flops averaged 4.62 to 4.71 ns against the top's 4.04 ns.

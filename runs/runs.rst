@@ -109,3 +109,43 @@ cell area without the SRAMs and lanes.
      - 4,718 after four detailed routing iterations
      - 883,769
      - gpc_top_route.rst
+   * - top-probe-6
+     - working states before 7a002e3
+     - 3_place and 4_cts, global route probes
+     - not read
+     - not read
+     - not read
+     - 7,248 (Metal4 obstructions over the SRAMs), 21,718 (closed bands), 6,811 (side columns at the ends, band buffers), 9,472 (two pairs at the hub)
+     - not run
+     - not read
+     - gpc_top_floorplan.rst
+   * - top-route-7
+     - working state before 7a002e3
+     - 4_cts, stopped in global routing's repair (DPL-0036)
+     - -2.11 after the tree (flow), SRAM read paths
+     - -213.85
+     - +0.08 after the tree (flow)
+     - 6,542 (global route)
+     - not run
+     - not read
+     - gpc_top_floorplan.rst
+   * - top-route-8
+     - 7a002e3
+     - 6_final, whole sign-off run
+     - +0.04 after the tree, -0.346 after global routing's repair (flow)
+     - 0 after the tree, -163.6 after global routing's repair (flow)
+     - +0.10 over a 0.10 margin after the tree (flow)
+     - 4,380 (global route), all in the west column's bands
+     - 955 after 12 detailed routing iterations, all over the west column's SRAMs
+     - 885,759
+     - gpc_top_floorplan.rst
+   * - top-place-9
+     - 3e00504
+     - 3_place
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - gpc_top_floorplan.rst
