@@ -182,3 +182,13 @@ flop); func-mode insertion is 4.768 ns. The lanes' flops now arrive with the top
    flat timing: u_lane3 flops            3324    3.461    3.569    3.749     3.936
 
 In top-route-5 the lanes' flops averaged 4.62 to 4.71 ns against the top's 4.04 ns.
+
+Metal4 kept off the SRAMs in detailed routing (top-route-8, second routing)
+--------------------------------------------------------------------------
+
+Since 657 of the 955 violations were Metal4 shorts with the SRAMs' supply pins, detailed routing was
+run again on top-route-8's global route with routing obstructions on Metal4 over every SRAM body,
+2 um inside its pin edges, so that a wire across a column would have to stay on Metal5. It did
+worse: 39,981 violations after the first iteration, 1,726 after the fourth and 1,356 after the
+eleventh, against 1,445 and 969 without the obstructions, and it was stopped there. The crossings
+of the west column lack tracks on Metal5 as well; the obstructions were not kept.

@@ -149,3 +149,13 @@ cell area without the SRAMs and lanes.
      - not run
      - not read
      - gpc_top_floorplan.rst
+   * - top-route-8, second routing
+     - 65f0436 with Metal4 obstructions over the SRAMs (not kept)
+     - 5_2_route, stopped after eleven iterations
+     - not read
+     - not read
+     - not read
+     - 4,380 (the same global route)
+     - 1,356 after eleven iterations, against 969
+     - 885,759
+     - gpc_top_floorplan.rst
