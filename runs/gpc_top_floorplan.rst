@@ -37,6 +37,15 @@ routing resources of the same placement with and without the ten SRAMs show it:
 So the global router sees each side column as a wall both ways, passable only through its bands
 and gaps, while the detailed router may still run Metal5 across it.
 
+A small design of one SRAM and one buffer (1,000 x 400 um, global route resources only) shows what
+takes Metal5 away. With the kit's view the Metal5 resource is 80,123; with run-time copies of the
+view it is 80,123 without the supply pins, 130,424 without the Metal4 obstructions and supply pins,
+130,348 with one 10 x 10 um Metal4 obstruction left, and 80,132 with Metal4 obstruction strips of the
+macro's pitch alone. The router blocks Metal5 over each of the macro's Metal4 obstruction shapes, and
+those strips, 2.29 um wide every 5.62 um, cross every Metal5 track; the Metal3 obstruction, which
+covers the whole macro, takes nothing from Metal4. The copies were only for this probe; the flow
+uses the kit's view.
+
 Closed bands (top-probe-6)
 --------------------------
 
