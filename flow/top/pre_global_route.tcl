@@ -3,11 +3,12 @@
 # Reach of the legalizer
 source [file join [file dirname [info script]] displacement.tcl]
 
-# Give the global router more of Metal3 and Metal5 than placement assumed. It takes no track over an SRAM,
-# so the bands and gaps of a side column are all it sees between the column's pins and the hub; with 0.3 and
-# 0.1 it sent 44 nets round the lanes through the die's margins.
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+# Give the global router all of Metal3 and Metal5, which placement derates by 0.3 and 0.1. It takes no track
+# over an SRAM, so the bands and gaps of a side column are all it sees between the column's pins and the hub:
+# with 0.3 and 0.1 it sent 44 nets round the lanes through the die's margins, and with 0.15 and 0.05 it
+# still overflowed by 910 after the tree of top-place-9, against none with 0.
+set_global_routing_layer_adjustment Metal3 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 # Keep signal routing out of the lane rows. Beside the lanes they hold only the plain channel between them
 # and the die's margins, which the global router otherwise took as a way round a crowded SRAM column, 2 mm
