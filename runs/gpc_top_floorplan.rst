@@ -201,3 +201,26 @@ run again on top-route-8's global route with routing obstructions on Metal4 over
 worse: 39,981 violations after the first iteration, 1,726 after the fourth and 1,356 after the
 eleventh, against 1,445 and 969 without the obstructions, and it was stopped there. The crossings
 of the west column lack tracks on Metal5 as well; the obstructions were not kept.
+
+Lanes' keep-outs closed, all of Metal3 and Metal5 to global routing (top-place-9, top-route-9)
+---------------------------------------------------------------------------------------------
+
+top-place-9 places the committed flow of 3e00504, whose hard blockages close the lanes' keep-outs
+along the spine's edges; the floorplan check passes on it. Global route probes of its placement,
+with 15 congestion iterations:
+
+.. code-block:: text
+
+   layer adjustments      3_place   4_cts (after the tree)
+   Metal3 0.15, Metal5 0.05     198      910
+   Metal3 0,    Metal5 0          0        0
+
+The tree step ended at +0.07 ns setup and +0.10 ns hold over its margin, with 884 hold buffers.
+top-route-9 (53b855d) gives global routing all of Metal3 and Metal5 in its hook: it routed with no
+overflow, and its repair left setup at +0.032 ns against its 0.05 ns margin after 86 repair and 194
+hold buffers.
+Its detailed routing (12 threads) went from 37,903 violations after the first iteration to 13,250,
+12,491, 786 after the fourth, 170 and 97 after the sixth, against 1,445 after the fourth and 1,059
+after the sixth in top-route-8. The seventh iteration had run 17 minutes at 97 violations, stuck at
+half of its tiles, when the landing of this session stopped it, so top-route-9 has no routed
+database yet.

@@ -139,16 +139,6 @@ cell area without the SRAMs and lanes.
      - 955 after 12 detailed routing iterations, all over the west column's SRAMs
      - 885,759
      - gpc_top_floorplan.rst
-   * - top-place-9
-     - 3e00504
-     - 3_place
-     - not read
-     - not read
-     - not read
-     - not run
-     - not run
-     - not read
-     - gpc_top_floorplan.rst
    * - top-route-8, second routing
      - 65f0436 with Metal4 obstructions over the SRAMs (not kept)
      - 5_2_route, stopped after eleven iterations
@@ -158,4 +148,14 @@ cell area without the SRAMs and lanes.
      - 4,380 (the same global route)
      - 1,356 after eleven iterations, against 969
      - 885,759
+     - gpc_top_floorplan.rst
+   * - top-place-9 / top-route-9
+     - 3e00504 (placement, tree), 53b855d (routing)
+     - 5_2_route, detailed routing stopped at the landing of its session
+     - +0.07 after the tree, +0.032 after global routing's repair (flow)
+     - 0 after the tree (flow)
+     - +0.10 over a 0.10 margin after the tree and after global routing's repair (flow)
+     - 0 (global route)
+     - 97 after six iterations; the seventh was stopped unfinished after 17 minutes
+     - not read
      - gpc_top_floorplan.rst

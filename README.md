@@ -12,7 +12,9 @@ and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 The design is **not signed off**. The lane is: its whole sign-off run ends in SIGNOFF PASS. The top
 is placed on a floorplan reworked for routing, has its scan chains and its own clock trunk, and is
 routed to GDS with 955 violations left, all over the west SRAM column; signoff/pending lists every
-check of the top that does not pass (see Status).
+check of the top that does not pass (see Status). The newest route, top-route-9, has no global
+routing overflow and was at 97 violations after six detailed routing iterations when it was
+stopped unfinished; it has no routed database or sign-off run yet.
 
 ## Targets and results
 
@@ -40,8 +42,8 @@ run`; the others come from the flow's own timer with estimated parasitics.
 | clk_px skew across top and lanes | at most 0.7 ns | flat: 1.097 ns at slow in func mode, 1.426 ns in shift mode. The lanes' flops (mean 3.55 to 3.58 ns) now meet the top's (3.70 ns); the spread is the top's own tree, its raster SRAM clocks (3.86 to 4.54 ns) and one late branch of flops | flat timing, top-route-8 |
 | Recovery and removal | met in every domain and mode | met in every domain of the top and of each lane copy, in both modes at both corners (flat timing); the worst removal slack is 0.30 ns (clk_msk, fast) | flat timing, top-route-8 |
 | Static IR drop | 3% per rail, 1.5% per level | lane 0.059% at 13.36 mW; top passes the 1.5% limit (sign-off ir check) | lane-route-4; top-route-8 |
-| Top global route overflow | 0 | 4,380, all in the west column's bands (7,230 in top-route-5) | top-route-8, 7a002e3 |
-| Top detailed route violations | 0 | 955 after twelve iterations, all over the west column's SRAMs (4,718 in top-route-5) | top-route-8, 7a002e3 |
+| Top global route overflow | 0 | 0 in top-route-9; 4,380 in top-route-8, all in the west column's bands (7,230 in top-route-5) | top-route-9, 53b855d; top-route-8, 7a002e3 |
+| Top detailed route violations | 0 | top-route-9: 97 after six iterations, stopped unfinished; top-route-8: 955 after twelve iterations, all over the west column's SRAMs (4,718 in top-route-5) | top-route-9, 53b855d; top-route-8, 7a002e3 |
 | Scan shift at 25 MHz through every chain | clean | 24 chains (8 top, 16 through the lanes), shifted clean on the routed netlist | scan_shift.py top, top-route-8 |
 
 ## Status
@@ -96,8 +98,11 @@ Open (signoff/pending lists every sign-off item with its figure):
   one over an SRAM of the west column (657 Metal4 shorts with a supply pin, 140 Metal5 shorts,
   92 Metal5 spacings). Global routing takes no track over an SRAM on any layer up to Metal5, so it
   sees only the column's two bands and three gaps for the 444 nets that leave its bands, the 169
-  nets from the west pins and 53 between them, and overflows by 4,380 there. Fewer nets across the
-  west column (the pins' nets, or the capture flops' outputs) or wider crossings are the next step.
+  nets from the west pins and 53 between them, and overflows by 4,380 there. The router blocks
+  Metal5 over each of the SRAM's Metal4 obstruction shapes (runs/gpc_top_floorplan.rst).
+  top-route-9, with the lanes' keep-outs closed and all of Metal3 and Metal5 given to global
+  routing, routed globally with no overflow, and its detailed routing was at 97 violations after six
+  iterations when it was stopped unfinished; it is to be finished and signed off next.
 - From that route: 78 spacing markers at drc (M4.b 24, M4.e 8, M5.b 46) and one short at lvs, VDD
   to VSS at a hold buffer, all over the west column.
 - Timing at sign-off: setup -1.48 ns at slow in func mode, from scan_in[16] across the west column to
