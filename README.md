@@ -110,8 +110,9 @@ Open (signoff/pending lists every sign-off item with its figure):
   mode, and -0.559 ns at slow in shift mode in the pitch crossing. 87 pins over the slew limit and
   248 over capacitance, most at SRAM inputs of the west column, and the msk clock tree's root at a
   fanout of 16 against 8: the fanout split after the tree, shared with the lane's flow, starts at
-  the clock ports and stops at the test clock muxes. One clock pin is at 368 ps of slew against 150 at typical. Antennas are
-  reported, not repaired: the repair's legalization of its diodes failed on 14 cells (DPL-0036).
+  the clock ports and stops at the test clock muxes. One clock pin is at 368 ps of slew against 150
+  at typical. Antennas are reported, not repaired: the repair's legalization of its diodes failed on
+  14 cells (DPL-0036).
 - Clock skew: flat timing gives 1.097 ns at slow in func mode (1.426 ns in shift mode, where
   insertion is 5.129 ns at a clk_cfg flop) against 0.7 ns. The lanes now meet the top's mean; the
   spread is the top's own tree, with its raster SRAM clocks 0.16 to 0.84 ns after the top's mean flop
