@@ -2,6 +2,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
+# Each level's flow runs at the thread count that its config.mk pins (NUM_CORES), since the placer and the
+# routers repeat a run exactly only at a fixed count. Sign-off runs take SIGNOFF_JOBS cores.
+SIGNOFF_JOBS ?= 12
 export TMPDIR ?= /tmp
 
 LANE_WORK := $(CURDIR)/build/gpc_lane
@@ -95,10 +98,10 @@ handoff: top-final
 
 # Full sign-off of both levels, lane first
 signoff-lane: lane-views
-	signoff run signoff/gpc_lane.toml --out build/signoff/gpc_lane
+	signoff run signoff/gpc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/gpc_lane
 
 signoff-top: top-final signoff-lane
-	signoff run signoff/gpc_top.toml --out build/signoff/gpc_top
+	signoff run signoff/gpc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/gpc_top
 
 # The project's own checks beside sign-off: flat timing with clock insertion, skew and recovery and
 # removal, TopMetal2 spacing and lane utilization

@@ -3,7 +3,8 @@
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = gpc_top
 export DESIGN_NICKNAME = gpc_top
-export NUM_CORES = 4
+# Threads of every stage: the top's placement, tree and routing are repeated exactly only at this count
+export NUM_CORES = 12
 
 TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 REPO := $(abspath $(TOP_FLOW)/../..)
@@ -110,15 +111,25 @@ export MAX_ROUTING_LAYER = Metal5
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 15 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # Slew and timing repair after global routing, with the legalizer's reach widened for repeaters that land over
-# the SRAM columns. Antennas are only reported, here and after detailed routing: the repair's own legalization
-# of its diodes, at the stock reach, failed on 14 cells (DPL-0036).
+# the SRAM columns. Antennas are repaired after it, in POST_GLOBAL_ROUTE_TCL, with a margin under the rule
+# that the stock repair does not give; after detailed routing they are only reported.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
-# Detailed routing, bounded so that a run with leftover violations still ends. A run of 12 iterations had 4,319
-# violations after the tenth, down from 4,593 after the sixth, and its eleventh took over 25 minutes.
-export DETAILED_ROUTE_END_ITERATION = 12
+# Detailed routing, bounded so that a run with leftover violations still ends. top-route-9 fell to 97
+# violations in its iterations 0 to 5, and its iteration 6, the router's first on guide tiles, which it runs
+# even when told to end at 6, stood at half done with one thread busy for over 17 minutes, twice.
+export DETAILED_ROUTE_END_ITERATION = 5
+# The violations left stay: rerouting the nets at top-route-10's 65 (those named and those of the cells within
+# 2 um, 129 nets, with their guides kept) ended at 120.
+
+# ECO on the routed layout before fill, on extracted parasitics: clock buffers over the fanout limit split,
+# slew and capacitance repaired, hold repaired in shift and functional mode with a margin, and the touched
+# nets routed again
+export PRE_FILLCELL_TCL = $(TOP_FLOW)/eco.tcl
+export ECO_HOLD_MARGIN = 0.05
+export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 
 # Fill after detailed routing, with plain filler cells and no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

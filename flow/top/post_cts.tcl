@@ -2,6 +2,44 @@
 
 source $::env(LANE_FLOW)/balance_leaves.tcl
 set_propagated_clock [all_clocks]
+
+# Put each test clock mux beside its functional clock's pin on the west edge, next to clk_px's, with a strong
+# buffer after it that drives the way to its tree. The tree builder leaves each mux beside its tree's first
+# buffer, 700 to 1,100 um from the pins, wherever placement or the trunk script had put it, so in shift mode
+# clk_px reached the muxes over a 463 fF net from the pin, 0.43 ns later at slow than it reached the trunk
+# (top-route-8), and the pin's slew was 0.69 ns.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set px_port [$block findBTerm clk_px]
+set px_right [expr {[[$px_port getBBox] xMax] / double($micron)}]
+set muxes 0
+foreach iterm [[$px_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![string match *clock_mux* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A0] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+    error "clock balance: [$inst getName] takes no clock pin on A0"
+  }
+  set functional [lindex [$net getBTerms] 0]
+  set pin_box [$functional getBBox]
+  set mux_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
+  set mux_x [free_x [expr {$px_right + 25.0}] [free_spans $mux_y] 5.0]
+  $inst setLocation [expr {round($mux_x * $micron)}] [expr {round($mux_y * $micron)}]
+  $inst setPlacementStatus PLACED
+  set output [get_pins [$inst getName]/X]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $loads -location [list [expr {$mux_x + 8.0}] $mux_y] \
+    -buffer_name [$functional getName]_mux_driver -net_name [$functional getName]_mux_drive
+  puts "clock balance: [$inst getName] moved beside [$functional getName] at x $mux_x, y $mux_y, with a driver after it"
+  incr muxes
+}
+if {$muxes != 3} {
+  error "clock balance: found $muxes test clock muxes on clk_px, not 3"
+}
+detailed_placement
+
 split_clock_fanout 8
 detailed_placement
 estimate_parasitics -placement

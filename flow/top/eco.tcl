@@ -1,0 +1,192 @@
+# Timing and electrical ECO on the routed layout, before fill
+
+# The routed layout is timed on parasitics extracted from its wires, then repaired in place: clock buffers
+# that drive more than the fanout limit are split, slew and capacitance are repaired, and hold is repaired in
+# both modes. Cells that were there before stay where they are; new and resized cells are legalized at the
+# stage's reach, the wires of every net that they touch are taken off, and global and detailed routing route
+# those nets again, as after antenna repair.
+
+source [file join [file dirname [info script]] displacement.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extract a layout's parasitics in a session of its own and read them here. Extraction reorders the wires of
+# the session that runs it, and detailed routing then stops on them (DRT-1010, non-orthogonal wires at macro
+# and port pins), so the layout that is routed again must not be the one extracted.
+proc eco_extract {database stem} {
+  set spef $::env(RESULTS_DIR)/$stem.spef
+  set script $::env(RESULTS_DIR)/$stem.tcl
+  set stream [open $script w]
+  puts $stream "source \$::env(SCRIPTS_DIR)/load.tcl"
+  puts $stream "load_design [file tail $database] 5_1_grt.sdc"
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
+  puts $stream "write_spef $spef"
+  close $stream
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "eco: extraction wrote no $spef"
+  }
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_report {title} {
+  puts "eco: $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Hold the test clock muxes on clk_px, as shift mode does, so that clk_px clocks the other domains and the
+# paths between them are timed for hold as one clock; or on the functional clocks, as the flow's constraints do
+proc eco_mux_mode {mode} {
+  set value [dict get {shift 1 func 0} $mode]
+  set_case_analysis $value [get_pins -hierarchical *clock_mux*/S]
+  puts "eco: test clock muxes held at $value ($mode mode)"
+}
+
+eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before
+eco_report "before the ECO, functional mode"
+eco_mux_mode shift
+eco_report "before the ECO, shift mode"
+eco_mux_mode func
+
+# Remember each cell's master, to find the new and resized cells afterwards
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# Split clock buffers whose fanout is over the limit: the loads go, by position, to new buffers of the same
+# master beside the driver, each with at most ECO_CLOCK_FANOUT loads
+set limit $::env(ECO_CLOCK_FANOUT)
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $limit || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set source [$driver getInst]
+  set master [$source getMaster]
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set sorted [lsort -command {apply {{a b} {
+    set ax [[[$a getInst] getBBox] xMin]
+    set bx [[[$b getInst] getBBox] xMin]
+    expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+  }}} $loads]
+  set per [expr {int(ceil([llength $sorted] / double($groups)))}]
+  set x [[$source getBBox] xMin]
+  set y [[$source getBBox] yMin]
+  for {set group 0} {$group < $groups} {incr group} {
+    set name [$source getName]_split_$group
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm [lrange $sorted [expr {$group * $per}] [expr {($group + 1) * $per - 1}]] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "eco: [$source getName] drove [llength $loads] clock loads; $groups new buffers take them"
+  incr splits
+}
+puts "eco: $splits clock nets split"
+
+# Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
+# split clock nets have none until they are routed). The routed top-route-10 read -2.02 ns of setup at slow on
+# extracted parasitics, on SRAM read paths whose nets were over the capacitance limit, against +0.03 ns at
+# global routing's estimate.
+repair_design_helper
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+eco_mux_mode shift
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_mux_mode func
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Legalize the new and resized cells only
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+check_placement -verbose
+
+# Take the wires of every net on a new or resized cell off, and route them again
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+puts "eco: [dict size $rerouted] nets to route again"
+global_connect
+global_route -end_incremental
+
+# Antennas are repaired on the global routes only. Detailed routing strays from them, and top-route-10 and -11
+# came out of it with 317 and 307 nets over the rule (the worst a little over it, 205.74 against 200 on
+# Metal3). Diodes for them, with the other cells locked, left three scan pins beside them without an access
+# point for detailed routing (DRT-1231), so they are reported here, not repaired.
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+
+# Every net with more than one pin must have wires again
+set open 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    puts "eco: [$net getName] has no wires"
+    incr open
+  }
+}
+if {$open > 0} {
+  error "eco: $open nets left without wires"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+eco_extract $::env(RESULTS_DIR)/5_3_eco.odb 5_3_eco_after
+eco_report "after the ECO, functional mode"
+eco_mux_mode shift
+eco_report "after the ECO, shift mode"
+eco_mux_mode func
