@@ -156,6 +156,41 @@ cell area without the SRAMs and lanes.
      - 0 after the tree (flow)
      - +0.10 over a 0.10 margin after the tree and after global routing's repair (flow)
      - 0 (global route)
-     - 97 after six iterations; the seventh was stopped unfinished after 17 minutes
+     - 97 after six iterations; the seventh (guide tiles) stood with one thread busy for 17 minutes, and
+       again in a repeat told to end at iteration 6
      - not read
-     - gpc_top_floorplan.rst
+     - gpc_top_floorplan.rst, gpc_top_closure.rst
+   * - top-route-10
+     - working state before cc7d003: placement and tree of 3e00504, antenna repair at global routing
+     - 5_3_fillcell (the ECO's first run), not signed off
+     - +0.032 after global routing's repair (flow); -2.018 on extracted parasitics before the ECO, -1.896 after
+       it (no setup repair yet)
+     - -9.55 before the ECO, -8.13 after it (extracted)
+     - -0.022 at global routing after the antenna repair (probe); +0.012 func, +0.058 shift after the ECO
+     - 0 (global route); 710 antenna nets repaired to 0
+     - 65 after iterations 0 to 5; 120 after a reroute of the nets at them (dropped); 55 after the ECO
+     - not read
+     - gpc_top_closure.rst
+   * - top-route-11
+     - cc7d003
+     - 6_final, whole sign-off run (SIGNOFF OPEN, 23 checks passed)
+     - +0.13 after the tree (flow); -2.162 before the ECO, +0.008 after its repair, -0.321 after its rerouting
+       (extracted, flow); sign-off -1.170 func slow (scan_in[16])
+     - -20.30 before the ECO, -0.579 after it (flow); sign-off 75 endpoints, -10.49
+     - +0.10 over a 0.10 margin after the tree; -0.055 shift before the ECO, +0.038 func and +0.030 shift
+       after it (flow); sign-off -0.030 shift fast (msk_data[26])
+     - 0 (global route)
+     - 120 after iterations 0 to 5, 87 after the ECO; sign-off 85 markers, 42 shorts, drc 16, lvs 19 shorts,
+       antenna 356 nets
+     - 886,400 (sign-off)
+     - gpc_top_closure.rst
+   * - top-route-11b
+     - cc7d003 with the ECO's antenna repair and a 20% slew and capacitance margin (not kept)
+     - 6_final, not signed off
+     - -1.781 after the ECO (extracted, flow)
+     - -20.47
+     - +0.014 (flow)
+     - 0 (global route)
+     - 447 after the ECO (575 diodes); antenna 164 nets
+     - not read
+     - gpc_top_closure.rst

@@ -1,10 +1,10 @@
 # Timing and electrical ECO on the routed layout, before fill
 
 # The routed layout is timed on parasitics extracted from its wires, then repaired in place: clock buffers
-# that drive more than the fanout limit are split, slew and capacitance are repaired, and hold is repaired in
-# both modes. Cells that were there before stay where they are; new and resized cells are legalized at the
-# stage's reach, the wires of every net that they touch are taken off, and global and detailed routing route
-# those nets again, as after antenna repair.
+# that drive more than the fanout limit are split, slew, capacitance and setup are repaired, and hold is
+# repaired in both modes. Cells that were there before stay where they are; new and resized cells are
+# legalized at the stage's reach, the wires of every net that they touch are taken off, and global and
+# detailed routing route those nets again, as after antenna repair.
 
 source [file join [file dirname [info script]] displacement.tcl]
 set block [ord::get_db_block]
@@ -158,8 +158,11 @@ global_route -end_incremental
 
 # Antennas are repaired on the global routes only. Detailed routing strays from them, and top-route-10 and -11
 # came out of it with 317 and 307 nets over the rule (the worst a little over it, 205.74 against 200 on
-# Metal3). Diodes for them, with the other cells locked, left three scan pins beside them without an access
-# point for detailed routing (DRT-1231), so they are reported here, not repaired.
+# Metal3). Repairing them here was tried three ways and dropped: diodes placed with the other cells locked
+# left three scan pins beside them without an access point for detailed routing (DRT-1231); placed after
+# the other repairs with the cells free, their legalization failed (DPL-0036); placed first (575 diodes),
+# they left 164 nets over the rule but 447 routing violations against 87, and setup at -1.78 ns against
+# -0.32 ns, with slew and capacitance repaired 20% under their limits in the same run (top-route-11b).
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -1,0 +1,122 @@
+Top closure: antennas, detailed routing, test clock muxes and the ECO (top-route-10, -11, -11b)
+=============================================================================================
+
+These runs start from top-place-9 (placement of 3e00504), whose global route had no overflow, and
+take it to a routed, filled layout. Each step below names what was seen, the change that followed
+and what it gained.
+
+Antennas at global routing (top-route-10)
+-----------------------------------------
+
+top-route-8 reported 731 nets over the antenna rule and had no repair, since the repair's
+legalization of its diodes had failed (DPL-0036) with the west column overflowing. With no
+overflow left, the stock repair on top-place-9's global routes, run as a probe and then in
+POST_GLOBAL_ROUTE_TCL with a margin of 30% (``repair_antennas -iterations 5 -ratio_margin 30``),
+took under a minute:
+
+.. code-block:: text
+
+   710 nets over the rule
+   round 1: 615 jumpers for 531 nets, then 360 diodes    -> 55 left
+   round 2: 52 jumpers, 48 diodes                        -> 8 left
+   round 3: 6 jumpers, 6 diodes                          -> 1 left
+   round 4: 1 jumper                                     -> 0 left
+
+The probe read the worst hold slack at the global routes' estimate as +0.08 ns before the repair and
+-0.022 ns after it (s_axi_wdata[11] at the fast corner, whose capture clock came later). Estimating
+again inside the stage after the repair stops with EST-0104, so hold is left to the ECO.
+
+Detailed routing stops at iteration 5
+-------------------------------------
+
+top-route-9's detailed routing stood at half done in its iteration 6 for over 17 minutes with one
+thread busy, twice: once when told to end after 12 iterations and once after 6, since the router's
+first iteration on guide tiles runs even then. With ``DETAILED_ROUTE_END_ITERATION = 5`` it runs
+iterations 0 to 5 and stops. top-route-10 ran 39,998, 16,077, 15,452, 864, 156 and 65 violations.
+Nearly all of the last ones lie in one spot, 2,200 to 2,260 um by 850 to 950 um, below the south-east
+corner of the middle pair's lower SRAM: rasterizer read-data logic (nand2, nand4, o21ai and
+buffers, 325 cells in 80 x 120 um) whose nets also run north along the SRAM's east edge to mux2
+cells at 1,281 to 1,300 um. The same spot held 77 of top-route-9's 97.
+
+Tried and dropped: rerouting the nets at the 65 violations (those named and those of the cells within
+2 um, 129 nets, wires taken off, guides kept) with a second detailed routing in the same stage ended
+at 120. Detailed routing run again on the routed database with nothing taken off stayed at 65 after
+two iterations.
+
+Test clock muxes beside their pins (top-route-11)
+-------------------------------------------------
+
+In top-route-8's shift-mode hold miss (-0.559 ns at slow, in the pitch crossing), clk_px reached
+the imu test clock mux 0.43 ns later than the trunk's first stage: the muxes stood 700 to 1,100 um
+from the clock pins, and the clk_px pin drove 463 fF with a 0.69 ns edge. The tree builder leaves
+each mux beside its tree's first buffer wherever placement put it: moving the muxes before the tree
+gave the same final places (1,112.64, 858.06 um for the msk mux, from two starting points). The
+tree script now moves them after the tree, beside their functional clock pins, each with a
+buf_16 after it. The trunk's first stage came 0.1 ns earlier (0.145 against 0.240 ns), and the
+shift-mode hold before the ECO went from -0.433 ns (top-route-10) to -0.055 ns. The msk tree
+alone is 0.29 ns later than the lanes' mean now, so it needs no delay cell.
+
+The ECO on the routed layout
+----------------------------
+
+The flow's timer at global routing read setup +0.03 ns; parasitics extracted from top-route-10's
+routed wires read -2.02 ns, on SRAM read paths whose nets were over the capacitance limit. The ECO
+(PRE_FILLCELL_TCL, flow/top/eco.tcl) times the routed layout on its extraction and repairs it in
+place. Extraction runs in a session of its own: it reorders the wires of the session that runs it,
+and detailed routing then stopped on 81 nets with non-orthogonal wires at macro and port pins
+(DRT-1010). Estimates from placement read before the extracted values stop the repairs (EST-0104),
+so the repairs see only the extracted values, and the nets that they make have none until routed.
+
+On top-route-11 (cc7d003) it did, in one stage of 13 minutes:
+
+.. code-block:: text
+
+   before, extracted:    setup -2.162 ns (u_rasterizer.port_data[0], SRAM read path), hold +0.045 func,
+                         -0.055 shift (test clock muxes held on clk_px)
+   clock split:          clkbuf_0_msk_clock drove 16 clock loads; 2 new buffers take 8 each
+   repair_design:        166 capacitance, 18 slew, 3 fanout misses; 50 buffers, 9 cells resized
+   repair_timing setup:  27 endpoints; 32 cells resized, 3 pin swaps; -2.162 -> +0.008 ns
+   repair_timing hold:   shift 22 buffers (-0.018 -> +0.051), func 1 buffer
+   legalized:            115 new or resized cells, the rest locked; 244 nets rerouted
+   detailed routing:     10,838 / 2,035 / 1,690 / 309 / 191 / 87 violations (iterations 0 to 5)
+   after, extracted:     setup -0.321 ns func, hold +0.038 func and +0.030 shift
+
+The repairs judge the nets that they make without parasitics (EST-0027), so the rerouted layout
+loses part of what they gained: the setup repair's +0.008 ns came out at -0.321 ns once routed.
+
+Tried and dropped (top-route-11b, the same routed layout): antenna repair with diodes in the ECO,
+and slew and capacitance repaired 20% under their limits. Diodes placed after the other repairs
+with the other cells locked left three scan pins with no access point (DRT-1231); placed with the
+cells free after the other repairs, their legalization failed (DPL-0036); placed first, before the
+other repairs, 575 of them left 164 nets over the rule, against 356, but detailed routing ended at
+447 violations, against 87, and setup at -1.781 ns, against -0.321 ns.
+
+Sign-off of top-route-11
+------------------------
+
+The whole sign-off run (about 41 minutes at -j 12) ends SIGNOFF OPEN with 23 checks passed and
+these open, each in signoff/pending:
+
+.. code-block:: text
+
+   routing     85 markers, 42 shorts: below the middle pair's lower SRAM's south-east corner (the
+               read-data spot above) and in the pair's gap beside a supply strap (2,102 to 2,131 um,
+               1,140 to 1,203 um)
+   drc         16 spacing markers (M2.b 7, M4.b 3, M5.b 4, M5.e 2), at the same two spots
+   lvs         19 shorts, at the same two spots
+   antenna     356 nets
+   slack       setup -1.170 ns, slow, func: scan_in[16] to u_pitch_crossing.valid_in/SCD (75 endpoints,
+               -10.49 ns in all); hold -0.030 ns, fast, shift: msk_data[26] to u_mask_fifo.data_in[26]
+   clocks      one pin at 205 ps of slew at typical (u_mask_fifo.read_pointer[2]), limit 150
+   electrical  87 slew pins at slow (worst 1.845 ns at the middle pair's A_DIN[61], limit 0.595),
+               228 capacitance pins (worst 894 fF at a lane map register, limit 600)
+   record      the top has no recorded figures
+
+Against top-route-8 (7a002e3): routing markers 988 -> 85, drc 78 -> 16, antenna nets 731 -> 356,
+setup -1.48 -> -1.17 ns, func hold -0.024 -> met, shift hold -0.559 -> -0.030 ns, clock pin slew
+368 -> 205 ps; lvs shorts 1 -> 19.
+
+What limits it: the rasterizer's read-data logic, which gathers the SRAM outputs, crowds one corner of
+the middle pair, and detailed routing cannot end its violations there in the six iterations it
+completes; the scan input budget (4.2 ns, the bit-plane budget) leaves no room for a path from a west
+pin to a flop 1 mm away; and repairs on the routed layout see no parasitics for the nets they make.

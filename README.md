@@ -7,14 +7,14 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Routed top, top-route-8](runs/gpc_top_routed.png)
+![Routed top, top-route-11](runs/gpc_top_routed.png)
 
 The design is **not signed off**. The lane is: its whole sign-off run ends in SIGNOFF PASS. The top
-is placed on a floorplan reworked for routing, has its scan chains and its own clock trunk, and is
-routed to GDS with 955 violations left, all over the west SRAM column; signoff/pending lists every
-check of the top that does not pass (see Status). The newest route, top-route-9, has no global
-routing overflow and was at 97 violations after six detailed routing iterations when it was
-stopped unfinished; it has no routed database or sign-off run yet.
+is placed on a floorplan reworked for routing, has its scan chains, its own clock trunk and an ECO on
+the routed layout, and is routed to GDS. Its newest whole sign-off run, on top-route-11 (cc7d003),
+ends SIGNOFF OPEN with 23 checks passed: 85 routing markers and 19 shorts remain in two spots beside
+the middle SRAM pair, 356 nets break the antenna rule, and setup, slew, capacitance and one clock
+pin miss; signoff/pending lists each (see Status).
 
 ## Targets and results
 
@@ -25,26 +25,26 @@ run`; the others come from the flow's own timer with estimated parasitics.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Band time at one mirror per clock (`bench_band_cycles`) | at most 331,776 cycles | 331,776 | testbench workload, 01a2792 |
-| Testbench, bit-exact against the reference model | every run passes | 4 of 4 runs pass at the top (the fetch run folded into workload), 4 of 4 at the lane | whole sign-off run of top-route-8, 7a002e3 |
+| Testbench, bit-exact against the reference model | every run passes | 4 of 4 runs pass at the top (the fetch run folded into workload), 4 of 4 at the lane | whole sign-off run of top-route-11, cc7d003 |
 | Testbench time | under 40 s for all runs | 29 to 35 s of runs at the top (4 runs, 3.62 M cycles), 52 to 54 s with the build | three sign-off bench runs, e72b513 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20; the three survivors are caught by `tb/inside.sh` | whole sign-off run of top-route-8, 7a002e3; tb/inside.sh, e72b513 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20; the three survivors are caught by `tb/inside.sh` | whole sign-off runs of top-route-8 (7a002e3) and top-route-11 (cc7d003); tb/inside.sh, e72b513 |
 | Coverage of lines and branches | 90% | passes at both levels | CI dry run, 5acb453 |
 | Lane size | about 15,000 cells | 13,741 at first synthesis (SAMPLES = 6), 16,977 placed with ties and buffers | runs/size.rst, 4a784f0; lane-place-1, d9c3037 |
-| Top size | about 15,000 cells and 10 SRAMs | about 37,500 before buffering, 52,008 routed (885,759 um2) | top-route-8, 7a002e3 |
+| Top size | about 15,000 cells and 10 SRAMs | 44,738 at synthesis (sign-off's count), 52,485 routed without fill (886,400 um2 of cells), with 10 SRAMs and the 4 lanes | top-route-11, cc7d003 |
 | Lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the recorded figures matched | lane-signoff-6 on lane-route-4, 9146eaf |
 | Lane setup and hold at sign-off | met, with OCV | setup +0.758 ns slow, hold +0.137 ns slow and +0.025 ns fast | lane-route-4, 2a6b443 |
-| Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN (not signed off), 23 checks passed: lock, design, size, placement, grid, bench, parasitics, structure, corners, crossings, equiv, macros, coverage, constrained, exceptions, sdc, gatesim, power, ir, rtl, mutants, levels, goals. Open: routing (988 markers), antenna (731 nets), drc (78 spacing markers), lvs (one short), slack, clocks (one pin), electrical and record, each from the west column's routing or listed below | top-route-8, 7a002e3 |
-| Top setup and hold | met, with OCV | flow: +0.04 ns setup and +0.10 ns hold over its margin after the tree, -0.346 ns setup after global routing's repair; sign-off, func mode: setup -1.48 ns at slow (scan_in[16] to the first flop of a top chain; -0.64 ns on internal paths), hold -0.024 ns at fast; shift mode: hold -0.559 ns at slow, in the pitch crossing | top-route-8, 7a002e3 |
+| Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN (not signed off), 23 checks passed: lock, design, size, placement, bench, grid, structure, parasitics, crossings, corners, equiv, macros, coverage, constrained, exceptions, sdc, gatesim, power, ir, rtl, mutants, levels, goals. Open: routing (85 markers, 42 shorts), antenna (356 nets), drc (16 spacing markers), lvs (19 shorts), slack, clocks (one pin), electrical and record; the routing, drc and lvs misses lie in two spots beside the middle SRAM pair | top-route-11, cc7d003 (top-route-8 at 7a002e3: 988 markers, 731 antenna nets, 78 drc markers) |
+| Top setup and hold | met, with OCV | sign-off: setup -1.170 ns at slow in func mode, from scan_in[16] to u_pitch_crossing.valid_in's scan input (75 endpoints miss); hold met in func mode, -0.030 ns at fast in shift mode (msk_data[26]). Flat timing (both netlists, each lane copy's parasitics): setup -1.110 ns func slow on the same 75 endpoints, hold -0.060 ns shift fast on one, all else met. Flow: +0.13 ns setup after the tree; on extracted parasitics -2.162 ns before the ECO, -0.321 ns after it | top-route-11, cc7d003 (top-route-8: setup -1.48, hold -0.024 func and -0.559 shift) |
 | Lane utilization | 52% | 46.8% placed, 52.1% routed | lane_utilization.py on lane-route-4 |
 | Outline | about 1.6:1, from the lane at 52% | 3,744.96 x 2,358.72 um, 8.833 mm2, 1.59:1 | RTL freeze, design specification |
 | Channel between lanes | at most 30 um | 29.76 um | check_floorplan, top-place-3, 780e50f |
-| clk_px insertion | at most 5.1 ns | flat, func mode: latest late edge 4.768 ns at slow, at a raster SRAM; shift mode 5.129 ns at a clk_cfg flop | flat timing, top-route-8 |
-| clk_px skew across top and lanes | at most 0.7 ns | flat: 1.097 ns at slow in func mode, 1.426 ns in shift mode. The lanes' flops (mean 3.55 to 3.58 ns) now meet the top's (3.70 ns); the spread is the top's own tree, its raster SRAM clocks (3.86 to 4.54 ns) and one late branch of flops | flat timing, top-route-8 |
-| Recovery and removal | met in every domain and mode | met in every domain of the top and of each lane copy, in both modes at both corners (flat timing); the worst removal slack is 0.30 ns (clk_msk, fast) | flat timing, top-route-8 |
-| Static IR drop | 3% per rail, 1.5% per level | lane 0.059% at 13.36 mW; top passes the 1.5% limit (sign-off ir check) | lane-route-4; top-route-8 |
-| Top global route overflow | 0 | 0 in top-route-9; 4,380 in top-route-8, all in the west column's bands (7,230 in top-route-5) | top-route-9, 53b855d; top-route-8, 7a002e3 |
-| Top detailed route violations | 0 | top-route-9: 97 after six iterations, stopped unfinished; top-route-8: 955 after twelve iterations, all over the west column's SRAMs (4,718 in top-route-5) | top-route-9, 53b855d; top-route-8, 7a002e3 |
-| Scan shift at 25 MHz through every chain | clean | 24 chains (8 top, 16 through the lanes), shifted clean on the routed netlist | scan_shift.py top, top-route-8 |
+| clk_px insertion | at most 5.1 ns | flat, slow corner: latest late edge 4.011 ns in both modes, at a raster read-data flop of the middle pair (top-route-8: 4.768 ns func, 5.129 ns shift) | flat timing, top-route-11, cc7d003 |
+| clk_px skew across top and lanes | at most 0.7 ns | flat, slow corner: 0.631 ns nominal in func mode (clk_px and clk_cfg sinks) and in shift mode (all 20,165 sinks); 0.982 ns from earliest early to latest late edge. Lanes' flops 3.30 to 3.34 ns mean, the top's clk_px flops 3.40 ns, raster SRAMs 3.59 ns (top-route-8: 1.097 and 1.426 ns) | flat timing, top-route-11, cc7d003 |
+| Recovery and removal | met in every domain and mode | met in every domain of the top and of each lane copy, in both modes at both corners (flat timing); the worst removal slack is 0.189 ns (clk_px top, shift mode, fast) | flat timing, top-route-11, cc7d003 |
+| Static IR drop | 3% per rail, 1.5% per level | lane 0.059% at 13.36 mW; top passes the 1.5% limit (sign-off ir check) at 118.64 mW | lane-route-4; top-route-11 |
+| Top global route overflow | 0 | 0 in top-route-9, -10 and -11; 4,380 in top-route-8, all in the west column's bands (7,230 in top-route-5) | top-route-11, cc7d003; top-route-8, 7a002e3 |
+| Top detailed route violations | 0 | top-route-11: 120 after iterations 0 to 5, 87 after the ECO (sign-off: 85 markers), in two spots beside the middle SRAM pair; top-route-8: 955 after twelve iterations, all over the west column's SRAMs (4,718 in top-route-5) | top-route-11, cc7d003; top-route-8, 7a002e3 |
+| Scan shift at 25 MHz through every chain | clean | 24 chains (8 top, 16 through the lanes), 20,140 scan flops, shifted clean on the routed netlist | scan_shift.py top, top-route-11, cc7d003 |
 
 ## Status
 
@@ -83,9 +83,15 @@ Closed:
   lane rows. The middle pair and the east column route clean.
 - The top's own clock tree script: a four-stage clk_px trunk from the west pin to the hub beside the
   middle pair, the four lane clock gates there, each driving two trunk buffers to its lane pin (0.08
-  ns edges at the lane pins), and the top's flops, SRAMs and the clk_cfg, clk_imu and clk_msk trees
-  delayed to the lanes' mean flop arrival (37 delay cells). Flat timing puts the lanes' flops within
-  0.15 ns of the top's, and clk_px insertion in func mode at 4.768 ns, under 5.1 ns.
+  ns edges at the lane pins), the three test clock muxes beside their clock pins on the west edge,
+  each with a buf_16 after it (the tree builder had left them 0.7 to 1.1 mm away), and the top's
+  flops, SRAMs and the clk_cfg, clk_imu and clk_msk trees delayed to the lanes' mean flop arrival.
+  Flat timing of top-route-11: clk_px insertion 4.011 ns and skew 0.631 ns at slow in both modes,
+  within 5.1 and 0.7 ns.
+- Antenna repair on the global routes (710 nets over the rule to none), and an ECO on the routed
+  layout before fill, timed on parasitics extracted in a session of its own: clock buffers over
+  the fanout limit split, slew, capacitance, setup and hold in both modes repaired, new and resized
+  cells legalized with the rest locked, their nets routed again (runs/gpc_top_closure.rst).
 - Project scripts, each seen to fail once on a bad input: the four-state reset check, the floorplan
   check, the scan shift, flat timing with clock insertion, skew and recovery and removal, TopMetal2
   spacing and lane utilization. `make signoff` runs them after the sign-off command. The
@@ -94,33 +100,29 @@ Closed:
 
 Open (signoff/pending lists every sign-off item with its figure):
 
-- The top's routing: top-route-8 ends twelve detailed routing iterations with 955 violations, every
-  one over an SRAM of the west column (657 Metal4 shorts with a supply pin, 140 Metal5 shorts,
-  92 Metal5 spacings). Global routing takes no track over an SRAM on any layer up to Metal5, so it
-  sees only the column's two bands and three gaps for the 444 nets that leave its bands, the 169
-  nets from the west pins and 53 between them, and overflows by 4,380 there. The router blocks
-  Metal5 over each of the SRAM's Metal4 obstruction shapes (runs/gpc_top_floorplan.rst).
-  top-route-9, with the lanes' keep-outs closed and all of Metal3 and Metal5 given to global
-  routing, routed globally with no overflow, and its detailed routing was at 97 violations after six
-  iterations when it was stopped unfinished; it is to be finished and signed off next.
-- From that route: 78 spacing markers at drc (M4.b 24, M4.e 8, M5.b 46) and one short at lvs, VDD
-  to VSS at a hold buffer, all over the west column.
-- Timing at sign-off: setup -1.48 ns at slow in func mode, from scan_in[16] across the west column to
-  the first flop of a top chain, and -0.64 ns on rasterizer paths; hold -0.024 ns at fast in func
-  mode, and -0.559 ns at slow in shift mode in the pitch crossing. 87 pins over the slew limit and
-  248 over capacitance, most at SRAM inputs of the west column, and the msk clock tree's root at a
-  fanout of 16 against 8: the fanout split after the tree, shared with the lane's flow, starts at
-  the clock ports and stops at the test clock muxes. One clock pin is at 368 ps of slew against 150
-  at typical. Antennas are reported, not repaired: the repair's legalization of its diodes failed on
-  14 cells (DPL-0036).
-- Clock skew: flat timing gives 1.097 ns at slow in func mode (1.426 ns in shift mode, where
-  insertion is 5.129 ns at a clk_cfg flop) against 0.7 ns. The lanes now meet the top's mean; the
-  spread is the top's own tree, with its raster SRAM clocks 0.16 to 0.84 ns after the top's mean flop
-  arrival.
-- The top has no recorded figures; `make signoff` has not been run end to end from a clean
-  checkout, and top-route-8 was placed before the lanes' keep-outs along the spine's edges were
-  closed to placement (3e00504; the floorplan check passes on that placement, top-place-9).
-- The top holds 52,008 cells against the planned 15,000 (the rasterizer alone is about 9,800 at
+- The top's routing: top-route-11's detailed routing ends its iterations 0 to 5 at 120 violations
+  and the ECO's rerouting at 87; sign-off counts 85 markers and 42 shorts, with 16 drc spacing
+  markers and 19 lvs shorts, all in two spots beside the middle SRAM pair: below the south-east corner
+  of its lower SRAM, where the rasterizer's read-data logic crowds (325 cells in 80 x 120 um), and in
+  the pair's gap beside a supply strap. The router's iteration 6 (its first on guide tiles) ran on
+  one thread without end twice, so routing stops after iteration 5. Rerouting the nets at the
+  violations in a second pass ended worse (65 to 120 on top-route-10).
+- Antennas: 356 nets over the rule after detailed routing, most just over it (the worst 477 against
+  200). They are repaired on the global routes only; a repair in the ECO was tried three ways and
+  dropped (runs/gpc_top_closure.rst).
+- Timing at sign-off: setup -1.170 ns at slow in func mode, on 75 paths from the scan inputs on the
+  west edge to the first flops of the top's chains (the 4.2 ns bit-plane budget that the constraints
+  give the scan ports); flat timing gives the same -1.110 ns, and nothing else misses setup. Hold
+  -0.030 ns at fast in shift mode from msk_data[26] (flat: -0.060 ns, one endpoint). 87 pins over
+  the slew limit at slow (the worst at the middle pair's write data, 1.845 ns against the SRAM's
+  0.595) and 228 over capacitance (the worst a lane map register at 894 fF against 600). One clock
+  pin at 205 ps of slew at typical against 150. The ECO's repairs see no parasitics for the nets that
+  they make, so the routed result loses part of their gain (setup +0.008 ns at the repair, -0.321 ns
+  routed).
+- The top has no recorded figures. `make signoff` from a clean checkout was started at cc7d003 (see
+  runs/runs.rst for how far it came); the lane it rebuilt is identical to lane-route-4, the signed-off
+  lane (same database checksums stage by stage).
+- The top holds 52,485 cells against the planned 15,000 (the rasterizer alone is about 9,800 at
   synthesis); the size check passes against the specification's 30,000 cells, which allow 1.5 times
   as many.
 - Weaknesses of `tb/inside.sh`: the arbiter's four-cycle wait bound has never bitten (contention
