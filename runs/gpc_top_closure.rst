@@ -105,8 +105,12 @@ these open, each in signoff/pending:
    drc         16 spacing markers (M2.b 7, M4.b 3, M5.b 4, M5.e 2), at the same two spots
    lvs         19 shorts, at the same two spots
    antenna     356 nets
-   slack       setup -1.170 ns, slow, func: scan_in[16] to u_pitch_crossing.valid_in/SCD (75 endpoints,
-               -10.49 ns in all); hold -0.030 ns, fast, shift: msk_data[26] to u_mask_fifo.data_in[26]
+   slack       setup -1.170 ns, slow, func: scan_in[16] to u_pitch_crossing.valid_in/SCD, a clk_imu flop
+               (the crossing's 8 ns bound ignores clock latency, but the port's input delay of 7.77 ns
+               holds clk_px's mean arrival); -0.947 ns from u_rasterizer.word_bank[0] to port_data[0]
+               and -0.630 ns from u_raster_buffer.select_captured to lane_rd_data (SRAM read data);
+               75 endpoints, -10.49 ns in all. Hold -0.030 ns, fast, shift: msk_data[26] to
+               u_mask_fifo.data_in[26]
    clocks      one pin at 205 ps of slew at typical (u_mask_fifo.read_pointer[2]), limit 150
    electrical  87 slew pins at slow (worst 1.845 ns at the middle pair's A_DIN[61], limit 0.595),
                228 capacitance pins (worst 894 fF at a lane map register, limit 600)
@@ -118,5 +122,6 @@ setup -1.48 -> -1.17 ns, func hold -0.024 -> met, shift hold -0.559 -> -0.030 ns
 
 What limits it: the rasterizer's read-data logic, which gathers the SRAM outputs, crowds one corner of
 the middle pair, and detailed routing cannot end its violations there in the six iterations it
-completes; the scan input budget (4.2 ns, the bit-plane budget) leaves no room for a path from a west
-pin to a flop 1 mm away; and repairs on the routed layout see no parasitics for the nets they make.
+completes, and the read-data paths through it miss setup; the crossing bound on the scan input
+that enters a clk_imu flop counts clk_px's latency, which its input delay holds; and repairs on the
+routed layout see no parasitics for the nets they make.

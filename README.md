@@ -34,7 +34,7 @@ run`; the others come from the flow's own timer with estimated parasitics.
 | Lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the recorded figures matched | lane-signoff-6 on lane-route-4, 9146eaf |
 | Lane setup and hold at sign-off | met, with OCV | setup +0.758 ns slow, hold +0.137 ns slow and +0.025 ns fast | lane-route-4, 2a6b443 |
 | Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN (not signed off), 23 checks passed: lock, design, size, placement, bench, grid, structure, parasitics, crossings, corners, equiv, macros, coverage, constrained, exceptions, sdc, gatesim, power, ir, rtl, mutants, levels, goals. Open: routing (85 markers, 42 shorts), antenna (356 nets), drc (16 spacing markers), lvs (19 shorts), slack, clocks (one pin), electrical and record; the routing, drc and lvs misses lie in two spots beside the middle SRAM pair | top-route-11, cc7d003 (top-route-8 at 7a002e3: 988 markers, 731 antenna nets, 78 drc markers) |
-| Top setup and hold | met, with OCV | sign-off: setup -1.170 ns at slow in func mode, from scan_in[16] to u_pitch_crossing.valid_in's scan input (75 endpoints miss); hold met in func mode, -0.030 ns at fast in shift mode (msk_data[26]). Flat timing (both netlists, each lane copy's parasitics): setup -1.110 ns func slow on the same 75 endpoints, hold -0.060 ns shift fast on one, all else met. Flow: +0.13 ns setup after the tree; on extracted parasitics -2.162 ns before the ECO, -0.321 ns after it | top-route-11, cc7d003 (top-route-8: setup -1.48, hold -0.024 func and -0.559 shift) |
+| Top setup and hold | met, with OCV | sign-off: setup -1.170 ns at slow in func mode, from scan_in[16] to u_pitch_crossing.valid_in's scan input, and down to -0.947 ns on SRAM read-data paths (75 endpoints miss); hold met in func mode, -0.030 ns at fast in shift mode (msk_data[26]). Flat timing (both netlists, each lane copy's parasitics): setup -1.110 ns func slow on the same 75 endpoints, hold -0.060 ns shift fast on one, all else met. Flow: +0.13 ns setup after the tree; on extracted parasitics -2.162 ns before the ECO, -0.321 ns after it | top-route-11, cc7d003 (top-route-8: setup -1.48, hold -0.024 func and -0.559 shift) |
 | Lane utilization | 52% | 46.8% placed, 52.1% routed | lane_utilization.py on lane-route-4 |
 | Outline | about 1.6:1, from the lane at 52% | 3,744.96 x 2,358.72 um, 8.833 mm2, 1.59:1 | RTL freeze, design specification |
 | Channel between lanes | at most 30 um | 29.76 um | check_floorplan, top-place-3, 780e50f |
@@ -110,10 +110,14 @@ Open (signoff/pending lists every sign-off item with its figure):
 - Antennas: 356 nets over the rule after detailed routing, most just over it (the worst 477 against
   200). They are repaired on the global routes only; a repair in the ECO was tried three ways and
   dropped (runs/gpc_top_closure.rst).
-- Timing at sign-off: setup -1.170 ns at slow in func mode, on 75 paths from the scan inputs on the
-  west edge to the first flops of the top's chains (the 4.2 ns bit-plane budget that the constraints
-  give the scan ports); flat timing gives the same -1.110 ns, and nothing else misses setup. Hold
-  -0.030 ns at fast in shift mode from msk_data[26] (flat: -0.060 ns, one endpoint). 87 pins over
+- Timing at sign-off: setup misses by up to 1.170 ns at slow in func mode on 75 endpoints. The worst
+  runs from scan_in[16] to the scan input of u_pitch_crossing.valid_in, a clk_imu flop: the crossing
+  bound of 8 ns ignores clock latency, but the port's input delay counts from clk_px's mean arrival
+  (3.57 ns) plus its 4.2 ns budget, so the bound sees 7.77 ns before the path starts. The rest are
+  SRAM read-data paths through the crowded read-data logic: u_rasterizer.word_bank[0] to port_data[0]
+  (-0.947 ns) and u_raster_buffer.select_captured to the lanes' lane_rd_data (-0.630 ns). Flat timing
+  gives -1.110 ns on the same 75 endpoints. Hold -0.030 ns at fast in shift mode from msk_data[26]
+  (flat: -0.060 ns, one endpoint). 87 pins over
   the slew limit at slow (the worst at the middle pair's write data, 1.845 ns against the SRAM's
   0.595) and 228 over capacitance (the worst a lane map register at 894 fF against 600). One clock
   pin at 205 ps of slew at typical against 150. The ECO's repairs see no parasitics for the nets that
