@@ -125,3 +125,13 @@ the middle pair, and detailed routing cannot end its violations there in the six
 completes, and the read-data paths through it miss setup; the crossing bound on the scan input
 that enters a clk_imu flop counts clk_px's latency, which its input delay holds; and repairs on the
 routed layout see no parasitics for the nets they make.
+
+A second ECO round (probe, not in the flow)
+-------------------------------------------
+
+The ECO run again on top-route-11's result (its routed layout after the ECO, before fill), so that
+the nets the first round made now have extracted parasitics: 130 capacitance and 12 slew misses
+(31 buffers, 4 cells resized), 7 cells resized for setup, 3 hold buffers; 45 new or resized cells,
+84 nets rerouted. Detailed routing went 2,608 / 389 / 343 / 106 / 92 / 54 violations (87 before),
+and the extracted setup from -0.321 to -0.191 ns, hold +0.067 ns; antenna nets 356 -> 353. It took
+18 minutes with 8 threads. The flow does not run it yet, and no sign-off run has seen it.

@@ -194,3 +194,13 @@ cell area without the SRAMs and lanes.
      - 447 after the ECO (575 diodes); antenna 164 nets
      - not read
      - gpc_top_closure.rst
+   * - top-route-11, second ECO round (probe)
+     - cc7d003, the ECO run again on top-route-11's result
+     - 5_3_fillcell, not signed off
+     - -0.191 (extracted, flow), from -0.321
+     - -0.308
+     - +0.067 (flow)
+     - 0 (global route)
+     - 54, from 87; antenna 353 nets
+     - not read
+     - gpc_top_closure.rst
