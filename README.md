@@ -80,7 +80,8 @@ Closed:
   ends, each SRAM band holding only its capture flops and tie cells, fixed beside their pins, with
   its other rows closed but two for buffers; a buffer of its own for every band on nets that reach
   beyond it; SRAM pin edges aligned with the global router's cells; global routing kept out of the
-  lane rows. The middle pair and the east column route clean.
+  lane rows, with all of Metal3 and Metal5 given to it: no global routing overflow since
+  top-route-9, and the side columns route clean.
 - The top's own clock tree script: a four-stage clk_px trunk from the west pin to the hub beside the
   middle pair, the four lane clock gates there, each driving two trunk buffers to its lane pin (0.08
   ns edges at the lane pins), the three test clock muxes beside their clock pins on the west edge,
@@ -149,7 +150,9 @@ spacing check.
 You need the installed tools of the IHP SG13G2 flow: OpenROAD-flow-scripts at `$FLOW_HOME`
 (default `/opt/orfs/flow`), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3
 with NumPy, and the `signoff` command, which is the project's sign-off. `make` rebuilds every result
-from the committed files into `build/`.
+from the committed files into `build/`. Each level's flow runs at the thread count that its
+config.mk pins (the lane 4, the top 12), since the placer and routers repeat a run exactly only at a
+fixed count; sign-off runs take `SIGNOFF_JOBS` cores (12).
 
 | Command | What it does |
 |---|---|
