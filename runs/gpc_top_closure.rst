@@ -135,3 +135,13 @@ the nets the first round made now have extracted parasitics: 130 capacitance and
 84 nets rerouted. Detailed routing went 2,608 / 389 / 343 / 106 / 92 / 54 violations (87 before),
 and the extracted setup from -0.321 to -0.191 ns, hold +0.067 ns; antenna nets 356 -> 353. It took
 18 minutes with 8 threads. The flow does not run it yet, and no sign-off run has seen it.
+
+Setup repair within the cells' footprints (probe, not kept)
+-----------------------------------------------------------
+
+On the layout of the clean `make signoff` run (cc7d003), whose ECO took setup from -2.273 to -4.266
+ns on extracted parasitics, the ECO's setup repair was run again limited to cells of the same
+footprint, to see whether displaced resized cells caused the loss. The legalizer's largest move was
+the same (263.9 um, so not a resized cell), detailed routing reached 95 violations after its
+iteration 3, and its iteration 4 then stood at 30% with one thread busy for about four minutes,
+against about a minute for the earlier ones, and was stopped. The change was not kept.
