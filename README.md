@@ -130,6 +130,18 @@ Open (signoff/pending lists every sign-off item with its figure):
 - The top holds 52,485 cells against the planned 15,000 (the rasterizer alone is about 9,800 at
   synthesis); the size check passes against the specification's 30,000 cells, which allow 1.5 times
   as many.
+- Weaknesses of the flow: detailed routing iterations can stand with one thread busy without end
+  (iteration 6 of top-route-9 twice; iteration 4 of an ECO probe), so routing stops after iteration
+  5; the top's tree came out different in the clean run from top-route-11 although placement and
+  every input matched (different database checksums from the tree on), so top runs do not yet
+  repeat exactly; and the ECO's repairs see no parasitics for the nets they make, so its routed
+  result can lose what they gained (the clean run's setup went from -2.273 to -4.266 ns on
+  extracted parasitics, top-route-11's from -2.162 to -0.321 ns).
+- Next steps for the top, from these runs: spread the rasterizer's read-data logic below the middle
+  pair (the routing spot and the read-data setup misses), time the scan input that enters a clk_imu
+  flop against the crossing without clk_px's latency, run the ECO a second time (a probe took
+  routing violations from 87 to 54 and setup from -0.321 to -0.191 ns), and repair the antennas
+  that detailed routing leaves.
 - Weaknesses of `tb/inside.sh`: the arbiter's four-cycle wait bound has never bitten (contention
   lasts at most 2 cycles in the runs), and a rotation that starts two lanes on passes it; the
   specification gives no bound on the wait.
