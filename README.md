@@ -132,9 +132,9 @@ Open (signoff/pending lists every sign-off item with its figure):
   as many.
 - Weaknesses of the flow: detailed routing iterations can stand with one thread busy without end
   (iteration 6 of top-route-9 twice; iteration 4 of an ECO probe), so routing stops after iteration
-  5; the top's tree came out different in the clean run from top-route-11 although placement and
-  every input matched (different database checksums from the tree on), so top runs do not yet
-  repeat exactly; and the ECO's repairs see no parasitics for the nets they make, so its routed
+  5; the top's tree came out different in the clean run from top-route-11, although the placement
+  and the lane's views matched byte for byte (the database checksums differ from the tree on), so
+  top runs do not yet repeat exactly; and the ECO's repairs see no parasitics for the nets they make, so its routed
   result can lose what they gained (the clean run's setup went from -2.273 to -4.266 ns on
   extracted parasitics, top-route-11's from -2.162 to -0.321 ns).
 - Next steps for the top, from these runs: spread the rasterizer's read-data logic below the middle
