@@ -12,8 +12,8 @@ and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 The design is **not signed off**. The lane is: its whole sign-off run ends in SIGNOFF PASS. The top
 is placed on a floorplan reworked for routing, has its scan chains, its own clock trunk and an ECO on
 the routed layout, and is routed to GDS. Its newest whole sign-off run, on top-route-11 (cc7d003),
-ends SIGNOFF OPEN with 23 checks passed: 85 routing markers and 19 shorts remain in two spots beside
-the middle SRAM pair, 356 nets break the antenna rule, and setup, slew, capacitance and one clock
+ends SIGNOFF OPEN with 23 checks passed: 85 routing markers, 16 drc markers and 19 lvs shorts remain
+in two spots beside the middle SRAM pair, 356 nets break the antenna rule, and setup, slew, capacitance and one clock
 pin miss; signoff/pending lists each (see Status).
 
 ## Targets and results
