@@ -108,7 +108,7 @@ signoff-top: top-final signoff-lane
 project-checks: signoff-top
 	scripts/project_checks.sh
 
-signoff: signoff-top project-checks inside
+signoff: signoff-top inside project-checks
 
 clean:
 	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/scripts build/inside

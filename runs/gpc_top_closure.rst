@@ -145,3 +145,35 @@ footprint, to see whether displaced resized cells caused the loss. The legalizer
 the same (263.9 um, so not a resized cell), detailed routing reached 95 violations after its
 iteration 3, and its iteration 4 then stood at 30% with one thread busy for about four minutes,
 against about a minute for the earlier ones, and was stopped. The change was not kept.
+
+The clean `make signoff` run (top-route-12)
+-------------------------------------------
+
+`make signoff` from a clean clone of cc7d003, in a checkout beside the project's (so the lock,
+which sign-off finds beside the checkout, was not there to compare: lock N/A), took about 2 h 25 min
+to the end of the top's sign-off, with other runs sharing the machine. The lane it rebuilt matches
+lane-route-4 at every stage's database checksum, and its sign-off ends SIGNOFF PASS (28 checks
+passed). The top's placement matches top-place-9; its tree does not match top-route-11's (setup
+-0.58 ns after the tree, against +0.13 ns), and every stage after it differs:
+
+.. code-block:: text
+
+   detailed routing     39,484 / 15,618 / 15,260 / 898 / 245 / 167 (iterations 0 to 5)
+   ECO                  setup -2.273 -> -4.266 ns, hold -0.014 -> +0.053 ns func (extracted);
+                        82 new or resized cells, 189 nets rerouted, routing 167 -> 24 violations
+   sign-off             SIGNOFF OPEN, 22 passed (lock N/A); open:
+     routing            22 markers, 3 shorts, all at the read-data spot (2,232 to 2,235 um, 871 um)
+     drc                7 M2.b markers at the same spot
+     lvs                2 shorts at the same spot
+     antenna            310 nets
+     slack              setup -5.320 ns at slow, u_rasterizer.word_bank[3] to port_data[0], 90
+                        endpoints, -24.45 ns in all; hold met in both modes (+0.003 ns)
+     clocks             one pin at 166 ps at typical (u_mask_fifo.read_pointer[2])
+     electrical         107 slew pins (worst 4.04 ns at the middle pair's A_DIN[62]), 253 capacitance
+     record             no recorded top figures
+
+Its routing is the cleanest yet (22 markers against top-route-11's 85, 2 lvs shorts against 19), and
+its setup the worst: the read-data path from word_bank[3] to port_data[0] crosses nets that the ECO
+rerouted, with gates driving 0.21 to 0.37 pF (nor2_2 at 2.4 ns of slew), so the ECO's rerouting
+lengthened them. Which of the two results a run of cc7d003 gives depends on the tree, which does not
+yet repeat.

@@ -194,6 +194,18 @@ cell area without the SRAMs and lanes.
      - 447 after the ECO (575 diodes); antenna 164 nets
      - not read
      - gpc_top_closure.rst
+   * - top-route-12 (clean `make signoff`)
+     - cc7d003, from a clean clone: the lane rebuilt (identical to lane-route-4), the top from synthesis
+     - 6_final, whole sign-off runs of both levels (lane SIGNOFF PASS; top SIGNOFF OPEN)
+     - -0.58 after the tree (flow); -2.273 before the ECO, -4.266 after it (extracted, flow); sign-off
+       -5.320 func slow (u_rasterizer.word_bank[3] to port_data[0])
+     - sign-off 90 endpoints, -24.45
+     - +0.10 over a 0.10 margin after the tree; sign-off hold met in both modes
+     - 0 (global route)
+     - 167 after iterations 0 to 5, 24 after the ECO; sign-off 22 markers, 3 shorts, lvs 2 shorts,
+       antenna 310 nets, drc 7 markers (M2.b), all at the read-data spot
+     - 884,980 (sign-off)
+     - gpc_top_closure.rst
    * - top-route-11, second ECO round (probe)
      - cc7d003, the ECO run again on top-route-11's result
      - 5_3_fillcell, not signed off

@@ -11,10 +11,12 @@ and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
 The design is **not signed off**. The lane is: its whole sign-off run ends in SIGNOFF PASS. The top
 is placed on a floorplan reworked for routing, has its scan chains, its own clock trunk and an ECO on
-the routed layout, and is routed to GDS. Its newest whole sign-off run, on top-route-11 (cc7d003),
-ends SIGNOFF OPEN with 23 checks passed: 85 routing markers, 16 drc markers and 19 lvs shorts remain
-in two spots beside the middle SRAM pair, 356 nets break the antenna rule, and setup, slew, capacitance and one clock
-pin miss; signoff/pending lists each (see Status).
+the routed layout, and is routed to GDS. Two whole sign-off runs of the top at cc7d003 end SIGNOFF
+OPEN: top-route-11 (23 checks passed; 85 routing markers, 16 drc markers and 19 lvs shorts in two
+spots beside the middle SRAM pair, 356 antenna nets, setup -1.170 ns) and top-route-12, the clean
+`make signoff` run (22 passed; 22 routing markers, 7 drc markers and 2 lvs shorts in one spot, 310
+antenna nets, setup -5.320 ns). Slew, capacitance and one clock pin miss in both. Clock insertion
+and skew meet their targets in flat timing. signoff/pending lists each miss (see Status).
 
 ## Targets and results
 
@@ -33,13 +35,13 @@ run`; the others come from the flow's own timer with estimated parasitics.
 | Top size | about 15,000 cells and 10 SRAMs | 44,738 at synthesis (sign-off's count), 52,485 routed without fill (886,400 um2 of cells), with 10 SRAMs and the 4 lanes | top-route-11, cc7d003 |
 | Lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the recorded figures matched | lane-signoff-6 on lane-route-4, 9146eaf |
 | Lane setup and hold at sign-off | met, with OCV | setup +0.758 ns slow, hold +0.137 ns slow and +0.025 ns fast | lane-route-4, 2a6b443 |
-| Top sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN (not signed off), 23 checks passed: lock, design, size, placement, bench, grid, structure, parasitics, crossings, corners, equiv, macros, coverage, constrained, exceptions, sdc, gatesim, power, ir, rtl, mutants, levels, goals. Open: routing (85 markers, 42 shorts), antenna (356 nets), drc (16 spacing markers), lvs (19 shorts), slack, clocks (one pin), electrical and record; the routing, drc and lvs misses lie in two spots beside the middle SRAM pair | top-route-11, cc7d003 (top-route-8 at 7a002e3: 988 markers, 731 antenna nets, 78 drc markers) |
-| Top setup and hold | met, with OCV | sign-off: setup -1.170 ns at slow in func mode, from scan_in[16] to u_pitch_crossing.valid_in's scan input, and down to -0.947 ns on SRAM read-data paths (75 endpoints miss); hold met in func mode, -0.030 ns at fast in shift mode (msk_data[26]). Flat timing (both netlists, each lane copy's parasitics): setup -1.110 ns func slow on the same 75 endpoints, hold -0.060 ns shift fast on one, all else met. Flow: +0.13 ns setup after the tree; on extracted parasitics -2.162 ns before the ECO, -0.321 ns after it | top-route-11, cc7d003 (top-route-8: setup -1.48, hold -0.024 func and -0.559 shift) |
+| Top sign-off (whole run) | SIGNOFF PASS | top-route-12, the clean `make signoff` run: SIGNOFF OPEN, 22 passed (lock not compared), open routing (22 markers), drc (7), lvs (2 shorts), antenna (310), slack (setup -5.320 ns), clocks, electrical, record. top-route-11: SIGNOFF OPEN (not signed off), 23 checks passed: lock, design, size, placement, bench, grid, structure, parasitics, crossings, corners, equiv, macros, coverage, constrained, exceptions, sdc, gatesim, power, ir, rtl, mutants, levels, goals. Open: routing (85 markers, 42 shorts), antenna (356 nets), drc (16 spacing markers), lvs (19 shorts), slack, clocks (one pin), electrical and record; the routing, drc and lvs misses lie in two spots beside the middle SRAM pair | top-route-11 and top-route-12, cc7d003 (top-route-8 at 7a002e3: 988 markers, 731 antenna nets, 78 drc markers) |
+| Top setup and hold | met, with OCV | top-route-12: setup -5.320 ns at slow (u_rasterizer.word_bank[3] to port_data[0], 90 endpoints), hold met. top-route-11, sign-off: setup -1.170 ns at slow in func mode, from scan_in[16] to u_pitch_crossing.valid_in's scan input, and down to -0.947 ns on SRAM read-data paths (75 endpoints miss); hold met in func mode, -0.030 ns at fast in shift mode (msk_data[26]). Flat timing (both netlists, each lane copy's parasitics): setup -1.110 ns func slow on the same 75 endpoints, hold -0.060 ns shift fast on one, all else met. Flow: +0.13 ns setup after the tree; on extracted parasitics -2.162 ns before the ECO, -0.321 ns after it | top-route-11, cc7d003 (top-route-8: setup -1.48, hold -0.024 func and -0.559 shift) |
 | Lane utilization | 52% | 46.8% placed, 52.1% routed | lane_utilization.py on lane-route-4 |
 | Outline | about 1.6:1, from the lane at 52% | 3,744.96 x 2,358.72 um, 8.833 mm2, 1.59:1 | RTL freeze, design specification |
 | Channel between lanes | at most 30 um | 29.76 um | check_floorplan, top-place-3, 780e50f |
-| clk_px insertion | at most 5.1 ns | flat, slow corner: latest late edge 4.011 ns in both modes, at a raster read-data flop of the middle pair (top-route-8: 4.768 ns func, 5.129 ns shift) | flat timing, top-route-11, cc7d003 |
-| clk_px skew across top and lanes | at most 0.7 ns | flat, slow corner: 0.631 ns nominal in func mode (clk_px and clk_cfg sinks) and in shift mode (all 20,165 sinks); 0.982 ns from earliest early to latest late edge. Lanes' flops 3.30 to 3.34 ns mean, the top's clk_px flops 3.40 ns, raster SRAMs 3.59 ns (top-route-8: 1.097 and 1.426 ns) | flat timing, top-route-11, cc7d003 |
+| clk_px insertion | at most 5.1 ns | flat, slow corner: latest late edge 4.011 ns in both modes, at a raster read-data flop of the middle pair; 3.961 ns in top-route-12 (top-route-8: 4.768 ns func, 5.129 ns shift) | flat timing, top-route-11 and -12, cc7d003 |
+| clk_px skew across top and lanes | at most 0.7 ns | flat, slow corner: 0.631 ns nominal in func mode (clk_px and clk_cfg sinks) and in shift mode (all 20,165 sinks); 0.982 ns from earliest early to latest late edge. Lanes' flops 3.30 to 3.34 ns mean, the top's clk_px flops 3.40 ns, raster SRAMs 3.59 ns 0.589 ns in top-route-12 (top-route-8: 1.097 and 1.426 ns) | flat timing, top-route-11 and -12, cc7d003 |
 | Recovery and removal | met in every domain and mode | met in every domain of the top and of each lane copy, in both modes at both corners (flat timing); the worst removal slack is 0.189 ns (clk_px top, shift mode, fast) | flat timing, top-route-11, cc7d003 |
 | Static IR drop | 3% per rail, 1.5% per level | lane 0.059% at 13.36 mW; top passes the 1.5% limit (sign-off ir check) at 118.64 mW | lane-route-4; top-route-11 |
 | Top global route overflow | 0 | 0 in top-route-9, -10 and -11; 4,380 in top-route-8, all in the west column's bands (7,230 in top-route-5) | top-route-11, cc7d003; top-route-8, 7a002e3 |
@@ -93,6 +95,13 @@ Closed:
   layout before fill, timed on parasitics extracted in a session of its own: clock buffers over
   the fanout limit split, slew, capacitance, setup and hold in both modes repaired, new and resized
   cells legalized with the rest locked, their nets routed again (runs/gpc_top_closure.rst).
+- `make signoff` from a clean clone of cc7d003 (top-route-12, about 2 h 25 min to the end of the
+  top's sign-off with other runs on the machine): the lane rebuilt identical to lane-route-4 (same
+  database checksums stage by stage) and signed off (SIGNOFF PASS), the top to GDS and its whole
+  sign-off run (SIGNOFF OPEN, 22 passed, lock not compared from that folder), then the project
+  checks, where flat timing fails on setup. make stopped there, before `tb/inside.sh`, which now runs
+  ahead of the project checks. Its top routes cleaner than top-route-11 (22 markers, 2 lvs shorts)
+  and misses setup by more (-5.320 ns), since its tree came out different (runs/gpc_top_closure.rst).
 - Project scripts, each seen to fail once on a bad input: the four-state reset check, the floorplan
   check, the scan shift, flat timing with clock insertion, skew and recovery and removal, TopMetal2
   spacing and lane utilization. `make signoff` runs them after the sign-off command. The
@@ -124,9 +133,7 @@ Open (signoff/pending lists every sign-off item with its figure):
   pin at 205 ps of slew at typical against 150. The ECO's repairs see no parasitics for the nets that
   they make, so the routed result loses part of their gain (setup +0.008 ns at the repair, -0.321 ns
   routed).
-- The top has no recorded figures. `make signoff` from a clean checkout was started at cc7d003 (see
-  runs/runs.rst for how far it came); the lane it rebuilt is identical to lane-route-4, the signed-off
-  lane (same database checksums stage by stage).
+- The top has no recorded figures.
 - The top holds 52,485 cells against the planned 15,000 (the rasterizer alone is about 9,800 at
   synthesis); the size check passes against the specification's 30,000 cells, which allow 1.5 times
   as many.
@@ -175,7 +182,7 @@ fixed count; sign-off runs take `SIGNOFF_JOBS` cores (12).
 | `make early`, `make floorplan` | Constraint and floorplan checks on the placed levels |
 | `make views` | Both levels to GDS, the lane's LEF, Liberty and GDS views, and the top's hand-off views |
 | `make handoff` | The top's hand-off views in `build/handoff/`: GDS, LEF, netlist, constraints, and Liberty and SPEF for each corner |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the lane and the top, then the project checks |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the lane and the top, `tb/inside.sh`, then the project checks (about 2.5 h) |
 
 ## Repository
 
