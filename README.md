@@ -100,7 +100,7 @@ Closed:
   database checksums stage by stage) and signed off (SIGNOFF PASS), the top to GDS and its whole
   sign-off run (SIGNOFF OPEN, 22 passed, lock not compared from that folder), then the project
   checks, where flat timing fails on setup. make stopped there, before `tb/inside.sh`, which now runs
-  ahead of the project checks. Its top routes cleaner than top-route-11 (22 markers, 2 lvs shorts)
+  ahead of the project checks; run afterwards in that clone, it passed (INSIDE PASS). Its top routes cleaner than top-route-11 (22 markers, 2 lvs shorts)
   and misses setup by more (-5.320 ns), since its tree came out different (runs/gpc_top_closure.rst).
 - Project scripts, each seen to fail once on a bad input: the four-state reset check, the floorplan
   check, the scan shift, flat timing with clock insertion, skew and recovery and removal, TopMetal2
