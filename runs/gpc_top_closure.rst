@@ -136,6 +136,12 @@ the nets the first round made now have extracted parasitics: 130 capacitance and
 and the extracted setup from -0.321 to -0.191 ns, hold +0.067 ns; antenna nets 356 -> 353. It took
 18 minutes with 8 threads. The flow does not run it yet, and no sign-off run has seen it.
 
+The same second round on top-route-12's result (the clean run) did not repeat the gain: its setup
+repair reached -0.834 ns (56 cells resized), but routed it came out at -3.912 ns against -4.266 ns
+before, and detailed routing went from 24 to 80 violations (10,986 / 1,699 / 1,495 / 233 / 134 /
+80). So a second round is not yet a fix: the read-data nets that the ECO reroutes come out longer
+than its repairs assume.
+
 Setup repair within the cells' footprints (probe, not kept)
 -----------------------------------------------------------
 

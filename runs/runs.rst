@@ -216,3 +216,13 @@ cell area without the SRAMs and lanes.
      - 54, from 87; antenna 353 nets
      - not read
      - gpc_top_closure.rst
+   * - top-route-12, second ECO round (probe)
+     - cc7d003, the ECO run again on top-route-12's result
+     - 5_3_fillcell, not signed off
+     - -3.912 (extracted, flow), from -4.266; -0.834 at the repair
+     - -9.33
+     - +0.020 (flow)
+     - 0 (global route)
+     - 80, from 24
+     - not read
+     - gpc_top_closure.rst

@@ -146,9 +146,10 @@ Open (signoff/pending lists every sign-off item with its figure):
   extracted parasitics, top-route-11's from -2.162 to -0.321 ns).
 - Next steps for the top, from these runs: spread the rasterizer's read-data logic below the middle
   pair (the routing spot and the read-data setup misses), time the scan input that enters a clk_imu
-  flop against the crossing without clk_px's latency, run the ECO a second time (a probe took
-  routing violations from 87 to 54 and setup from -0.321 to -0.191 ns), and repair the antennas
-  that detailed routing leaves.
+  flop against the crossing without clk_px's latency, make the ECO's rerouted nets match what its
+  repairs assume (a second ECO round took top-route-11 from 87 to 54 routing violations and setup
+  from -0.321 to -0.191 ns, but top-route-12 from 24 to 80 and from -4.266 to -3.912 ns), and repair
+  the antennas that detailed routing leaves.
 - Weaknesses of `tb/inside.sh`: the arbiter's four-cycle wait bound has never bitten (contention
   lasts at most 2 cycles in the runs), and a rotation that starts two lanes on passes it; the
   specification gives no bound on the wait.
