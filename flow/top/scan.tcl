@@ -1,5 +1,8 @@
 # Scan replacement of the top's flops
 
+# First give each lane its own port registers, so that the copies are replaced too
+source [file join [file dirname [info script]] lane_registers.tcl]
+
 # Swap every flop for its scan twin now, so placement and timing see scan flops.
 # On IHP scan_replace fails once the power grid exists, so it runs right after the floorplan.
 scan_replace
