@@ -1,9 +1,10 @@
 # Scan chain stitching of the top's own flops, by clock branch and location
 #
 # The top's chains run from scan_in[16 + k] to scan_out[16 + k]; the lower scan ports belong to the lanes'
-# chains and are wired in the RTL. Each chain takes one clock branch after another, the small domains first,
-# and where it passes from one branch to the next a lockup latch (sg13g2_dllrq_1, open while the launching
-# branch's clock is low) holds the bit for half a cycle, so that the two branches may be skewed in shift.
+# chains and are wired in the RTL. Each chain takes one clock branch after another, starting and ending on
+# clk_px or clk_cfg flops, and where it passes from one branch to the next a lockup latch (sg13g2_dllrq_1, open
+# while the launching branch's clock is low) holds the bit for half a cycle, so that the two branches may be
+# skewed in shift.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -150,32 +151,81 @@ proc branch_order {flops following} {
   return $order
 }
 
-# Line up the branches, the small ones first, and cut the line into chains of equal length, never between
-# the two stages of a synchronizer
+# The clock that a branch's flops run on in functional mode: the port at its root, or the port on the
+# functional input of its test clock mux
+proc functional_clock {branch} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm $branch] ne "NULL"} {
+    return $branch
+  }
+  set mux [$block findInst $branch]
+  if {$mux eq "NULL"} {
+    error "scan stitch: no port or clock mux $branch"
+  }
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getName] ne "clk_px"} {
+        return [$bterm getName]
+      }
+    }
+  }
+  error "scan stitch: the clock mux $branch has no functional clock port"
+}
+
+# Line up the branches and cut the line into chains of about equal length, never between the two stages of a
+# synchronizer. The scan ports are timed against clk_px, and clk_cfg is synchronous to it, so every chain starts
+# and ends on a flop of those two: the line starts with one clk_px flop, then takes the small branches, the
+# smallest first, then the rest of clk_px, and it is cut only between two flops on clk_px or clk_cfg. In
+# top-route-11 a chain that started on a clk_imu flop put scan_in[16] into that asynchronous domain in
+# functional mode, where the 8 ns crossing bound also counted the port's clk_px-based input delay
+# (setup -1.170 ns at sign-off).
+set port_timed [dict create]
 set sized {}
 dict for {branch flops} $branch_flops {
-  lappend sized [list $branch [llength $flops]]
+  dict set port_timed $branch [expr {[functional_clock $branch] in {clk_px clk_cfg}}]
+  if {$branch ne "clk_px"} {
+    lappend sized [list $branch [llength $flops]]
+  }
 }
-set branches [lmap entry [lsort -integer -index 1 $sized] {lindex $entry 0}]
-set line {}
-foreach branch $branches {
+set px_order [branch_order [dict get $branch_flops clk_px] $following]
+set line [list [list clk_px [lindex $px_order 0]]]
+foreach branch [lmap entry [lsort -integer -index 1 $sized] {lindex $entry 0}] {
   foreach members [branch_order [dict get $branch_flops $branch] $following] {
     lappend line [list $branch $members]
   }
+}
+foreach members [lrange $px_order 1 end] {
+  lappend line [list clk_px $members]
 }
 set target [expr {double($flop_count) / $chains}]
 set cut {}
 set chain {}
 set count 0
-foreach unit $line {
+set units [llength $line]
+for {set index 0} {$index < $units} {incr index} {
+  set unit [lindex $line $index]
   lappend chain $unit
   incr count [llength [lindex $unit 1]]
-  if {$count >= $target * ([llength $cut] + 1) && [llength $cut] < $chains - 1} {
+  if {$index + 1 < $units && $count >= $target * ([llength $cut] + 1) && [llength $cut] < $chains - 1
+      && [dict get $port_timed [lindex $unit 0]] && [dict get $port_timed [lindex $line $index+1 0]]} {
     lappend cut $chain
     set chain {}
   }
 }
 lappend cut $chain
+if {[llength $cut] != $chains} {
+  error "scan stitch: the line was cut into [llength $cut] chains, not $chains"
+}
+foreach chain $cut {
+  foreach end [list [lindex $chain 0 0] [lindex $chain end 0]] {
+    if {![dict get $port_timed $end]} {
+      error "scan stitch: a chain starts or ends on the $end branch, which the scan ports are not timed against"
+    }
+  }
+}
 
 # Take the buffer that buffer_ports chose for the other inputs
 set port_buffer ""
