@@ -103,6 +103,15 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_px] -to [get_clock
 # Asynchronous clocks: the Gray read pointer and the px reset release have no hold relation to clk_msk.
 set_false_path -hold -from [get_clocks clk_px] -to [get_clocks clk_msk]
 
+# Rasterizer merge, within clk_px
+# word_bank loads at the edge after a read is issued and holds until the next read; port_data loads the merged
+# word at the edge after its write is issued. The rasterizer's assertion no_pending_write fails any run in which
+# a write is issued less than two cycles after a read, so a path from word_bank to port_data always has two
+# cycles. Its hold check stays at the launch edge.
+set_multicycle_path 2 -setup -from [get_cells u_rasterizer.word_bank*] -to [get_cells u_rasterizer.port_data*]
+# The hold check of the two-cycle merge path above stays on the edge that launched it.
+set_multicycle_path 1 -hold -from [get_cells u_rasterizer.word_bank*] -to [get_cells u_rasterizer.port_data*]
+
 # Scan chain hops between asynchronous clocks
 # With scan_en held low a scan flop loads D and never SCD, so the lockup latches that pass a chain from the clk_imu
 # flops to the clk_msk flops and from the clk_msk flops to the clk_cfg flops carry nothing in this mode. They are

@@ -92,6 +92,23 @@ def write_open_gate(path):
     progress(f"wrote {path}: the lane controller keeps the clock gate open from Run into Close and Hold")
 
 
+def write_early_read(path):
+    """Copy the RTL with the rasterizer's read issued at a word's first group, so the previous word's write
+    follows it by a cycle, which the functional constraints' two-cycle merge path rules out."""
+    shutil.rmtree(path, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl"), path)
+    rasterizer = os.path.join(path, "top", "gpc_rasterizer.sv")
+    with open(rasterizer) as text:
+        source = text.read()
+    source, count = re.subn(r"assign read_issue = traverse_valid && \(group == 2'd2\);",
+                            "assign read_issue = traverse_valid && (group == 2'd0);", source)
+    if count != 1:
+        sys.exit(f"make_bad_cases: {rasterizer} has no read issue at the third group")
+    with open(rasterizer, "w") as text:
+        text.write(source)
+    progress(f"wrote {path}: the rasterizer reads a word at its first group, a cycle before the previous write")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bad inputs that the project's checks must reject.")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "scripts", "cases"))
@@ -128,6 +145,10 @@ def main():
 
     # Write RTL whose lane clock gate stays open in a stop, which only the checks inside the design see
     write_open_gate(os.path.join(arguments.out, "rtl_open_gate"))
+
+    # Write RTL whose merge path from word_bank to port_data has one cycle, which the rasterizer's assertion
+    # no_pending_write must stop
+    write_early_read(os.path.join(arguments.out, "rtl_early_read"))
 
     # Write lane parasitics that name a missing net
     if os.path.isfile(arguments.lane_parasitics):
