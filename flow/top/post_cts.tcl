@@ -12,6 +12,46 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set px_port [$block findBTerm clk_px]
 set px_right [expr {[[$px_port getBBox] xMax] / double($micron)}]
+
+# The tree builder's long-wire repair may have put buffers between a clock pin and a mux that placement left
+# far from it (top-route-13: one on clk_px's way to the muxes, one on clk_msk's). The mux moves beside the
+# pins here, so such buffers come out and each of its clock inputs takes the pin's own net again. (remove_buffers
+# with no name would strip every buffer, the clock tree's too, so it runs only with names.)
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match *clock_mux* [$inst getName]] || [$inst findITerm A1] eq "NULL"} {
+    continue
+  }
+  foreach input [list [$inst findITerm A0] [$inst findITerm A1]] {
+    set net [$input getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        error "clock balance: [$inst getName] takes [$net getName] ([llength [$net getITerms]] pins,\
+          driver [expr {$driver eq "" ? "none" : [[$driver getMaster] getName]}]), which no buffer chain from a pin\
+          drives"
+      }
+      if {[$driver getName] ni $pin_buffers} {
+        lappend pin_buffers [$driver getName]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+if {[llength $pin_buffers]} {
+  puts "clock balance: buffers between clock pins and test clock muxes taken out: $pin_buffers"
+  remove_buffers {*}$pin_buffers
+  foreach name $pin_buffers {
+    if {[$block findInst $name] ne "NULL"} {
+      error "clock balance: $name was not taken out"
+    }
+  }
+}
 set muxes 0
 foreach iterm [[$px_port getNet] getITerms] {
   set inst [$iterm getInst]
@@ -41,6 +81,70 @@ if {$muxes != 3} {
 detailed_placement
 
 split_clock_fanout 8
+detailed_placement
+
+# A flop that the tree builder hung on a branch net, among the clock buffers, is clocked at the end of that net's
+# wire: in top-route-12 u_mask_fifo.read_pointer[2] sat 670 um from the driver of such a net, beside one of its
+# leaf buffers, with 166 ps of slew at typical against the 150 ps limit. Each such flop gets a leaf buffer of its
+# own beside it, of the branch's buffer size, so that it is clocked one stage down like the tree's other flops.
+# A branch net here is one with more clock buffers than flops among its loads.
+proc flops_to_leaves {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set moved 0
+  set branch_flops {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] && [$inst findITerm X] ne "NULL"} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [llength [$output getITerms]] > 1} {
+          lappend buffers $inst
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops [$inst getName]
+      }
+    }
+    if {[llength $buffers] > [llength $flops]} {
+      foreach flop $flops {
+        lappend branch_flops $flop [[[lindex $buffers 0] getMaster] getName]
+      }
+    }
+  }
+  foreach {name master} $branch_flops {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set index $moved
+    insert_buffer -buffer_cell $master -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron) + 4.0}]] \
+      -buffer_name clkbuf_branch_flop_$index -net_name clknet_branch_flop_$index
+    # insert_buffer appends a number to the names it is given, so the new leaf is found from the flop
+    set leaf_net [[$inst findITerm CLK] getNet]
+    set leaf ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match clkbuf_branch_flop_* [$leaf getName]]} {
+      error "clock balance: [$inst getName] got no leaf buffer"
+    }
+    $leaf_net setSigType CLOCK
+    puts "clock balance: [$inst getName] on a branch net gets the leaf buffer [$leaf getName] ($master)"
+    incr moved
+  }
+  puts "clock balance: $moved flops on branch nets given leaf buffers"
+}
+flops_to_leaves
 detailed_placement
 estimate_parasitics -placement
 
