@@ -64,6 +64,10 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
+# Estimates: the platform's wire parasitics with the signal layers' capacitance fitted to the extraction of a
+# routed top (Metal5's is nearly three times the platform's)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
 # Reports
 # The stage reports time every clock pair, and clk_msk against clk_cfg has no common period; the hooks print
 # what each stage needs
@@ -112,7 +116,8 @@ export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 15 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # Slew and timing repair after global routing, with the legalizer's reach widened for repeaters that land over
 # the SRAM columns. Antennas are repaired after it, in POST_GLOBAL_ROUTE_TCL, with a margin under the rule
-# that the stock repair does not give; after detailed routing they are only reported.
+# that the stock repair does not give. The stock repair after detailed routing is off: the ECO repairs what
+# detailed routing leaves, once its own rerouting is done.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
@@ -130,6 +135,8 @@ export DETAILED_ROUTE_END_ITERATION = 5
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
+# Antennas left by detailed routing are repaired after it, in up to this many rounds of diodes and rerouting
+export ECO_ANTENNA_ROUNDS = 2
 
 # Fill after detailed routing, with plain filler cells and no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -156,13 +156,6 @@ puts "eco: [dict size $rerouted] nets to route again"
 global_connect
 global_route -end_incremental
 
-# Antennas are repaired on the global routes only. Detailed routing strays from them, and top-route-10 and -11
-# came out of it with 317 and 307 nets over the rule (the worst a little over it, 205.74 against 200 on
-# Metal3). Repairing them here was tried three ways and dropped: diodes placed with the other cells locked
-# left three scan pins beside them without an access point for detailed routing (DRT-1231); placed after
-# the other repairs with the cells free, their legalization failed (DPL-0036); placed first (575 diodes),
-# they left 164 nets over the rule but 447 routing violations against 87, and setup at -1.78 ns against
-# -0.32 ns, with slew and capacitance repaired 20% under their limits in the same run (top-route-11b).
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -170,7 +163,39 @@ foreach inst $locked {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
+
+# Antennas: detailed routing strays from the global routes on which they were repaired, and top-route-12 came
+# out of the ECO with 310 nets over the rule, the worst at a ratio of 1,484 against 200 (a lane pin whose long
+# Metal4 wire reached its diode only through Metal5). The repair on the routed layout puts a diode beside each
+# gate over the rule and legalizes it at the legalizer's default reach, which found no site for a diode at an
+# SRAM pin inside a column, where the bands' rows are closed (DPL-0036). Those blockages only steer placement,
+# so they are taken off for the repair and put back after it; detailed routing then connects the diodes. On
+# top-route-12's ECO result one round took 310 nets to 22, and the routing violations from 24 to 18, in 11
+# minutes.
+proc eco_repair_antennas {round route_args} {
+  set block [ord::get_db_block]
+  set closed {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  repair_antennas -iterations 1
+  check_placement -verbose
+  foreach box $closed {
+    odb::dbBlockage_create $block {*}$box
+  }
+  global_connect
+  detailed_route {*}$route_args
+  return [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  puts "eco: antenna repair round $round"
+  eco_repair_antennas $round $route_args
+}
 
 # Every net with more than one pin must have wires again
 set open 0
