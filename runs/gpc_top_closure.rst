@@ -183,3 +183,100 @@ its setup the worst: the read-data path from word_bank[3] to port_data[0] crosse
 rerouted, with gates driving 0.21 to 0.37 pF (nor2_2 at 2.4 ns of slew), so the ECO's rerouting
 lengthened them. Which of the two results a run of cc7d003 gives depends on the tree, which does not
 yet repeat.
+
+Probes on top-route-12 and the changes they led to
+--------------------------------------------------
+
+Each finding below was read from top-route-12's databases (the clean run of cc7d003) and led to the
+change named after it; top-route-13 and -14 are the runs with those changes.
+
+Merged lane port registers. The worst capacitance pins (894 fF against 600) and the worst antenna net
+(a ratio of 1,484 against 200) were flops of ``gen_lane[3].u_lane_port`` that drove the same pin on
+all four lanes: synthesis had merged the four lanes' copies of every map parameter and mask word
+register (157 flops), so each drove wires to the four corners of the die. flow/top/lane_registers.tcl
+copies each such flop once for each other lane, after the floorplan and before scan replacement, with
+the RTL register's name of that lane (471 copies). The equivalence check handles cloned registers.
+
+Estimated against extracted wires. The read-data paths read -0.477 ns at global routing and -2.273 ns
+on the extraction of the routed layout. A least-squares fit of each net's wire capacitance against
+its global routing guides' length per layer (7,333 nets, scripts/layer_rc_dump.tcl and
+layer_rc_fit.py) gave, in fF/um:
+
+.. code-block:: text
+
+   layer    estimate  extracted  ratio
+   Metal2    0.1375    0.1104    0.80
+   Metal3    0.1706    0.2080    1.22
+   Metal4    0.1557    0.1425    0.92
+   Metal5    0.0759    0.2111    2.78
+   nets over 30 fF extracted: 1,094, extracted over estimated 1.37
+
+The platform's Metal5 capacitance is a third of the extracted one, and global routing puts the long
+nets on Metal5. flow/top/layer_rc.tcl (LAYER_PARASITICS_FILE) now gives each layer the platform's
+value scaled by that ratio, so placement, the tree and global routing repair against wires as
+extraction sees them.
+
+The scan input crossing. top-route-11's chain 16 started on a clk_imu flop, so scan_in[16] crossed
+into an asynchronous clock in functional mode, under the 8 ns crossing bound that also counted the
+port's input delay (-1.170 ns). Chains now start and end on clk_px or clk_cfg flops: the line of flops
+starts with one clk_px flop, then the small branches, then the rest of clk_px, and is cut only
+between clk_px or clk_cfg flops (chain 16: clk_px, clk_imu, clk_msk, clk_cfg; four lockup latches).
+
+The merge path. The worst setup paths of top-route-11 and -12 ran from the rasterizer's word_bank to
+its port_data. word_bank loads at the edge after a read is issued and port_data at the edge after the
+word's write, and the rasterizer's assertion no_pending_write fails any run in which a write follows
+a read by less than two cycles, so the functional constraints give these paths two cycles. The
+assertion failed, as it should, on a copy of the RTL that issues the read at a word's first group
+(scripts/make_bad_cases.py, rtl_early_read; tb/inside.sh stopped at the assertion in the workload
+run).
+
+A flop on a branch net. The clock pin over the slew limit (u_mask_fifo.read_pointer[2], 166 ps at
+typical) was a flop that the tree builder had hung on a branch net among its clock buffers, 670 um
+from the net's driver. The tree script now gives each flop on a branch net a leaf buffer of its own
+(14 flops in top-route-13).
+
+Antennas after detailed routing. The repair on the routed layout first stopped with DPL-0036: one
+diode, at an SRAM pin inside the west column, found no site at the legalizer's default reach, since
+the bands' rows are closed by placement blockages. With those blockages taken off for the repair:
+
+.. code-block:: text
+
+   round 1: 310 nets over the rule, 573 diodes; routing 24 -> 18 violations; 22 nets left (11 min, 5 threads)
+   round 2: 33 diodes; routing 18 -> 2 violations; 1 net left (13 min)
+
+Of the 310 nets, the gates over the rule were 70 lane pins, 58 SRAM pins and 217 cell pins. The ECO
+now runs up to two such rounds after its own rerouting (ECO_ANTENNA_ROUNDS).
+
+top-route-13: the changes above, from the floorplan
+---------------------------------------------------
+
+The synthesized netlist of cc7d003, from the floorplan on at 12 threads with the changes above (the
+ECO's antenna rounds were not reached). Figures at each stage:
+
+.. code-block:: text
+
+   floorplan            157 flops drove more than one lane; 471 copies
+   scan                 7,315 scan flops; chains of 914 and 915 flops; chain 16 runs clk_px, clk_imu,
+                        clk_msk, clk_cfg; chain 17 clk_cfg, clk_px; 4 lockup latches
+   placement            setup -0.96 ns after repair (estimate now fitted to extraction)
+   tree                 the tree builder's long-wire repair put two buffers ahead of the test clock muxes
+                        (taken out, see above); 14 flops on branch nets given leaf buffers; top tree
+                        3.597 ns against the lanes' 3.320 ns, so the lanes' branches are delayed;
+                        setup -1.03 ns after repair
+   global routing       overflow 26 (Metal3 3, Metal5 23, over the west column's east end); setup -0.846 ns
+                        after repair (-1.240 ns read afterwards with all clocks propagated)
+   detailed routing     43,125 / 16,876 / 16,779 / 1,958 / 1,030 / 524 violations (iterations 0 to 5),
+                        most below the middle pair's lower SRAM: 2,200 to 2,300 um by 800 to 900 um (the
+                        read-data spot, 173) and 1,400 to 1,700 um by 800 to 950 um (about 330)
+
+The worst path at global routing ran from a clk_cfg flop into the output merge through two chains of
+rebuffer cells, thirteen buf_1 in one (1.6 ns). The setup repair after the tree had left three such
+chains of five or more; taking out every chain of three or more from the global routing's netlist,
+with nothing else repaired, moved the worst slack from -1.240 to -0.51 ns. The tree script now takes
+them out after its repair (top-route-14). Taking them out in the ECO instead failed: removing
+buffers on routed nets during incremental global routing stops with GRT-0703.
+
+At the two routing spots, the cells filled 62% (2,200 to 2,300 um by 800 to 900 um, 283 cells,
+1,445 pins) and 76% (1,400 to 1,700 um by 850 to 950 um, 1,003 cells) of the area, against a
+placement density of 0.55: the repairs after global placement add their buffers where the logic is.
+The run was stopped after detailed routing, since top-route-14 has the same placement and tree.

@@ -314,6 +314,60 @@ report_checks -path_delay max -group_path_count 3 -format end
 
 # Repair setup and hold, scan paths included, and legalize the new cells
 repair_timing_helper
+
+# The setup repair strings single-load buffers along some paths and then fails on them: in top-route-13 it left
+# three chains of five or more rebuffer cells, one of thirteen buf_1 (1.6 ns) on the worst path, from a clk_cfg
+# flop into the output merge (-1.24 ns at global routing). Taking chains of three or more out of that routing's
+# netlist gave -0.51 ns with nothing else repaired, so they come out here, before global routing.
+proc rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set rebuffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      dict set rebuffers [$inst getName] $inst
+    }
+  }
+  set members {}
+  dict for {name inst} $rebuffers {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {[dict exists $rebuffers $driver]} {
+      continue
+    }
+    set chain [list $name]
+    set current $inst
+    while {1} {
+      set next ""
+      set loads 0
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+          if {[dict exists $rebuffers [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+          }
+        }
+      }
+      if {$next eq "" || $loads != 1} {
+        break
+      }
+      lappend chain [$next getName]
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend members {*}$chain
+    }
+  }
+  return $members
+}
+set chain_buffers [rebuffer_chains 3]
+if {[llength $chain_buffers]} {
+  remove_buffers {*}$chain_buffers
+}
+puts "clock balance: [llength $chain_buffers] buffers in rebuffer chains taken out"
 detailed_placement
 check_placement -verbose
 global_connect
