@@ -75,7 +75,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Placement
 # The hub packs most of the logic round the middle SRAM pair, and a density of 0.6 overflowed its routing there.
-export PLACE_DENSITY = 0.55
+# At 0.55 the repairs after global placement filled 62% and 76% of the area at two spots below the middle pair,
+# where detailed routing ended with 524 violations (top-route-13). The target is now below the hub's uniform
+# density, so the placer spreads the logic evenly at that density (0.48): global routing had no overflow and
+# detailed routing ended at 56 violations (top-route-15).
+export PLACE_DENSITY = 0.45
 # Buffers that land over an SRAM column move beyond its end, where the nearest free row is
 export DETAIL_PLACEMENT_REACH = 500 400
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(DETAIL_PLACEMENT_REACH)}
