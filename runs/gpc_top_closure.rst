@@ -280,3 +280,24 @@ At the two routing spots, the cells filled 62% (2,200 to 2,300 um by 800 to 900 
 1,445 pins) and 76% (1,400 to 1,700 um by 850 to 950 um, 1,003 cells) of the area, against a
 placement density of 0.55: the repairs after global placement add their buffers where the logic is.
 The run was stopped after detailed routing, since top-route-14 has the same placement and tree.
+
+top-route-14: the rebuffer chains taken out after the tree
+----------------------------------------------------------
+
+top-route-13's placement, with the tree script taking the rebuffer chains out. Stopped in the ECO's
+first antenna round, once top-route-15 had routed cleaner:
+
+.. code-block:: text
+
+   tree                 77 buffers in rebuffer chains taken out; setup +0.04 ns after repair (top-route-13:
+                        -1.03 ns)
+   global routing       overflow 25; setup -0.165 ns after repair
+   detailed routing     43,059 / 17,257 / 16,708 / 1,362 / 485 / 162 violations
+   ECO, extracted       before: setup -0.209 ns func (-1.937 ns in all), hold +0.048 ns func, -0.000 ns
+                        shift (top-route-12: setup -2.273 ns)
+   ECO                  43 new or resized cells, 87 nets routed again: 7,650 / 1,475 / 1,290 / 586 / 566 /
+                        466 violations; 360 nets over the antenna rule
+   antenna round 1      598 diodes; detailed routing 21,529 / 5,380 / 4,821 / 2,386 (stopped)
+
+In the dense spots below the middle pair the ECO's rerouting and the antenna round's diodes made
+detailed routing worse, not better, unlike on top-route-12's sparser result (24 to 18 to 2).

@@ -138,6 +138,9 @@ export DETAILED_ROUTE_END_ITERATION = 5
 # nets routed again
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
+# The ECO's detailed routing stops after its iteration 3: in top-route-15 its iteration 4 was already the
+# router's first on guide tiles, which stood at 20% with one thread busy for over ten minutes (86 violations)
+export ECO_ROUTE_END_ITERATION = 3
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 # Antennas left by detailed routing are repaired after it, in up to this many rounds of diodes and rerouting
 export ECO_ANTENNA_ROUNDS = 2

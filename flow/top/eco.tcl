@@ -161,7 +161,7 @@ foreach inst $locked {
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas: detailed routing strays from the global routes on which they were repaired, and top-route-12 came
