@@ -226,3 +226,34 @@ cell area without the SRAMs and lanes.
      - 80, from 24
      - not read
      - gpc_top_closure.rst
+   * - top-route-12, antenna rounds after the ECO (probe)
+     - cc7d003's ECO result, with two rounds of diodes and detailed routing (bands' blockages off)
+     - 5_3 (probe), not signed off
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 24 -> 18 -> 2 violations; antenna 310 -> 22 -> 1 nets (573 and 33 diodes)
+     - not read
+     - gpc_top_closure.rst
+   * - top-route-13
+     - 7f7f13e (lane port registers, scan chain ends, two-cycle merge path, fitted layer capacitance,
+       branch-flop leaves), from the floorplan
+     - 5_2_route, stopped
+     - -1.03 after the tree; -0.846 after repair at global routing (flow, fitted estimate)
+     - -12.77 after the tree
+     - +0.10 over a 0.10 margin
+     - 26 (global route)
+     - 524 after iterations 0 to 5 (two spots below the middle pair)
+     - not read
+     - gpc_top_closure.rst
+   * - top-route-14
+     - 873403c (rebuffer chains out after the tree), top-route-13's placement
+     - 5_3 ECO, stopped in its first antenna round
+     - +0.04 after the tree; -0.165 at global routing; -0.209 before the ECO (extracted, flow)
+     - -1.937 before the ECO (extracted)
+     - +0.048 func, -0.000 shift before the ECO (extracted)
+     - 25 (global route)
+     - 162 after iterations 0 to 5, 466 after the ECO's rerouting; antenna 360 nets
+     - not read
+     - gpc_top_closure.rst

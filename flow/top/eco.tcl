@@ -169,24 +169,19 @@ detailed_route {*}$route_args
 # Metal4 wire reached its diode only through Metal5). The repair on the routed layout puts a diode beside each
 # gate over the rule and legalizes it at the legalizer's default reach, which found no site for a diode at an
 # SRAM pin inside a column, where the bands' rows are closed (DPL-0036). Those blockages only steer placement,
-# so they are taken off for the repair and put back after it; detailed routing then connects the diodes. On
-# top-route-12's ECO result one round took 310 nets to 22, and the routing violations from 24 to 18, in 11
-# minutes.
+# and nothing is placed after the ECO but fill, so they are taken off for good: put back, they failed the fill
+# stage's row check on 239 diodes that sat in closed rows (top-route-15). Detailed routing then connects the
+# diodes. On top-route-12's ECO result one round took 310 nets to 22, and the routing violations from 24 to 18,
+# in 11 minutes.
 proc eco_repair_antennas {round route_args} {
   set block [ord::get_db_block]
-  set closed {}
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
-      set box [$blockage getBBox]
-      lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       odb::dbBlockage_destroy $blockage
     }
   }
   repair_antennas -iterations 1
   check_placement -verbose
-  foreach box $closed {
-    odb::dbBlockage_create $block {*}$box
-  }
   global_connect
   detailed_route {*}$route_args
   return [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log]
