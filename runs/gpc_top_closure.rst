@@ -301,3 +301,71 @@ first antenna round, once top-route-15 had routed cleaner:
 
 In the dense spots below the middle pair the ECO's rerouting and the antenna round's diodes made
 detailed routing worse, not better, unlike on top-route-12's sparser result (24 to 18 to 2).
+
+top-route-15: placement density 0.45
+------------------------------------
+
+top-route-14's flow with a placement density under the hub's uniform density: the placer raises the
+target to 0.48 (GPL-0302) and spreads the logic evenly. From global placement on:
+
+.. code-block:: text
+
+   placement            setup -0.89 ns after repair
+   tree                 top tree 3.647 ns against the lanes' 3.321 ns (the lanes' branches delayed); no
+                        rebuffer chain formed; setup +0.06 ns and hold over the 0.10 ns margin after repair
+   global routing       overflow 0 (demand 800,857 against top-route-14's 872,178); setup -0.174 ns after
+                        repair; antennas 258 nets -> 0 in four rounds
+   detailed routing     37,858 / 13,297 / 12,716 / 714 / 171 / 56 violations (iterations 0 to 5)
+   ECO, extracted       before: setup -0.579 ns func (-2.071 ns in all), hold -0.050 ns func and -0.063 ns
+                        shift; 1 clock net split; 29 buffers for 35 capacitance, 6 slew and 4 fanout misses;
+                        17 setup endpoints (3 cells resized, 2 pin swaps, not all repaired); 34 hold buffers
+                        in shift, 1 in func; 69 new or resized cells, 140 nets routed again
+   ECO routing          2,924 / 454 / 392 / 86 violations (iterations 0 to 3); 360 nets over the antenna rule
+   antenna round 1      674 diodes; 18,364 / 2,736 / 2,344 / 357 violations; 47 nets over the rule
+   antenna round 2      93 diodes; 3,709 / 1,245 / 1,160 / 590 violations; 13 nets over the rule
+   ECO, extracted       after: setup +0.124 ns and hold +0.018 ns func
+
+Two steps failed on the way and were fixed in the flow: the ECO's first attempt stood in its detailed
+routing's iteration 4, already the router's first on guide tiles, with one thread busy for over ten
+minutes (stopped; the ECO now routes up to iteration 3), and the fill stage's row check failed on 239
+diodes that sat in closed band rows once the blockages were put back (DPL-0033; the blockages now
+stay off, and this run's fill was run again from the ECO's database with them off, as the flow now
+does).
+
+The antenna rounds trade routing violations for antennas here: the first took the nets over the rule
+from 360 to 47 and the routing violations from 86 to 357, the second to 13 and 590. Each round's
+detailed routing starts again from its iteration 0 with the new diodes, and four iterations do not
+bring it back down in the hub's denser parts.
+
+The whole sign-off run (about 52 minutes at -j 12, drc alone 49) passed 23 checks and ended SIGNOFF
+FAIL only on the clocks check's pending row, under which nothing failed any more; the row is now
+removed, which leaves the run SIGNOFF OPEN. Against top-route-12:
+
+.. code-block:: text
+
+   clocks       every item met (was one clock pin at 166 ps of slew at typical)
+   antenna      13 nets (was 310); worst ratio 583.57 at a lane's mask_data[34] pin on Metal4
+   slack        setup -0.465 ns at slow, func: raster read data to the merge
+                (gen_half[0].gen_bank[1] read_data[11] to u_rasterizer.port_data[10]), 82 of 16,329
+                endpoints, -8.79 ns in all (was -5.320 ns, 90 endpoints); shift mode met; hold met in
+                both modes at every corner
+   electrical   slew 51 pins at slow (worst 1.345 ns at bank 3's A_DIN[29], limit 0.595), capacitance 138
+                pins (41 output buffers, 30 SRAM A_DOUT, 25 read-data capture flops, 13 lane port
+                registers; worst 464.6 fF at a buffer the ECO's repair made, limit 300); was 107 and 253
+   routing      219 markers, 107 shorts (was 22): 95 at the lower SRAM's south-west corner (1,400 to
+                1,500 um by 900 to 950 um), 70 between 2,000 and 2,400 um along its bottom edge, 14 at
+                the west column's east end
+   drc          46 spacing markers (M2.b 14, M3.b 3, M4.b 18, M5.b 8, M5.e 3) at the same spots (was 7)
+   lvs          40 shorts at the same spots, some to VDD and VSS (was 2)
+   figures      53,773 placed cells, 924,018 um2 of cells, 123.0 mW
+
+The project checks on it: scan shift of all 24 chains (20,611 flops) clean, lane utilization and
+TopMetal2 spacing pass; flat timing fails on setup only: -0.570 ns at slow in func mode on 83
+endpoints, the worst from scan_in[3] into lane 0's scan input (the lanes' scan pins carry the
+bit-plane budget in functional mode), with insertion 4.087 ns, skew 0.597 ns (func) and 0.552 ns
+(shift), hold met (+0.007 ns), and recovery and removal met everywhere (worst removal 0.307 ns).
+
+What limits it now: the ECO's antenna rounds, whose diodes restart detailed routing in the hub's
+denser parts (86 violations before them, 590 after), and the nets that the ECO's repairs make
+without parasitics (the capacitance misses at its own buffers). The read-data paths into the merge
+still miss by 0.465 ns.

@@ -257,3 +257,18 @@ cell area without the SRAMs and lanes.
      - 162 after iterations 0 to 5, 466 after the ECO's rerouting; antenna 360 nets
      - not read
      - gpc_top_closure.rst
+   * - top-route-15
+     - f6f5bd9 (placement density 0.45, ECO routing to iteration 3, band blockages off after the
+       antenna repair), from global placement; fill run again by hand from the ECO's database with the
+       blockages off, as the flow now does
+     - 6_final, whole sign-off run (SIGNOFF OPEN)
+     - +0.06 after the tree; -0.174 at global routing; -0.579 before the ECO, +0.124 after its
+       repairs (extracted, flow); sign-off -0.465 func slow (raster read data to port_data); flat
+       -0.570
+     - sign-off 82 endpoints, -8.79; flat 83 endpoints, -9.257
+     - sign-off met in both modes; flat +0.007 (fast)
+     - 0 (global route)
+     - 56 after iterations 0 to 5, 86 after the ECO, 590 after its antenna rounds; sign-off 219
+       markers, 107 shorts, lvs 40 shorts, drc 46 markers; antenna 13 nets
+     - 924,018 (sign-off)
+     - gpc_top_closure.rst
