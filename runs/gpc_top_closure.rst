@@ -339,7 +339,8 @@ bring it back down in the hub's denser parts.
 
 The whole sign-off run (about 52 minutes at -j 12, drc alone 49) passed 23 checks and ended SIGNOFF
 FAIL only on the clocks check's pending row, under which nothing failed any more; the row is now
-removed, which leaves the run SIGNOFF OPEN. Against top-route-12:
+removed, and the clocks check run again alone with the committed pending list passes all 19 items,
+which leaves the run SIGNOFF OPEN. Against top-route-12:
 
 .. code-block:: text
 

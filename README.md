@@ -13,7 +13,8 @@ The design is **not signed off**. The lane is: its whole sign-off run ends in SI
 is placed, scan-stitched, clock-tree built, routed with an ECO on the routed layout, and taken to GDS.
 Its latest whole sign-off run, top-route-15 (f6f5bd9), passes 23 checks and ends SIGNOFF FAIL only
 because signoff/pending still held a row for the clocks check, under which nothing failed any more
-(the row is now removed, which leaves SIGNOFF OPEN): the clocks now pass, antennas are down to 13 nets (from 310), setup to -0.465 ns on 82 endpoints (from
+(the row is now removed, and the clocks check, run again alone, passes all 19 items, which leaves
+SIGNOFF OPEN): the clocks now pass, antennas are down to 13 nets (from 310), setup to -0.465 ns on 82 endpoints (from
 -5.320 ns) with every hold check met, and the capacitance misses of the merged lane registers are gone;
 open are routing (219 markers below the middle SRAM pair, where the ECO's antenna rounds left routing
 violations), drc (46 spacing markers), lvs (40 shorts there), antenna, setup, slew and capacitance (51 and
@@ -37,7 +38,7 @@ run`; the others come from the flow's own timer with estimated parasitics.
 | Top size | about 15,000 cells and 10 SRAMs | 44,738 at synthesis (sign-off's count), 53,773 placed with ties, buffers and antenna diodes (924,018 um2 of cells), with 10 SRAMs and the 4 lanes | top-route-15, f6f5bd9 |
 | Lane sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the recorded figures matched | lane-signoff-6 on lane-route-4, 9146eaf |
 | Lane setup and hold at sign-off | met, with OCV | setup +0.758 ns slow, hold +0.137 ns slow and +0.025 ns fast | lane-route-4, 2a6b443 |
-| Top sign-off (whole run) | SIGNOFF PASS | top-route-15: 23 checks passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, levels, goals); clocks met every item but failed on its stale pending row, since removed, so the verdict was SIGNOFF FAIL and is OPEN with the committed pending list. Open: routing (219 markers, 107 shorts, along the bottom of the middle pair's lower SRAM), drc (46 spacing markers: M2.b 14, M3.b 3, M4.b 18, M5.b 8, M5.e 3), lvs (40 shorts), antenna (13 nets), slack (setup), electrical and record. top-route-12: SIGNOFF OPEN, 22 passed (22 routing markers, 310 antenna nets, setup -5.320 ns); top-route-11: 23 passed (85 markers, 356 antenna nets, setup -1.170 ns) | top-route-15, f6f5bd9; top-route-11 and -12, cc7d003 |
+| Top sign-off (whole run) | SIGNOFF PASS | top-route-15: 23 checks passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, levels, goals); clocks met every item but failed on its stale pending row, since removed, so the verdict was SIGNOFF FAIL; run again alone with the committed pending list, clocks passes (19 of 19), which leaves SIGNOFF OPEN. Open: routing (219 markers, 107 shorts, along the bottom of the middle pair's lower SRAM), drc (46 spacing markers: M2.b 14, M3.b 3, M4.b 18, M5.b 8, M5.e 3), lvs (40 shorts), antenna (13 nets), slack (setup), electrical and record. top-route-12: SIGNOFF OPEN, 22 passed (22 routing markers, 310 antenna nets, setup -5.320 ns); top-route-11: 23 passed (85 markers, 356 antenna nets, setup -1.170 ns) | top-route-15, f6f5bd9; top-route-11 and -12, cc7d003 |
 | Top setup and hold | met, with OCV | top-route-15, sign-off: setup -0.465 ns at slow in func mode on SRAM read data into the merge (u_raster_buffer.gen_half[0].gen_bank[1].u_sram.read_data[11] to u_rasterizer.port_data[10]), 82 of 16,329 endpoints, 8.79 ns in all; shift mode met; hold met in both modes at every corner. Flat timing (both netlists, each lane copy's parasitics): setup -0.570 ns func slow, 83 endpoints, the worst on a lane's scan input from scan_in[3] (the lanes' scan pins carry the bit-plane budget in func mode); hold met everywhere (worst +0.007 ns at fast). Flow: +0.06 ns after the tree, -0.174 ns at global routing (estimates fitted to extraction); extracted -0.579 ns before the ECO, +0.124 ns after its repairs, before its antenna rounds' rerouting. top-route-12: setup -5.320 ns; top-route-11: -1.170 ns, hold -0.030 ns shift | top-route-15, f6f5bd9; top-route-11 and -12, cc7d003 |
 | Lane utilization | 52% | 46.8% placed, 52.1% routed | lane_utilization.py on lane-route-4 |
 | Outline | about 1.6:1, from the lane at 52% | 3,744.96 x 2,358.72 um, 8.833 mm2, 1.59:1 | RTL freeze, design specification |
@@ -90,7 +91,8 @@ Closed:
   its other rows closed but two for buffers; a buffer of its own for every band on nets that reach
   beyond it; SRAM pin edges aligned with the global router's cells; global routing kept out of the
   lane rows, with all of Metal3 and Metal5 given to it: no global routing overflow since
-  top-route-9, and the side columns route clean.
+  top-route-9 (but 26 and 25 in top-route-13 and -14, at a placement density of 0.55 with the new
+  netlist), and the side columns route clean.
 - The top's own clock tree script: a four-stage clk_px trunk from the west pin to the hub beside the
   middle pair, the four lane clock gates there, each driving two trunk buffers to its lane pin (0.08
   ns edges at the lane pins), the three test clock muxes beside their clock pins on the west edge,
