@@ -305,7 +305,8 @@ The die is two lanes and a 29.76 um channel wide, and two lanes and the spine hi
      - 2,358.72
      - 8.833
 
-The die is 1.59:1. Its area, 8,833,312 um2, is the outline goal for die_area_um2.
+The die is 1.59:1. Its area is 8,833,312 um2, and the outline goal die_area_um2 allows at most
+8,833,400 um2.
 
 The SRAMs' pins are all on their bottom edge on Metal2, and Metal3 is blocked over each macro, so
 every SRAM is placed R0 or MX with its pins facing a logic band. The spine holds the raster SRAMs in
@@ -387,6 +388,32 @@ utilization, and the TopMetal2 spacing rule.
 Size
 ----
 
-The lane is estimated at about 15,000 cells and the top at about 15,000 cells plus the ten raster
-SRAMs, so the design holds about 75,000 cells and 18 SRAMs as placed. Measured counts are recorded in
-runs/.
+The lane was first estimated at about 15,000 cells and the top at about 15,000 cells plus the ten
+raster SRAMs, about 75,000 cells and 18 SRAMs in all. The top's estimate was low. The frozen RTL
+synthesizes to about 45,000 top cells without the lanes and SRAMs, three times the first estimate, and
+45,000 cells is the corrected estimate of the top. The sign-off limits plan each level at twice its
+estimate, so the top is planned at 90,000 cells. With the correction the design holds about 105,000
+cells and 18 SRAMs at synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate (cells)
+     - Corrected estimate (cells)
+     - Planned in the sign-off limits (cells)
+     - At synthesis (cells)
+   * - Lane, each of four
+     - 15,000
+     - 15,000
+     - 30,000
+     - 13,741 (SAMPLES = 6)
+   * - Top, without the lanes and SRAMs
+     - 15,000
+     - 45,000
+     - 90,000
+     - 44,738
+
+The lane figure is from its first synthesis. The top figure is the flow's flat synthesis of the
+frozen RTL, as counted by sign-off in top-route-15. The top's count by unit is in the run record Size
+at synthesis.

@@ -1,7 +1,9 @@
 # Severn-GPC compositor top: limits from the implementation requirements
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+# Planned size: twice the corrected estimate. The frozen RTL synthesizes to about 45,000 cells
+# against the first estimate of 15,000.
+cells = 90000
 
 [limits]
 ir_drop_pct = 1.5
@@ -90,3 +92,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_band_cycles"
 max = 331776
+
+# Outline fixed at RTL freeze from the lane at 52% utilization: 3,744.96 x 2,358.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 8833400
