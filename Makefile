@@ -17,7 +17,8 @@ ORFS_TOP := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK)
 
 .PHONY: all model xcheck bench inside mutants lane-place lane-place-views top-place early floorplan ci \
-        lane-final lane-views top-final views handoff signoff signoff-lane signoff-top project-checks clean
+        lane-final lane-views top-final views handoff signoff signoff-lane signoff-top project-checks pictures \
+        clean
 
 all: signoff
 
@@ -61,6 +62,8 @@ early: top-place
 floorplan: top-place
 	openroad -python -exit scripts/check_floorplan.py --level lane --db $(LANE_RESULTS)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py --level top --db $(TOP_RESULTS)/3_place.odb
+	openroad -python -exit scripts/scan_enable_check.py --level lane --db $(LANE_RESULTS)/3_place.odb
+	openroad -python -exit scripts/scan_enable_check.py --level top --db $(TOP_RESULTS)/3_place.odb
 
 # Continuous integration: model, four-state check, testbench and mutants, the checks inside the design,
 # lane flow through placement with its checks, the lane's views from that placement, top synthesis, and
@@ -109,6 +112,20 @@ project-checks: signoff-top
 	scripts/project_checks.sh
 
 signoff: signoff-top inside project-checks
+
+# Layout pictures of the present build, titled with the run that made it: make pictures PICTURE_RUN=top-route-15.
+# The lane picture takes LANE_PICTURE_RUN where the lane comes from another run.
+PICTURE_DIR ?= runs
+LANE_PICTURE_RUN ?= $(PICTURE_RUN)
+PICTURES := openroad -threads 2 -python -exit scripts/layout_pictures.py
+pictures:
+	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set))
+	$(PICTURES) units --db $(TOP_RESULTS)/6_final.odb --run $(PICTURE_RUN) --out $(PICTURE_DIR)/gpc_top_units.png
+	$(PICTURES) congestion --db $(TOP_RESULTS)/5_1_grt.odb --run $(PICTURE_RUN) \
+	  --out $(PICTURE_DIR)/gpc_top_congestion.png
+	$(PICTURES) markers --db $(TOP_RESULTS)/6_final.odb --run $(PICTURE_RUN) --out $(PICTURE_DIR)/gpc_top_markers.png
+	$(PICTURES) routes --db $(LANE_RESULTS)/6_final.odb --run $(LANE_PICTURE_RUN) \
+	  --out $(PICTURE_DIR)/gpc_lane_routed.png
 
 clean:
 	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/scripts build/inside

@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import shutil
+import subprocess
 import sys
 
 import klayout.db as db
@@ -109,6 +110,45 @@ def write_early_read(path):
     progress(f"wrote {path}: the rasterizer reads a word at its first group, a cycle before the previous write")
 
 
+def write_stray_scan_enable(path, source):
+    """Copy the lane database with the first scan flop's enable moved from scan_en to the next scan flop's output."""
+    if shutil.which("openroad") is None:
+        sys.exit("make_bad_cases: openroad is not installed, so the stray scan enable case cannot be written")
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    script = os.path.splitext(path)[0] + ".tcl"
+    with open(script, "w") as text:
+        text.write(f"""read_db {{{source}}}
+set block [ord::get_db_block]
+set flops {{}}
+foreach inst [$block getInsts] {{
+  if {{[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"}} {{
+    lappend flops $inst
+  }}
+  if {{[llength $flops] == 2}} {{
+    break
+  }}
+}}
+if {{[llength $flops] != 2}} {{
+  error "fewer than two scan flops"
+}}
+lassign $flops flop other
+set enable [$flop findITerm SCE]
+$enable disconnect
+$enable connect [[$other findITerm Q] getNet]
+puts "moved SCE of [$flop getName] to the Q net of [$other getName]"
+write_db {{{path}}}
+""")
+    log = os.path.splitext(path)[0] + ".log"
+    with open(log, "w") as stream:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script],
+                                stdout=stream, stderr=subprocess.STDOUT)
+    with open(log) as stream:
+        moved = [line.strip() for line in stream if line.startswith("moved SCE")]
+    if result.returncode != 0 or not moved or not os.path.isfile(path):
+        sys.exit(f"make_bad_cases: writing {path} failed, see {log}")
+    progress(f"wrote {path}: {moved[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bad inputs that the project's checks must reject.")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "scripts", "cases"))
@@ -116,6 +156,8 @@ def main():
         os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.map"))
     parser.add_argument("--lane-parasitics", default=os.path.join(
         ROOT, "build", "signoff", "gpc_lane", "parasitics", "slow_1p08V_125C.spef"))
+    parser.add_argument("--lane-database", default=os.path.join(
+        ROOT, "build", "gpc_lane", "results", "ihp-sg13g2", "gpc_lane", "base", "6_final.odb"))
     arguments = parser.parse_args()
 
     # Write wide TopMetal2 bars too close, and two passing pairs, at the space and too narrow for the rule
@@ -158,6 +200,13 @@ def main():
                                  arguments.lane_parasitics)
     else:
         progress(f"no {arguments.lane_parasitics}, so no foreign parasitics case")
+
+    # Write a lane database in which one scan flop's enable does not come from scan_en
+    if os.path.isfile(arguments.lane_database):
+        write_stray_scan_enable(os.path.join(arguments.out, "scan_enable_stray", "6_final.odb"),
+                                arguments.lane_database)
+    else:
+        progress(f"no {arguments.lane_database}, so no stray scan enable case")
 
 
 if __name__ == "__main__":

@@ -5,6 +5,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 lane_results=build/gpc_lane/results/ihp-sg13g2/gpc_lane/base
+top_db=build/gpc_top/results/ihp-sg13g2/gpc_top/base/6_final.odb
 top_gds=build/gpc_top/results/ihp-sg13g2/gpc_top/base/6_final.gds
 lane_gds=build/gpc_lane/views/gpc_lane.gds
 constraints=constraints
@@ -14,8 +15,8 @@ results=()
 failed=0
 
 usage() {
-  echo "usage: scripts/project_checks.sh [--top-gds FILE] [--lane-gds FILE] [--lane-results DIR] [--constraints DIR]"
-  echo "         [--out DIR]"
+  echo "usage: scripts/project_checks.sh [--top-db FILE] [--top-gds FILE] [--lane-gds FILE] [--lane-results DIR]"
+  echo "         [--constraints DIR] [--out DIR]"
 }
 
 fail() {
@@ -26,7 +27,8 @@ fail() {
 
 while [ $# -gt 0 ]; do
   case $1 in
-    --top-gds|--lane-gds|--lane-results|--constraints|--out) [ $# -ge 2 ] || fail "$1 needs a value" ;;&
+    --top-db|--top-gds|--lane-gds|--lane-results|--constraints|--out) [ $# -ge 2 ] || fail "$1 needs a value" ;;&
+    --top-db) top_db=$2; shift 2 ;;
     --top-gds) top_gds=$2; shift 2 ;;
     --lane-gds) lane_gds=$2; shift 2 ;;
     --lane-results) lane_results=$2; shift 2 ;;
@@ -70,6 +72,10 @@ else
 fi
 
 run scan_shift_top "scan_shift: PASS" 3600 python3 scripts/scan_shift.py top --work "$out/scan_shift_top"
+run scan_enable_lane "scan_enable_check: PASS" 600 openroad -python -exit scripts/scan_enable_check.py --level lane \
+  --db "$lane_results/6_final.odb"
+run scan_enable_top "scan_enable_check: PASS" 600 openroad -python -exit scripts/scan_enable_check.py --level top \
+  --db "$top_db"
 run lane_utilization "LANE UTILIZATION DONE" 600 openroad -python -exit scripts/lane_utilization.py --results "$lane_results"
 run tm2_spacing_lane "TM2 SPACING PASS" 600 "$PYTHON_EXE" scripts/tm2_spacing.py "$lane_gds"
 run tm2_spacing_top "TM2 SPACING PASS" 1800 "$PYTHON_EXE" scripts/tm2_spacing.py --expect-shapes "$top_gds"

@@ -29,6 +29,10 @@ write_verilog $results/3_place.v" > "$work/write_netlist.tcl"
 openroad -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
 python3 "$repo/scripts/scan_shift.py" lane --netlist "$results/3_place.v" --work "$work/scan_shift"
 
+# Check that every scan enable comes from scan_en
+echo "lane ci: scan enable"
+(cd "$repo" && openroad -python -exit scripts/scan_enable_check.py --level lane --db "$results/3_place.odb")
+
 # Hold the macros, pins and grid to the floorplan
 echo "lane ci: floorplan"
 (cd "$repo" && FLOW_HOME="$FLOW_HOME" openroad -python -exit scripts/check_floorplan.py \
