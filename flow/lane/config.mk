@@ -72,8 +72,8 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10
 export TNS_END_PERCENT = 100
 
-# Scan chains, stitched once the flops have their places
-export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+# Scan chains, stitched once the flops have their places, and antenna diodes at the inputs
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 
 # Clock tree
 # The kit's fanout limit of 8 binds the clock nets too. Buffers 200 um apart took 0.24 ns off the insertion

@@ -73,8 +73,9 @@ proc antenna_areas {files} {
   return $areas
 }
 
-# Write the abstract, giving each lane input the gate area behind it and each output the diffusion of its
-# driver, since the abstract carries no antenna values and the top must protect its wires into the lane
+# Write the abstract, giving each lane input the gate area and the diode diffusion behind it and each output the
+# diffusion of its driver, since the abstract carries no antenna values and the top must protect its wires into
+# the lane
 proc write_lane_abstract {block lef} {
   set areas [antenna_areas [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]]
   set pin_antenna [dict create]
@@ -83,18 +84,27 @@ proc write_lane_abstract {block lef} {
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set kind [expr {[$bterm getIoType] eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
-    set total 0.0
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set gate 0.0
+    set diffusion 0.0
     foreach iterm [$net getITerms] {
       set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-      set wanted [expr {$kind eq "ANTENNAGATEAREA" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-      if {$wanted && [dict exists $areas $key $kind]} {
-        set total [expr {$total + [dict get $areas $key $kind]}]
+      if {$input && [$iterm isInputSignal] && [dict exists $areas $key ANTENNAGATEAREA]} {
+        set gate [expr {$gate + [dict get $areas $key ANTENNAGATEAREA]}]
+      }
+      if {($input || [$iterm isOutputSignal]) && [dict exists $areas $key ANTENNADIFFAREA]} {
+        set diffusion [expr {$diffusion + [dict get $areas $key ANTENNADIFFAREA]}]
       }
     }
-    if {$total > 0} {
-      dict set pin_antenna [$bterm getName] [format "    %s%s %.4f ;" \
-        [expr {$kind eq "ANTENNAGATEAREA" ? "ANTENNAMODEL OXIDE1 ;\n    " : ""}] $kind $total]
+    set lines {}
+    if {$gate > 0} {
+      lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "    ANTENNAGATEAREA %.4f ;" $gate]
+    }
+    if {$diffusion > 0} {
+      lappend lines [format "    ANTENNADIFFAREA %.4f ;" $diffusion]
+    }
+    if {[llength $lines]} {
+      dict set pin_antenna [$bterm getName] [join $lines "\n"]
     }
   }
 
