@@ -1,0 +1,160 @@
+Verification and sign-off history
+=================================
+
+This record holds the figures behind the README's status table that no flow record carries: the
+testbench and its checks inside the design, mutants, coverage, the project checks' own tests,
+clock insertion and skew over the top runs, and static IR drop. The flow runs themselves are in
+runs.rst and the records that it names.
+
+Testbench runs and time
+-----------------------
+
+At e72b513 the fetch run was folded into workload as its third field, so the top's testbench keeps
+every check in four runs (workload, stop_restart, axi, capture). The times below come from three
+sign-off bench runs at that commit and from the five-run bench before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - Cycles
+     - Time of the runs
+     - With the build
+   * - Before e72b513
+     - 5
+     - not read
+     - 48.8 s
+     - not read
+   * - e72b513
+     - 4
+     - 3.62 M
+     - 29 to 35 s
+     - 52 to 54 s
+
+Every run passes at both levels in the latest whole sign-off runs (``BENCH PASS`` for
+test=workload, stop_restart, axi and capture, samples=6, in top-route-15 and in lane-signoff-6).
+Sign-off's own figure ``rtl_simulation_s`` was 38.8 s in top-route-15 and 36.5 s in lane-signoff-6.
+
+Checks inside the design
+------------------------
+
+``tb/inside.sh`` repeats workload and stop_restart with checks on signals inside the design. At
+e72b513 it checked 2,654 and 5,878 uncontended line fetches at edge 6, and every one of its checks
+failed on a broken copy of the RTL. ``scripts/make_bad_cases.py`` keeps one such copy, whose lane
+clock gate stays open in a stop: the sign-off bench passes it and ``tb/inside.sh`` fails it. The
+rasterizer's assertion no_pending_write stopped ``tb/inside.sh`` on a copy that issues the merge's
+read a cycle before the previous write, which covers the two-cycle path from word_bank to
+port_data. In the clean ``make signoff`` run of cc7d003 (top-route-12), make stopped at flat timing
+before ``tb/inside.sh`` ran, and a run afterwards in the same clone ended ``INSIDE PASS``.
+
+Not yet checked: the arbiter's four-cycle wait bound has never bitten, because contention lasts at
+most 2 cycles in these runs.
+
+Mutants
+-------
+
+.. code-block:: text
+
+   top-route-15  all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+                 control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   lane-signoff-6 all     90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+                 control  90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+top-route-11 (cc7d003) caught the same 28 of 30 and 19 of 20. The survivors at the top in
+top-route-15 are:
+
+.. code-block:: text
+
+   rtl/lane/gpc_lane_window.sv:62   stage2_window[1] stuck at 0 in 'stage2_window == 2'
+   rtl/top/gpc_fetch_hub.sv:68      bit 0 of 'first_lane + 2' stuck at 1 (fetch_address)
+   rtl/top/gpc_lane_control.sv:64   gen_lane[3] clock_enable inverted in 'if (!request)'
+
+At e72b513 ``tb/inside.sh`` caught the three survivors of that commit's draw. Whether it catches the
+three above has not been checked since.
+
+Coverage
+--------
+
+``signoff run --only lock,design,coverage`` on each level at 8f0b289, with no uncommitted
+change under rtl/, tb/ or model/, on four threads:
+
+.. code-block:: text
+
+   gpc_lane  lines: 100 % (at least 90), 762 of 762 covered
+             branches: 99.666 % (at least 90), 298 of 299 covered; not rtl/lane/gpc_lane_coverage.sv:132 (cond_then)
+   gpc_top   lines: 99.51 % (at least 90), 1626 of 1634 covered
+             branches: 98.78 % (at least 90), 648 of 656 covered
+
+The top's uncovered points are four angles of the heading cosine table in gpc_raster_setup (2, 6,
+10 and 14), the row mapping's horizon saturation at both ends and the sign step (step 15) of its
+multiply, and the lane's saturation of a mirror's coverage at 15. The figures equal those of the
+whole sign-off runs top-route-15 and lane-signoff-6.
+
+Project checks seen to fail
+---------------------------
+
+Every project script was seen to fail once on a bad input: the four-state reset check, the
+floorplan check, the scan shift (on a netlist with one scan input tied low), flat timing with clock
+insertion, skew and recovery and removal, the TopMetal2 spacing check and the lane utilization
+check. The constraints set no clock-path slew limit, so no clock slew measurement is made, and the
+project checks fail if such a limit appears.
+
+Clock insertion and skew
+------------------------
+
+Flat timing at the slow corner, over every clocked flop and SRAM clock pin of the top and the four
+lane copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Insertion, func (ns)
+     - Insertion, shift (ns)
+     - Skew, func (ns)
+     - Skew, shift (ns)
+   * - top-route-8
+     - 4.768
+     - 5.129
+     - 1.097
+     - 1.426
+   * - top-route-11
+     - 4.011
+     - 4.011
+     - 0.631
+     - 0.631
+   * - top-route-12
+     - 3.961
+     - not read
+     - 0.589
+     - not read
+   * - top-route-15
+     - 4.087
+     - 4.087
+     - 0.597
+     - 0.552
+
+The limits are 5.1 ns and 0.7 ns. In top-route-15 the latest late edge is at a lane flop
+(u_lane1/u_attenuation.mask_data_q[42]), and the spread from the earliest early to the latest late
+edge is 0.961 ns in func mode.
+
+Static IR drop
+--------------
+
+The sign-off ir check of each level, static, with the supplies ideal at the block's pins, at the
+power of the workload run (typical corner, activity from a run without cell delays, so glitch power
+is left out). The top counts each lane with the 13.36 mW of the lane's own run.
+
+.. code-block:: text
+
+   lane-signoff-6 (13.36 mW, 25 and 26 pin shapes on TopMetal1)
+     drop/VSS  0.059 % (at most 1.5), 0.708 mV at clkbuf_4_12_0__09283_ (980.88, 230.969)
+     drop/VDD  0.054583 % (at most 1.5), 0.655 mV at clkbuf_leaf_30__09283_ (835.92, 318.027)
+   top-route-15 (123.0 mW, 69 pin shapes on TopMetal2 per net)
+     drop/VSS  0.30667 % (at most 1.5), 3.68 mV at clkbuf_7_11_0_clk_px_top_regs (671.76, 926.489)
+     drop/VDD  0.31108 % (at most 1.5), 3.73 mV at u_raster_buffer.gen_half[0].gen_bank[3].u_sram.u_macro_5414 (3219.01, 892.196)
+
+The drops of the two levels add, so the worst drop through both is the sum of each rail's worst:
+0.37% on VDD (4.39 mV) and 0.37% on VSS (4.39 mV), against 3%. The sum is an upper bound, since the
+two worst points need not lie on one path.
