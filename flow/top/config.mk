@@ -51,6 +51,9 @@ export LANE_CHANNEL = 29.76
 export SRAM_BAND = 90.0
 export SPINE_EDGE_GAP = 15.0
 export SPINE_END_ESCAPE = 60.0
+# The middle SRAM pair stands beside this side column, this far from it
+export MIDDLE_PAIR_SIDE ?= east
+export MIDDLE_PAIR_CHANNEL = 90.0
 export BAND_BUFFER = sg13g2_buf_4
 # The global router's cell, 15 Metal2 pitches, to which the SRAMs' pin edges are aligned
 export GLOBAL_ROUTE_GCELL = 7.2
@@ -84,6 +87,12 @@ export PLACE_DENSITY = 0.45
 export DETAIL_PLACEMENT_REACH = 500 400
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(DETAIL_PLACEMENT_REACH)}
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
+# Slew and capacitance are repaired to 25% under their limits at every stage. Long nets that met the limits by a
+# little on estimates were over them after routing: 138 capacitance pins in top-route-15's sign-off run (output
+# buffers to the east pins at 330 to 365 fF against 300), and the SRAM read data into the merge ran through
+# single-drive cells at 250 fF each.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 25
 export TNS_END_PERCENT = 100
 
 # Buffers of the SRAM bands' nets, and the scan chains of the top's own flops, once the cells have their places.
@@ -142,8 +151,11 @@ export ECO_HOLD_MARGIN = 0.05
 # router's first on guide tiles, which stood at 20% with one thread busy for over ten minutes (86 violations)
 export ECO_ROUTE_END_ITERATION = 3
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
-# Antennas left by detailed routing are repaired after it, in up to this many rounds of diodes and rerouting
-export ECO_ANTENNA_ROUNDS = 2
+# Antennas left by detailed routing are repaired after it, in up to this many rounds of diodes and rerouting.
+# top-route-15's second round took its routing violations from 357 to 590.
+export ECO_ANTENNA_ROUNDS = 1
+# Repair passes on extracted parasitics, the second on the extraction of the first pass's result
+export ECO_REPAIR_PASSES = 2
 
 # Fill after detailed routing, with plain filler cells and no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

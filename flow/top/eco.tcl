@@ -47,122 +47,127 @@ proc eco_mux_mode {mode} {
   puts "eco: test clock muxes held at $value ($mode mode)"
 }
 
-eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before
-eco_report "before the ECO, functional mode"
-eco_mux_mode shift
-eco_report "before the ECO, shift mode"
-eco_mux_mode func
-
-# Remember each cell's master, to find the new and resized cells afterwards
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-
 # Split clock buffers whose fanout is over the limit: the loads go, by position, to new buffers of the same
 # master beside the driver, each with at most ECO_CLOCK_FANOUT loads
-set limit $::env(ECO_CLOCK_FANOUT)
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] <= $limit || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set source [$driver getInst]
-  set master [$source getMaster]
-  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
-  set sorted [lsort -command {apply {{a b} {
-    set ax [[[$a getInst] getBBox] xMin]
-    set bx [[[$b getInst] getBBox] xMin]
-    expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
-  }}} $loads]
-  set per [expr {int(ceil([llength $sorted] / double($groups)))}]
-  set x [[$source getBBox] xMin]
-  set y [[$source getBBox] yMin]
-  for {set group 0} {$group < $groups} {incr group} {
-    set name [$source getName]_split_$group
-    set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach iterm [lrange $sorted [expr {$group * $per}] [expr {($group + 1) * $per - 1}]] {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  puts "eco: [$source getName] drove [llength $loads] clock loads; $groups new buffers take them"
-  incr splits
-}
-puts "eco: $splits clock nets split"
-
-# Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
-# split clock nets have none until they are routed). The routed top-route-10 read -2.02 ns of setup at slow on
-# extracted parasitics, on SRAM read paths whose nets were over the capacitance limit, against +0.03 ns at
-# global routing's estimate.
-repair_design_helper
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
-eco_mux_mode shift
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_mux_mode func
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Legalize the new and resized cells only
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-check_placement -verbose
-
-# Take the wires of every net on a new or resized cell off, and route them again
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+proc eco_split_clock_nets {} {
+  set block [ord::get_db_block]
+  set limit $::env(ECO_CLOCK_FANOUT)
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
-    dict set rerouted [$net getName] 1
+    if {$driver eq "" || [llength $loads] <= $limit || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set sorted [lsort -command {apply {{a b} {
+      set ax [[[$a getInst] getBBox] xMin]
+      set bx [[[$b getInst] getBBox] xMin]
+      expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+    }}} $loads]
+    set per [expr {int(ceil([llength $sorted] / double($groups)))}]
+    set x [[$source getBBox] xMin]
+    set y [[$source getBBox] yMin]
+    for {set group 0} {$group < $groups} {incr group} {
+      set name [$source getName]_split_$group
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach iterm [lrange $sorted [expr {$group * $per}] [expr {($group + 1) * $per - 1}]] {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    puts "eco: [$source getName] drove [llength $loads] clock loads; $groups new buffers take them"
+    incr splits
   }
-}
-puts "eco: [dict size $rerouted] nets to route again"
-global_connect
-global_route -end_incremental
-
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  puts "eco: $splits clock nets split"
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+# Repair on the parasitics read last, legalize the new and resized cells with the rest locked, and route their
+# nets again
+proc eco_repair_pass {pass route_args} {
+  set block [ord::get_db_block]
+  # Remember each cell's master, to find the new and resized cells afterwards
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+
+  if {$pass == 1} {
+    eco_split_clock_nets
+  }
+
+  # Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
+  # split clock nets have none until they are routed). The routed top-route-10 read -2.02 ns of setup at slow on
+  # extracted parasitics, on SRAM read paths whose nets were over the capacitance limit, against +0.03 ns at
+  # global routing's estimate.
+  repair_design_helper
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  eco_mux_mode shift
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_mux_mode func
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Legalize the new and resized cells only
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells"
+  detailed_placement
+  check_placement -verbose
+
+  # Take the wires of every net on a new or resized cell off, and route them again
+  set rerouted [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted [$net getName] 1
+    }
+  }
+  puts "eco: [dict size $rerouted] nets to route again"
+  global_connect
+  global_route -end_incremental
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  detailed_route {*}$route_args
+  return [llength $changed]
+}
 
 # Antennas: detailed routing strays from the global routes on which they were repaired, and top-route-12 came
 # out of the ECO with 310 nets over the rule, the worst at a ratio of 1,484 against 200 (a lane pin whose long
@@ -186,10 +191,31 @@ proc eco_repair_antennas {round route_args} {
   detailed_route {*}$route_args
   return [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log]
 }
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before
+eco_report "before the ECO, functional mode"
+eco_mux_mode shift
+eco_report "before the ECO, shift mode"
+eco_mux_mode func
+
+eco_repair_pass 1 $route_args
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   puts "eco: antenna repair round $round"
   eco_repair_antennas $round $route_args
+}
+
+# Repair again on the extraction of the result: the first pass sees no parasitics on the nets that it makes, and
+# the antenna rounds' rerouting lengthens others. In top-route-15 the sign-off run found 51 slew and 138
+# capacitance pins and -0.465 ns of setup, against +0.124 ns after the first pass.
+for {set pass 2} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+  orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb
+  eco_extract $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb 5_3_eco_pass[expr {$pass - 1}]
+  eco_report "after repair pass [expr {$pass - 1}], functional mode"
+  puts "eco: repair pass $pass"
+  eco_repair_pass $pass $route_args
 }
 
 # Every net with more than one pin must have wires again

@@ -73,7 +73,7 @@ foreach sram $srams {
   dict set pairs $bank $half $sram
 }
 
-# Stack the pairs face to face in three columns of 2, 1 and 2 pairs, the middle one at the hub
+# Stack the pairs face to face: two pairs in each side column and the middle pair beside one of them
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
@@ -87,7 +87,6 @@ set middle_gap [expr {$spine_north - $spine_south - 2 * $edge_gap - 2 * $pair_he
 if {$middle_gap < 0} {
   error "macros: two SRAM pairs do not fit the [expr {$spine_north - $spine_south}] um spine"
 }
-set hub_x [expr {$centre_x - $sram_width / 2.0}]
 
 # Keep the side columns clear of the lanes' pin rows, so that every lane port reaches the hub past no SRAM
 set pin_reach 0.0
@@ -112,7 +111,19 @@ puts "macros: lane pins reach $pin_reach um from the pin corner, hub [expr {2 * 
 set low_y [expr {$spine_south + $edge_gap}]
 set high_y [expr {$spine_north - $edge_gap - $pair_height}]
 set hub_y [expr {($spine_south + $spine_north - $pair_height) / 2.0}]
-set slots [list [list $west_x $low_y] [list $west_x $high_y] [list $hub_x $hub_y] [list $east_x $low_y] [list $east_x $high_y]]
+
+# Stand the middle pair beside the east column, a channel for the column's band wires away from it, so that
+# the hub between the four lanes' pin rows holds only logic and every pin row reaches it without passing an
+# SRAM. At the die centre the pair split the hub into two 265 um strips above and below it, where the lanes'
+# port registers, the fetch hub and the output merge met, and where top-route-15's routing violations lay.
+# Beside the west column the pair crowded the interface logic and the west column's band ends (global routing
+# overflow 914, wire 9% longer); beside the east column global routing overflowed by 3 with the wire length
+# of the centre (top-probe-16).
+set middle_x [expr {$east_x - $::env(MIDDLE_PAIR_CHANNEL) - $sram_width}]
+if {$::env(MIDDLE_PAIR_SIDE) eq "west"} {
+  set middle_x [expr {$west_x + $sram_width + $::env(MIDDLE_PAIR_CHANNEL)}]
+}
+set slots [list [list $west_x $low_y] [list $west_x $high_y] [list $middle_x $hub_y] [list $east_x $low_y] [list $east_x $high_y]]
 
 # Find the rows near y, within a few rows, at which a pin edge at the given height above the row lies in a
 # window of the global router's cells. A cell that holds the pins but lies mostly over the SRAM has no
