@@ -118,11 +118,14 @@ signoff: signoff-top inside project-checks
 PICTURE_DIR ?= runs
 LANE_PICTURE_RUN ?= $(PICTURE_RUN)
 PICTURES := openroad -threads 2 -python -exit scripts/layout_pictures.py
+TOP_PLACE_DENSITY := $(shell sed -n 's/^export PLACE_DENSITY[ ?:]*= *//p' flow/top/config.mk)
 pictures:
 	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set))
 	$(PICTURES) units --db $(TOP_RESULTS)/6_final.odb --run $(PICTURE_RUN) --out $(PICTURE_DIR)/gpc_top_units.png
 	$(PICTURES) congestion --db $(TOP_RESULTS)/5_1_grt.odb --run $(PICTURE_RUN) \
 	  --out $(PICTURE_DIR)/gpc_top_congestion.png
+	$(PICTURES) density --db $(TOP_RESULTS)/3_place.odb --run $(PICTURE_RUN) \
+	  $(if $(TOP_PLACE_DENSITY),--target $(TOP_PLACE_DENSITY)) --out $(PICTURE_DIR)/gpc_top_density.png
 	$(PICTURES) markers --db $(TOP_RESULTS)/6_final.odb --run $(PICTURE_RUN) --out $(PICTURE_DIR)/gpc_top_markers.png
 	$(PICTURES) routes --db $(LANE_RESULTS)/6_final.odb --run $(LANE_PICTURE_RUN) \
 	  --out $(PICTURE_DIR)/gpc_lane_routed.png

@@ -1,7 +1,9 @@
 # Layout pictures of the top and the lane
 
 import argparse
+import bisect
 import collections
+import math
 import os
 import re
 import sys
@@ -45,6 +47,20 @@ CONGESTION_BINS = [
 BLOCKED_COLOUR = 0xd9d9d9
 OVERFLOW_COLOUR = 0x000000
 
+DENSITY_BINS = [
+    (0.10, "up to 10 %", 0xffffcc),
+    (0.20, "10 to 20 %", 0xffeda0),
+    (0.30, "20 to 30 %", 0xfed976),
+    (0.40, "30 to 40 %", 0xfeb24c),
+    (0.50, "40 to 50 %", 0xfd8d3c),
+    (0.60, "50 to 60 %", 0xfc4e2a),
+    (0.70, "60 to 70 %", 0xe31a1c),
+    (0.80, "70 to 80 %", 0xbd0026),
+    (0.90, "80 to 90 %", 0x800026),
+    (1.00, "90 to 100 %", 0x4a0014),
+    (None, "over 100 %", 0x2c7bb6),
+]
+
 RULE_COLOURS = [0xe6194b, 0x4363d8, 0x3cb44b, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6, 0x9a6324,
                 0x469990, 0x000075, 0x808000, 0x800000]
 
@@ -75,9 +91,13 @@ def read_block(path):
     return database, database.getChip().getBlock()
 
 
+def filler_or_tap(master):
+    return master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getType().startswith("ENDCAP") or \
+        master.getName().startswith(("sg13g2_fill", "sg13g2_decap"))
+
+
 def physical_only(master):
-    return master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL") or \
-        master.getType().startswith("ENDCAP") or master.getName().startswith(("sg13g2_fill", "sg13g2_decap"))
+    return filler_or_tap(master) or master.getType() == "CORE_ANTENNACELL"
 
 
 def plain(name):
@@ -107,6 +127,7 @@ class Picture:
         self.styles = {}
         self.legend_entries = []
         self.title = title
+        self.subtitle = None
         self.note = None
         self.outline(self.frame)
 
@@ -170,6 +191,9 @@ class Picture:
         # Place the title above the die and the legend below it, in as many columns as the labels allow
         size = self.text_size
         top = self.frame.top + size * 0.6
+        if self.subtitle:
+            self.text(self.subtitle, self.frame.left, top, min(size, 0.95 * self.fit(self.subtitle)))
+            top += size * 1.5
         self.text(self.title, self.frame.left, top, min(size * 1.15, self.fit(self.title)))
         longest = max([len(label) for label, _ in self.legend_entries] + [1])
         columns = max(1, min(4, int(self.frame.width() / ((longest * CHARACTER_WIDTH + 2.5) * size))))
@@ -416,6 +440,146 @@ def draw_congestion(arguments):
     picture.save(arguments.out)
 
 
+def bin_edges(low, high, size):
+    count = max(1, int(round((high - low) / size)))
+    return [low + round(index * (high - low) / count) for index in range(count + 1)]
+
+
+def spread(box, xs, ys, sums):
+    # Add the area of a box to every bin that it overlaps, in proportion
+    first_column = max(0, bisect.bisect_right(xs, box.left) - 1)
+    first_row = max(0, bisect.bisect_right(ys, box.bottom) - 1)
+    for column in range(first_column, len(xs) - 1):
+        if xs[column] >= box.right:
+            break
+        width = min(box.right, xs[column + 1]) - max(box.left, xs[column])
+        if width <= 0:
+            continue
+        for row in range(first_row, len(ys) - 1):
+            if ys[row] >= box.top:
+                break
+            height = min(box.top, ys[row + 1]) - max(box.bottom, ys[row])
+            if height > 0:
+                sums[column][row] += width * height
+
+
+def draw_density(arguments):
+    if arguments.bin <= 0:
+        fail(f"bin size {arguments.bin} um is not positive")
+    if arguments.target is not None and not 0 < arguments.target <= 1:
+        fail(f"density target {arguments.target} is not a fraction between 0 and 1")
+    database, block = read_block(arguments.db)
+    micron = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_box = kdb.Box(core.xMin(), core.yMin(), core.xMax(), core.yMax())
+    xs = bin_edges(core.xMin(), core.xMax(), arguments.bin * micron)
+    ys = bin_edges(core.yMin(), core.yMax(), arguments.bin * micron)
+    bin_width = (xs[-1] - xs[0]) / (len(xs) - 1) / micron
+    bin_height = (ys[-1] - ys[0]) / (len(ys) - 1) / micron
+    say(f"{len(xs) - 1} x {len(ys) - 1} bins of {bin_width:.2f} x {bin_height:.2f} um over the core")
+
+    # Collect what takes area from the bins: macros and hard placement blockages
+    blocked = kdb.Region()
+    macros = 0
+    blockages = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            rect = inst.getBBox()
+            blocked.insert(kdb.Box(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+            macros += 1
+    for blockage in block.getBlockages():
+        if blockage.isSoft() or blockage.getMaxDensity() not in (0, 100):
+            continue
+        rect = blockage.getBBox()
+        blocked.insert(kdb.Box(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+        blockages += 1
+    blocked = (blocked & kdb.Region(core_box)).merged()
+    blocked_area = [[0] * (len(ys) - 1) for _ in range(len(xs) - 1)]
+    pieces = 0
+    for polygon in blocked.each():
+        for piece in polygon.decompose_trapezoids():
+            if not piece.is_box():
+                fail(f"blocked area has a piece that is not a rectangle near {piece.bbox()}")
+            spread(piece.bbox(), xs, ys, blocked_area)
+            pieces += 1
+    if sum(map(sum, blocked_area)) != blocked.area():
+        fail("blocked area spread over the bins does not add up to the merged area")
+    say(f"{macros} macros and {blockages} hard placement blockages cover {blocked.area() / micron ** 2:.0f} um2 "
+        f"of the core in {pieces} rectangles")
+
+    # Spread each standard cell's area over the bins it overlaps
+    cell_area = [[0] * (len(ys) - 1) for _ in range(len(xs) - 1)]
+    cells = 0
+    left_out = 0
+    unplaced = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        if filler_or_tap(master):
+            left_out += 1
+            continue
+        if not inst.isPlaced():
+            unplaced.append(inst.getName())
+            continue
+        rect = inst.getBBox()
+        spread(kdb.Box(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()), xs, ys, cell_area)
+        cells += 1
+    if unplaced:
+        fail(f"{len(unplaced)} standard cells are not placed, such as {plain(unplaced[0])}")
+    if cells == 0:
+        fail(f"{arguments.db} holds no standard cells")
+    say(f"{cells} standard cells counted, {left_out} filler and tap cells left out")
+
+    # Divide each bin's cell area by its free area
+    densities = []
+    bins = [kdb.Region() for _ in DENSITY_BINS]
+    counts = collections.Counter()
+    for column in range(len(xs) - 1):
+        for row in range(len(ys) - 1):
+            box = kdb.Box(xs[column], ys[row], xs[column + 1], ys[row + 1])
+            free = box.area() - blocked_area[column][row]
+            if free <= 0:
+                if cell_area[column][row] > 0:
+                    fail(f"cells in a bin without free area at {box.center().x / micron:.1f}, "
+                         f"{box.center().y / micron:.1f} um")
+                continue
+            density = cell_area[column][row] / free
+            densities.append((density, box.center()))
+            index = next(index for index, (limit, _, _) in enumerate(DENSITY_BINS)
+                         if limit is None or density <= limit)
+            bins[index].insert(box)
+            counts[index] += 1
+    if not densities:
+        fail(f"{arguments.db} has no free area in its core")
+    ranked = sorted(density for density, _ in densities)
+    percentile = ranked[max(0, math.ceil(0.99 * len(ranked)) - 1)]
+    highest, where = max(densities, key=lambda item: item[0])
+    say("bins: " + ", ".join(f"{label} {counts[index]}" for index, (_, label, _) in enumerate(DENSITY_BINS)))
+    say(f"{len(ranked)} bins with free area, median {ranked[len(ranked) // 2] * 100:.1f} %, 99th percentile "
+        f"{percentile * 100:.1f} %, maximum {highest * 100:.1f} % at {where.x / micron:.1f}, {where.y / micron:.1f} um")
+    if arguments.target is not None:
+        over = sum(density > arguments.target for density in ranked)
+        say(f"{over} bins over the placement density target of {arguments.target * 100:.0f} %")
+
+    picture = Picture(block, f"{arguments.run}: {block.getName()} standard-cell density in {bin_width:.0f} um bins "
+                             f"({os.path.basename(arguments.db)})", arguments.width)
+    target = f"{arguments.target * 100:.0f} %" if arguments.target is not None else "not given"
+    picture.subtitle = (f"Placement density target {target}, 99th percentile {percentile * 100:.1f} %, "
+                        f"maximum {highest * 100:.1f} % at {where.x / micron:.0f}, {where.y / micron:.0f} um")
+
+    # Colour only the free part of each bin, and grey the rest
+    picture.region(blocked, BLOCKED_COLOUR)
+    for index, (_, label, colour) in enumerate(DENSITY_BINS):
+        picture.region(bins[index].merged() - blocked, colour)
+        picture.legend(f"{label} ({counts[index]})", colour)
+    picture.legend("macro or hard placement blockage", BLOCKED_COLOUR)
+    picture.note = ("Each bin shows its standard-cell area over its free core area. Filler and tap cells are "
+                    "left out, tie cells and antenna diodes count.")
+    picture.block_outlines(block)
+    picture.save(arguments.out)
+
+
 def draw_markers(arguments):
     database, block = read_block(arguments.db)
     category = block.findMarkerCategory(arguments.category)
@@ -494,14 +658,16 @@ def draw_routes(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Layout pictures from an OpenROAD database")
-    parser.add_argument("picture", choices=["units", "congestion", "markers", "routes"])
+    parser.add_argument("picture", choices=["units", "congestion", "density", "markers", "routes"])
     parser.add_argument("--db", required=True)
     parser.add_argument("--run", required=True, help="run name for the title, such as top-route-15")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--category", default="DRC", help="marker category of the final detailed routing")
+    parser.add_argument("--bin", type=float, default=25.0, help="density bin size in um, rounded to fit the core")
+    parser.add_argument("--target", type=float, help="placement density target, such as 0.45")
     arguments = parser.parse_args()
-    {"units": draw_units, "congestion": draw_congestion, "markers": draw_markers,
+    {"units": draw_units, "congestion": draw_congestion, "density": draw_density, "markers": draw_markers,
      "routes": draw_routes}[arguments.picture](arguments)
 
 
