@@ -3,7 +3,8 @@ Design review
 
 The design was reviewed before the RTL by working concrete cases through it from the requirements.
 Cases 13 to 18 were added later, for hazards in the map swap, lane restart and descriptor commit
-sequences, and rows 19 to 22 are obligations that the specification must meet. Each row gives the
+sequences, and rows 19 to 22 are obligations that the specification must meet. Case 23 records a
+floorplan change made after the first routed layouts. Each row gives the
 failing case, its severity, the fix that went into the specification, and the test or run that
 covers it. Test names are runs of the top-level testbench (``+test=NAME``), of which there are four:
 workload, stop_restart, axi and capture. ``tb/inside.sh`` repeats workload and stop_restart, the runs
@@ -234,3 +235,14 @@ yet says so, and is an open item.
      - workload and stop_restart, whose first field after a chip reset must match the blank
        signature. In workload lane 1 joins field 1 without a map, and in stop_restart lane 1 in
        field 3 and lane 2 in field 4 rejoin without a map. Each must stay blank for the whole field.
+   * - 23
+     - The fifth raster pair at the die centre splits the hub into two strips 265 um high between
+       the pair and the lanes' pin rows. The lanes' port registers, the fetch hub, the mask loader and
+       the output merge all meet there, placement reaches 62% and 76% local density against a 0.45
+       target, and detailed routing leaves shorts along the pair's lower edge.
+     - high
+     - The fifth pair stands beside the east column, 90 um from it, and the hub between the four
+       pin rows holds only logic. Beside the west column instead, the pair crowded the west column's
+       band ends.
+     - Global routing of both sides (top-probe-16) and the routed run top-route-16, with their
+       density and congestion maps in runs/.

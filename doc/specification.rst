@@ -309,13 +309,18 @@ The die is 1.59:1. Its area is 8,833,312 um2, and the outline goal die_area_um2 
 8,833,400 um2.
 
 The SRAMs' pins are all on their bottom edge on Metal2, and Metal3 is blocked over each macro, so
-every SRAM is placed R0 or MX with its pins facing a logic band. The spine holds the raster SRAMs in
-three columns of 4, 4 and 2, each column a stack of face-to-face pairs sharing a band of about 90 um.
-The hub sits at the die centre, round the middle pair, and holds the rasterizer, descriptor store,
-fetch arbiter, lane clock gates and output merge. The side columns stand at the spine's west and east
-ends, 60 um in from the die edge, which leaves a strip for the wires of the pins. The AXI, pitch and
-mask logic sits between the west column and the hub, and the output register stage between the hub
-and the east column, so that only the pins' own nets cross a side column.
+every SRAM is placed R0 or MX with its pins facing a logic band. The raster SRAMs stand as five
+face-to-face pairs, each pair sharing a band of about 90 um. Two side columns of two pairs stand at the
+spine's west and east ends, 60 um in from the die edge, which leaves a strip for the wires of the
+pins. The fifth pair (bank 2) stands at mid-height beside the east column, 90 um from it, so that
+the east column's bands keep a channel to the hub. The hub sits at the die centre, between the four
+lanes' pin rows, and holds the rasterizer, descriptor store, fetch arbiter, lane clock gates, the
+lanes' port registers and the output merge, with no SRAM inside it. The AXI, pitch and mask logic
+sits between the west column and the hub, and the output register stage between the hub and the
+east column, so that only the pins' own nets cross a side column. An earlier floorplan put the fifth
+pair at the die centre, where it split the hub into two strips 265 um high above and below it. The
+routing of that floorplan failed where the lanes' port registers, the fetch hub and the output merge
+met in those strips (the run record Closure to sign-off).
 
 No signal layer crosses an SRAM upright: Metal2 and Metal3 are blocked over the macro, its Metal4
 carries its supply pins, and Metal5 runs east and west. A band, and the gap between two pairs of one
@@ -327,8 +332,7 @@ end nearer the centre. Logic and buffers then sit where a wire to them needs no 
 macro, and the scan chains run in rows lower than half an SRAM, so that no link joins two bands.
 Global routing in the flow takes no track at all over an SRAM, Metal5 included, so the bands and
 the gaps beside the pairs are the only ways across a column that it sees. The clk_px trunk ends in
-the free strip beside the middle pair, where the lane clock gates and the buffers that drive the
-lane pins sit.
+the hub at the die centre, where the lane clock gates and the buffers that drive the lane pins sit.
 
 In the lane's own frame its pins are on the south edge near the east end, which is the spine side
 and the inner corner in every placement. Its two SRAMs sit along the north edge with their pins

@@ -185,8 +185,21 @@ proc eco_repair_antennas {round route_args} {
       odb::dbBlockage_destroy $blockage
     }
   }
+  # Lock the placed cells, so that only the new diodes move: in a probe on top-route-15's layout the repair's
+  # legalizer moved 276 routed cells aside for 712 diodes, and detailed routing began again at 22,655
+  # violations
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   repair_antennas -iterations 1
   check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
   detailed_route {*}$route_args
   return [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log]
