@@ -88,6 +88,10 @@ export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/post_global_route.tcl
 
+# Clock buffers whose pins' slew at slow is over this are made stronger after routing, before fill
+export PRE_FILLCELL_TCL = $(LANE_FLOW)/eco.tcl
+export ECO_CLOCK_SLEW = 0.12
+
 # Fill after detailed routing, with plain filler cells, since decap cells break Metal1 spacing next to some
 # cells. Filling ahead of routing left no room for the diodes of the router's own antenna repair.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
