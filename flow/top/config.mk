@@ -151,6 +151,8 @@ export ECO_HOLD_MARGIN = 0.05
 # router's first on guide tiles, which stood at 20% with one thread busy for over ten minutes (86 violations)
 export ECO_ROUTE_END_ITERATION = 3
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
+# Top flops clocked this much before the top's clk_px mean get delay cells at their clock pins
+export ECO_EARLY_CLOCK = 0.3
 # Antennas left by detailed routing are repaired after it, in up to this many rounds of diodes and rerouting.
 # top-route-15's second round took its routing violations from 357 to 590.
 export ECO_ANTENNA_ROUNDS = 1

@@ -100,6 +100,63 @@ proc eco_split_clock_nets {} {
   puts "eco: $splits clock nets split"
 }
 
+# Delay the clock of each top flop that arrives well before the top's clk_px mean, at the flop itself. The tree's
+# hook gives a flop that the tree builder hung on a branch net a leaf buffer of its own, but it balances groups
+# by their mean, so such a flop stays early: in top-route-16 eleven were 0.6 to 0.9 ns before the mean, three of
+# them SRAM capture flops, whose read from their SRAM failed setup by up to 0.176 ns, and each widened the skew
+# across the top and lanes. Each delay cell starts as the largest and steps down to a smaller one while it
+# overshoots the mean by more than half its delay.
+proc eco_delay_early_clocks {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "gpc_lane" || [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_px] >= 0} {
+      lappend pins $pin
+    }
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $pins]}]
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set added 0
+  foreach pin $pins {
+    set start [get_property $pin arrival_max_rise]
+    if {$start >= $mean - $::env(ECO_EARLY_CLOCK)} {
+      continue
+    }
+    set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$flop getLocation] x y
+    set cells_here 0
+    while {[get_property $pin arrival_max_rise] < $mean - $::env(ECO_EARLY_CLOCK) / 2.0 && $cells_here < 4} {
+      incr cells_here
+      set before [get_property $pin arrival_max_rise]
+      set name eco_clock_delay_$added
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr added
+      set delay [$block findInst $name]
+      foreach smaller [lrange $cells 1 end] {
+        set after [get_property $pin arrival_max_rise]
+        if {$after <= $mean + ($after - $before) / 2.0} {
+          break
+        }
+        $delay swapMaster [[ord::get_db] findMaster $smaller]
+      }
+    }
+    puts [format "eco: %s clocked at %.3f ns, now %.3f ns, against the mean of %.3f ns" [get_full_name $pin] $start \
+      [get_property $pin arrival_max_rise] $mean]
+  }
+  puts "eco: $added delay cells at early clock pins"
+}
+
 # Repair on the parasitics read last, legalize the new and resized cells with the rest locked, and route their
 # nets again
 proc eco_repair_pass {pass route_args} {
@@ -114,6 +171,7 @@ proc eco_repair_pass {pass route_args} {
 
   if {$pass == 1} {
     eco_split_clock_nets
+    eco_delay_early_clocks
   }
 
   # Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
