@@ -153,11 +153,15 @@ export ECO_ROUTE_END_ITERATION = 3
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 # Top flops clocked this much before the top's clk_px mean get delay cells at their clock pins
 export ECO_EARLY_CLOCK = 0.3
+# Raster SRAMs clocked this much after that mean get smaller delay cells in front of their clock pins
+export ECO_LATE_CLOCK = 0.1
 # Antennas left by detailed routing are repaired after it, in up to this many rounds of diodes and rerouting.
 # top-route-15's second round took its routing violations from 357 to 590.
 export ECO_ANTENNA_ROUNDS = 1
-# Repair passes on extracted parasitics, the second on the extraction of the first pass's result
-export ECO_REPAIR_PASSES = 2
+# Repair passes on extracted parasitics, a second one on the extraction of the first pass's result. In
+# top-route-16 the second changed 36 cells, left setup where it was and took the routing violations from 169 to
+# 350, so one pass is run.
+export ECO_REPAIR_PASSES = 1
 
 # Fill after detailed routing, with plain filler cells and no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -124,6 +124,8 @@ proc eco_delay_early_clocks {} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   set mean [expr {$total / [llength $pins]}]
+  puts [format "eco: %d top clk_px flops, mean clock arrival %.3f ns" [llength $pins] $mean]
+  eco_trim_sram_clocks $mean
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
   set added 0
   foreach pin $pins {
@@ -155,6 +157,44 @@ proc eco_delay_early_clocks {} {
       [get_property $pin arrival_max_rise] $mean]
   }
   puts "eco: $added delay cells at early clock pins"
+}
+
+# Trim the delay cells in front of each raster SRAM's clock pin where the SRAM is clocked later than the top's
+# clk_px mean. The tree's hook delays each SRAM to the mean on estimates; extracted, the delay cells and their
+# slow edge put the SRAMs up to 0.6 ns late in top-route-16, where a capture flop beside its SRAM then missed
+# setup on the read by 0.176 ns. Each delay cell nearest the pin steps down to a smaller one while the SRAM is
+# over ECO_LATE_CLOCK after the mean.
+proc eco_trim_sram_clocks {mean} {
+  set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8}
+  set trimmed 0
+  foreach pin [all_registers -clock_pins] {
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set start [get_property $pin arrival_max_rise]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set steps 0
+    while {[get_property $pin arrival_max_rise] > $mean + $::env(ECO_LATE_CLOCK) && [incr steps] < 12} {
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$cell getMaster] getName]
+      set index [lsearch -exact $smaller $master]
+      if {![string match clock_delay_* [$cell getName]] || $index < 0 || $index >= [llength $smaller] - 1} {
+        # Step back to the delay cell ahead of this one, if there is one
+        set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+        set feed [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+        if {$feed eq "" || ![string match clock_delay_* [get_full_name [get_cells -of_objects $feed]]]} {
+          break
+        }
+        set driver $feed
+        continue
+      }
+      $cell swapMaster [[ord::get_db] findMaster [lindex $smaller [expr {$index + 1}]]]
+      incr trimmed
+    }
+    puts [format "eco: %s clocked at %.3f ns, now %.3f ns, against the mean of %.3f ns" [get_full_name $pin] $start \
+      [get_property $pin arrival_max_rise] $mean]
+  }
+  puts "eco: $trimmed delay cells in front of SRAM clocks made smaller"
 }
 
 # Repair on the parasitics read last, legalize the new and resized cells with the rest locked, and route their
