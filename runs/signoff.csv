@@ -1,17 +1,17 @@
 name,figure,value
 gpc_lane,bench_band_cycles,331776
-gpc_lane,bench_content_end_ns,1.13217e+07
+gpc_lane,bench_content_end_ns,1.13215e+07
 gpc_lane,bench_content_start_ns,8.53972e+06
-gpc_lane,cell_area_um2,390092
+gpc_lane,cell_area_um2,391275
 gpc_lane,core_area_um2,1.22273e+06
 gpc_lane,die_area_um2,1.24309e+06
-gpc_lane,excepted_endpoints,6
+gpc_lane,excepted_endpoints,8
 gpc_lane,exceptions,6
-gpc_lane,hold_slack_ns,0.024903
+gpc_lane,hold_slack_ns,0.030107
 gpc_lane,max_delays_ns,8
 gpc_lane,period_ns,8.372
-gpc_lane,power_mw,13.3595
-gpc_lane,setup_slack_ns,0.758178
+gpc_lane,power_mw,13.474
+gpc_lane,setup_slack_ns,0.8206
 gpc_lane,synth_cells,12876
-gpc_lane,timed_endpoints,15019
-gpc_lane,wire_length_um,898788
+gpc_lane,timed_endpoints,15020
+gpc_lane,wire_length_um,905673

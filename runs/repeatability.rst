@@ -1,0 +1,167 @@
+Repeatability of the top flow
+=============================
+
+Two runs of one commit should give the same database at every stage. The clean ``make signoff``
+run of cc7d003 (top-route-12) built a tree that differed from top-route-11's, with the same
+placement, so it was not clear whether the top's flow repeats. The two runs' logs and databases
+were compared stage by stage, and then the floorplan, placement, tree and global routing of
+top-route-15 were each run twice again at 2 threads from that run's own input databases and
+compared with it. Checksums below are the first 12 digits of the md5 sum of each file.
+
+A database written by OpenROAD holds no path and no time. top-route-11 ran in the project's
+checkout and top-route-12 in a clone beside it, yet their floorplans and placements are the same
+files, and so are the lane databases of lane-route-4 and of the clean run's lane. The GDS holds its
+write time (the two lanes' GDS differ in 2,672 bytes of date fields), and SPEF files hold a date.
+
+top-route-11 against top-route-12
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - top-route-11
+     - top-route-12
+     - Threads (11, 12)
+   * - 1_2_yosys.v
+     - 2e44abea0ec5
+     - 2e44abea0ec5
+     -
+   * - 1_synth.sdc
+     - d165baaf5946
+     - d5493a844792
+     -
+   * - 2_floorplan.odb
+     - 43f83d6f9bb3
+     - 43f83d6f9bb3
+     - 4, 12
+   * - 3_place.odb
+     - d32e2147411a
+     - d32e2147411a
+     - 4, 12
+   * - 4_1_cts_balanced.odb
+     - 258af3665e85
+     - 258af3665e85
+     - 12, 12
+   * - 4_1_cts.odb
+     - 967646305f70
+     - 12d26a480b1d
+     - 12, 12
+
+Every later file differs too. The tree itself is the same, since the tree hook writes
+4_1_cts_balanced.odb once the tree is built and balanced, ahead of its timing repair. The repair
+then saw a setup path that only top-route-12 timed:
+
+.. code-block:: text
+
+   top-route-11   worst slack max 0.13
+                  [INFO RSZ-0098] No setup violations found
+   top-route-12   worst slack max -0.96
+                  u_pitch_crossing.valid_in$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)    7.50    8.46   -0.96 (VIOLATED)
+                  [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+                  [WARNING RSZ-0062] Unable to repair all setup violations.
+                  worst slack max -0.58
+
+The two runs' constraints differ from synthesis on. top-route-11 took its synthesis from an earlier run in
+the project's checkout, whose flow.sdc held two more flow-only lines than any commit does: setup
+false paths from scan_in to clk_imu and clk_msk, and from the clk_imu and clk_msk flops to every
+SCD pin. The second one matched nothing before scan replacement (STA-0363, pin ``*/SCD`` not found),
+and the first went on through 1_synth.sdc and 3_place.sdc into the tree stage. That path, from
+scan_in[16] through its port buffer into u_pitch_crossing.valid_in, a clk_imu flop that began
+chain 16, is the one that top-route-12 repaired. Placement came out the same anyway, because its setup repair changed nothing in either run.
+
+The tree stage was run twice at 2 threads, on top-place-9's database (the placement of both runs)
+and with cc7d003's scripts, once with each run's 3_place.sdc. Each gave back that run's own files
+exactly:
+
+.. code-block:: text
+
+   with top-route-11's 3_place.sdc   4_1_cts.odb 967646305f70   4_cts.sdc 781dc50d1e87   (as top-route-11)
+   with top-route-12's 3_place.sdc   4_1_cts.odb 12d26a480b1d   4_cts.sdc 31b8cbb0d018   (as top-route-12)
+
+So top-route-11 was not a run of cc7d003 alone, and the tree does repeat. Since 3bc8631 the
+functional constraints make every path from scan_in false, so the path is no longer timed.
+
+Repeat runs of top-route-15's stages
+------------------------------------
+
+Each stage was run twice (A and B), in work folders of their own, with the scripts of 8f0b289 and
+lane-route-4's views. It read top-route-15's input files of that stage, and its result was compared
+with top-route-15's, which ran at 12 threads. The scripts were a copy of 8f0b289 at another path,
+since other work was changing the scripts in the project's checkout at the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and file
+     - A, 2 threads
+     - B, 2 threads
+     - top-route-15, 12 threads
+   * - floorplan, 2_floorplan.odb
+     - c2e77a73e7ba
+     - c2e77a73e7ba
+     - c2e77a73e7ba
+   * - placement, 3_place.odb
+     - dc016d8ed601
+     - dc016d8ed601
+     - dc016d8ed601
+   * - tree, 4_1_cts.odb
+     - ece53bb94082
+     - ece53bb94082
+     - ece53bb94082
+   * - global routing, 5_1_grt.odb
+     - c58fc4f8f8e0
+     - 84755b364682
+     - c58fc4f8f8e0
+
+Each intermediate file of the floorplan and placement stages matched too, as did every SDC and
+route.guide. The floorplan, placement and tree therefore repeat, and give the same result at 2 and
+at 12 threads. top-route-11 and -12 showed the same for the floorplan and placement at 4 and 12
+threads.
+
+Global routing was run twice more. A third run at 2 threads (C) gave c58fc4f8f8e0, and a run at 1
+thread gave 84755b364682, the same as B. The two databases write the same DEF, the same route.guide, and
+the same guides and flags on every net and instance. They differ only in the access points of the
+233 antenna diodes that the antenna repair after global routing inserts (post_global_route.tcl).
+The diode's pin has two access point patterns, with the same points in both runs, but their object
+numbers are swapped between the runs (10210 and 10218). The numbering comes from the order in
+which the tool's pin access for the new diodes finishes the two patterns. The run at 1 thread gave
+B's numbering, and A, C and top-route-15 gave A's. Nothing in the hook decides
+it. Detailed routing begins with a full pin access of its own (DRT-0165). The same step, run alone
+at 2 threads on both databases (pin_access), gave the same database from each (72a6050c5172), so the
+difference should not reach detailed routing.
+
+Scripts read for causes
+-----------------------
+
+No hook needed a fix. The top's hooks were read for causes of run-to-run differences, with these
+results:
+
+- They use no Tcl arrays. Their dicts iterate in insertion order, which follows the database's own
+  order of instances and nets.
+- Every sort is Tcl's lsort, a stable merge sort, so equal keys keep the database's order. This
+  covers the scan stitching's sorts by row and position, the ECO's sort of clock loads by x and the
+  clock split's sort of loads by position after the tree.
+- No hook reads the time, the process id, HOME or TMPDIR, and no hook uses random numbers.
+- Every OpenROAD stage of ORFS runs with ``-threads`` set to NUM_CORES, and so does the ECO's
+  extraction session.
+
+The comment on NUM_CORES in config.mk says that the top's placement, tree and routing repeat only
+at 12 threads. The placement and tree gave the same files at 2 and 12 threads, and global routing
+differed only in the diodes' access point numbers, which also differ between runs at one thread
+count.
+
+Some inputs of a stage come from outside its results folder, so a stage run again later can give
+another result with no fault in the flow. The tree hook sources the checkout's flow.sdc and
+functional constraints again once the tree is built, rather than the stage's 3_place.sdc. If the
+constraints have been edited since synthesis, the repair after the tree times the edited ones. It
+also reads the lane's clock report, and the top reads the lane's views from build/gpc_lane, so
+rebuilding the lane changes the top's inputs.
+
+Not run
+-------
+
+Synthesis, detailed routing, the ECO, fill and the final stage were not run again here. Synthesis
+gave the same netlist in top-route-11 and -12. Detailed routing's run-to-run behaviour is known
+only from the lane, whose clean rebuild matched lane-route-4 at every stage, both at 4 threads.
+Placement was not run at a third thread count.
