@@ -2,8 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-# Each level's flow runs at the thread count that its config.mk pins (NUM_CORES), since the placer and the
-# routers repeat a run exactly only at a fixed count. Sign-off runs take SIGNOFF_JOBS cores.
+# Each level's flow runs at the thread count that its config.mk pins (NUM_CORES), so that runs compare stage by
+# stage (runs/repeatability.rst). Sign-off runs take SIGNOFF_JOBS cores.
 SIGNOFF_JOBS ?= 12
 export TMPDIR ?= /tmp
 

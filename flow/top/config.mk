@@ -3,7 +3,8 @@
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = gpc_top
 export DESIGN_NICKNAME = gpc_top
-# Threads of every stage: the top's placement, tree and routing are repeated exactly only at this count
+# Threads of every stage, the same in every run; the floorplan, placement and tree gave the same databases at 2
+# and 12 threads, and global routing differed only in the numbering of its diodes' access points
 export NUM_CORES = 12
 
 TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
