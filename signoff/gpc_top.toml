@@ -88,6 +88,13 @@ modes = ["func"]
 reason = "rst_n asserts at any time and releases through a two-flop synchronizer in each domain, which test_mode bypasses; the px domain's release reaches the clk_imu and clk_msk sides through their own synchronizers"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is held low and every scan flop's enable comes from scan_en (scripts/scan_enable_check.py), so a lane's first scan flop loads D and scan_in carries nothing; the constraints declare these paths false in that mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_pitch_crossing.request_toggle", "u_pitch_crossing.acknowledge_toggle", "u_mask_fifo.write_gray", "u_mask_fifo.read_gray"]
 reason = "the pitch handshake's toggles and the mask FIFO's Gray pointers enter two-flop synchronizers in the other domain"
