@@ -159,10 +159,9 @@ export ECO_LATE_CLOCK = 0.1
 # Antennas left by detailed routing are repaired after it, in up to this many rounds of diodes and rerouting.
 # top-route-15's second round took its routing violations from 357 to 590.
 export ECO_ANTENNA_ROUNDS = 1
-# Repair passes on extracted parasitics, a second one on the extraction of the first pass's result. In
-# top-route-16 the second changed 36 cells, left setup where it was and took the routing violations from 169 to
-# 350, so one pass is run.
-export ECO_REPAIR_PASSES = 1
+# Repair passes on extracted parasitics, the second, of slew and capacitance only, on the extraction of the
+# first pass's result and the antenna round
+export ECO_REPAIR_PASSES = 2
 
 # Fill after detailed routing, with plain filler cells and no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

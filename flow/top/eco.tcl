@@ -190,6 +190,12 @@ proc eco_trim_sram_clocks {mean} {
       }
       $cell swapMaster [[ord::get_db] findMaster [lindex $smaller [expr {$index + 1}]]]
       incr trimmed
+      # Undo a step that takes the SRAM earlier than the mean by as much, and stop there
+      if {[get_property $pin arrival_max_rise] < $mean - $::env(ECO_LATE_CLOCK)} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        incr trimmed -1
+        break
+      }
     }
     puts [format "eco: %s clocked at %.3f ns, now %.3f ns, against the mean of %.3f ns" [get_full_name $pin] $start \
       [get_property $pin arrival_max_rise] $mean]
@@ -219,11 +225,13 @@ proc eco_repair_pass {pass route_args} {
   # extracted parasitics, on SRAM read paths whose nets were over the capacitance limit, against +0.03 ns at
   # global routing's estimate.
   repair_design_helper
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
-  eco_mux_mode shift
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  eco_mux_mode func
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  if {$pass == 1} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+    eco_mux_mode shift
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    eco_mux_mode func
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
 
   # Legalize the new and resized cells only
   set changed {}
@@ -318,9 +326,12 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {in
   eco_repair_antennas $round $route_args
 }
 
-# Repair again on the extraction of the result: the first pass sees no parasitics on the nets that it makes, and
-# the antenna rounds' rerouting lengthens others. In top-route-15 the sign-off run found 51 slew and 138
-# capacitance pins and -0.465 ns of setup, against +0.124 ns after the first pass.
+# Repair slew and capacitance again on the extraction of the result: the first pass sees no parasitics on the
+# nets that it makes, and the antenna round's rerouting lengthens others. In top-route-15 the sign-off run
+# found 51 slew and 138 capacitance pins, and in top-route-16 a write-data buffer drove 499 fF after the
+# antenna round, 4.46 ns of slew at its SRAM pins and -1.427 ns of setup. A second pass of setup repair too
+# changed 36 cells without gain and doubled the routing violations, so the later passes repair only slew and
+# capacitance.
 for {set pass 2} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb
   eco_extract $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb 5_3_eco_pass[expr {$pass - 1}]
