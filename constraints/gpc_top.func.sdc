@@ -76,11 +76,12 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4.2 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # With scan_en held low every scan flop loads D, never SCD, but the cells' SCD checks carry no condition on SCE, so
-# the timer would still time the chains' ends against the ports. scripts/scan_enable_check.py fails any layout in
-# which a scan flop's enable does not come from scan_en, so these paths carry nothing in this mode.
-set_false_path -from [get_ports scan_in*]
-# The scan outputs carry nothing in this mode either, for the same reason.
-set_false_path -to [get_ports scan_out*]
+# the timer would still time the lanes' chains against the top's scan ports, whose budget here is later than the
+# lanes' own. scripts/scan_enable_check.py fails any layout in which a scan flop's enable does not come from
+# scan_en, so these paths carry nothing in this mode. The top's own chains keep the port budget.
+set_false_path -from [get_ports scan_in*] -through [get_pins u_lane*/scan_in*]
+# The lanes' scan outputs carry nothing in this mode either, for the same reason.
+set_false_path -through [get_pins u_lane*/scan_out*] -to [get_ports scan_out*]
 
 # Chip reset
 # rst_n asserts asynchronously and is released through a synchronizer in each domain, so only its delay is bounded.
