@@ -98,9 +98,11 @@ top-route-16
 
 The committed flow from synthesis at 12 threads, unattended through detailed routing (started at
 461039d; the stages up to detailed routing read no file that later commits changed), with the lane
-of lane-route-5 (lane-route-6 changed only the lane's layout inside, before the top's ECO). The
-ECO stage ran twice from the same routed database: first with two repair passes (f823d76), then
-with the SRAM clock trim and one pass (a5cd977), which is the layout signed off.
+of lane-route-5 (lane-route-6 changed only the lane's layout inside, before the top's ECO). The ECO
+stage then ran three times from the same routed database, each time from the flow's committed
+files: top-route-16a with two repair passes (f823d76), 16b with the SRAM clock trim and one pass
+(a5cd977), and 16c with the trim stopping short of the mean and a second pass of slew and
+capacitance only (90bc1f1). 16c is the layout signed off and handed off.
 
 .. code-block:: text
 
@@ -110,35 +112,79 @@ with the SRAM clock trim and one pass (a5cd977), which is the layout signed off.
    antennas at global routing    632 -> 0 nets              459 -> 0 nets
    detailed routing, iter. 0-5   37,858 13,297 12,716       40,023 13,933 13,037
                                  714 171 56                 785 97 5
-   extracted, before the ECO     -0.579 ns                  -0.177 ns, hold -0.104 (func)
-   ECO cells changed, pass 1     69 (140 nets)              36 (70 nets)
+   extracted, before the ECO     -0.579 ns                  -0.177 ns, hold -0.104 ns (func)
    antenna nets after routing    360                        266 (no lane pin among them)
-   antenna round                 360 -> 47 -> 13 (2 rounds) 266 -> 29 (1 round)
-   routing violations after ECO  590                        212
-   extracted, after the ECO      +0.124 ns (before rounds)  -0.449 ns, hold +0.044
 
-The margins and the new floorplan left the ECO little to do: 36 cells against 69, and 10 routing
-violations after its first pass. Detailed routing itself ended at 5 violations against 56. The
-antenna round still costs most: its 508 diodes restart detailed routing at about 13,300 violations,
-and four iterations leave about 170 to 210, along the fifth pair's south-west corner, inside its band
-and at the west column's lower band end (runs/gpc_top_markers.png).
+.. code-block:: text
 
-The first ECO's worst paths ran from the SRAMs into their capture flops (-0.176 ns): the tree's hook
-had delayed each SRAM to the mean on estimates, and extracted the SRAMs sat 0.2 to 0.6 ns after the
-top's mean of 3.120 ns. Its second pass changed 36 cells, left setup at -0.176 ns and took the routing
-violations from 169 to 350, so the flow now runs one pass. The second ECO trims the SRAMs' delay cells
-to the mean first (13 cells made smaller, the SRAMs from 3.30 to 3.69 ns to 2.87 to 3.17 ns). Its worst
-path is then a write-data net into bank 2 whose last buffer (a buf_1) drives 446 fF after the
-antenna round's rerouting, with 3.99 ns of slew at the SRAM pin (-0.449 ns), a net that a second
-repair pass would take; the trade between that pass and the routing violations is open.
+   ECO                           16a             16b             16c
+   SRAM clock delay cells made   -               13              8
+     smaller
+   pass 1 cells, nets            22, 43          36, 70          26, 51
+   routing after pass 1          7               10              13
+   antenna round                 264 -> 25       266 -> 29       265 -> 25 nets
+   routing after the round       169             212             193
+   after pass 1 and the round    -0.176 ns       -               +0.081 ns
+   pass 2 cells, nets            36, 64          -               33, 59
+   routing after the ECO         350             212             287
+   extracted after the ECO       -0.176 ns       -0.449 ns       +0.081 ns
+   hold after the ECO            +0.048 ns       +0.044 ns       +0.012 ns
+
+The margins and the new floorplan left the ECO little to do (22 to 36 cells against top-route-15's
+69), and detailed routing itself ended at 5 violations against 56. The antenna round still costs
+most: its 508 diodes restart detailed routing at about 13,300 violations, and four iterations leave
+about 170 to 210, at the fifth pair's south-west corner, at the west end of its band and at the west
+column's lower band end (runs/gpc_top_markers.png).
+
+In 16a the worst paths ran from the SRAMs into their capture flops (-0.176 ns): the tree's hook had
+delayed each SRAM to the mean on estimates, and extracted the SRAMs sat 0.2 to 0.6 ns after the
+top's mean of 3.120 ns. Its second pass, of setup and electrical repair, changed 36 cells, left setup
+where it was and took the routing violations from 169 to 350. 16b trimmed the SRAMs' delay cells
+but took two SRAMs to 2.87 ns, which widened the flat skew to 0.745 ns, and without a second pass a
+write-data buffer (a buf_1) drove 499 fF after the antenna round's rerouting: 4.46 ns of slew at its
+SRAM pins and -1.427 ns at sign-off (top-route-16b's partial sign-off run, stopped before drc). 16c
+undoes a trim step that lands more than 0.1 ns before the mean and repairs only slew and
+capacitance in its second pass.
+
+Sign-off of top-route-16c
+-------------------------
+
+The whole sign-off run (dc57c9d's constraints, -j 13) ends SIGNOFF OPEN. Against top-route-15:
+
+.. code-block:: text
+
+   check          top-route-15                      top-route-16c
+   routing        219 markers, 107 shorts           88 markers, 48 shorts
+   lvs            40 shorts                         24 shorts
+   drc            46 markers                        DRC_TOP
+   antenna        13 nets                           47 nets
+   setup          -0.465 ns, 82 endpoints           -0.566 ns, 25 endpoints
+   hold           met                               shift mode -0.041 ns, one port input
+   slew, cap      51 and 138 pins at slow           11 and 2 pins at slow
+   crossings      pass                              pass (scan_in into the lanes listed)
+   clocks         pass (run alone)                  pass
+
+The worst setup path is the read data of bank 3 into the rasterizer's port_data again, -0.566 ns at
+sign-off against +0.081 ns on the ECO's own extraction: sign-off scales the extracted capacitance by
+1.12 at the slow corner, and the ECO's extraction is nominal. The flat timing (both netlists, each
+lane copy's parasitics) fails on the same setup path, on skew (0.728 ns in functional mode, 0.781 ns
+in shift mode, set by one clk_cfg flop on its own leaf buffer at 3.617 ns against flops at 2.889
+ns) and on the shift-mode hold of s_axi_araddr[8] (-0.040 ns); insertion (3.683 ns), recovery and
+removal are met. Scan shift of all 24 chains, the scan enable check at both levels, lane utilization
+and TopMetal2 spacing pass.
 
 Not done
 --------
 
+- The ECO extracts at nominal RC, so its repairs see the slow corner about 12% light; the next step
+  is to scale its extraction as sign-off does and repair hold in the shift constraints too.
+- The clock tree's leaf buffers for flops on branch nets are not balanced to the group's mean.
 - The cause of detailed routing's slow guide-tile iterations was not found; the iteration caps stay.
 - The antenna round's diodes restart detailed routing; diodes placed before detailed routing at the
   cell inputs that the repair at global routing passed but detailed routing did not, or routing
   iterations that run to convergence, are the next step.
-- The read-modify-write path was not changed in the RTL: its misses in top-route-15 came from
-  undersized drivers, which the margins took away.
+- The read path into the merge was not changed in the RTL. top-route-15's miss there came from
+  undersized drivers, which the margins repair, but in 16c the same path still fails by 0.566 ns at
+  sign-off; a read register for each column at its inner end, with the merge's forwarding, is the
+  RTL change left to make.
 - The top's and the lane's hooks still repeat code (scan stitching, leaf balancing).

@@ -272,3 +272,56 @@ cell area without the SRAMs and lanes.
        markers, 107 shorts, lvs 40 shorts, drc 46 markers; antenna 13 nets
      - 924,018 (sign-off)
      - gpc_top_closure.rst
+
+   * - top-probe-16
+     - macros.tcl of 461039d with the side as a setting, top-route-15's synthesis, 5 threads
+     - 5_1_grt (both sides)
+     - not read
+     - not read
+     - not read
+     - west 914, east 3 (global route); wire 7,514,942 and 6,865,264 um
+     - not run
+     - not read
+     - gpc_top_signoff_closure.rst
+   * - lane-route-5
+     - ae07420 (a diode at each lane input)
+     - 6_final, whole sign-off run (clocks failed on two pins, 164 ps at typical)
+     - sign-off +0.82
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - not read
+     - gpc_top_signoff_closure.rst
+   * - lane-route-6
+     - 3f74171 (clock slew ECO before fill), lane-route-5's routed database
+     - 6_final, lane-signoff-7: SIGNOFF PASS, figures recorded
+     - sign-off +0.821
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 391,280 (sign-off)
+     - gpc_top_signoff_closure.rst
+   * - top-route-16
+     - 461039d to f823d76 (fifth pair beside the east column, 25% slew and capacitance margins, lane
+       input diodes), from synthesis, unattended through detailed routing
+     - 5_2_route
+     - +0.04 after the tree; -0.407 at global routing; -0.177 before the ECO (extracted, flow)
+     - -3.466 before the ECO (extracted)
+     - -0.104 func before the ECO (extracted)
+     - 6 (global route)
+     - 40,023 13,933 13,037 785 97 5 after iterations 0 to 5
+     - not read
+     - gpc_top_signoff_closure.rst
+   * - top-route-16a, -16b
+     - ECO of top-route-16 with two full passes (f823d76), and with the SRAM clock trim and one pass
+       (a5cd977)
+     - 6_final; 16b partial sign-off run, stopped before drc
+     - 16a -0.176 after the ECO (extracted, flow); 16b -0.449, sign-off -1.427 (write data into bank 2)
+     - 16b sign-off -7.137
+     - 16a +0.048, 16b +0.044 (extracted, flow)
+     - -
+     - 16a 350, 16b 212 after the ECO; 16b sign-off 189 markers, 92 shorts; antenna 29 nets
+     - not read
+     - gpc_top_signoff_closure.rst
