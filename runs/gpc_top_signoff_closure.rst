@@ -149,14 +149,16 @@ capacitance in its second pass.
 Sign-off of top-route-16c
 -------------------------
 
-The whole sign-off run (dc57c9d's constraints, -j 13) ends SIGNOFF OPEN. Against top-route-15:
+The whole sign-off run (dc57c9d's constraints, -j 13, about 61 minutes, drc alone 44) passed 24
+checks and ended SIGNOFF FAIL only on the pending row for the recorded figures, which the run wrote
+to runs/signoff.csv; the row is now removed, which leaves SIGNOFF OPEN. Against top-route-15:
 
 .. code-block:: text
 
    check          top-route-15                      top-route-16c
    routing        219 markers, 107 shorts           88 markers, 48 shorts
    lvs            40 shorts                         24 shorts
-   drc            46 markers                        DRC_TOP
+   drc            46 markers                        12 markers (M2.b 7, M4.b 5)
    antenna        13 nets                           47 nets
    setup          -0.465 ns, 82 endpoints           -0.566 ns, 25 endpoints
    hold           met                               shift mode -0.041 ns, one port input

@@ -325,3 +325,17 @@ cell area without the SRAMs and lanes.
      - 16a 350, 16b 212 after the ECO; 16b sign-off 189 markers, 92 shorts; antenna 29 nets
      - not read
      - gpc_top_signoff_closure.rst
+   * - top-route-16c
+     - 90bc1f1 (SRAM clock trim stopping short of the mean, second pass of slew and capacitance only),
+       ECO of top-route-16; sign-off with dc57c9d's constraints
+     - 6_final, whole sign-off run (24 passed; SIGNOFF OPEN once the record row is removed), hand-off
+       views
+     - +0.081 after the ECO (extracted, flow); sign-off -0.566 func slow (bank 3 read data to
+       port_data); flat -0.566
+     - sign-off 25 endpoints, -4.101
+     - func met; shift -0.041 (s_axi_araddr[8]); flat shift -0.040
+     - 6 (global route)
+     - 287 after the ECO; sign-off 88 markers, 48 shorts, lvs 24 shorts, drc 12 markers; antenna 47
+       nets
+     - 941,050 (sign-off)
+     - gpc_top_signoff_closure.rst

@@ -10,9 +10,10 @@ and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 ![Top by unit, top-route-16c](runs/gpc_top_units.png)
 
 The design is **not signed off**. The lane is signed off (SIGNOFF PASS in lane-signoff-7). The top
-is routed to GDS and handed off from top-route-16c, whose whole sign-off run ends SIGNOFF OPEN:
-routing, drc, lvs, antenna, setup and shift-mode hold slack, and slew and capacitance stay open,
-each listed in signoff/pending with its figure. runs/gpc_top_signoff_closure.rst records how it got
+is routed to GDS and handed off from top-route-16c. Its whole sign-off run passed 24 checks and
+ended SIGNOFF FAIL only on the pending row for the recorded figures, which it wrote (the row is now
+removed, which leaves SIGNOFF OPEN). Routing, drc, lvs, antenna, setup and shift-mode hold slack,
+and slew and capacitance stay open, each listed in signoff/pending with its figure. runs/gpc_top_signoff_closure.rst records how it got
 there.
 
 ## Targets
@@ -35,7 +36,7 @@ top-route-16c is the committed flow of 90bc1f1 (synthesis to detailed routing un
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
 | Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-15 | f6f5bd9 |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded | lane-signoff-7 | 3f74171 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, see Open | top-route-16c | dc57c9d |
+| Top sign-off | SIGNOFF PASS | 24 passed, 6 open; FAIL on the stale record row, since removed | top-route-16c | dc57c9d |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
 | Top setup, sign-off | 0 ns | -0.566 ns, 25 endpoints (read data into the merge) | top-route-16c | dc57c9d |
 | Top hold, sign-off | 0 ns | func met; shift -0.041 ns, one port input | top-route-16c | dc57c9d |
@@ -51,7 +52,7 @@ top-route-16c is the committed flow of 90bc1f1 (synthesis to detailed routing un
 | Global route overflow, top | 0 | 6 | top-route-16 | 461039d |
 | Detailed route violations, top | 0 | 5 after routing, 287 after the ECO; sign-off 88 markers, 48 shorts | top-route-16c | 90bc1f1 |
 | Antenna nets, lane and top | 0 | 0 and 47 | lane-signoff-7, top-route-16c | 3f74171, dc57c9d |
-| DRC markers, lane and top | 0 | 0 and DRC_TOP | lane-signoff-7, top-route-16c | 3f74171, dc57c9d |
+| DRC markers, lane and top | 0 | 0 and 12 (M2.b 7, M4.b 5) | lane-signoff-7, top-route-16c | 3f74171, dc57c9d |
 | LVS, lane and top | clean | clean, 24 shorts | lane-signoff-7, top-route-16c | 3f74171, dc57c9d |
 | Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-16c | dc57c9d |
 | Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-16c, lane-route-6 | dc57c9d |
@@ -83,7 +84,7 @@ IR drop is static, at the workload's power.
 
 ## Open
 
-- Top routing: 88 markers and 48 shorts, at the fifth pair's south-west corner, its band's west end and the west column's lower band end; lvs 24 shorts, drc DRC_TOP markers.
+- Top routing: 88 markers and 48 shorts, at the fifth pair's south-west corner, its band's west end and the west column's lower band end; lvs 24 shorts, drc 12 markers.
 - The ECO's antenna round restarts detailed routing (about 13,300 violations, 190 left after four iterations); 47 antenna nets remain.
 - Top setup -0.566 ns at sign-off on SRAM read data into the merge, against +0.081 ns on the ECO's own extraction, which has no slow-corner RC scaling.
 - Shift-mode hold -0.041 ns from s_axi_araddr[8]; the ECO repairs hold on the functional constraints only.
