@@ -41,7 +41,7 @@ top-route-16c is the committed flow of 90bc1f1 (synthesis to detailed routing un
 | Top setup, sign-off | 0 ns | -0.566 ns, 25 endpoints (read data into the merge) | top-route-16c | dc57c9d |
 | Top hold, sign-off | 0 ns | func met; shift -0.041 ns, one port input | top-route-16c | dc57c9d |
 | Setup and hold, flat | 0 ns | setup -0.566 ns; hold func +0.035 ns, shift -0.040 ns | top-route-16c | dc57c9d |
-| Lane utilization | 52% | passes (lane_utilization.py) | lane-route-6 | 3f74171 |
+| Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
 | Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-16c | dc57c9d |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
 | clk_px insertion, flat | 5.1 ns | 3.683 ns func, 3.865 ns shift | top-route-16c | dc57c9d |
