@@ -13,8 +13,8 @@ The design is **not signed off**. The lane is signed off (SIGNOFF PASS in lane-s
 is routed to GDS and handed off from top-route-16c. Its whole sign-off run passed 24 checks and
 ended SIGNOFF FAIL only on the pending row for the recorded figures, which it wrote (the row is now
 removed, which leaves SIGNOFF OPEN). Routing, drc, lvs, antenna, setup and shift-mode hold slack,
-and slew and capacitance stay open, each listed in signoff/pending with its figure. runs/gpc_top_signoff_closure.rst records how it got
-there.
+and slew and capacitance stay open, each listed in signoff/pending with its figure.
+runs/gpc_top_signoff_closure.rst records how it got there.
 
 ## Targets
 
@@ -91,6 +91,7 @@ IR drop is static, at the workload's power.
 - Flat skew 0.728 ns (func) and 0.781 ns (shift) against 0.7: one clk_cfg flop on its own leaf buffer (u_cfg_registers.read_address[10], 3.617 ns) against flops at 2.889 ns.
 - 11 slew pins (SRAM write data, worst 1.525 ns against 0.595) and 2 capacitance pins (400.1 fF against 300) at slow.
 - Detailed routing's guide-tile iterations can run for tens of minutes on one thread, so routing stops at iteration 5 (3 in the ECO).
+- No `make signoff` from a clean clone of the present commit has run; top-route-16c ran its ECO and finish stages again from top-route-16's routed database, with the flow's own stage targets.
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
 - The top's scan stitching and leaf balancing repeat parts of the lane's hooks.
 - The interface specification leaves open a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause, and the wait bound and fetch latency, which no port shows.
