@@ -115,6 +115,8 @@ export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# A flop that the tree builder hung on a branch net moves to a leaf net of its tree within this reach, in um
+export BRANCH_FLOP_REACH = 200
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10
 
@@ -151,16 +153,24 @@ export ECO_HOLD_MARGIN = 0.05
 # The ECO's detailed routing stops after its iteration 3: in top-route-15 its iteration 4 was already the
 # router's first on guide tiles, which stood at 20% with one thread busy for over ten minutes (86 violations)
 export ECO_ROUTE_END_ITERATION = 3
+# The ECO's last detailed routing, after its antenna round, runs on to this iteration: in top-route-16c that
+# round's routing stood at 193 violations after iteration 3, and the passes' routing each took 1 to 4 minutes an
+# iteration
+export ECO_FINAL_ROUTE_END_ITERATION = 8
+# The ECO's extraction as sign-off's: the resistance of each cut layer in ohms, which the extraction rules do
+# not hold, and the capacitance scale of each corner
+export ECO_VIA_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export ECO_CAP_SCALE = slow 1.12 fast 0.88
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 # Top flops clocked this much before the top's clk_px mean get delay cells at their clock pins
 export ECO_EARLY_CLOCK = 0.3
 # Raster SRAMs clocked this much after that mean get smaller delay cells in front of their clock pins
 export ECO_LATE_CLOCK = 0.1
-# Antennas left by detailed routing are repaired after it, in up to this many rounds of diodes and rerouting.
-# top-route-15's second round took its routing violations from 357 to 590.
+# Antennas left by detailed routing are repaired after the repair passes, in up to this many rounds of diodes and
+# rerouting. top-route-15's second round took its routing violations from 357 to 590.
 export ECO_ANTENNA_ROUNDS = 1
 # Repair passes on extracted parasitics, the second, of slew and capacitance only, on the extraction of the
-# first pass's result and the antenna round
+# first pass's result
 export ECO_REPAIR_PASSES = 2
 
 # Fill after detailed routing, with plain filler cells and no decap cells

@@ -13,21 +13,37 @@ set dbu [$block getDbUnitsPerMicron]
 # Extract a layout's parasitics in a session of its own and read them here. Extraction reorders the wires of
 # the session that runs it, and detailed routing then stops on them (DRT-1010, non-orthogonal wires at macro
 # and port pins), so the layout that is routed again must not be the one extracted.
+#
+# The extraction matches sign-off's: the rules carry no via resistance, so each cut layer gets the resistance
+# that sign-off's extraction gives it (ECO_VIA_RESISTANCE), and each corner reads the capacitance scaled by its
+# factor (ECO_CAP_SCALE). top-route-16c's ECO read +0.081 ns of setup on nominal parasitics where sign-off
+# read -0.566 ns on the same layout, so the repair had stopped short of the sign-off view.
 proc eco_extract {database stem} {
-  set spef $::env(RESULTS_DIR)/$stem.spef
+  set raw $::env(RESULTS_DIR)/$stem.spef
   set script $::env(RESULTS_DIR)/$stem.tcl
   set stream [open $script w]
   puts $stream "source \$::env(SCRIPTS_DIR)/load.tcl"
   puts $stream "load_design [file tail $database] 5_1_grt.sdc"
+  foreach {layer ohms} $::env(ECO_VIA_RESISTANCE) {
+    puts $stream "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
   puts $stream "define_process_corner -ext_model_index 0 X"
   puts $stream "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
-  puts $stream "write_spef $spef"
+  puts $stream "write_spef $raw"
   close $stream
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
-  if {![file exists $spef]} {
-    error "eco: extraction wrote no $spef"
+  if {![file exists $raw]} {
+    error "eco: extraction wrote no $raw"
   }
-  read_spef $spef
+  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+    set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $raw > $spef
+    if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $spef}]} {
+      error "eco: $spef has no capacitance unit of $scale PF"
+    }
+    read_spef -corner $corner $spef
+    puts "eco: $corner corner reads $stem parasitics with capacitance scaled by $scale"
+  }
   set_propagated_clock [all_clocks]
 }
 
@@ -40,10 +56,28 @@ proc eco_report {title} {
 }
 
 # Hold the test clock muxes on clk_px, as shift mode does, so that clk_px clocks the other domains and the
-# paths between them are timed for hold as one clock; or on the functional clocks, as the flow's constraints do
+# paths between them are timed for hold as one clock; or on the functional clocks, as the flow's constraints do.
+# In shift mode the functional ports of the other domains also get shift mode's hold budget, zero from clk_px
+# at its mean arrival: their functional delays count from clocks that shift mode stops, so without it the ECO
+# timed no hold path from them, and top-route-16c's sign-off run found -0.041 ns from s_axi_araddr[8]. Only
+# the minimum delay is set, since the ECO repairs setup in functional mode alone.
 proc eco_mux_mode {mode} {
   set value [dict get {shift 1 func 0} $mode]
   set_case_analysis $value [get_pins -hierarchical *clock_mux*/S]
+  set inputs [get_ports -filter "direction == input" {s_axi_* imu_* msk_*}]
+  set outputs [get_ports -filter "direction == output" {s_axi_* imu_* msk_*}]
+  if {$mode eq "shift"} {
+    # The stage's constraints are written out resolved, without the helper that the project's constraints source
+    if {[info commands at_mean_arrival] eq ""} {
+      source /opt/signoff/sdc.tcl
+    }
+    set outside [at_mean_arrival clk_px]
+    set_input_delay {*}$outside -min 0.0 -add_delay $inputs
+    set_output_delay {*}$outside -min 0.0 -add_delay $outputs
+  } else {
+    unset_input_delay -clock clk_px $inputs
+    unset_output_delay -clock clk_px $outputs
+  }
   puts "eco: test clock muxes held at $value ($mode mode)"
 }
 
@@ -320,24 +354,33 @@ eco_mux_mode func
 
 eco_repair_pass 1 $route_args
 
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  puts "eco: antenna repair round $round"
-  eco_repair_antennas $round $route_args
-}
-
 # Repair slew and capacitance again on the extraction of the result: the first pass sees no parasitics on the
-# nets that it makes, and the antenna round's rerouting lengthens others. In top-route-15 the sign-off run
-# found 51 slew and 138 capacitance pins, and in top-route-16 a write-data buffer drove 499 fF after the
-# antenna round, 4.46 ns of slew at its SRAM pins and -1.427 ns of setup. A second pass of setup repair too
-# changed 36 cells without gain and doubled the routing violations, so the later passes repair only slew and
-# capacitance.
+# nets that it makes. In top-route-15 the sign-off run found 51 slew and 138 capacitance pins, and in
+# top-route-16 a write-data buffer drove 499 fF after rerouting, 4.46 ns of slew at its SRAM pins and -1.427 ns
+# of setup. A second pass of setup repair too changed 36 cells without gain and doubled the routing
+# violations, so the later passes repair only slew and capacitance.
 for {set pass 2} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb
   eco_extract $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb 5_3_eco_pass[expr {$pass - 1}]
   eco_report "after repair pass [expr {$pass - 1}], functional mode"
   puts "eco: repair pass $pass"
   eco_repair_pass $pass $route_args
+}
+
+# Antennas last, so that no later repair reroutes a protected net: in top-route-16c the antenna round left 25
+# nets, and the second repair pass's rerouting after it 47. The round's diodes restart detailed routing (13,375
+# violations in its first iteration, 193 after its fourth), so its routing runs to the later iteration
+# ECO_FINAL_ROUTE_END_ITERATION; with no antenna left it still runs, on the violations that the passes left.
+set final_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_FINAL_ROUTE_END_ITERATION) -verbose 1]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr round} {
+  puts "eco: antenna repair round $round on $antennas nets"
+  set antennas [eco_repair_antennas $round $final_route_args]
+}
+if {$round == 1} {
+  puts "eco: no antenna to repair; routing runs on"
+  detailed_route {*}$final_route_args
 }
 
 # Every net with more than one pin must have wires again

@@ -85,9 +85,13 @@ detailed_placement
 
 # A flop that the tree builder hung on a branch net, among the clock buffers, is clocked at the end of that net's
 # wire: in top-route-12 u_mask_fifo.read_pointer[2] sat 670 um from the driver of such a net, beside one of its
-# leaf buffers, with 166 ps of slew at typical against the 150 ps limit. Each such flop gets a leaf buffer of its
-# own beside it, of the branch's buffer size, so that it is clocked one stage down like the tree's other flops.
-# A branch net here is one with more clock buffers than flops among its loads.
+# leaf buffers, with 166 ps of slew at typical against the 150 ps limit. Each such flop moves to the nearest leaf
+# net of its own tree that has room under the fanout limit, so that it is clocked like the tree's other flops. A
+# leaf buffer of its own beside it, of the branch's buffer size, is the fallback where no such leaf lies within
+# BRANCH_FLOP_REACH: in top-route-16c that leaf buffer, fed over the branch net's long wire, clocked
+# u_cfg_registers.read_address[10] 0.425 ns after its branch, the latest of 20,006 sinks, 0.109 ns after the
+# next, and the flat skew was 0.728 ns against 0.7. A branch net here is one with more clock buffers than flops
+# among its loads; a leaf net one whose driver is a buffer and whose loads are all flops.
 proc flops_to_leaves {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -120,9 +124,60 @@ proc flops_to_leaves {} {
       }
     }
   }
+  # Each leaf net with room, and the root of its tree, found by walking up its buffers
+  set limit $::env(CTS_CLUSTER_SIZE)
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+          incr flops
+        } else {
+          incr others
+        }
+      }
+    }
+    if {$driver eq "" || $others || $flops == 0 || $flops >= $limit || \
+        ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net [clock_tree_root $net] $x $y]
+  }
+  set reach [expr {$::env(BRANCH_FLOP_REACH) * $micron}]
+  set hung 0
   foreach {name master} $branch_flops {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
+    set clock_pin [$inst findITerm CLK]
+    set root [clock_tree_root [$clock_pin getNet]]
+    set best ""
+    set best_distance $reach
+    foreach leaf $leaves {
+      lassign $leaf net leaf_root leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_root eq $root && $distance < $best_distance && [llength [$net getITerms]] <= $limit} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      puts [format "clock balance: %s on a branch net moves to the leaf net %s, %.1f um away" $name [$best getName] \
+        [expr {$best_distance / double($micron)}]]
+      incr hung
+      continue
+    }
     set index $moved
     insert_buffer -buffer_cell $master -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron) + 4.0}]] \
@@ -142,7 +197,24 @@ proc flops_to_leaves {} {
     puts "clock balance: [$inst getName] on a branch net gets the leaf buffer [$leaf getName] ($master)"
     incr moved
   }
-  puts "clock balance: $moved flops on branch nets given leaf buffers"
+  puts "clock balance: $hung flops on branch nets moved to leaf nets, $moved given leaf buffers"
+}
+
+# The net at the top of a clock net's tree: the input of the first cell up the way that is not a buffer
+proc clock_tree_root {net} {
+  for {set steps 0} {$steps < 64} {incr steps} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock balance: no root above [$net getName] within 64 buffers"
 }
 flops_to_leaves
 detailed_placement
