@@ -2,37 +2,29 @@
 
 export DESIGN_NAME = gpc_lane
 export DESIGN_NICKNAME = gpc_lane
-export PLATFORM = ihp-sg13g2
 export NUM_CORES = 4
 
 LANE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LANE_REPO := $(abspath $(LANE_FLOW)/../..)
-SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+include $(LANE_FLOW)/../common/config.mk
 LANE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Sources and constraints
 export VERILOG_FILES ?= $(sort $(wildcard $(LANE_REPO)/rtl/common/*.sv)) $(sort $(wildcard $(LANE_REPO)/rtl/lane/*.sv))
-export SYNTH_HDL_FRONTEND = slang
 export LANE_FUNC_SDC = $(LANE_REPO)/constraints/gpc_lane.func.sdc
 export LANE_FLOW_SDC = $(LANE_FLOW)/flow.sdc
 export SDC_FILE = $(LANE_FLOW_SDC)
 
 # Macro views, every corner
-export ADDITIONAL_LEFS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
-export ADDITIONAL_GDS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
-export ADDITIONAL_TYP_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
-export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
-export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
-export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(call sram_lefs,$(LANE_MACROS))
+export ADDITIONAL_GDS = $(call sram_gds,$(LANE_MACROS))
+export ADDITIONAL_TYP_LIBS = $(call sram_typ_libs,$(LANE_MACROS))
+export ADDITIONAL_SLOW_LIBS = $(call sram_slow_libs,$(LANE_MACROS))
+export ADDITIONAL_FAST_LIBS = $(call sram_fast_libs,$(LANE_MACROS))
 
 # Synthesis
 export SYNTH_SCRIPT = $(LANE_FLOW)/synth.tcl
 export CLOCK_GATE_MIN_FLOPS = 16
-export ABC_AREA = 1
-export REMOVE_ABC_BUFFERS = 1
-# Give ABC the period itself, since the flow's SDC only sources the functional one
-export ABC_CLOCK_PERIOD_IN_PS = 8372
 
 # Floorplan
 # The core is sized so that the placed cells, grown by the tree and its repair, and the SRAMs fill 52% of it.
@@ -42,10 +34,8 @@ export CORE_AREA = 4.80 3.78 1842.72 669.06
 export LANE_UTILIZATION = 52
 # The stock tree took 14% of the placed cell area in clock buffers and its hold repair another 6%
 export LANE_TREE_GROWTH = 0.20
-export MAKE_TRACKS = $(LANE_FLOW)/tracks.tcl
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LANE_FLOW)/fastroute.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_replace.tcl
 
 # Macros and their keep-outs
@@ -65,7 +55,7 @@ export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 
 # Placement and repair
 export PLACE_DENSITY = 0.60
-export POST_RESIZE_TCL = $(LANE_FLOW)/repair_place.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
 # Sign-off times the fast corner with 12% less capacitance than the flow, and read 18 ps less hold slack at the
 # lane's inputs than the 0.05 ns margin left
@@ -76,9 +66,7 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 
 # Clock tree
-# The kit's fanout limit of 8 binds the clock nets too. Buffers 200 um apart took 0.24 ns off the insertion
-# that 100 um gave, with the same skew.
-export CTS_CLUSTER_SIZE = 8
+# Buffers 200 um apart took 0.24 ns off the insertion that 100 um gave, with the same skew
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
@@ -91,7 +79,3 @@ export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/post_global_route.tcl
 # Clock buffers whose pins' slew at slow is over this are made stronger after routing, before fill
 export PRE_FILLCELL_TCL = $(LANE_FLOW)/eco.tcl
 export ECO_CLOCK_SLEW = 0.12
-
-# Fill after detailed routing, with plain filler cells, since decap cells break Metal1 spacing next to some
-# cells. Filling ahead of routing left no room for the diodes of the router's own antenna repair.
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

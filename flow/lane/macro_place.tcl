@@ -1,12 +1,9 @@
 # Lane macro placement
 
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_lx [expr {[$core xMin] / double($micron)}]
-set core_ly [expr {[$core yMin] / double($micron)}]
-set core_ux [expr {[$core xMax] / double($micron)}]
-set core_uy [expr {[$core yMax] / double($micron)}]
+lassign [core_box $block] core_lx core_ly core_ux core_uy
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($micron)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($micron)}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y

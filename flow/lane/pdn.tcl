@@ -1,18 +1,11 @@
 # Lane power grid
 
-# Supply nets, SRAM array supply included
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+source [file join [file dirname [info script]] .. common supply.tcl]
+connect_supplies
 
 # Cell rails and TopMetal1 straps, which are the block's supply pins
 define_pdn_grid -name lane_grid -voltage_domains CORE -pins TopMetal1
-add_pdn_stripe -grid lane_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid lane_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_rails_and_straps lane_grid
 add_pdn_connect -grid lane_grid -layers {Metal1 TopMetal1}
 
 # Find the SRAM masters in the lane

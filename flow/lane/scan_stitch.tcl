@@ -1,5 +1,6 @@
 # Scan chain stitching by location
 
+source [file join [file dirname [info script]] .. common scan_chains.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -15,47 +16,19 @@ if {$chains == 0 || [$block findBTerm "scan_out\[[expr {$chains - 1}]\]"] eq "NU
 # Collect the scan flops and check that each is clocked from clk_px through clock gates only, so that every
 # chain lies on the one branch that the tree balances and needs no lockup latch
 set flops {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [$inst findITerm D] eq "NULL"} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
-      error "scan stitch: [$inst getName] is clocked through [expr {$driver eq "" ? "nothing" : [[$driver getInst] getName]}], which a chain can't cross without a lockup latch"
-    }
-    set net [[[$driver getInst] findITerm CLK] getNet]
-  }
-  if {[[lindex [$net getBTerms] 0] getName] ne "clk_px"} {
-    error "scan stitch: [$inst getName] is clocked from [[lindex [$net getBTerms] 0] getName]"
+foreach inst [scan_flops $block] {
+  set branch [lindex [clock_branch $inst] 0]
+  if {$branch ne "clk_px"} {
+    error "scan stitch: [$inst getName] is clocked from $branch, which a chain can't reach without a lockup latch"
   }
   lappend flops $inst
 }
 puts "scan stitch: [llength $flops] scan flops, all on the clk_px branch"
 
 # Keep each synchronizer's first stage directly ahead of its second, so that its output feeds nothing else
-set following [dict create]
-foreach inst $flops {
-  if {![string match *sync*stage1* [$inst getName]]} {
-    continue
-  }
-  set next ""
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $flops [$iterm getInst]] >= 0} {
-      set next [$iterm getInst]
-    }
-  }
-  if {$next eq ""} {
-    error "scan stitch: synchronizer stage [$inst getName] drives no second stage"
-  }
-  dict set following $inst $next
-  puts "scan stitch: [$next getName] follows [$inst getName]"
+set following [synchronizer_pairs $flops *sync*stage1*]
+dict for {first second} $following {
+  puts "scan stitch: [$second getName] follows [$first getName]"
 }
 
 # Treat such a pair as one unit, at the first stage's place
@@ -106,59 +79,24 @@ foreach strip $strips {
   set keyed {}
   foreach unit $strip {
     set column [expr {min($columns - 1, int(([lindex $unit 0] - $x_low) / $width))}]
-    set height [lindex $unit 1]
-    if {$column % 2} {
-      set height [expr {-$height}]
-    }
-    lappend keyed [list $column $height [lindex $unit 2]]
+    lappend keyed [list $column [lindex $unit 1] [lindex $unit 2]]
   }
   set chain {}
-  foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend chain {*}[lindex $unit 2]
+  foreach members [serpentine_order $keyed] {
+    lappend chain {*}$members
   }
   lappend ordered $chain
 }
 
-# Take the buffer that buffer_ports chose for the other inputs
-set port_buffer ""
-foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "A"} {
-    set port_buffer [[$iterm getInst] getMaster]
-  }
-}
-if {$port_buffer eq ""} {
-  error "scan stitch: scan_en has no port buffer to copy"
-}
-
-# Place a port buffer at its pin
-proc add_port_buffer {block master name bterm input output} {
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-
 # Stitch each chain from its scan_in buffer to its scan_out buffer, dropping the tie cell that held the output
+set port_buffer [port_buffer_master $block]
 set chain_index 0
 foreach chain $ordered {
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
   set first [odb::dbNet_create $block "scan_chain${chain_index}_in"]
   add_port_buffer $block $port_buffer "scan_in${chain_index}_buffer" $scan_in [$scan_in getNet] $first
-  set previous $first
-  foreach inst $chain {
-    set scan_data [$inst findITerm SCD]
-    if {[$scan_data getNet] ne "NULL"} {
-      $scan_data disconnect
-    }
-    $scan_data connect $previous
-    set previous [[$inst findITerm Q] getNet]
-  }
+  set previous [stitch_flops $chain $first]
 
   set output [$scan_out getNet]
   foreach iterm [$output getITerms] {

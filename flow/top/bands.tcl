@@ -99,10 +99,12 @@ proc place_in_rows {cells rows x_low x_high} {
   return $placed
 }
 
-# Close every free stretch of a band's rows, leaving the fixed cells on open sites, and slivers too narrow
-# for any cell but a filler. The two middle rows stay open to buffers, not to logic: the tree's buffers for
-# the band's flops and SRAM clocks belong there, and one moved beyond the column's end clocked an SRAM 2.5 ns
-# late.
+# Close every free stretch of a band's rows, leaving the fixed cells on open sites at their widest drive
+# strength, and slivers too narrow for any cell but a filler. A blockage that began at a fixed cell's present
+# edge stopped its resizing: the 1.0 ns transition limit upsized the last read-data flop of 16 bands into one,
+# and detailed placement failed (top-route-17). The two middle rows stay open to buffers, not to logic: the
+# tree's buffers for the band's flops and SRAM clocks belong there, and one moved beyond the column's end
+# clocked an SRAM 2.5 ns late.
 proc close_rows {block rows x_low x_high} {
   set dbu [$block getDbUnitsPerMicron]
   set narrowest [expr {2 * [[[lindex $rows 0] getSite] getWidth]}]
@@ -111,7 +113,7 @@ proc close_rows {block rows x_low x_high} {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       if {[$box xMin] >= $x_low && [$box xMax] <= $x_high} {
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        dict lappend taken [$box yMin] [list [$box xMin] [expr {[$box xMin] + [widest_variant [$inst getMaster]]}]]
       }
     }
   }

@@ -1,6 +1,5 @@
 # Compositor top (gpc_top) on IHP SG13G2
 
-export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = gpc_top
 export DESIGN_NICKNAME = gpc_top
 # Threads of every stage, the same in every run; the floorplan, placement and tree gave the same databases at 2
@@ -9,7 +8,7 @@ export NUM_CORES = 12
 
 TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 REPO := $(abspath $(TOP_FLOW)/../..)
-SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+include $(TOP_FLOW)/../common/config.mk
 RASTER_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Views of the hardened lane, written by the lane flow
@@ -17,30 +16,16 @@ LANE_VIEWS ?= $(REPO)/build/gpc_lane/views
 
 # Sources and constraints
 # The lane is a black box here: synthesis takes its ports from the lane's Liberty view.
-export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard $(REPO)/rtl/common/*.sv)) $(sort $(wildcard $(REPO)/rtl/top/*.sv))
 export TOP_FUNC_SDC = $(REPO)/constraints/gpc_top.func.sdc
 export SDC_FILE = $(TOP_FLOW)/flow.sdc
 
 # Macros and corners
-export ADDITIONAL_LEFS = $(SRAM_REF)/lef/$(RASTER_SRAM).lef \
-                         $(LANE_VIEWS)/gpc_lane.lef
-export ADDITIONAL_GDS = $(SRAM_REF)/gds/$(RASTER_SRAM).gds \
-                        $(LANE_VIEWS)/gpc_lane.gds
-export ADDITIONAL_TYP_LIBS = $(SRAM_REF)/lib/$(RASTER_SRAM)_typ_1p20V_25C.lib \
-                             $(LANE_VIEWS)/gpc_lane_typ.lib
-export ADDITIONAL_SLOW_LIBS = $(SRAM_REF)/lib/$(RASTER_SRAM)_slow_1p08V_125C.lib \
-                              $(LANE_VIEWS)/gpc_lane_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_REF)/lib/$(RASTER_SRAM)_fast_1p32V_m55C.lib \
-                              $(LANE_VIEWS)/gpc_lane_fast.lib
-export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
-export CORNERS = slow fast
-
-# Synthesis
-# Give ABC the clk_px period itself, since the flow's SDC only sources the functional one
-export ABC_CLOCK_PERIOD_IN_PS = 8372
-export ABC_AREA = 1
-export REMOVE_ABC_BUFFERS = 1
+export ADDITIONAL_LEFS = $(call sram_lefs,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane.lef
+export ADDITIONAL_GDS = $(call sram_gds,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane.gds
+export ADDITIONAL_TYP_LIBS = $(call sram_typ_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(call sram_slow_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(call sram_fast_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane_fast.lib
 
 # Floorplan
 # The core is two lanes and a 29.76 um channel wide (the requirement allows 30 um, on the 0.48 um site),
@@ -60,7 +45,7 @@ export BAND_BUFFER = sg13g2_buf_4
 export GLOBAL_ROUTE_GCELL = 7.2
 export LANE_PIN_CLEARANCE = 20.0
 export MACRO_PLACE_HALO = 10 5
-export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
@@ -87,7 +72,7 @@ export PLACE_DENSITY = 0.45
 # Buffers that land over an SRAM column move beyond its end, where the nearest free row is
 export DETAIL_PLACEMENT_REACH = 500 400
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(DETAIL_PLACEMENT_REACH)}
-export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/repair_place.tcl
 # Slew and capacitance are repaired to 25% under their limits at every stage. Long nets that met the limits by a
 # little on estimates were over them after routing: 138 capacitance pins in top-route-15's sign-off run (output
 # buffers to the east pins at 330 to 365 fF against 300), and the SRAM read data into the merge ran through
@@ -104,13 +89,11 @@ export SKIP_BUFFER_REMOVAL = 1
 # Clock tree
 # The project's own trunk runs clk_px from the west pin to the hub in buffers 450 um apart; the tree builder
 # then builds only the top's tree and the three test clock muxes' trees, and the hook after it balances each
-# to the lanes' mean flop arrival. The kit's fanout limit of 8 binds the clock nets too.
-export LANE_FLOW = $(REPO)/flow/lane
+# to the lanes' mean flop arrival.
 export LANE_CLOCK_REPORT ?= $(REPO)/build/gpc_lane/clock_report_final.txt
 export TOP_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 export CLOCK_TRUNK_STEP = 450
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
-export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -119,11 +102,6 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export BRANCH_FLOP_REACH = 200
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10
-
-# Routing
-# The specification keeps the top's signals at Metal5 and below, with TopMetal1 and TopMetal2 for supply only.
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
 
 # Global routing
 # Most of the probe's overflow lies in cells over the SRAMs, which have no capacity on their blocked layers,
@@ -172,6 +150,3 @@ export ECO_ANTENNA_ROUNDS = 1
 # Repair passes on extracted parasitics, the second, of slew and capacitance only, on the extraction of the
 # first pass's result
 export ECO_REPAIR_PASSES = 2
-
-# Fill after detailed routing, with plain filler cells and no decap cells
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -56,29 +56,59 @@ proc eco_report {title} {
 }
 
 # Hold the test clock muxes on clk_px, as shift mode does, so that clk_px clocks the other domains and the
-# paths between them are timed for hold as one clock; or on the functional clocks, as the flow's constraints do.
-# In shift mode the functional ports of the other domains also get shift mode's hold budget, zero from clk_px
-# at its mean arrival: their functional delays count from clocks that shift mode stops, so without it the ECO
-# timed no hold path from them, and top-route-16c's sign-off run found -0.041 ns from s_axi_araddr[8]. Only
-# the minimum delay is set, since the ECO repairs setup in functional mode alone.
+# paths between them are timed for hold as one clock; or on the functional clocks, as the flow's constraints do
 proc eco_mux_mode {mode} {
   set value [dict get {shift 1 func 0} $mode]
   set_case_analysis $value [get_pins -hierarchical *clock_mux*/S]
+  puts "eco: test clock muxes held at $value ($mode mode)"
+}
+
+# Give the functional ports of the domains that shift mode stops shift mode's hold budget, zero from clk_px at
+# the top flop whose clock arrives nearest the mean. Their functional delays count from clocks that shift mode
+# stops, so the ECO timed no hold path from them in shift mode, and top-route-16c's sign-off run found
+# -0.041 ns from s_axi_araddr[8]. OpenSTA can neither replace nor unset a delay with a reference pin, so these
+# stay for the rest of the session, and functional-mode reports after this step carry them too.
+proc eco_shift_port_budgets {} {
+  set pins [eco_top_px_pins]
+  set mean [eco_mean_arrival $pins]
+  set reference ""
+  set best 1e9
+  foreach pin $pins {
+    set off [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+    if {$off < $best} {
+      set best $off
+      set reference $pin
+    }
+  }
   set inputs [get_ports -filter "direction == input" {s_axi_* imu_* msk_*}]
   set outputs [get_ports -filter "direction == output" {s_axi_* imu_* msk_*}]
-  if {$mode eq "shift"} {
-    # The stage's constraints are written out resolved, without the helper that the project's constraints source
-    if {[info commands at_mean_arrival] eq ""} {
-      source /opt/signoff/sdc.tcl
+  set_input_delay -min -add_delay -clock clk_px -reference_pin $reference 0.0 $inputs
+  set_output_delay -min -add_delay -clock clk_px -reference_pin $reference 0.0 $outputs
+  puts [format "eco: shift-mode hold budgets on %d inputs and %d outputs, from %s at %.3f ns (mean %.3f ns)" \
+    [llength $inputs] [llength $outputs] [get_full_name $reference] [get_property $reference arrival_max_rise] $mean]
+}
+
+# The clock pins of the top's own clk_px flops, and their mean late arrival
+proc eco_top_px_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "gpc_lane" || [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      continue
     }
-    set outside [at_mean_arrival clk_px]
-    set_input_delay {*}$outside -min 0.0 -add_delay $inputs
-    set_output_delay {*}$outside -min 0.0 -add_delay $outputs
-  } else {
-    unset_input_delay -clock clk_px $inputs
-    unset_output_delay -clock clk_px $outputs
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_px] >= 0} {
+      lappend pins $pin
+    }
   }
-  puts "eco: test clock muxes held at $value ($mode mode)"
+  return $pins
+}
+
+proc eco_mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
 # Split clock buffers whose fanout is over the limit: the loads go, by position, to new buffers of the same
@@ -143,21 +173,8 @@ proc eco_split_clock_nets {} {
 proc eco_delay_early_clocks {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq "gpc_lane" || [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
-      continue
-    }
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_px] >= 0} {
-      lappend pins $pin
-    }
-  }
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  set mean [expr {$total / [llength $pins]}]
+  set pins [eco_top_px_pins]
+  set mean [eco_mean_arrival $pins]
   puts [format "eco: %d top clk_px flops, mean clock arrival %.3f ns" [llength $pins] $mean]
   eco_trim_sram_clocks $mean
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
@@ -261,10 +278,11 @@ proc eco_repair_pass {pass route_args} {
   repair_design_helper
   if {$pass == 1} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    eco_shift_port_budgets
     eco_mux_mode shift
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     eco_mux_mode func
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
 
   # Legalize the new and resized cells only
@@ -362,7 +380,7 @@ eco_repair_pass 1 $route_args
 for {set pass 2} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb
   eco_extract $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb 5_3_eco_pass[expr {$pass - 1}]
-  eco_report "after repair pass [expr {$pass - 1}], functional mode"
+  eco_report "after repair pass [expr {$pass - 1}], functional mode with the shift-mode port budgets"
   puts "eco: repair pass $pass"
   eco_repair_pass $pass $route_args
 }
@@ -400,7 +418,7 @@ if {$open > 0} {
 
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 eco_extract $::env(RESULTS_DIR)/5_3_eco.odb 5_3_eco_after
-eco_report "after the ECO, functional mode"
+eco_report "after the ECO, functional mode with the shift-mode port budgets"
 eco_mux_mode shift
 eco_report "after the ECO, shift mode"
 eco_mux_mode func

@@ -1,12 +1,9 @@
 # Lane and raster SRAM placement
 
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_west [expr {[$core xMin] / double($dbu)}]
-set core_east [expr {[$core xMax] / double($dbu)}]
-set core_south [expr {[$core yMin] / double($dbu)}]
-set core_north [expr {[$core yMax] / double($dbu)}]
+lassign [core_box $block] core_west core_south core_east core_north
 set centre_x [expr {($core_west + $core_east) / 2.0}]
 
 # Place an instance on the site grid and fix it there

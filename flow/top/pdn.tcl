@@ -1,20 +1,12 @@
 # Power grid of the top
 
-# Supply nets, with the SRAMs' array supply on VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
+source [file join [file dirname [info script]] .. common supply.tcl]
+connect_supplies
 
 # Spine grid: Metal1 rails, TopMetal1 straps, and TopMetal2 straps across the whole die
 # TopMetal2 straps are 10 um wide and 40 um apart, well over the 5 um that TM2.bR asks of lines wider than 5 um.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_rails_and_straps core
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.8 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -1,6 +1,6 @@
 # Clock balancing and timing repair on the built tree
 
-source $::env(LANE_FLOW)/balance_leaves.tcl
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
 set_propagated_clock [all_clocks]
 
 # Put each test clock mux beside its functional clock's pin on the west edge, next to clk_px's, with a strong
@@ -375,10 +375,8 @@ puts "clock balance: $::delays_added delay cells added"
 detailed_placement
 global_connect
 
-# Read the constraints again, so that port delays count from the registers' mean clock arrival
-set ::clock_tree_built 1
-source $::env(TOP_FLOW_SDC)
-estimate_parasitics -placement
+# Time the ports from the registers' mean clock arrival
+read_constraints_on_tree $::env(TOP_FLOW_SDC)
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 report_worst_slack -max
 report_tns
@@ -440,11 +438,4 @@ if {[llength $chain_buffers]} {
   remove_buffers {*}$chain_buffers
 }
 puts "clock balance: [llength $chain_buffers] buffers in rebuffer chains taken out"
-detailed_placement
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+legalize_and_report

@@ -6,6 +6,7 @@
 # while the launching branch's clock is low) holds the bit for half a cycle, so that the two branches may be
 # skewed in shift.
 
+source [file join [file dirname [info script]] .. common scan_chains.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set first_port 16
@@ -18,43 +19,11 @@ for {set k 0} {$k < $chains} {incr k} {
   }
 }
 
-# The port or clock mux output at the root of a flop's clock, through clock gates only
-proc clock_branch {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    error "scan stitch: [$inst getName] has no clock"
-  }
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "scan stitch: the clock of [$inst getName] has no driver"
-    }
-    set driver_inst [$driver getInst]
-    set master [[$driver_inst getMaster] getName]
-    if {[string match sg13g2_mux2_* $master] && [string match *clock_mux* [$driver_inst getName]]} {
-      return [list [$driver_inst getName] $net]
-    }
-    if {$master ne "sg13g2_slgcp_1"} {
-      error "scan stitch: [$inst getName] is clocked through [$driver_inst getName] ($master)"
-    }
-    set net [[$driver_inst findITerm CLK] getNet]
-  }
-  return [list [[lindex [$net getBTerms] 0] getName] $net]
-}
-
 # Collect the top's scan flops by branch
 set branch_flops [dict create]
 set branch_net [dict create]
 set flop_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [$inst findITerm D] eq "NULL"} {
-    continue
-  }
+foreach inst [scan_flops $block] {
   lassign [clock_branch $inst] branch net
   dict lappend branch_flops $branch $inst
   dict set branch_net $branch $net
@@ -75,25 +44,10 @@ dict for {branch flops} $branch_flops {
     dict set flop_set $inst $branch
   }
 }
-set following [dict create]
-dict for {branch flops} $branch_flops {
-  foreach inst $flops {
-    if {![string match *stage1* [$inst getName]]} {
-      continue
-    }
-    set next ""
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [dict exists $flop_set [$iterm getInst]]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      error "scan stitch: synchronizer stage [$inst getName] drives no second stage"
-    }
-    if {[dict get $flop_set $next] ne $branch} {
-      error "scan stitch: [$next getName] follows [$inst getName] on another clock branch"
-    }
-    dict set following $inst $next
+set following [synchronizer_pairs [dict keys $flop_set] *stage1*]
+dict for {first second} $following {
+  if {[dict get $flop_set $second] ne [dict get $flop_set $first]} {
+    error "scan stitch: [$second getName] follows [$first getName] on another clock branch"
   }
 }
 puts "scan stitch: [dict size $following] synchronizer pairs kept together"
@@ -138,17 +92,9 @@ proc branch_order {flops following} {
   set keyed {}
   foreach unit $units {
     set row [expr {int(([lindex $unit 1] - $y_low) / $height)}]
-    set along [lindex $unit 0]
-    if {$row % 2} {
-      set along [expr {-$along}]
-    }
-    lappend keyed [list $row $along [lindex $unit 2]]
+    lappend keyed [list $row [lindex $unit 0] [lindex $unit 2]]
   }
-  set order {}
-  foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order [lindex $unit 2]
-  }
-  return $order
+  return [serpentine_order $keyed]
 }
 
 # The clock that a branch's flops run on in functional mode: the port at its root, or the port on the
@@ -227,39 +173,12 @@ foreach chain $cut {
   }
 }
 
-# Take the buffer that buffer_ports chose for the other inputs
-set port_buffer ""
-foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "A"} {
-    set port_buffer [[$iterm getInst] getMaster]
-  }
-}
-if {$port_buffer eq ""} {
-  error "scan stitch: scan_en has no port buffer to copy"
-}
+# Take the port buffer's master, the lockup latch and its tie cell
+set port_buffer [port_buffer_master $block]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 if {$latch_master eq "NULL" || $tie_master eq "NULL"} {
   error "scan stitch: sg13g2_dllrq_1 or sg13g2_tiehi not in the library"
-}
-
-# Place a new cell at a point of the core
-proc place_near {inst x y} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set master [$inst getMaster]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-proc add_port_buffer {block master name bterm input output} {
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
-  set box [$bterm getBBox]
-  place_near $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # A lockup latch from one branch's last flop to the next branch's first
@@ -310,15 +229,8 @@ for {set k 0} {$k < $chains} {incr k} {
       lappend branch_list $branch
     }
     set previous_branch $branch
-    foreach inst $members {
-      set scan_data [$inst findITerm SCD]
-      if {[$scan_data getNet] ne "NULL"} {
-        $scan_data disconnect
-      }
-      $scan_data connect $previous
-      set previous [[$inst findITerm Q] getNet]
-      incr flops
-    }
+    set previous [stitch_flops $members $previous]
+    incr flops [llength $members]
   }
 
   # Free the output from its tie cell
