@@ -17,7 +17,7 @@ ORFS_TOP := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK)
 
 .PHONY: all model xcheck bench inside mutants lane-place lane-place-views top-place early floorplan ci \
-        lane-final lane-views top-final views handoff signoff signoff-lane signoff-top project-checks pictures \
+        lane-final lane-views top-final views handoff signoff signoff-lane signoff-top project-checks pictures doc-tables \
         clean
 
 all: signoff
@@ -129,6 +129,14 @@ pictures:
 	$(PICTURES) markers --db $(TOP_RESULTS)/6_final.odb --run $(PICTURE_RUN) --out $(PICTURE_DIR)/gpc_top_markers.png
 	$(PICTURES) routes --db $(LANE_RESULTS)/6_final.odb --run $(LANE_PICTURE_RUN) \
 	  --out $(PICTURE_DIR)/gpc_lane_routed.png
+
+# Tables of the integration notes and the reset distribution report, from a finished sign-off run, named by
+# DOC_RUN (top) and DOC_LANE_RUN (lane): make doc-tables DOC_RUN=top-route-17
+DOC_LANE_RUN ?= $(DOC_RUN)
+doc-tables:
+	$(if $(DOC_RUN),,$(error DOC_RUN is not set))
+	python3 scripts/pin_table.py --lef build/handoff/gpc_top.lef --run $(DOC_RUN) --out doc/pin_table.rst
+	scripts/reset_report.sh --run $(DOC_RUN) --lane-run $(DOC_LANE_RUN) --tables doc/reset_tables.rst
 
 clean:
 	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/scripts build/inside

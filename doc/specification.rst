@@ -136,15 +136,202 @@ mode each synchronizer is bypassed. The lane controller's reset output is a scan
 a reset mux in the top selects rst_n onto each lane's reset, and shifting never resets a lane. In
 shift mode rst_n is timed as a clk_px input, so recovery and removal are checked in both modes.
 
-A lane's synchronized reset reaches most of its flops and must meet recovery in one period. It is
-buffered as a balanced tree from the synchronizer's output flop.
+A lane's synchronized reset reaches the 597 of its 3,324 flops that have an asynchronous reset in the
+RTL, and must meet recovery in one period. Its tree is the flow's repair buffering under the kit's
+fanout limit, not a balanced tree: it only has to release every pin on one clock edge, which the
+recovery and removal checks show (Severn-GPC reset distribution).
 
-The lane control register holds a run bit and a reset bit per lane. The lane controller stops a lane
-by closing its clock gate and then asserting its reset, and restarts it by opening the gate and then
-releasing the reset. The restarted lane waits for the next field start before it renders. A stopped
-lane is held in reset and isolated: the top discards its fetch requests, its in-flight read data, its
-merge words and its mask words. The minimum reset lengths and the behaviour of each port during reset
-are in the interface specification.
+Lane clock stop and restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane runs on its own branch of clk_px, taken from the trunk in the hub through an integrated
+clock gate (``gpc_clock_gate`` around ``sg13g2_slgcp_1``). One lane controller per lane
+(``gpc_lane_control``, in clk_px) drives the gate's enable and the lane's reset. A stopped lane is
+always held in reset and isolated: from the cycle its run request falls, the top discards its fetch
+requests, its in-flight read data, its merge words and its mask words. The minimum reset lengths and
+the behaviour of each port during reset are in the interface specification.
+
+Lane k is requested to run while LANE_CTRL holds RUN[k] = 1 and RESET[k] = 0. LANE_CTRL resets to
+0x0000000F, so every lane starts by itself after the chip reset. You control a lane with these
+writes, leaving the other lanes' bits as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Action
+     - LANE_CTRL write
+     - What follows
+   * - Stop lane k
+     - RUN[k] = 0
+     - LANE_READY[k], LANE_JOINED[k] and MAP_VALID[k] in STATUS read 0.
+   * - Restart lane k
+     - RUN[k] = 1 and RESET[k] = 0
+     - LANE_READY[k] rises 18 cycles after the gate opens, at the earliest 27 cycles after the stop.
+       The lane joins at the next successful field start and blanks until a complete map, streamed
+       after LANE_READY[k] rose, is swapped in.
+   * - Reset a running lane k
+     - RESET[k] = 1, then RESET[k] = 0
+     - A whole stop and restart.
+
+LANE_CTRL is a clk_cfg register that the controllers read directly, which is safe because clk_cfg
+and clk_px are synchronous with aligned edges. A write changes the request at the clk_cfg edge that
+loads LANE_CTRL, and the controller acts on it at the next rising edge of clk_px. The controller
+has five states. It finishes a stop or a restart before it follows the request again, and the chip
+reset puts it in Hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Clock gate
+     - Lane reset
+     - LANE_READY
+     - Next state
+   * - Hold
+     - closed
+     - asserted
+     - 0
+     - Open, at the first edge with the request high once Hold has lasted 8 cycles
+   * - Open
+     - open
+     - asserted
+     - 0
+     - Warm after 2 cycles, releasing the reset
+   * - Warm
+     - open
+     - released
+     - 0
+     - Run after 16 cycles
+   * - Run
+     - open
+     - released
+     - 1
+     - Close, at the first edge with the request low
+   * - Close
+     - closed
+     - released
+     - 0
+     - Hold after 1 cycle, asserting the reset
+
+Counting the rising edges of clk_px from edge n, the first at which the controller sees the request
+fall, and from edge m, the one at which it opens the gate again (m is n + 9 or later), a stop and a
+restart go as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Controller
+     - Lane clock pins
+   * - n
+     - enable cleared, LANE_READY falls (Run to Close)
+     - last whole pulse, which starts at this edge
+   * - n + 1
+     - lane reset asserted (Close to Hold)
+     - no pulse from this edge on, and every lane flop is reset asynchronously
+   * - m
+     - enable set (Hold to Open)
+     - no pulse
+   * - m + 1
+     -
+     - first whole pulse, with the lane still in reset
+   * - m + 2
+     - lane reset released (Open to Warm)
+     - the lane's own synchronizer releases its flops at edge m + 4
+   * - m + 18
+     - LANE_READY rises (Warm to Run)
+     - running, and joined at the next successful field start
+
+The gate's latch is open while clk_px is low at the gate and holds while it is high, and the gate's
+output is the AND of clk_px and the latch. The controller launches the enable at a rising edge, and
+the enable reaches the gate in the high phase that follows: 3.61 to 4.14 ns after the edge at the
+clk_px pin at the slow corner, while the gate's clock rises at 0.89 to 0.98 ns and falls about 4.19
+ns later (1.58 to 1.79 ns against 0.42 to 0.46 ns at the fast corner, on top-route-16c's sign-off
+netlist and parasitics). The latch takes the new enable when clk_px falls, and the lane's clock
+changes at the next rising edge. The gate therefore closes and opens only at a rising edge of
+clk_px, and each pulse at a lane's clock pins is a whole high phase of clk_px.
+
+The enable check of each gate is a clock gating check of the cell's GATE pin against its clock pin.
+Its slack at sign-off of top-route-16c, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - func slow setup
+     - func slow hold
+     - func fast setup
+     - func fast hold
+     - shift slow setup
+     - shift slow hold
+     - shift fast setup
+     - shift fast hold
+   * - 0
+     - 4.670
+     - 2.986
+     - 6.710
+     - 1.195
+     - 36.298
+     - 2.986
+     - 38.338
+     - 1.195
+   * - 1
+     - 4.574
+     - 3.056
+     - 6.680
+     - 1.217
+     - 36.202
+     - 3.056
+     - 38.308
+     - 1.217
+   * - 2
+     - 4.613
+     - 3.023
+     - 6.690
+     - 1.208
+     - 36.241
+     - 3.023
+     - 38.318
+     - 1.208
+   * - 3
+     - 4.594
+     - 3.037
+     - 6.686
+     - 1.211
+     - 36.222
+     - 3.037
+     - 38.314
+     - 1.211
+
+The cell's own setup is 0.37 to 0.40 ns at slow and 0.10 to 0.11 ns at fast, and its hold is
+negative. In shift mode scan_en holds SCE at 1, so every gate is open and the GATE check constrains
+nothing that matters there.
+
+Four pieces of evidence bear on the rule that a stopped lane's clock pins see no pulse shorter than
+a full high phase:
+
+* The gate's structure, above, passes only whole high phases as long as its enable meets the
+  latch's setup and hold.
+* The clock gating checks above are met in both modes at both corners, with at least 4.57 ns of
+  setup and 1.19 ns of hold slack, so the enable never changes near the edge at which the latch
+  closes. A query on the same netlist and parasitics, outside sign-off, puts the high phase at the
+  lane clock pins at no less than 3.989 ns at slow and 4.099 ns at fast against 4.186 ns, from the
+  latest rise and the earliest fall with 5% derate.
+* ``tb/inside.sh`` checks, on RTL in every run that it repeats, that each gate is open exactly in
+  Open, Warm and Run, that the sequence keeps the cycle counts in the table above, that the lane
+  clock is high for half a clk_px period to within 1 ps at every pulse, and that it pulses once for
+  each cycle in which the gate is open.
+* The sign-off gate-level simulation runs stop_restart on the final netlist of top-route-16c from
+  four start states, with the gates and controllers of the routed netlist, and passes: the lanes
+  stop, reset and restart, and the running lanes stay bit-exact against the model.
+
+None of them shows the clock at a lane's pins with real delays. The gate-level simulation has zero
+delay and no annotated timing, sees only the ports and runs the lanes as RTL, and ``tb/inside.sh``
+runs the RTL with the testbench's own model of the cell. The absence of a short pulse therefore
+rests on the cell's design and on its timing checks, not on a simulation. Two cases lie outside all
+four. The chip reset clears the enable asynchronously, at any phase of clk_px, so a shortened pulse
+can reach a lane then, while its own reset is asserting. scan_en reaches SCE and is a constant in
+both timed modes, so a change of scan_en while clk_px runs is not timed.
 
 Units
 -----

@@ -47,48 +47,17 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# Find the tools and the kit
-for tool in sta timeout; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-cell_libraries=$FLOW_HOME/platforms/ihp-sg13g2/lib
-sram_libraries=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-
-# Check the netlists and find the SRAMs that they use
-for netlist in "$top_netlist" "$lane_netlist"; do
-  [ -s "$netlist" ] || fail "missing netlist $netlist"
-done
-grep -q "^module gpc_lane" "$lane_netlist" || fail "$lane_netlist does not define gpc_lane"
-grep -q "^module gpc_top" "$top_netlist" || fail "$top_netlist does not define gpc_top"
-srams=$(grep -ho "^ *RM_IHPSG13_[A-Za-z0-9_]*" "$top_netlist" "$lane_netlist" | sort -u | tr -d ' ')
-[ -n "$srams" ] || fail "the netlists instantiate no SRAM"
-echo "flat_timing: SRAMs $(echo $srams)"
+# Find the tools, the kit and the SRAMs
+source "$root/scripts/flat_inputs.sh"
+flat_find_inputs flat_timing
 
 mkdir -p "$out" || fail "cannot create $out"
 failed=0
 for corner in $corners; do
-  case $corner in
-    slow) cell_corner=slow_1p08V_125C; sram_corner=slow_1p08V_125C; extraction=slow_1p08V_125C; limits=1 ;;
-    fast) cell_corner=fast_1p32V_m40C; sram_corner=fast_1p32V_m55C; extraction=fast_1p32V_m40C; limits=0 ;;
-    *) fail "unknown corner $corner" ;;
-  esac
-
   # Gather the corner's Liberty and parasitics
-  liberty=$cell_libraries/sg13g2_stdcell_$cell_corner.lib
-  [ -f "$liberty" ] || fail "missing $liberty"
-  for sram in $srams; do
-    [ -f "$sram_libraries/${sram}_$sram_corner.lib" ] || fail "missing $sram_libraries/${sram}_$sram_corner.lib"
-    liberty="$liberty $sram_libraries/${sram}_$sram_corner.lib"
-  done
-  lane_spef=$lane_parasitics/$extraction.spef
-  [ -s "$lane_spef" ] || fail "missing lane parasitics $lane_spef"
-  top_spef=""
-  if [ $development -eq 0 ]; then
-    top_spef=$top_parasitics/$extraction.spef
-    [ -s "$top_spef" ] || fail "missing top parasitics $top_spef"
-  fi
+  flat_corner_inputs "$corner"
+  limits=0
+  [ "$corner" = slow ] && limits=1
 
   for mode in $modes; do
     sdc=$constraints/gpc_top.$mode.sdc
@@ -111,24 +80,7 @@ for corner in $corners; do
     grep "^flat timing: " "$log"
 
     # Accept a session only if it ran to its own verdict and read every file cleanly
-    # Asynchronous clock pairs give a warning of no common period, which is expected and left alone.
-    verdict="PASS"
-    if [ $status -eq 124 ] || [ $status -eq 137 ]; then
-      verdict="FAIL, timed out after $time_limit s"
-    elif grep -q "^Error" "$log"; then
-      grep "^Error" "$log" | head -n 5
-      verdict="FAIL, the session stopped with an error"
-    elif grep -q "^Warning.*\.spef line" "$log"; then
-      grep "^Warning.*\.spef line" "$log" | head -n 5
-      verdict="FAIL, $(grep -c "^Warning.*\.spef line" "$log") parasitics lines name nothing in the netlist"
-    elif grep "^Warning" "$log" | grep -v -q "^Warning 1010: No common period"; then
-      grep "^Warning" "$log" | grep -v "^Warning 1010: No common period" | head -n 5
-      verdict="FAIL, the session warned while reading or linking"
-    elif [ $status -ne 0 ]; then
-      verdict="FAIL, status $status"
-    elif [ "$(grep -c "^flat timing: $mode $corner PASS$" "$log")" -ne 1 ]; then
-      verdict="FAIL, the session ended without a verdict"
-    fi
+    flat_session_verdict "$log" $status "$time_limit" "flat timing: $mode $corner PASS"
     echo "flat_timing: $mode $corner $verdict in $seconds s"
     [ "$verdict" = "PASS" ] || failed=1
   done

@@ -62,6 +62,18 @@ def write_clock_slew_limit(path, source):
     progress(f"wrote {path}: a 0.5 ns slew limit on clock paths")
 
 
+def write_untimed_reset(path, source):
+    """Copy the shift-mode constraints with rst_n left out of the tester's inputs, so that no reset pin is timed."""
+    with open(source) as text:
+        constraints = text.read()
+    constraints, count = re.subn(r"(set tester_inputs \[get_ports \{scan_in\*) rst_n\}", r"\1}", constraints)
+    if count != 1:
+        sys.exit(f"make_bad_cases: {source} has no rst_n among the tester's inputs")
+    with open(path, "w") as text:
+        text.write(constraints)
+    progress(f"wrote {path}: rst_n has no input delay in shift mode")
+
+
 def write_foreign_parasitics(path, source):
     """Copy the lane's parasitics with one net renamed to a name that the netlist lacks."""
     with open(source) as text:
@@ -184,6 +196,13 @@ def main():
     limited = os.path.join(arguments.out, "constraints_clock_slew")
     os.makedirs(limited, exist_ok=True)
     write_clock_slew_limit(os.path.join(limited, "gpc_top.func.sdc"), functional)
+
+    # Write shift constraints that leave rst_n untimed, beside the functional ones, for the reset report
+    untimed = os.path.join(arguments.out, "constraints_reset_untimed")
+    os.makedirs(untimed, exist_ok=True)
+    shutil.copy(functional, untimed)
+    write_untimed_reset(os.path.join(untimed, "gpc_top.shift.sdc"),
+                        os.path.join(ROOT, "constraints", "gpc_top.shift.sdc"))
 
     # Write RTL whose lane clock gate stays open in a stop, which only the checks inside the design see
     write_open_gate(os.path.join(arguments.out, "rtl_open_gate"))

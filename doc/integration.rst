@@ -1,0 +1,417 @@
+Severn-GPC integration notes
+============================
+
+``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
+(``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
+the SoC fabric on its west edge and the DMD formatter on its east edge. Its views come from the
+routed top of top-route-16c and its lanes from lane-route-6. The lane is signed off (lane-signoff-7).
+The top is not: its sign-off run of top-route-16c passed 24 checks and left the items under
+`Open items`_ open. Every figure below names the run that produced it.
+
+What the block does at its ports and registers is in the interface specification, and its
+structure and clocking are in the design specification. These notes give what you need to place,
+connect, time and bring up the block in the chip.
+
+Hand-off views
+--------------
+
+``make views`` builds both levels to GDS and writes the top's views into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - gpc_top.gds
+     - Layout, with the lanes and the SRAMs in it
+   * - gpc_top.lef
+     - Abstract: outline, pins, and an obstruction over the whole die on Metal1 to TopMetal2
+   * - gpc_top.v
+     - Netlist. It instantiates ``gpc_lane`` four times and the SRAMs by name.
+   * - gpc_top_slow.lib, gpc_top_typ.lib, gpc_top_fast.lib
+     - Timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, from the functional constraints
+       with the derates left out
+   * - gpc_top_slow.spef, gpc_top_typ.spef, gpc_top_fast.spef
+     - Parasitics, one extraction scaled by 1.11, 1.0 and 0.89
+   * - gpc_top.func.sdc, gpc_top.shift.sdc
+     - Constraints of the functional and the scan shift mode
+
+The lane's own views (abstract, GDS and Liberty per corner) are in ``build/gpc_lane/views/``. The
+Liberty models cover the functional mode only, so scan shift has its constraints and no model.
+Note that sign-off took the nominal extraction with its capacitance scaled by 1.12 and 0.88 at the
+slow and fast corners, so the hand-off SPEF differs slightly from what sign-off timed.
+
+Pins
+----
+
+Every signal pin is a Metal3 shape of 0.30 x 1.00 um on the west or east edge. Pins of one group
+stand 2.52 um apart, and the clock, reset and test pins 10.08 um apart. The west edge carries the
+clocks, the reset, the test controls, the scan ports, AXI4-Lite and the pitch and mask streams. The
+east edge carries bp_* and field_start. The north and south edges have no pins. Positions are the
+centres of the pin shapes in um from the die's south-west corner, measured along the edge, in the
+block's own orientation. Since the abstract obstructs every routing layer over the whole die, no
+chip wire may cross the block.
+
+.. include:: pin_table.rst
+
+Port budgets
+------------
+
+The constraints give each port a budget on one clock in each mode. An input delay is the time that
+the chip may take, from the clock edge as the block's registers see it, to bring the signal to the
+pin. An output delay is the time that the chip needs from the pin to its own register. Both count
+from the clock's arrival at the block register nearest its mean insertion (see `Clocks`_), and the
+minimum is 0 ns everywhere. The constraints assume an ``sg13g2_buf_4`` driving each input and
+20 fF on each output, with 5% derate and 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Functional mode
+     - Scan shift mode
+   * - s_axi_*
+     - west
+     - 7.5 ns in and out on clk_cfg
+     - 10 ns on clk_px
+   * - imu_pitch, imu_valid, imu_ready
+     - west
+     - 25 ns in and out on clk_imu
+     - 10 ns on clk_px
+   * - msk_data, msk_last, msk_valid, msk_ready
+     - west
+     - 8 ns in and out on clk_msk
+     - 10 ns on clk_px
+   * - bp_data, bp_tag, bp_valid, bp_ready
+     - east
+     - 4.2 ns in and out on clk_px
+     - 10 ns on clk_px
+   * - field_start
+     - east
+     - 3.3 ns out on clk_px
+     - 10 ns on clk_px
+   * - scan_in, scan_out
+     - west
+     - 4.2 ns on clk_px for the top's chains (bits 16 to 23); the lanes' chains are false paths
+     - 10 ns on clk_px
+   * - rst_n
+     - west
+     - at most 8 ns from the pin to the synchronizers, without clock latency and without hold
+     - 10 ns on clk_px, with recovery and removal timed at every reset pin
+   * - test_mode, scan_en
+     - west
+     - held at 0
+     - held at 1
+   * - clk_cfg, clk_imu, clk_msk
+     - west
+     - clocks
+     - held at 0
+
+The functional budgets of s_axi_*, imu_*, msk_*, bp_* and field_start are the interface
+specification's. At sign-off of top-route-16c every port met its budget in the functional mode at
+all three corners. The tightest are bp_ready, whose setup into the bit-plane output register has
++0.193 ns at slow, scan_out[23] with +1.391 ns of output setup at slow, and s_axi_araddr[8] with
++0.035 ns of hold at fast. In the shift mode s_axi_araddr[8] misses hold by 0.041 ns at slow.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+     - In scan shift
+   * - clk_px
+     - 8.372 ns
+     - main clock, shared with the formatter
+     - 40 ns (25 MHz), clocks every flop
+   * - clk_cfg
+     - 16.744 ns
+     - synchronous with clk_px at half its rate, rising edges aligned at the pins
+     - held at 0, replaced by clk_px
+   * - clk_imu
+     - 62.5 ns
+     - asynchronous
+     - held at 0, replaced by clk_px
+   * - clk_msk
+     - 20.0 ns
+     - asynchronous
+     - held at 0, replaced by clk_px
+
+Paths between clk_px and clk_cfg are timed as ordinary single-cycle paths with no margin beyond the
+uncertainty, so you must bring both clocks to their pins with aligned rising edges. The block
+balances its clk_cfg tree to the mean clk_px insertion. clk_imu and clk_msk reach clk_px only
+through synchronizers.
+
+clk_px insertion from the clk_px pin, over every flop and SRAM clock pin of the top and of the four
+lanes, from the flat timing run of top-route-16c with each lane copy's parasitics (typical from the
+sign-off run, over the top's registers only, with the lanes as their Liberty models):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Mean at the top's registers (ns)
+     - Range over all clk_px sinks (ns)
+     - Latest edge with derate (ns)
+     - Skew (ns)
+   * - functional, slow
+     - 3.058
+     - 2.889 to 3.508
+     - 3.683
+     - 0.728
+   * - functional, typical
+     - 2.003
+     - not measured flat
+     -
+     -
+   * - functional, fast
+     - 1.412
+     - 1.295 to 1.681
+     - 1.765
+     - 0.387
+   * - shift, slow
+     - 3.095
+     - 2.889 to 3.670
+     - 3.865
+     - 0.781
+   * - shift, fast
+     - 1.419
+     - 1.295 to 1.690
+     - 1.777
+     - 0.395
+
+The latest edge stays under the 5.1 ns limit. The skew counts clk_cfg flops too and is over the
+0.7 ns limit at slow (see `Open items`_). The lanes' sinks average 3.116 ns at slow and 1.406 ns at
+fast.
+
+The bp_* and field_start budgets count from the mean at the top's registers. To balance with the
+formatter, give the formatter's registers on bp_* and field_start a clk_px insertion, from the
+block's clk_px pin or the same point of your tree, of 3.058 ns at slow, 2.003 ns at typical and
+1.412 ns at fast. The block's own clk_px port registers lie within 0.307 ns of that mean at slow
+(latest u_output_merge.bp_data[60] at 3.365 ns).
+
+Test mode and scan
+------------------
+
+test_mode is 1 in every test mode and 0 in functional operation. It switches three clock muxes
+(``u_cfg_clock_mux``, ``u_imu_clock_mux`` and ``u_msk_clock_mux``), which put clk_px on the clk_cfg,
+clk_imu and clk_msk domains, ahead of each domain's balancing delay. It bypasses the reset
+synchronizer of each top domain and of each lane, so rst_n drives every reset pin directly, and a
+reset mux in each lane's hub (``gen_lane[k].u_reset_mux``) puts rst_n on the lane's reset in place
+of the lane controller's output.
+
+scan_en is the shift enable of every scan flop and the test enable (SCE) of every clock gate: the
+four lane gates in the hub and the gates that synthesis put inside the lanes. While it is 1 every
+gate is open. The scan enable check of top-route-16c found every one of the top's 7,315 scan flops,
+the four lane gates and the four lanes fed from scan_en, through 1,136 buffers at most 93 deep.
+
+Both test controls are constants in both timed modes, so their own trees are not timed, and a change
+of either while clk_px runs is not timed either. Change them only with clk_px stopped. There is no
+constraint set for capture (test_mode 1, scan_en 0).
+
+In shift mode clk_px runs at 25 MHz and clk_cfg, clk_imu and clk_msk are held at 0. The tester
+drives scan_in and rst_n 10 ns after the clock and reads scan_out with 10 ns to spare, and rst_n is
+held high during shift. The chains of top-route-16c (top) and lane-route-6 (lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops per chain
+     - Clock branches
+     - Lockup latches
+   * - 0 to 3
+     - scan_in[3:0], scan_out[3:0]
+     - 831
+     - lane 0, north-west
+     - none
+   * - 4 to 7
+     - scan_in[7:4], scan_out[7:4]
+     - 831
+     - lane 1, north-east
+     - none
+   * - 8 to 11
+     - scan_in[11:8], scan_out[11:8]
+     - 831
+     - lane 2, south-west
+     - none
+   * - 12 to 15
+     - scan_in[15:12], scan_out[15:12]
+     - 831
+     - lane 3, south-east
+     - none
+   * - 16
+     - scan_in[16], scan_out[16]
+     - 915
+     - clk_px, clk_imu, clk_msk, clk_cfg
+     - 3
+   * - 17
+     - scan_in[17], scan_out[17]
+     - 914
+     - clk_cfg, clk_px
+     - 1
+   * - 18 to 23
+     - scan_in[23:18], scan_out[23:18]
+     - 914 or 915
+     - clk_px
+     - none
+
+Each lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) is open while the launching
+branch's clock is low and holds the bit for half a cycle into the next branch. Every chain starts
+and ends on a clk_px or clk_cfg flop, and no chain ends on a synchronizer's first stage. A load
+takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-16c shifted a
+pattern through all 24 chains at 25 MHz on the final netlists of both levels, with all 20,611 scan
+flops on a chain, and got every pattern back after its chain's length.
+
+Supply
+------
+
+The block's supply pins are its TopMetal2 straps, 10 um wide, which run east and west across the
+whole die and reach both the west and the east edge. VSS and VDD alternate, 23 straps of each at a
+pitch of 100.8 um, as the supply table under `Pins`_ lists. Below them the spine has TopMetal1 straps
+of 2.2 um at a pitch of 75.6 um and Metal1 rails, the SRAMs have Metal5 straps across their supply
+pins, and each lane's TopMetal1 supply pins are joined to the TopMetal2 straps above them. Connect
+every strap at both ends to your grid of the same net. The block's TopMetal2 keeps the 5 um that
+TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-16c), and
+your own wide TopMetal2 beside the block must keep it too.
+
+Static IR drop at the power of the workload run, with ideal supplies on the pin shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - VDD
+     - VSS
+     - Limit
+   * - top, top-route-16c
+     - 0.316% (3.79 mV)
+     - 0.527% (6.32 mV)
+     - 1.5%
+   * - lane, lane-signoff-7
+     - 0.059%
+     - 0.058%
+     - 1.5%
+
+The drops of the two levels add, so the block takes at most 0.59% of the 3% per rail. The pin
+shapes include the whole length of each TopMetal2 strap, so these figures leave out the drop along
+the straps from the die edges. As an estimate, not a measurement: with the kit's 0.0145 ohm per
+square, a strap fed at both ends and loaded evenly with its share of the workload's 104 mA drops
+about 3 mV (0.26%) at the centre of the die.
+
+Power at the typical corner in the functional mode, with the activity of the workload run
+(sign-off of top-route-16c, each lane counted at its own figure from lane-signoff-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Top clock tree
+     - 37.7
+   * - Top registers
+     - 31.2
+   * - Top logic
+     - 1.1
+   * - Macros: four lanes at 13.47 each, and the raster SRAMs
+     - 55.0
+   * - Total
+     - 125.0
+
+Leakage is 0.017 mW. Power in the shift mode and at the slow and fast corners has not been
+measured, and the activity comes from a simulation without cell delays, so glitch power is left out.
+
+Reset and lane control
+----------------------
+
+rst_n asserts asynchronously everywhere. Hold it low for at least 125 ns with all four clocks
+running and test_mode and scan_en at 0. Each domain leaves reset on its own clock, two to three of
+its cycles after rst_n rises, and no port accepts a transfer while the logic behind it is in reset.
+LANE_CTRL resets to 0x0000000F, so the four lanes then start by themselves.
+
+To bring the block up after a reset:
+
+#. Wait until STATUS shows LANE_READY at 0xF, about 30 clk_px cycles after the px domain leaves
+   reset.
+#. Write FIELD_LENGTH if the field differs from 497,664 cycles, and the row mapping registers.
+#. Write the descriptors (DESC_POS and DESC_SHAPE) and set CTRL.COMMIT.
+#. Send a pitch sample on imu_*.
+#. Stream an attenuation map of 2,048 words on msk_*, with msk_last on the last. STATUS then shows
+   MAP_WAITING.
+#. At the first field start the descriptors become active, the map is swapped in and the lanes
+   join. The rasterizer draws the descriptors during the first field, whose output is blank, and the
+   drawing shows from the second field start on.
+
+To stop, reset or restart a lane while the others and the top keep running, write LANE_CTRL as the
+design specification's section Lane clock stop and restart gives:
+
+#. Stop lane k by clearing RUN[k]. Its output is discarded from then on, except a word already in
+   the bp_* register, and a map in progress is discarded for it. The clock gate closes in the next
+   cycle, and the lane's reset asserts one cycle later.
+#. Reset a running lane k by setting RESET[k] and then clearing it.
+#. Restart lane k by setting RUN[k] with RESET[k] clear. Wait for LANE_READY[k], at the earliest 27
+   cycles after the stop.
+#. Stream a complete map after LANE_READY[k] has risen. The lane rejoins at the next successful field
+   start, blank, and shows content from the field start at which its new map is swapped in. A map
+   carries all four bands, so every running lane takes the new map at that field start.
+
+A stopped lane never causes an overrun, and the mask stream never waits for it.
+
+Open items
+----------
+
+The top is not signed off. These items are open from top-route-16c and its sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means for you
+   * - Routing, LVS and DRC
+     - 88 routing markers with 48 shorts, 24 LVS shorts (clock nets among them), 12 DRC markers
+       (M2.b 7, M4.b 5)
+     - The GDS is not fit for tape-out. The markers lie at the fifth raster pair's south-west corner,
+       its band's west end and the west column's lower band end.
+   * - Antenna
+     - 47 nets over the rule, none at a lane pin
+     - The ECO's antenna round restarts detailed routing and leaves these.
+   * - Setup at slow, functional
+     - -0.566 ns, 25 endpoints, 4.101 ns in all: raster read data into the rasterizer's merge
+       (worst), the fetch hub's queues into the raster SRAMs' address pins (-0.464 ns), the output
+       merge and the rasterizer's setup
+     - Internal paths only, no port. The ECO's own extraction showed +0.081 ns.
+   * - Hold in shift mode
+     - -0.041 ns at slow from s_axi_araddr[8]
+     - One port input. The ECO repairs hold on the functional constraints only.
+   * - Flat skew
+     - 0.728 ns functional, 0.781 ns shift, against 0.7 ns
+     - One clk_cfg flop on its own leaf buffer (u_cfg_registers.read_address[10] at 3.617 ns).
+   * - Slew and capacitance at slow
+     - 11 pins over the slew limit (worst 1.525 ns against 0.595 at SRAM write data), 2 over
+       capacitance (400.1 fF against 300)
+     - Electrical limits inside the block.
+   * - Rebuild
+     - no ``make signoff`` from a clean checkout of the present commit
+     - top-route-16c ran its ECO and finish again from top-route-16's routed database.
+   * - Interface specification
+     - open points: a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause,
+       the wait bound and the fetch latency, which no port shows
+     - Do not stop a lane in test mode, and do not rely on the order in which different lanes'
+       words leave on bp_*.
+   * - Verification
+     - the arbiter's four-cycle wait bound has never been reached in ``tb/inside.sh``
+     - No effect on the views.
+   * - Flow
+     - detailed routing stops at iteration 5 (3 in the ECO); the top's scan stitching and leaf
+       balancing repeat parts of the lane's hooks
+     - No effect on the views.
+
+These were not measured or not checked at all: the IR drop along the TopMetal2 straps, power in
+the shift mode and at the slow and fast corners, a capture mode, the timing of test_mode and scan_en
+changes, and a timed simulation of a lane stop and restart.
