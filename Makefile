@@ -95,7 +95,8 @@ top-final: lane-views
 
 views: top-final handoff
 
-# Hand-off views of the top: GDS, LEF, Liberty and SPEF per corner, netlist and constraints
+# Hand-off views of both levels, with their manifest: GDS, LEF, Liberty and SPEF per corner, netlists with and
+# without physical cells, and standalone constraints per mode
 handoff: top-final
 	flow/top/handoff.sh
 
@@ -135,8 +136,8 @@ pictures:
 DOC_LANE_RUN ?= $(DOC_RUN)
 doc-tables:
 	$(if $(DOC_RUN),,$(error DOC_RUN is not set))
-	python3 scripts/pin_table.py --lef build/handoff/gpc_top.lef --run $(DOC_RUN) --out doc/pin_table.rst
+	python3 scripts/pin_table.py --lef build/handoff/gpc_top/gpc_top.lef --run $(DOC_RUN) --out doc/pin_table.rst
 	scripts/reset_report.sh --run $(DOC_RUN) --lane-run $(DOC_LANE_RUN) --tables doc/reset_tables.rst
 
 clean:
-	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/scripts build/inside
+	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/handoff_work build/scripts build/inside

@@ -15,7 +15,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports {clk_cfg clk_imu clk_msk}]
 
 # Drivers, loads and on-chip variation
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view leaves the driver out, since the chip's own driver is timed at the chip level
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 set_timing_derate -early -cell_delay -net_delay 0.95

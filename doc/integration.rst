@@ -15,31 +15,31 @@ connect, time and bring up the block in the chip.
 Hand-off views
 --------------
 
-``make views`` builds both levels to GDS and writes the top's views into ``build/handoff/``:
+``make views`` builds both levels to GDS and writes their hand-off views into ``build/handoff/``,
+one folder a level, with ``manifest.sha256`` listing every file and its checksum:
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - File (in gpc_lane/ and gpc_top/)
      - Contents
-   * - gpc_top.gds
-     - Layout, with the lanes and the SRAMs in it
-   * - gpc_top.lef
-     - Abstract: outline, pins, and an obstruction over the whole die on Metal1 to TopMetal2
-   * - gpc_top.v
-     - Netlist. It instantiates ``gpc_lane`` four times and the SRAMs by name.
-   * - gpc_top_slow.lib, gpc_top_typ.lib, gpc_top_fast.lib
-     - Timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, from the functional constraints
-       with the derates left out
-   * - gpc_top_slow.spef, gpc_top_typ.spef, gpc_top_fast.spef
-     - Parasitics, one extraction scaled by 1.11, 1.0 and 0.89
-   * - gpc_top.func.sdc, gpc_top.shift.sdc
-     - Constraints of the functional and the scan shift mode
+   * - <level>.gds
+     - Layout; the top's holds the lanes and the SRAMs
+   * - <level>.lef
+     - Abstract: outline, pins and obstructions; the lane's pins carry their antenna areas
+   * - <level>.v, <level>_physical.v
+     - Netlist without and with the physical cells (fill, taps, diodes), the second with supply pins
+   * - <level>_slow.lib, <level>_typ.lib, <level>_fast.lib
+     - Timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, functional mode, derates left out
+   * - <level>_slow.spef, <level>_typ.spef, <level>_fast.spef
+     - Parasitics of one extraction with the cut layers' resistances, capacitance scaled by 1.12, 1.0
+       and 0.88, exactly as sign-off extracts
+   * - <level>.func.sdc, <level>.shift.sdc
+     - Constraints of the functional and the scan shift mode, resolved so that they stand alone
 
-The lane's own views (abstract, GDS and Liberty per corner) are in ``build/gpc_lane/views/``. The
-Liberty models cover the functional mode only, so scan shift has its constraints and no model.
-Note that sign-off took the nominal extraction with its capacitance scaled by 1.12 and 0.88 at the
-slow and fast corners, so the hand-off SPEF differs slightly from what sign-off timed.
+The Liberty models cover the functional mode only, so scan shift has its constraints and no model.
+Each standalone constraint file was read back alone and gave the same worst setup and hold slack at
+every endpoint and corner as the project's constraints.
 
 Pins
 ----

@@ -271,7 +271,7 @@ def supply_table(rows, units):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the top's pin table by edge from its abstract.")
-    parser.add_argument("--lef", default=os.path.join(ROOT, "build", "handoff", "gpc_top.lef"))
+    parser.add_argument("--lef", default=os.path.join(ROOT, "build", "handoff", "gpc_top", "gpc_top.lef"))
     parser.add_argument("--run", required=True, help="the run whose abstract this is, named in the table")
     parser.add_argument("--out", default=os.path.join(ROOT, "doc", "pin_table.rst"))
     parser.add_argument("--units", type=int, default=1000, help="database units per um")

@@ -28,6 +28,11 @@ export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Extraction as at sign-off: each cut layer's resistance in ohms, which the extraction rules do not hold, and
+# each corner's capacitance scale
+export EXTRACTION_VIA_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export EXTRACTION_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
+
 # Clock tree
 # The kit's fanout limit of 8 binds the clock nets too
 export CTS_CLUSTER_SIZE = 8

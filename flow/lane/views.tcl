@@ -1,6 +1,7 @@
 # Lane timing and layout views, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] .. common extraction.tcl]
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 
@@ -29,18 +30,19 @@ set ::clock_tree_built $routed
 read_sdc $::env(LANE_FUNC_SDC)
 unset_timing_derate
 
-# Extract a routed layout at the corner's RC. The flow's rules are nominal, and the slow and fast corners
-# take about 11% more and less.
+# Extract a routed layout as sign-off does, with the cut resistances and the corner's capacitance scale. The
+# views of lane-route-6 scaled R and C by 1.11 and 0.89, which gave clock-to-output up to 0.108 ns shorter at
+# slow than sign-off's extraction.
 if {$routed} {
-  set factor [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+  set_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  set raw $::env(RESULTS_DIR)/views_nominal.spef
+  write_spef $raw
   set spef $::env(RESULTS_DIR)/views_$corner.spef
-  write_spef $spef
+  write_corner_spef $raw $spef $corner
   read_spef $spef
   set_propagated_clock [all_clocks]
-  puts "views: $corner parasitics extracted, scaled by $factor"
 } else {
   estimate_parasitics -placement
   puts "views: $corner parasitics estimated from placement"

@@ -108,5 +108,5 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 |---|---|
 | `make ci` | The test command: model, four-state check, testbench, mutants, `tb/inside.sh`, lane placement with its scan and floorplan checks, early checks and coverage of both levels |
 | `make bench` | The testbench on RTL at both levels |
-| `make views` | Both levels to GDS and the top's hand-off views in `build/handoff/` |
+| `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/` |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks (about 2.5 h) |
