@@ -135,18 +135,13 @@ export ECO_ROUTE_END_ITERATION = 3
 # round's routing stood at 193 violations after iteration 3, and the passes' routing each took 1 to 4 minutes an
 # iteration
 export ECO_FINAL_ROUTE_END_ITERATION = 8
-# The ECO's extraction as sign-off's: the resistance of each cut layer in ohms, which the extraction rules do
-# not hold, and the capacitance scale of each corner
-export ECO_VIA_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-export ECO_CAP_SCALE = slow 1.12 fast 0.88
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 # Top flops clocked this much before the top's clk_px mean get delay cells at their clock pins
 export ECO_EARLY_CLOCK = 0.3
 # Raster SRAMs clocked this much after that mean get smaller delay cells in front of their clock pins
 export ECO_LATE_CLOCK = 0.1
-# Antennas left by detailed routing are repaired after the repair passes, in up to this many rounds of diodes and
-# rerouting. top-route-15's second round took its routing violations from 357 to 590.
-export ECO_ANTENNA_ROUNDS = 1
-# Repair passes on extracted parasitics, the second, of slew and capacitance only, on the extraction of the
-# first pass's result
-export ECO_REPAIR_PASSES = 2
+# Antennas left by detailed routing are repaired after the first repair pass, and those on the nets that later
+# passes route again in a second round
+export ECO_ANTENNA_ROUNDS = 2
+# Repair passes on extracted parasitics, each on the extraction of the one before, until one changes nothing
+export ECO_REPAIR_PASSES = 4

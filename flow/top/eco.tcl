@@ -14,19 +14,19 @@ set dbu [$block getDbUnitsPerMicron]
 # the session that runs it, and detailed routing then stops on them (DRT-1010, non-orthogonal wires at macro
 # and port pins), so the layout that is routed again must not be the one extracted.
 #
-# The extraction matches sign-off's: the rules carry no via resistance, so each cut layer gets the resistance
-# that sign-off's extraction gives it (ECO_VIA_RESISTANCE), and each corner reads the capacitance scaled by its
-# factor (ECO_CAP_SCALE). top-route-16c's ECO read +0.081 ns of setup on nominal parasitics where sign-off
-# read -0.566 ns on the same layout, so the repair had stopped short of the sign-off view.
+# The extraction is sign-off's, with the cut layers' resistances and each corner's capacitance scale.
+# top-route-16c's ECO read +0.081 ns of setup on nominal parasitics where sign-off read -0.566 ns on the same
+# layout; extracted so, top-route-16d's ECO read the same -0.352 ns as sign-off.
+set ::eco_extraction [file join [file dirname [info script]] .. common extraction.tcl]
+source $::eco_extraction
 proc eco_extract {database stem} {
   set raw $::env(RESULTS_DIR)/$stem.spef
   set script $::env(RESULTS_DIR)/$stem.tcl
   set stream [open $script w]
   puts $stream "source \$::env(SCRIPTS_DIR)/load.tcl"
+  puts $stream "source $::eco_extraction"
   puts $stream "load_design [file tail $database] 5_1_grt.sdc"
-  foreach {layer ohms} $::env(ECO_VIA_RESISTANCE) {
-    puts $stream "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
-  }
+  puts $stream "set_cut_resistances"
   puts $stream "define_process_corner -ext_model_index 0 X"
   puts $stream "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
   puts $stream "write_spef $raw"
@@ -35,14 +35,10 @@ proc eco_extract {database stem} {
   if {![file exists $raw]} {
     error "eco: extraction wrote no $raw"
   }
-  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+  foreach corner $::env(CORNERS) {
     set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
-    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $raw > $spef
-    if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $spef}]} {
-      error "eco: $spef has no capacitance unit of $scale PF"
-    }
+    write_corner_spef $raw $spef $corner
     read_spef -corner $corner $spef
-    puts "eco: $corner corner reads $stem parasitics with capacitance scaled by $scale"
   }
   set_propagated_clock [all_clocks]
 }
@@ -283,6 +279,19 @@ proc eco_repair_pass {pass route_args} {
     eco_mux_mode shift
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     eco_mux_mode func
+  } else {
+    # Later passes repair timing only where the extraction shows a miss
+    if {[sta::worst_slack -max] < 0} {
+      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+    }
+    if {[sta::worst_slack -min] < 0} {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    }
+    eco_mux_mode shift
+    if {[sta::worst_slack -min] < 0} {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    }
+    eco_mux_mode func
   }
 
   # Legalize the new and resized cells only
@@ -298,6 +307,13 @@ proc eco_repair_pass {pass route_args} {
     }
   }
   puts "eco: [llength $changed] new or resized cells"
+  if {![llength $changed]} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    return 0
+  }
   detailed_placement
   check_placement -verbose
 
@@ -364,6 +380,8 @@ proc eco_repair_antennas {round route_args} {
 }
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+set final_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_FINAL_ROUTE_END_ITERATION) -verbose 1]
 eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before
 eco_report "before the ECO, functional mode"
 eco_mux_mode shift
@@ -372,32 +390,44 @@ eco_mux_mode func
 
 eco_repair_pass 1 $route_args
 
-# Repair slew and capacitance again on the extraction of the result: the first pass sees no parasitics on the
-# nets that it makes. In top-route-15 the sign-off run found 51 slew and 138 capacitance pins, and in
-# top-route-16 a write-data buffer drove 499 fF after rerouting, 4.46 ns of slew at its SRAM pins and -1.427 ns
-# of setup. A second pass of setup repair too changed 36 cells without gain and doubled the routing
-# violations, so the later passes repair only slew and capacitance.
+# Antennas after the first pass. The round's diodes restart detailed routing (13,989 violations in its first
+# iteration in top-route-16d, 57 after its eighth), so its routing runs to ECO_FINAL_ROUTE_END_ITERATION.
+set routed_to_end 0
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
+if {$antennas > 0} {
+  puts "eco: antenna repair round 1 on $antennas nets"
+  eco_repair_antennas 1 $final_route_args
+  set routed_to_end 1
+}
+
+# Repair again on the extraction of each result until a pass finds nothing to change. A pass sees no
+# parasitics on the nets that it makes, so its own buffers are judged only by the next: in top-route-16d the
+# last pass left a write-data buffer at 1.77 ns of slew on its SRAM pins, and the antenna round's rerouting
+# took setup from +0.002 to -0.352 ns.
 for {set pass 2} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb
   eco_extract $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb 5_3_eco_pass[expr {$pass - 1}]
-  eco_report "after repair pass [expr {$pass - 1}], functional mode with the shift-mode port budgets"
+  eco_report "after pass [expr {$pass - 1}], functional mode with the shift-mode port budgets"
   puts "eco: repair pass $pass"
-  eco_repair_pass $pass $route_args
+  if {[eco_repair_pass $pass $route_args] == 0} {
+    puts "eco: pass $pass changed nothing"
+    break
+  }
+  set routed_to_end 0
 }
 
-# Antennas last, so that no later repair reroutes a protected net: in top-route-16c the antenna round left 25
-# nets, and the second repair pass's rerouting after it 47. The round's diodes restart detailed routing (13,375
-# violations in its first iteration, 193 after its fourth), so its routing runs to the later iteration
-# ECO_FINAL_ROUTE_END_ITERATION; with no antenna left it still runs, on the violations that the passes left.
-set final_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_FINAL_ROUTE_END_ITERATION) -verbose 1]
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr round} {
+# Antennas on the nets that the passes routed again, then routing to the end
+for {set round 2} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_before_$round.log]
+  if {$antennas == 0} {
+    break
+  }
   puts "eco: antenna repair round $round on $antennas nets"
-  set antennas [eco_repair_antennas $round $final_route_args]
+  eco_repair_antennas $round $final_route_args
+  set routed_to_end 1
 }
-if {$round == 1} {
-  puts "eco: no antenna to repair; routing runs on"
+if {!$routed_to_end} {
+  puts "eco: routing runs on to iteration $::env(ECO_FINAL_ROUTE_END_ITERATION)"
   detailed_route {*}$final_route_args
 }
 
