@@ -4,9 +4,9 @@ Severn-GPC integration notes
 ``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
 (``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
 the SoC fabric on its west edge and the DMD formatter on its east edge. Its views come from the
-routed top of top-route-16c and its lanes from lane-route-6. The lane is signed off (lane-signoff-7).
-The top is not: its sign-off run of top-route-16c passed 24 checks and left the items under
-`Open items`_ open. Every figure below names the run that produced it.
+routed top of top-route-17 and its lanes from lane-route-6. The lane is signed off (lane-signoff-7).
+The top is not: its sign-off run of top-route-17 passed 24 checks, found no DRC marker, and left
+the items under `Open items`_ open. Every figure below names the run that produced it.
 
 What the block does at its ports and registers is in the interface specification, and its
 structure and clocking are in the design specification. These notes give what you need to place,
@@ -109,10 +109,11 @@ minimum is 0 ns everywhere. The constraints assume an ``sg13g2_buf_4`` driving e
      - held at 0
 
 The functional budgets of s_axi_*, imu_*, msk_*, bp_* and field_start are the interface
-specification's. At sign-off of top-route-16c every port met its budget in the functional mode at
-all three corners. The tightest are bp_ready, whose setup into the bit-plane output register has
-+0.193 ns at slow, scan_out[23] with +1.391 ns of output setup at slow, and s_axi_araddr[8] with
-+0.035 ns of hold at fast. In the shift mode s_axi_araddr[8] misses hold by 0.041 ns at slow.
+specification's. At sign-off of top-route-17 every port met its budget in both modes at all three
+corners. The tightest are bp_ready, whose setup into the bit-plane output register has +0.365 ns at
+slow, scan_out[22] with +1.658 ns of output setup at slow, and s_axi_araddr[6] with +0.091 ns of hold
+at fast. In the shift mode the tightest port hold is +0.053 ns, at s_axi_araddr[6] at fast, and
+s_axi_araddr[8] has +0.164 ns.
 
 Clocks
 ------
@@ -147,7 +148,7 @@ balances its clk_cfg tree to the mean clk_px insertion. clk_imu and clk_msk reac
 through synchronizers.
 
 clk_px insertion from the clk_px pin, over every flop and SRAM clock pin of the top and of the four
-lanes, from the flat timing run of top-route-16c with each lane copy's parasitics (typical from the
+lanes, from the flat timing run of top-route-17 with each lane copy's parasitics (typical from the
 sign-off run, over the top's registers only, with the lanes as their Liberty models):
 
 .. list-table::
@@ -159,40 +160,41 @@ sign-off run, over the top's registers only, with the lanes as their Liberty mod
      - Latest edge with derate (ns)
      - Skew (ns)
    * - functional, slow
-     - 3.058
-     - 2.889 to 3.508
-     - 3.683
-     - 0.728
+     - 3.163
+     - 2.885 to 3.752
+     - 3.939
+     - 0.867
    * - functional, typical
-     - 2.003
+     - 2.041
      - not measured flat
      -
      -
    * - functional, fast
-     - 1.412
-     - 1.295 to 1.681
-     - 1.765
-     - 0.387
+     - 1.417
+     - 1.285 to 1.830
+     - 1.921
+     - 0.545
    * - shift, slow
-     - 3.095
-     - 2.889 to 3.670
-     - 3.865
-     - 0.781
+     - 3.171
+     - 2.885 to 3.752
+     - 3.939
+     - 0.867
    * - shift, fast
-     - 1.419
-     - 1.295 to 1.690
-     - 1.777
-     - 0.395
+     - 1.421
+     - 1.285 to 1.830
+     - 1.921
+     - 0.545
 
 The latest edge stays under the 5.1 ns limit. The skew counts clk_cfg flops too and is over the
-0.7 ns limit at slow (see `Open items`_). The lanes' sinks average 3.116 ns at slow and 1.406 ns at
-fast.
+0.7 ns limit at slow in both modes (see `Open items`_). It runs from lane 0's earliest flop at
+2.885 ns to the clock pin of bank 3's SRAM in raster half 0 at 3.752 ns. The lanes' sinks average
+3.007 ns at slow and 1.342 ns at fast.
 
 The bp_* and field_start budgets count from the mean at the top's registers. To balance with the
 formatter, give the formatter's registers on bp_* and field_start a clk_px insertion, from the
-block's clk_px pin or the same point of your tree, of 3.058 ns at slow, 2.003 ns at typical and
-1.412 ns at fast. The block's own clk_px port registers lie within 0.307 ns of that mean at slow
-(latest u_output_merge.bp_data[60] at 3.365 ns).
+block's clk_px pin or the same point of your tree, of 3.163 ns at slow, 2.041 ns at typical and
+1.417 ns at fast. The block's own clk_px port registers lie within 0.442 ns of that mean at slow
+(latest u_output_merge.bp_data[62] at 3.606 ns).
 
 Test mode and scan
 ------------------
@@ -206,8 +208,8 @@ of the lane controller's output.
 
 scan_en is the shift enable of every scan flop and the test enable (SCE) of every clock gate: the
 four lane gates in the hub and the gates that synthesis put inside the lanes. While it is 1 every
-gate is open. The scan enable check of top-route-16c found every one of the top's 7,315 scan flops,
-the four lane gates and the four lanes fed from scan_en, through 1,136 buffers at most 93 deep.
+gate is open. The scan enable check of top-route-17 found every one of the top's 7,315 scan flops,
+the four lane gates and the four lanes fed from scan_en, through 1,139 buffers at most 91 deep.
 
 Both test controls are constants in both timed modes, so their own trees are not timed, and a change
 of either while clk_px runs is not timed either. Change them only with clk_px stopped. There is no
@@ -215,7 +217,7 @@ constraint set for capture (test_mode 1, scan_en 0).
 
 In shift mode clk_px runs at 25 MHz and clk_cfg, clk_imu and clk_msk are held at 0. The tester
 drives scan_in and rst_n 10 ns after the clock and reads scan_out with 10 ns to spare, and rst_n is
-held high during shift. The chains of top-route-16c (top) and lane-route-6 (lanes):
+held high during shift. The chains of top-route-17 (top) and lane-route-6 (lanes):
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +266,7 @@ held high during shift. The chains of top-route-16c (top) and lane-route-6 (lane
 Each lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) is open while the launching
 branch's clock is low and holds the bit for half a cycle into the next branch. Every chain starts
 and ends on a clk_px or clk_cfg flop, and no chain ends on a synchronizer's first stage. A load
-takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-16c shifted a
+takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-17 shifted a
 pattern through all 24 chains at 25 MHz on the final netlists of both levels, with all 20,611 scan
 flops on a chain, and got every pattern back after its chain's length.
 
@@ -277,7 +279,7 @@ pitch of 100.8 um, as the supply table under `Pins`_ lists. Below them the spine
 of 2.2 um at a pitch of 75.6 um and Metal1 rails, the SRAMs have Metal5 straps across their supply
 pins, and each lane's TopMetal1 supply pins are joined to the TopMetal2 straps above them. Connect
 every strap at both ends to your grid of the same net. The block's TopMetal2 keeps the 5 um that
-TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-16c), and
+TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-17), and
 your own wide TopMetal2 beside the block must keep it too.
 
 Static IR drop at the power of the workload run, with ideal supplies on the pin shapes:
@@ -289,23 +291,23 @@ Static IR drop at the power of the workload run, with ideal supplies on the pin 
      - VDD
      - VSS
      - Limit
-   * - top, top-route-16c
-     - 0.316% (3.79 mV)
-     - 0.527% (6.32 mV)
+   * - top, top-route-17
+     - 0.294% (3.53 mV)
+     - 0.456% (5.47 mV)
      - 1.5%
    * - lane, lane-signoff-7
      - 0.059%
      - 0.058%
      - 1.5%
 
-The drops of the two levels add, so the block takes at most 0.59% of the 3% per rail. The pin
+The drops of the two levels add, so the block takes at most 0.51% of the 3% per rail. The pin
 shapes include the whole length of each TopMetal2 strap, so these figures leave out the drop along
 the straps from the die edges. As an estimate, not a measurement: with the kit's 0.0145 ohm per
-square, a strap fed at both ends and loaded evenly with its share of the workload's 104 mA drops
-about 3 mV (0.26%) at the centre of the die.
+square, a strap fed at both ends and loaded evenly with its share of the workload's 103 mA drops
+about 3 mV (0.25%) at the centre of the die.
 
 Power at the typical corner in the functional mode, with the activity of the workload run
-(sign-off of top-route-16c, each lane counted at its own figure from lane-signoff-7):
+(sign-off of top-route-17, each lane counted at its own figure from lane-signoff-7):
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +315,7 @@ Power at the typical corner in the functional mode, with the activity of the wor
    * - Part
      - Power (mW)
    * - Top clock tree
-     - 37.7
+     - 36.2
    * - Top registers
      - 31.2
    * - Top logic
@@ -321,9 +323,9 @@ Power at the typical corner in the functional mode, with the activity of the wor
    * - Macros: four lanes at 13.47 each, and the raster SRAMs
      - 55.0
    * - Total
-     - 125.0
+     - 123.4
 
-Leakage is 0.017 mW. Power in the shift mode and at the slow and fast corners has not been
+Leakage is 0.018 mW. Power in the shift mode and at the slow and fast corners has not been
 measured, and the activity comes from a simulation without cell delays, so glitch power is left out.
 
 Reset and lane control
@@ -365,7 +367,7 @@ A stopped lane never causes an overrun, and the mask stream never waits for it.
 Open items
 ----------
 
-The top is not signed off. These items are open from top-route-16c and its sign-off run:
+The top is not signed off. These items are open from top-route-17 and its sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -373,32 +375,36 @@ The top is not signed off. These items are open from top-route-16c and its sign-
    * - Item
      - Figure
      - What it means for you
-   * - Routing, LVS and DRC
-     - 88 routing markers with 48 shorts, 24 LVS shorts (clock nets among them), 12 DRC markers
-       (M2.b 7, M4.b 5)
-     - The GDS is not fit for tape-out. The markers lie at the fifth raster pair's south-west corner,
-       its band's west end and the west column's lower band end.
+   * - Routing and LVS
+     - 1 routing marker, a short on Metal5 at 2400.0 x 1137.4 um, which is also the only LVS
+       short (band_buffer_118's input net with bank 2's A_BM[21]). DRC found no marker.
+     - The GDS is not fit for tape-out. The short lies along the top edge of the middle raster
+       pair's lower SRAM.
    * - Antenna
-     - 47 nets over the rule, none at a lane pin
-     - The ECO's antenna round restarts detailed routing and leaves these.
+     - 3 nets over the rule (worst ratio 326.49 against 200 on Metal3), none at a lane pin
+     - The ECO's second antenna round leaves these.
    * - Setup at slow, functional
-     - -0.566 ns, 25 endpoints, 4.101 ns in all: raster read data into the rasterizer's merge
-       (worst), the fetch hub's queues into the raster SRAMs' address pins (-0.464 ns), the output
-       merge and the rasterizer's setup
-     - Internal paths only, no port. The ECO's own extraction showed +0.081 ns.
-   * - Hold in shift mode
-     - -0.041 ns at slow from s_axi_araddr[8]
-     - One port input. The ECO repairs hold on the functional constraints only.
+     - -0.569 ns, 37 endpoints, 4.758 ns in all: raster read data of bank 3 in both halves (30
+       endpoints, worst at A_DOUT[29]) and of bank 1 (5) into their capture flops, and two output
+       merge registers (-0.025 ns)
+     - Internal paths only, no port. Bank 3's SRAM clock arrives 0.84 ns after its capture flops'
+       clock, 0.36 ns of it from 16 antenna diodes that the ECO put on its clock net.
+   * - Hold at fast, both modes
+     - -0.096 ns, 2 endpoints: the rasterizer's write data into A_DIN[10] of bank 3 in both halves
+     - Internal paths only, no port, from the same late SRAM clock. Every port meets hold.
    * - Flat skew
-     - 0.728 ns functional, 0.781 ns shift, against 0.7 ns
-     - One clk_cfg flop on its own leaf buffer (u_cfg_registers.read_address[10] at 3.617 ns).
+     - 0.867 ns in both modes, against 0.7 ns
+     - The clock of bank 3's SRAM in raster half 0 (3.752 ns) against lane 0's earliest flop
+       (2.885 ns).
    * - Slew and capacitance at slow
-     - 11 pins over the slew limit (worst 1.525 ns against 0.595 at SRAM write data), 2 over
-       capacitance (400.1 fF against 300)
+     - 11 pins over the slew limit (worst 1.247 ns against 0.595 at an SRAM address pin), 1 over
+       capacitance (412.5 fF against 300)
      - Electrical limits inside the block.
    * - Rebuild
      - no ``make signoff`` from a clean checkout of the present commit
-     - top-route-16c ran its ECO and finish again from top-route-16's routed database.
+     - top-route-17 ran from synthesis to GDS starting at 3b6041e, but its ECO ran the script of
+       576e030, and its stages from the resize after global placement on read lane views written
+       at 9add7f2.
    * - Interface specification
      - open points: a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause,
        the wait bound and the fetch latency, which no port shows
@@ -408,8 +414,8 @@ The top is not signed off. These items are open from top-route-16c and its sign-
      - the arbiter's four-cycle wait bound has never been reached in ``tb/inside.sh``
      - No effect on the views.
    * - Flow
-     - detailed routing stops at iteration 5 (3 in the ECO); the top's scan stitching and leaf
-       balancing repeat parts of the lane's hooks
+     - detailed routing stops at iteration 5 with 47 violations, and the ECO's at iteration 8 with
+       147; the top's scan stitching and leaf balancing repeat parts of the lane's hooks
      - No effect on the views.
 
 These were not measured or not checked at all: the IR drop along the TopMetal2 straps, power in

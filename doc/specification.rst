@@ -244,15 +244,15 @@ restart go as follows:
 
 The gate's latch is open while clk_px is low at the gate and holds while it is high, and the gate's
 output is the AND of clk_px and the latch. The controller launches the enable at a rising edge, and
-the enable reaches the gate in the high phase that follows: 3.61 to 4.14 ns after the edge at the
-clk_px pin at the slow corner, while the gate's clock rises at 0.89 to 0.98 ns and falls about 4.19
-ns later (1.58 to 1.79 ns against 0.42 to 0.46 ns at the fast corner, on top-route-16c's sign-off
+the enable reaches the gate in the high phase that follows: 3.59 to 4.06 ns after the edge at the
+clk_px pin at the slow corner, while the gate's clock rises at 0.82 to 0.90 ns and falls about 4.19
+ns later (1.57 to 1.75 ns against 0.38 to 0.41 ns at the fast corner, on top-route-17's sign-off
 netlist and parasitics). The latch takes the new enable when clk_px falls, and the lane's clock
 changes at the next rising edge. The gate therefore closes and opens only at a rising edge of
 clk_px, and each pulse at a lane's clock pins is a whole high phase of clk_px.
 
 The enable check of each gate is a clock gating check of the cell's GATE pin against its clock pin.
-Its slack at sign-off of top-route-16c, in ns:
+Its slack on top-route-17's sign-off netlist, parasitics and constraints, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -267,43 +267,43 @@ Its slack at sign-off of top-route-16c, in ns:
      - shift fast setup
      - shift fast hold
    * - 0
-     - 4.670
-     - 2.986
-     - 6.710
-     - 1.195
-     - 36.298
-     - 2.986
-     - 38.338
-     - 1.195
+     - 4.688
+     - 3.000
+     - 6.683
+     - 1.229
+     - 36.316
+     - 3.000
+     - 38.311
+     - 1.229
    * - 1
-     - 4.574
-     - 3.056
-     - 6.680
-     - 1.217
-     - 36.202
-     - 3.056
-     - 38.308
-     - 1.217
+     - 4.713
+     - 2.975
+     - 6.702
+     - 1.211
+     - 36.341
+     - 2.975
+     - 38.330
+     - 1.211
    * - 2
-     - 4.613
-     - 3.023
-     - 6.690
-     - 1.208
-     - 36.241
-     - 3.023
-     - 38.318
-     - 1.208
+     - 4.704
+     - 2.986
+     - 6.699
+     - 1.214
+     - 36.332
+     - 2.986
+     - 38.327
+     - 1.214
    * - 3
-     - 4.594
-     - 3.037
-     - 6.686
-     - 1.211
-     - 36.222
-     - 3.037
-     - 38.314
-     - 1.211
+     - 4.655
+     - 3.028
+     - 6.684
+     - 1.228
+     - 36.283
+     - 3.028
+     - 38.312
+     - 1.228
 
-The cell's own setup is 0.37 to 0.40 ns at slow and 0.10 to 0.11 ns at fast, and its hold is
+The cell's own setup is 0.30 to 0.31 ns at slow and 0.10 to 0.11 ns at fast, and its hold is
 negative. In shift mode scan_en holds SCE at 1, so every gate is open and the GATE check constrains
 nothing that matters there.
 
@@ -312,16 +312,16 @@ a full high phase:
 
 * The gate's structure, above, passes only whole high phases as long as its enable meets the
   latch's setup and hold.
-* The clock gating checks above are met in both modes at both corners, with at least 4.57 ns of
-  setup and 1.19 ns of hold slack, so the enable never changes near the edge at which the latch
+* The clock gating checks above are met in both modes at both corners, with at least 4.65 ns of
+  setup and 1.21 ns of hold slack, so the enable never changes near the edge at which the latch
   closes. A query on the same netlist and parasitics, outside sign-off, puts the high phase at the
-  lane clock pins at no less than 3.989 ns at slow and 4.099 ns at fast against 4.186 ns, from the
+  lane clock pins at no less than 4.004 ns at slow and 4.110 ns at fast against 4.186 ns, from the
   latest rise and the earliest fall with 5% derate.
 * ``tb/inside.sh`` checks, on RTL in every run that it repeats, that each gate is open exactly in
   Open, Warm and Run, that the sequence keeps the cycle counts in the table above, that the lane
   clock is high for half a clk_px period to within 1 ps at every pulse, and that it pulses once for
   each cycle in which the gate is open.
-* The sign-off gate-level simulation runs stop_restart on the final netlist of top-route-16c from
+* The sign-off gate-level simulation runs stop_restart on the final netlist of top-route-17 from
   four start states, with the gates and controllers of the routed netlist, and passes: the lanes
   stop, reset and restart, and the running lanes stay bit-exact against the model.
 

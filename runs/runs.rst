@@ -339,3 +339,30 @@ cell area without the SRAMs and lanes.
        nets
      - 941,050 (sign-off)
      - gpc_top_signoff_closure.rst
+   * - top-route-16d
+     - ECO of 3b6041e on top-route-16's routing: sign-off's extraction, shift-mode port hold budgets,
+       antenna round after the repair passes routed to iteration 8 (4 threads)
+     - 6_final; sign-off run of parasitics, slack, clocks, electrical, antenna and routing only
+     - -0.701 before the ECO, +0.002 after the first pass, -0.352 after the ECO (extracted, flow);
+       sign-off -0.352 (fetch hub queue count to bank 4 A_ADDR[6])
+     - sign-off 20 endpoints, -1.433
+     - func met; shift fast -0.011 (mask FIFO read pointer into its synchronizer)
+     - -
+     - 57 after the ECO (stuck from iteration 4 to 8); sign-off routing passed; antenna 19 nets;
+       23 slew pins (A_DIN at 1.77 ns), 1 capacitance pin
+     - not read
+     - gpc_top_signoff_closure.rst
+   * - top-route-17
+     - unattended from synthesis to GDS, started at 3b6041e (flow transition limit 1.0 ns, branch
+       flops onto leaf nets, shared flow code); ECO of 576e030 (sign-off's extraction, repair passes
+       until converged, two antenna rounds); lane views of 9add7f2 from the resize on
+     - 6_final, whole sign-off run with --record, project checks, hand-off views of both levels
+     - GR -0.132; before the ECO -0.168, after it -0.569 (extracted, flow); sign-off and flat -0.569
+       (bank 3 A_DOUT[29] into its capture flop)
+     - sign-off 37 endpoints, -4.758
+     - sign-off func and shift fast -0.096 (A_DIN[10] of bank 3); flat -0.096
+     - 5 (global route)
+     - 47 after routing, 147 after the ECO; sign-off routing and lvs 1 short; antenna 3 nets;
+       11 slew pins, 1 capacitance pin
+     - read from sign-off
+     - gpc_top_eco_closure.rst
