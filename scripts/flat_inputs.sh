@@ -68,3 +68,17 @@ flat_session_verdict() {
     verdict="FAIL, the session ended without a verdict"
   fi
 }
+
+# Run one session of the present mode and corner on the flat inputs, and judge its log
+flat_run_session() {
+  local script=$1 log=$2 prefix=$3 verdict_line=$4 start status
+  shift 4
+  start=$(date +%s)
+  env FLAT_CORNER="$corner" FLAT_MODE="$mode" FLAT_LIBERTY="$liberty" FLAT_TOP_NETLIST="$top_netlist" \
+    FLAT_LANE_NETLIST="$lane_netlist" FLAT_TOP_SPEF="$top_spef" FLAT_LANE_SPEF="$lane_spef" "$@" \
+    timeout --kill-after=30 "$time_limit" sta -no_splash -threads "$threads" -exit "$script" > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  grep "^$prefix: " "$log"
+  flat_session_verdict "$log" $status "$time_limit" "$verdict_line"
+}

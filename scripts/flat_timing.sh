@@ -69,18 +69,8 @@ for corner in $corners; do
 
     # Run one session for each mode and corner
     echo "flat_timing: $mode mode, $corner corner, log $log"
-    start=$(date +%s)
-    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_REPORTS=$reports FLAT_LIBERTY=$liberty FLAT_SDC=$sdc \
-    FLAT_TOP_NETLIST=$top_netlist FLAT_LANE_NETLIST=$lane_netlist FLAT_TOP_SPEF=$top_spef FLAT_LANE_SPEF=$lane_spef \
-    FLAT_INSERTION_LIMIT=5.1 FLAT_SKEW_LIMIT=0.7 FLAT_LIMITS_BIND=$limits \
-      timeout --kill-after=30 "$time_limit" sta -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" \
-      > "$log" 2>&1
-    status=$?
-    seconds=$(( $(date +%s) - start ))
-    grep "^flat timing: " "$log"
-
-    # Accept a session only if it ran to its own verdict and read every file cleanly
-    flat_session_verdict "$log" $status "$time_limit" "flat timing: $mode $corner PASS"
+    flat_run_session "$root/scripts/flat_timing.tcl" "$log" "flat timing" "flat timing: $mode $corner PASS" \
+      FLAT_REPORTS="$reports" FLAT_SDC="$sdc" FLAT_INSERTION_LIMIT=5.1 FLAT_SKEW_LIMIT=0.7 FLAT_LIMITS_BIND="$limits"
     echo "flat_timing: $mode $corner $verdict in $seconds s"
     [ "$verdict" = "PASS" ] || failed=1
   done

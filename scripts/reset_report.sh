@@ -84,18 +84,8 @@ for corner in slow fast; do
 
     # Run one session for each mode and corner
     echo "reset_report: $mode mode, $corner corner, log $log"
-    start=$(date +%s)
-    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBERTY=$liberty FLAT_SDC=$constraints/gpc_top.$mode.sdc \
-    FLAT_TOP_NETLIST=$top_netlist FLAT_LANE_NETLIST=$lane_netlist FLAT_TOP_SPEF=$top_spef FLAT_LANE_SPEF=$lane_spef \
-    RESET_DATA=$records \
-      timeout --kill-after=30 "$time_limit" sta -no_splash -threads "$threads" -exit "$root/scripts/reset_report.tcl" \
-      > "$log" 2>&1
-    status=$?
-    seconds=$(( $(date +%s) - start ))
-    grep "^reset report: " "$log"
-
-    # Accept a session only if it ran to its own verdict and read every file cleanly
-    flat_session_verdict "$log" $status "$time_limit" "reset report: $mode $corner PASS"
+    flat_run_session "$root/scripts/reset_report.tcl" "$log" "reset report" "reset report: $mode $corner PASS" \
+      FLAT_SDC="$constraints/gpc_top.$mode.sdc" RESET_DATA="$records"
     echo "reset_report: $mode $corner $verdict in $seconds s"
     [ "$verdict" = "PASS" ] || failed=1
     sessions="$sessions $corner $mode $records"
