@@ -158,3 +158,14 @@ is left out). The top counts each lane with the 13.36 mW of the lane's own run.
 The drops of the two levels add, so the worst drop through both is the sum of each rail's worst:
 0.37% on VDD (4.39 mV) and 0.37% on VSS (4.39 mV), against 3%. The sum is an upper bound, since the
 two worst points need not lie on one path.
+
+Top sign-off, top-route-16c
+---------------------------
+
+The README's targets before top-route-17, from top-route-16c's whole sign-off run (ECO of 90bc1f1,
+constraints of dc57c9d): 24 checks passed; setup -0.566 ns at slow on 25 endpoints (bank 3's read
+data into ``u_rasterizer.port_data[46]``), shift-mode hold -0.041 ns from ``s_axi_araddr[8]``;
+routing 88 markers and 48 shorts, lvs 24 shorts, drc 12 markers (M2.b 7, M4.b 5), 47 antenna nets
+(worst ratio 720.59); 11 slew and 2 capacitance pins at slow; 941,050 um2 of cells, 124.96 mW. Flat
+timing: clk_px insertion 3.683 ns (func) and 3.865 ns (shift), skew 0.728 and 0.781 ns, worst
+removal +0.286 ns at fast.

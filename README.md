@@ -25,41 +25,42 @@ figures come from the project's timing over both netlists with each lane copy's 
 top-route-17 ran the flow unattended from synthesis to GDS, started at 3b6041e; each stage reads the
 flow's files as it starts, so its ECO ran 576e030's, and its stages from the resize after global
 placement read the lane views of 9add7f2 (runs/gpc_top_eco_closure.rst). Its sign-off run, project
-checks, tables and hand-off views are of 40872a8.
+checks, tables and hand-off views ran at 576e030; later commits change documents and scripts that
+report, not the flow.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-17 | 40872a8 |
-| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-17 | 40872a8 |
+| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-17 | 576e030 |
+| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-17 | 576e030 |
 | Testbench runs, lane | all pass | 4 of 4 | lane-signoff-7 | 3f74171 |
-| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (3 survivors at the top) | top-route-17, lane-signoff-7 | 40872a8, 3f74171 |
+| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (3 survivors at the top) | top-route-17, lane-signoff-7 | 576e030, 3f74171 |
 | Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | coverage check | 8f0b289 |
 | Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | coverage check | 8f0b289 |
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
-| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-17 | 40872a8 |
+| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-17 | 576e030 |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded | lane-signoff-7 | 3f74171 |
-| Top sign-off | SIGNOFF PASS | 24 passed, 5 open, drc clean; FAIL on the drc pending row, since removed | top-route-17 | 40872a8 |
+| Top sign-off | SIGNOFF PASS | 24 passed, 5 open, drc clean; FAIL on the drc pending row, since removed | top-route-17 | 576e030 |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
-| Top setup, sign-off | 0 ns | -0.569 ns, 37 endpoints (bank 3's read into its capture flops) | top-route-17 | 40872a8 |
-| Top hold, sign-off | 0 ns | -0.096 ns at fast, 2 endpoints (bank 3's A_DIN); ports met in both modes | top-route-17 | 40872a8 |
-| Setup and hold, flat | 0 ns | setup -0.569 ns; hold -0.096 ns at fast in both modes | top-route-17 | 40872a8 |
+| Top setup, sign-off | 0 ns | -0.569 ns, 37 endpoints (bank 3's read into its capture flops) | top-route-17 | 576e030 |
+| Top hold, sign-off | 0 ns | -0.096 ns at fast, 2 endpoints (bank 3's A_DIN); ports met in both modes | top-route-17 | 576e030 |
+| Setup and hold, flat | 0 ns | setup -0.569 ns; hold -0.096 ns at fast in both modes | top-route-17 | 576e030 |
 | Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
-| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-17 | 40872a8 |
+| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-17 | 576e030 |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
-| clk_px insertion, flat | 5.1 ns | 3.939 ns in both modes | top-route-17 | 40872a8 |
-| clk_px skew, flat | 0.7 ns | 0.867 ns in both modes (bank 3's SRAM clock) | top-route-17 | 40872a8 |
-| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst removal +0.202 ns (shift, fast) | top-route-17 | 40872a8 |
+| clk_px insertion, flat | 5.1 ns | 3.939 ns in both modes | top-route-17 | 576e030 |
+| clk_px skew, flat | 0.7 ns | 0.867 ns in both modes (bank 3's SRAM clock) | top-route-17 | 576e030 |
+| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst removal +0.202 ns (shift, fast) | top-route-17 | 576e030 |
 | IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | VDD 0.294%, VSS 0.456% | top-route-17 | 40872a8 |
-| Power, top | - | 123.4 mW on the workload | top-route-17 | 40872a8 |
+| IR drop, top | 1.5% per rail | VDD 0.294%, VSS 0.456% | top-route-17 | 576e030 |
+| Power, top | - | 123.4 mW on the workload | top-route-17 | 576e030 |
 | Global route overflow, top | 0 | 5 | top-route-17 | 3b6041e |
 | Detailed route violations, top | 0 | 47 after routing, 147 after the ECO; sign-off 1 short | top-route-17 | 576e030 |
-| Antenna nets, lane and top | 0 | 0 and 3 (worst ratio 326.49) | lane-signoff-7, top-route-17 | 3f74171, 40872a8 |
-| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17 | 3f74171, 40872a8 |
-| LVS, lane and top | clean | clean, 1 short | lane-signoff-7, top-route-17 | 3f74171, 40872a8 |
-| Slew and capacitance, top | 0 pins | 11 slew (worst 1.247 ns), 1 capacitance pin at slow | top-route-17 | 40872a8 |
-| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-17 | 40872a8 |
-| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-17, lane-route-6 | 40872a8 |
+| Antenna nets, lane and top | 0 | 0 and 3 (worst ratio 326.49) | lane-signoff-7, top-route-17 | 3f74171, 576e030 |
+| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17 | 3f74171, 576e030 |
+| LVS, lane and top | clean | clean, 1 short | lane-signoff-7, top-route-17 | 3f74171, 576e030 |
+| Slew and capacitance, top | 0 pins | 11 slew (worst 1.247 ns), 1 capacitance pin at slow | top-route-17 | 576e030 |
+| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-17 | 576e030 |
+| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-17, lane-route-6 | 576e030 |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static, at the workload's power.
