@@ -152,7 +152,8 @@ top-route-16c's:
      - 3 nets, worst 326.49 (Metal3)
    * - Setup, slow
      - -0.566 ns, 25 endpoints
-     - -0.569 ns, 37 endpoints, -4.758 ns in all (bank 3's read into its capture flops)
+     - -0.569 ns, 37 endpoints, -4.758 ns in all: 35 of bank 3's SRAM reads into their capture flops,
+       2 into the output merge's transit_word; no read into the merge (port_data) misses
    * - Hold
      - shift -0.041 ns at s_axi_araddr[8]
      - ports met in both modes; -0.096 ns at fast into bank 3's A_DIN[10], 2 endpoints
