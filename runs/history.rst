@@ -70,8 +70,26 @@ top-route-15 are:
    rtl/top/gpc_fetch_hub.sv:68      bit 0 of 'first_lane + 2' stuck at 1 (fetch_address)
    rtl/top/gpc_lane_control.sv:64   gen_lane[3] clock_enable inverted in 'if (!request)'
 
-At e72b513 ``tb/inside.sh`` caught the three survivors of that commit's draw. Whether it catches the
-three above has not been checked since.
+At e72b513 ``tb/inside.sh`` caught the three survivors of that commit's draw. top-route-17's draw
+leaves the same three. Each was made by hand in a scratch copy of the RTL, narrowed to the one
+instance that the netlist mutates, and run through ``tb/inside.sh`` (both default runs) at 576e030:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - tb/inside.sh
+   * - lane window in_flight compare (u_lane0 only)
+     - passes: window 1's read comes one cycle late on 56 cycles of the SCALE 2.0 field, still before
+       the sampler needs it
+   * - fetch hub fetch_address bit 0
+     - fails, the arbiter check: lane 2's uncontended request for bank 3 is not granted in its cycle
+   * - gen_lane[3] clock_enable inverted (as the netlist mutates it, and as the source line reads)
+     - fails, the lane clock gate check, at the first lane start or the first stop
+
+The first survives both benches. A grant-order check inside the design would catch it: fail in any
+cycle where window 0 or 1 of a lane holds fewer than three words, counting reads in flight, and the
+read slot goes to window 2 or 3 or stays idle.
 
 Coverage
 --------
