@@ -567,8 +567,10 @@ runs that fetch raster rows, workload and stop_restart. ``make inside`` runs it,
   later, the gate opens after at least 8 cycles of reset, the reset is released two cycles later,
   and the lane is ready 16 cycles after that.
 * A sampler selects a pixel only once its window word has arrived.
+* A current-row window that holds fewer than three words, counting reads in flight, gets the
+  lane's line cache read slot, which is neither left idle nor given to a next-row window.
 
-A run in which no uncontended fetch or no pixel select was checked fails. The script ends with
+A run in which no uncontended fetch, no pixel select or no short window was checked fails. The script ends with
 ``INSIDE PASS`` or ``INSIDE FAIL``.
 
 The project's own scripts cover what the sign-off command does not measure: a scan shift simulation

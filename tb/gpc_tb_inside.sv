@@ -76,6 +76,24 @@ module gpc_tb_inside;
   wire [3:0][1:0]               bottom_words = {bench.dut.u_lane3.u_window.count[1], bench.dut.u_lane2.u_window.count[1],
                                                 bench.dut.u_lane1.u_window.count[1], bench.dut.u_lane0.u_window.count[1]};
 
+  // Window reads of each lane, granted and in their two stages
+  wire [3:0]                    top_active = {bench.dut.u_lane3.u_window.active[0], bench.dut.u_lane2.u_window.active[0],
+                                              bench.dut.u_lane1.u_window.active[0], bench.dut.u_lane0.u_window.active[0]};
+  wire [3:0]                    bottom_active = {bench.dut.u_lane3.u_window.active[1], bench.dut.u_lane2.u_window.active[1],
+                                                 bench.dut.u_lane1.u_window.active[1], bench.dut.u_lane0.u_window.active[1]};
+  wire [3:0]                    read_valid = {bench.dut.u_lane3.u_window.grant_valid, bench.dut.u_lane2.u_window.grant_valid,
+                                              bench.dut.u_lane1.u_window.grant_valid, bench.dut.u_lane0.u_window.grant_valid};
+  wire [3:0][1:0]               read_window = {bench.dut.u_lane3.u_window.grant, bench.dut.u_lane2.u_window.grant,
+                                               bench.dut.u_lane1.u_window.grant, bench.dut.u_lane0.u_window.grant};
+  wire [3:0]                    stage1_valid = {bench.dut.u_lane3.u_window.stage1_valid, bench.dut.u_lane2.u_window.stage1_valid,
+                                                bench.dut.u_lane1.u_window.stage1_valid, bench.dut.u_lane0.u_window.stage1_valid};
+  wire [3:0][1:0]               stage1_window = {bench.dut.u_lane3.u_window.stage1_window, bench.dut.u_lane2.u_window.stage1_window,
+                                                 bench.dut.u_lane1.u_window.stage1_window, bench.dut.u_lane0.u_window.stage1_window};
+  wire [3:0]                    stage2_valid = {bench.dut.u_lane3.u_window.stage2_valid, bench.dut.u_lane2.u_window.stage2_valid,
+                                                bench.dut.u_lane1.u_window.stage2_valid, bench.dut.u_lane0.u_window.stage2_valid};
+  wire [3:0][1:0]               stage2_window = {bench.dut.u_lane3.u_window.stage2_window, bench.dut.u_lane2.u_window.stage2_window,
+                                                 bench.dut.u_lane1.u_window.stage2_window, bench.dut.u_lane0.u_window.stage2_window};
+
   // Read a word of the raster as the lanes' front half holds it
   function automatic logic [63:0] raster_word(logic half, int bank, logic [8:0] address);
     case ({half, 3'(bank)})
@@ -115,6 +133,7 @@ module gpc_tb_inside;
   int     longest_wait = 0;
   longint pulses_checked = 0;
   longint selects_checked = 0;
+  longint short_cycles = 0;
   int     sequences_checked = 0;
 
   function automatic void flush_lane(int lane);
@@ -330,6 +349,33 @@ module gpc_tb_inside;
                            lane, highest, top_words[lane], bottom_words[lane], highest / 8));
   endfunction
 
+  // Check that a current window short of three words gets the read slot
+  // The specification does not give this order. It is the order that the window's grant logic
+  // documents (current row first), and three words per window suffice at a scale of 2.0 only with it.
+  function automatic void check_grant(int lane);
+    int  words [2];
+    bit  active [2];
+    bit  short_window;
+    if (!gate_enable[lane]) return;
+    active[0] = top_active[lane];
+    active[1] = bottom_active[lane];
+    short_window = 1'b0;
+    for (int w = 0; w < 2; w++) begin
+      words[w] = int'(w == 0 ? top_words[lane] : bottom_words[lane])
+                 + int'(stage1_valid[lane] && stage1_window[lane] == 2'(w))
+                 + int'(stage2_valid[lane] && stage2_window[lane] == 2'(w));
+      if (active[w] && words[w] < 3) short_window = 1'b1;
+    end
+    if (!short_window) return;
+    short_cycles++;
+    if (!read_valid[lane])
+      bench.fail($sformatf("window: lane %0d left the read slot idle with %0d top and %0d bottom words arrived or in flight",
+                           lane, words[0], words[1]));
+    else if (read_window[lane][1])
+      bench.fail($sformatf("window: lane %0d gave the read slot to window %0d with %0d top and %0d bottom words arrived or in flight",
+                           lane, read_window[lane], words[0], words[1]));
+  endfunction
+
   // Sample every check in mid-cycle, after the design has settled
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -363,6 +409,7 @@ module gpc_tb_inside;
       end
       check_controller(lane);
       check_window(lane);
+      check_grant(lane);
       if (!keep[lane]) begin
         flush_lane(lane);
         continue;
@@ -382,8 +429,10 @@ module gpc_tb_inside;
     bench.say($sformatf("arbiter: %0d requests waited, the longest %0d cycles", requests_waited, longest_wait));
     bench.say($sformatf("lane clock gate: %0d sequences to ready, %0d pulses counted", sequences_checked, pulses_checked));
     bench.say($sformatf("window: %0d pixel selects checked", selects_checked));
+    bench.say($sformatf("window: %0d cycles with a current window short of three words checked", short_cycles));
     if (uncontended_checked == 0) bench.fail("fetch latency: no uncontended request was checked");
     if (selects_checked == 0) bench.fail("window: no pixel select was checked");
+    if (short_cycles == 0) bench.fail("window: no cycle with a current window short of three words was checked");
   end
 
 endmodule
