@@ -181,5 +181,6 @@ Not done
   8), along the top edge of the middle pair's lower SRAM (Metal5, at its supply straps), in the
   east column's lower band and at the middle band's west end; sign-off's checker finds one short
   among them.
-- Three mutants survive the testbench at the top, as in top-route-15. ``tb/inside.sh`` catches two
-  of them, and the lane window's in_flight compare survives it too (runs/history.rst).
+- Three mutants survive the testbench at the top, as in top-route-15. ``tb/inside.sh`` caught two
+  of them, and catches the third, the lane window's in_flight compare, with the grant-order check
+  added at 655ca03 (runs/history.rst).

@@ -87,9 +87,12 @@ instance that the netlist mutates, and run through ``tb/inside.sh`` (both defaul
    * - gen_lane[3] clock_enable inverted (as the netlist mutates it, and as the source line reads)
      - fails, the lane clock gate check, at the first lane start or the first stop
 
-The first survives both benches. A grant-order check inside the design would catch it: fail in any
-cycle where window 0 or 1 of a lane holds fewer than three words, counting reads in flight, and the
-read slot goes to window 2 or 3 or stays idle.
+The first survived both benches, so ``tb/inside.sh`` got a grant-order check at 655ca03: a
+current-row window holding fewer than three words, counting reads in flight, must get the read slot.
+On the mutated copy it fails (lane 0 gave the read slot to window 3 with 3 top and 2 bottom words
+arrived or in flight), and on the committed RTL it passes, having judged 104,084 such cycles in the
+workload run and 223,165 in stop_restart. The sign-off's mutant check runs the testbench alone, so it
+still lists the three as survivors.
 
 Coverage
 --------

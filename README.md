@@ -101,7 +101,7 @@ IR drop is static, at the workload's power.
 - 3 antenna nets, and one Metal5 short (routing and lvs) along the top edge of the middle pair's lower SRAM, where the ECO's routing stays at 147 violations.
 - Each antenna round restarts detailed routing (about 14,000 violations in its first iteration).
 - The route stage still stops detailed routing at iteration 5, since top-route-9's and -15's single-thread guide-tile iterations were never traced to a net; the ECO's routing now runs to iteration 8, which in top-route-17 took minutes and stalled at 147 violations.
-- Three mutants survive the testbench at the top; `tb/inside.sh` catches two, and the lane window's in_flight compare survives it too (runs/history.rst gives the check that would catch it).
+- The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - No `make signoff` from a clean clone of the present commit has run, and release 1.0 is not made.
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
 - The interface specification leaves open a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause, and the wait bound and fetch latency, which no port shows.
