@@ -15,7 +15,8 @@ run passed 24 checks and ended SIGNOFF FAIL only on the pending row for drc, whi
 (the deck found no marker); that row is removed, which leaves SIGNOFF OPEN. Setup and hold slack,
 slew and capacitance, antenna, routing and lvs stay open, each listed in signoff/pending with its
 figure. Routing and lvs are down to one short.
-runs/gpc_top_eco_closure.rst records how it got there.
+runs/gpc_top_eco_closure.rst records how it got there. A CI dry run from a clean clone passed on
+655ca03; the commits after it change documents only.
 
 ## Targets
 
