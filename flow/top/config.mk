@@ -140,8 +140,8 @@ export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 export ECO_EARLY_CLOCK = 0.3
 # Raster SRAMs clocked this much after that mean get smaller delay cells in front of their clock pins
 export ECO_LATE_CLOCK = 0.1
-# Antennas left by detailed routing are repaired after the first repair pass, and those on the nets that later
-# passes route again in a second round
-export ECO_ANTENNA_ROUNDS = 2
-# Repair passes on extracted parasitics, each on the extraction of the one before, until one changes nothing
-export ECO_REPAIR_PASSES = 4
+# Repair passes on extracted parasitics, each on the extraction of the one before and each followed by an antenna
+# round where its routing broke the rule, until one changes nothing and leaves no antenna
+export ECO_REPAIR_PASSES = 6
+# Clock gates over the antenna rule get this buffer beside them instead of diodes
+export ECO_CLOCK_ANTENNA_BUFFER = sg13g2_buf_8

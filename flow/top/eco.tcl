@@ -107,8 +107,28 @@ proc eco_mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Put a new cell of the given master in front of one input pin (a database pin), at a location in microns, and
+# return it. The cell and its net are made in the database, as the clock split does: insert_buffer legalizes its
+# buffer with a detailed placer that this session has not set up, and stopped there on a floating-point exception
+# in a probe on top-route-17's routed layout.
+proc eco_buffer_pin {iterm master name x y} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType [$net getSigType]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $iterm connect $branch
+  $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Split clock buffers whose fanout is over the limit: the loads go, by position, to new buffers of the same
-# master beside the driver, each with at most ECO_CLOCK_FANOUT loads
+# master beside the driver, each with at most ECO_CLOCK_FANOUT loads. Antenna diodes are no loads here.
 proc eco_split_clock_nets {} {
   set block [ord::get_db_block]
   set limit $::env(ECO_CLOCK_FANOUT)
@@ -122,7 +142,7 @@ proc eco_split_clock_nets {} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
         lappend loads $iterm
       }
     }
@@ -186,12 +206,9 @@ proc eco_delay_early_clocks {} {
     while {[get_property $pin arrival_max_rise] < $mean - $::env(ECO_EARLY_CLOCK) / 2.0 && $cells_here < 4} {
       incr cells_here
       set before [get_property $pin arrival_max_rise]
-      set name eco_clock_delay_$added
-      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
-        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-        -buffer_name $name -net_name ${name}_net
+      set delay [eco_buffer_pin [sta::sta_to_db_pin $pin] [lindex $cells 0] eco_clock_delay_$added \
+        [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
       incr added
-      set delay [$block findInst $name]
       foreach smaller [lrange $cells 1 end] {
         set after [get_property $pin arrival_max_rise]
         if {$after <= $mean + ($after - $before) / 2.0} {
@@ -210,9 +227,12 @@ proc eco_delay_early_clocks {} {
 # clk_px mean. The tree's hook delays each SRAM to the mean on estimates; extracted, the delay cells and their
 # slow edge put the SRAMs up to 0.6 ns late in top-route-16, where a capture flop beside its SRAM then missed
 # setup on the read by 0.176 ns. Each delay cell nearest the pin steps down to a smaller one while the SRAM is
-# over ECO_LATE_CLOCK after the mean.
+# over ECO_LATE_CLOCK after the mean, and a step stands only if it brings the SRAM nearer the mean. In
+# top-route-17 the ladder went from dlygate4sd3 straight to dlygate4sd1, a step of about 0.5 ns, and the rule
+# undid any step that took the SRAM more than ECO_LATE_CLOCK before the mean: both bank 3 SRAMs stayed 0.27 ns
+# late, and 0.84 ns late once antenna diodes were on their clock net.
 proc eco_trim_sram_clocks {mean} {
-  set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8}
+  set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8}
   set trimmed 0
   foreach pin [all_registers -clock_pins] {
     if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -235,10 +255,23 @@ proc eco_trim_sram_clocks {mean} {
         set driver $feed
         continue
       }
+      set before [get_property $pin arrival_max_rise]
       $cell swapMaster [[ord::get_db] findMaster [lindex $smaller [expr {$index + 1}]]]
       incr trimmed
-      # Undo a step that takes the SRAM earlier than the mean by as much, and stop there
-      if {[get_property $pin arrival_max_rise] < $mean - $::env(ECO_LATE_CLOCK)} {
+      set after [get_property $pin arrival_max_rise]
+      if {$after >= $before} {
+        # A step that gains nothing, such as a stronger last buffer that loads the cell ahead of it more, is
+        # undone, and the trim goes on at the delay cell ahead
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        incr trimmed -1
+        set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+        set feed [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+        if {$feed eq "" || ![string match clock_delay_* [get_full_name [get_cells -of_objects $feed]]]} {
+          break
+        }
+        set driver $feed
+      } elseif {abs($after - $mean) >= abs($before - $mean)} {
+        # Undo a step that takes the SRAM as far or farther before the mean than it was after it, and stop
         $cell swapMaster [[ord::get_db] findMaster $master]
         incr trimmed -1
         break
@@ -262,10 +295,9 @@ proc eco_repair_pass {pass route_args} {
 
   global_route -start_incremental
 
-  if {$pass == 1} {
-    eco_split_clock_nets
-    eco_delay_early_clocks
-  }
+  # Clock nets and clock arrivals in every pass, since each pass's routing and antenna round move them
+  eco_split_clock_nets
+  eco_delay_early_clocks
 
   # Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
   # split clock nets have none until they are routed). The routed top-route-10 read -2.02 ns of setup at slow on
@@ -343,6 +375,89 @@ proc eco_repair_pass {pass route_args} {
   return [llength $changed]
 }
 
+# The gate pins on clock nets that break the antenna rule, from a check_antennas report: one "inst/pin" a pin
+proc eco_clock_antenna_pins {report} {
+  set block [ord::get_db_block]
+  set pins [dict create]
+  set net ""
+  set pin ""
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net [$block findNet $name]
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      if {$net eq "NULL" || $net eq ""} {
+        close $stream
+        error "eco: no net for antenna pin $pin in $report"
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        dict set pins $pin 1
+      }
+    }
+  }
+  close $stream
+  return [dict keys $pins]
+}
+
+# Buffer each clock gate that breaks the antenna rule, beside the gate. A diode slows the clock edge: in
+# top-route-17 the two antenna rounds put 16 diodes on the net that clocks both bank 3 SRAMs, a 660 um wire
+# from one buffer to the delay cells of the two SRAMs, and their clock came 0.36 ns later. The buffer's input
+# gate, 6.6 times a delay cell's, takes the long wire; the buffer drives a short one. Its delay is the SRAM clock
+# trim's to take back in the next pass. The wires of the nets on the new buffers are taken off here, so that
+# the round's diode repair, which judges only routed nets, leaves them to the detailed routing that follows.
+proc eco_buffer_clock_antennas {pins} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  if {![llength $pins]} {
+    return 0
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] 1
+  }
+  global_route -start_incremental
+  set count 0
+  foreach pin $pins {
+    set gate [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    set long [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    lassign [$gate getLocation] x y
+    set buffer [eco_buffer_pin [sta::sta_to_db_pin [get_pins $pin]] $::env(ECO_CLOCK_ANTENNA_BUFFER) eco_clock_antenna_[incr ::eco_clock_antenna_count] \
+      [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    puts "eco: $pin breaks the antenna rule on clock net $long; [$buffer getName] drives it"
+    incr count
+  }
+  # Legalize the new buffers with every other cell locked, and route their nets again
+  set locked {}
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: $count clock gates over the antenna rule buffered"
+  return $count
+}
+
 # Antennas: detailed routing strays from the global routes on which they were repaired, and top-route-12 came
 # out of the ECO with 310 nets over the rule, the worst at a ratio of 1,484 against 200 (a lane pin whose long
 # Metal4 wire reached its diode only through Metal5). The repair on the routed layout puts a diode beside each
@@ -351,14 +466,15 @@ proc eco_repair_pass {pass route_args} {
 # and nothing is placed after the ECO but fill, so they are taken off for good: put back, they failed the fill
 # stage's row check on 239 diodes that sat in closed rows (top-route-15). Detailed routing then connects the
 # diodes. On top-route-12's ECO result one round took 310 nets to 22, and the routing violations from 24 to 18,
-# in 11 minutes.
-proc eco_repair_antennas {round route_args} {
+# in 11 minutes. Clock gates over the rule get a buffer instead of diodes (eco_buffer_clock_antennas).
+proc eco_repair_antennas {round report route_args} {
   set block [ord::get_db_block]
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
       odb::dbBlockage_destroy $blockage
     }
   }
+  eco_buffer_clock_antennas [eco_clock_antenna_pins $report]
   # Lock the placed cells, so that only the new diodes move: in a probe on top-route-15's layout the repair's
   # legalizer moved 276 routed cells aside for 712 diodes, and detailed routing began again at 22,655
   # violations
@@ -371,13 +487,26 @@ proc eco_repair_antennas {round route_args} {
   }
   repair_antennas -iterations 1
   check_placement -verbose
+  # Name the round's diodes, the cells not locked, that still landed on a clock net
+  set clock_diodes 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" && [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      set net [[$inst findITerm A] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        puts "eco: diode [$inst getName] on clock net [$net getName]"
+        incr clock_diodes
+      }
+    }
+  }
+  puts "eco: antenna round $round put $clock_diodes diodes on clock nets"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   global_connect
   detailed_route {*}$route_args
-  return [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log]
+  return [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_after_$round.log]
 }
+set ::eco_clock_antenna_count 0
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
 set final_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
@@ -388,43 +517,37 @@ eco_mux_mode shift
 eco_report "before the ECO, shift mode"
 eco_mux_mode func
 
-eco_repair_pass 1 $route_args
-
-# Antennas after the first pass. The round's diodes restart detailed routing (13,989 violations in its first
-# iteration in top-route-16d, 57 after its eighth), so its routing runs to ECO_FINAL_ROUTE_END_ITERATION.
+# Passes: each repairs on the extraction of the layout that the one before left, routes its changes again, and
+# repairs the antennas that its routing leaves. A pass sees no parasitics on the nets that it makes, so its own
+# buffers are judged only by the next, and an antenna round's rerouting and diodes only by the pass after it:
+# top-route-17 ran four repair passes and then its second antenna round, whose rerouting left 11 slew pins, one
+# capacitance pin and -0.569 ns of setup that no pass saw. The passes go on until one changes nothing and
+# leaves no antenna, or ECO_REPAIR_PASSES have run. An antenna round's diodes restart detailed routing (13,989
+# violations in its first iteration in top-route-16d, 57 after its eighth), so its routing runs to
+# ECO_FINAL_ROUTE_END_ITERATION.
 set routed_to_end 0
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
-if {$antennas > 0} {
-  puts "eco: antenna repair round 1 on $antennas nets"
-  eco_repair_antennas 1 $final_route_args
-  set routed_to_end 1
-}
-
-# Repair again on the extraction of each result until a pass finds nothing to change. A pass sees no
-# parasitics on the nets that it makes, so its own buffers are judged only by the next: in top-route-16d the
-# last pass left a write-data buffer at 1.77 ns of slew on its SRAM pins, and the antenna round's rerouting
-# took setup from +0.002 to -0.352 ns.
-for {set pass 2} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
-  orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb
-  eco_extract $::env(RESULTS_DIR)/5_3_eco_pass[expr {$pass - 1}].odb 5_3_eco_pass[expr {$pass - 1}]
-  eco_report "after pass [expr {$pass - 1}], functional mode with the shift-mode port budgets"
+for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+  if {$pass > 1} {
+    set previous 5_3_eco_pass[expr {$pass - 1}]
+    orfs_write_db $::env(RESULTS_DIR)/$previous.odb
+    eco_extract $::env(RESULTS_DIR)/$previous.odb $previous
+    eco_report "after pass [expr {$pass - 1}], functional mode with the shift-mode port budgets"
+  }
   puts "eco: repair pass $pass"
-  if {[eco_repair_pass $pass $route_args] == 0} {
-    puts "eco: pass $pass changed nothing"
+  set changed [eco_repair_pass $pass $route_args]
+  if {$changed > 0} {
+    set routed_to_end 0
+  }
+  set report $::env(REPORTS_DIR)/5_3_eco_antennas_$pass.log
+  set antennas [check_antennas -report_file $report]
+  if {$antennas > 0} {
+    puts "eco: antenna repair round $pass on $antennas nets"
+    eco_repair_antennas $pass $report $final_route_args
+    set routed_to_end 1
+  } elseif {$changed == 0} {
+    puts "eco: pass $pass changed nothing and left no antenna"
     break
   }
-  set routed_to_end 0
-}
-
-# Antennas on the nets that the passes routed again, then routing to the end
-for {set round 2} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_before_$round.log]
-  if {$antennas == 0} {
-    break
-  }
-  puts "eco: antenna repair round $round on $antennas nets"
-  eco_repair_antennas $round $final_route_args
-  set routed_to_end 1
 }
 if {!$routed_to_end} {
   puts "eco: routing runs on to iteration $::env(ECO_FINAL_ROUTE_END_ITERATION)"
