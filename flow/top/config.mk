@@ -145,3 +145,6 @@ export ECO_LATE_CLOCK = 0.1
 export ECO_REPAIR_PASSES = 6
 # Clock gates over the antenna rule get this buffer beside them instead of diodes
 export ECO_CLOCK_ANTENNA_BUFFER = sg13g2_buf_8
+# The ECO's electrical step puts this buffer beside a driver over a limit that it cannot size, such as an SRAM
+# output, to take the driver's loads
+export ECO_DRIVER_BUFFER = sg13g2_buf_8

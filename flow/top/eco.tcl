@@ -346,10 +346,16 @@ proc eco_repair_pass {pass route_args} {
     global_route -end_incremental
     return 0
   }
+  eco_route_changed $changed $locked $route_args
+  return [llength $changed]
+}
+
+# Legalize the new and resized cells with the rest locked, take the wires of every net on them off, and route
+# those nets again; global routing's incremental session is open
+proc eco_route_changed {changed locked route_args} {
   detailed_placement
   check_placement -verbose
 
-  # Take the wires of every net on a new or resized cell off, and route them again
   set rerouted [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -372,7 +378,6 @@ proc eco_repair_pass {pass route_args} {
   }
 
   detailed_route {*}$route_args
-  return [llength $changed]
 }
 
 # The gate pins on clock nets that break the antenna rule, from a check_antennas report: one "inst/pin" a pin
@@ -423,7 +428,8 @@ proc eco_buffer_clock_antennas {pins} {
     set gate [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
     set long [get_full_name [get_nets -of_objects [get_pins $pin]]]
     lassign [$gate getLocation] x y
-    set buffer [eco_buffer_pin [sta::sta_to_db_pin [get_pins $pin]] $::env(ECO_CLOCK_ANTENNA_BUFFER) eco_clock_antenna_[incr ::eco_clock_antenna_count] \
+    set name eco_clock_antenna_[incr ::eco_clock_antenna_count]
+    set buffer [eco_buffer_pin [sta::sta_to_db_pin [get_pins $pin]] $::env(ECO_CLOCK_ANTENNA_BUFFER) $name \
       [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
     puts "eco: $pin breaks the antenna rule on clock net $long; [$buffer getName] drives it"
     incr count
@@ -511,64 +517,84 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
 set final_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(ECO_FINAL_ROUTE_END_ITERATION) -verbose 1]
-eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before
-eco_report "before the ECO, functional mode"
-eco_mux_mode shift
-eco_report "before the ECO, shift mode"
-eco_mux_mode func
-
-# Passes: each repairs on the extraction of the layout that the one before left, routes its changes again, and
-# repairs the antennas that its routing leaves. A pass sees no parasitics on the nets that it makes, so its own
-# buffers are judged only by the next, and an antenna round's rerouting and diodes only by the pass after it:
-# top-route-17 ran four repair passes and then its second antenna round, whose rerouting left 11 slew pins, one
-# capacitance pin and -0.569 ns of setup that no pass saw. The passes go on until one changes nothing and
-# leaves no antenna, or ECO_REPAIR_PASSES have run. An antenna round's diodes restart detailed routing (13,989
-# violations in its first iteration in top-route-16d, 57 after its eighth), so its routing runs to
-# ECO_FINAL_ROUTE_END_ITERATION.
-set routed_to_end 0
-for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
-  if {$pass > 1} {
-    set previous 5_3_eco_pass[expr {$pass - 1}]
-    orfs_write_db $::env(RESULTS_DIR)/$previous.odb
-    eco_extract $::env(RESULTS_DIR)/$previous.odb $previous
-    eco_report "after pass [expr {$pass - 1}], functional mode with the shift-mode port budgets"
-  }
-  puts "eco: repair pass $pass"
-  set changed [eco_repair_pass $pass $route_args]
-  if {$changed > 0} {
-    set routed_to_end 0
-  }
-  set report $::env(REPORTS_DIR)/5_3_eco_antennas_$pass.log
-  set antennas [check_antennas -report_file $report]
-  if {$antennas > 0} {
-    puts "eco: antenna repair round $pass on $antennas nets"
-    eco_repair_antennas $pass $report $final_route_args
-    set routed_to_end 1
-  } elseif {$changed == 0} {
-    puts "eco: pass $pass changed nothing and left no antenna"
-    break
-  }
-}
-if {!$routed_to_end} {
-  puts "eco: routing runs on to iteration $::env(ECO_FINAL_ROUTE_END_ITERATION)"
-  detailed_route {*}$final_route_args
-}
+source [file join [file dirname [info script]] eco_electrical.tcl]
 
 # Every net with more than one pin must have wires again
-set open 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+proc eco_check_wires {} {
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      puts "eco: [$net getName] has no wires"
+      incr open
+    }
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    puts "eco: [$net getName] has no wires"
-    incr open
+  if {$open > 0} {
+    error "eco: $open nets left without wires"
   }
-}
-if {$open > 0} {
-  error "eco: $open nets left without wires"
 }
 
+# The passes, skipped where eco_resume.tcl takes up a layout whose passes ran before the electrical step existed;
+# that session gets the shift-mode port budgets that the first pass sets
+if {[info exists ::eco_resume]} {
+  eco_shift_port_budgets
+} else {
+  eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before
+  eco_report "before the ECO, functional mode"
+  eco_mux_mode shift
+  eco_report "before the ECO, shift mode"
+  eco_mux_mode func
+
+  # Passes: each repairs on the extraction of the layout that the one before left, routes its changes again, and
+  # repairs the antennas that its routing leaves. A pass sees no parasitics on the nets that it makes, so its own
+  # buffers are judged only by the next, and an antenna round's rerouting and diodes only by the pass after it:
+  # top-route-17 ran four repair passes and then its second antenna round, whose rerouting left 11 slew pins, one
+  # capacitance pin and -0.569 ns of setup that no pass saw. The passes go on until one changes nothing and
+  # leaves no antenna, or ECO_REPAIR_PASSES have run. An antenna round's diodes restart detailed routing (13,989
+  # violations in its first iteration in top-route-16d, 57 after its eighth), so its routing runs to
+  # ECO_FINAL_ROUTE_END_ITERATION.
+  set routed_to_end 0
+  for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+    if {$pass > 1} {
+      set previous 5_3_eco_pass[expr {$pass - 1}]
+      orfs_write_db $::env(RESULTS_DIR)/$previous.odb
+      eco_extract $::env(RESULTS_DIR)/$previous.odb $previous
+      eco_report "after pass [expr {$pass - 1}], functional mode with the shift-mode port budgets"
+    }
+    puts "eco: repair pass $pass"
+    set changed [eco_repair_pass $pass $route_args]
+    if {$changed > 0} {
+      set routed_to_end 0
+    }
+    set report $::env(REPORTS_DIR)/5_3_eco_antennas_$pass.log
+    set antennas [check_antennas -report_file $report]
+    if {$antennas > 0} {
+      puts "eco: antenna repair round $pass on $antennas nets"
+      eco_repair_antennas $pass $report $final_route_args
+      set routed_to_end 1
+    } elseif {$changed == 0} {
+      puts "eco: pass $pass changed nothing and left no antenna"
+      break
+    }
+  }
+  if {!$routed_to_end} {
+    puts "eco: routing runs on to iteration $::env(ECO_FINAL_ROUTE_END_ITERATION)"
+    detailed_route {*}$final_route_args
+  }
+
+  eco_check_wires
+
+  orfs_write_db $::env(RESULTS_DIR)/5_3_eco_passes.odb
+  eco_extract $::env(RESULTS_DIR)/5_3_eco_passes.odb 5_3_eco_passes
+  eco_report "after the passes, functional mode with the shift-mode port budgets"
+}
+
+# The electrical step on the passes' extraction, then the ECO's result
+if {[eco_electrical_step $final_route_args] > 0} {
+  eco_check_wires
+}
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 eco_extract $::env(RESULTS_DIR)/5_3_eco.odb 5_3_eco_after
 eco_report "after the ECO, functional mode with the shift-mode port budgets"

@@ -1,0 +1,173 @@
+# The ECO's electrical step: drivers sized on the extraction of the routed layout
+#
+# Sourced by eco.tcl once its passes are done and the result is extracted, with eco.tcl's procedures loaded. The
+# passes' repair_design judges the buffers that it inserts on nets that have no parasitics yet, so a long net
+# can end on an undersized buffer in every pass: in top-route-17b a buf_1 drove 0.38 pF over 1.1 mm after six
+# passes (2.43 ns of slew at its loads), and two buf_4 drove 0.43 pF each into bank 0's A_ADDR[3] and A_ADDR[5]
+# (1.22 ns against the SRAM's 0.595). Here each driver of a net over a slew or capacitance limit is sized on
+# the net's extracted wires, which stay bound to the same pins through a swap: a buffer steps up the buffer
+# ladder until no pin of its net is over a limit, and a driver that cannot be sized, such as an SRAM output,
+# gets a buffer beside its pin that takes its loads. The changed cells are legalized with the rest locked, their
+# nets routed again, antennas repaired, and the result extracted and reported.
+
+set ::eco_buffer_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The pins over their slew or capacitance limit at any corner, as a dict of pin name to kind, read from
+# report_check_types. A line in a section that does not parse stops the step.
+proc eco_electrical_violators {} {
+  set file $::env(RESULTS_DIR)/5_3_eco_violators.rpt
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set pins [dict create]
+  set kind ""
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "max slew"} {
+      set kind slew
+    } elseif {$line eq "max capacitance"} {
+      set kind capacitance
+    } elseif {$line eq "" || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+      continue
+    } elseif {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      if {$kind eq ""} {
+        close $stream
+        error "eco: violator line outside a section in $file: $line"
+      }
+      dict lappend pins $pin $kind
+    } else {
+      close $stream
+      error "eco: unparsed line in $file: $line"
+    }
+  }
+  close $stream
+  return $pins
+}
+
+# The output pin that drives a pin's net
+proc eco_net_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  return [get_pins -quiet -of_objects $net -filter "direction==output"]
+}
+
+# Whether any pin of a net is over a limit
+proc eco_net_violates {net violators} {
+  foreach pin [get_pins -of_objects $net] {
+    if {[dict exists $violators [get_full_name $pin]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A buffer beside an output pin that takes all the pin's loads; returns the new cell
+proc eco_buffer_driver {driver master name} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $driver]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType [$net getSigType]
+  foreach load [$net getITerms] {
+    if {$load ne $iterm && [$load isInputSignal]} {
+      $load disconnect
+      $load connect $branch
+    }
+  }
+  foreach port [$net getBTerms] {
+    $port disconnect
+    $port connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Step a buffer up the ladder while its net has a pin over a limit
+proc eco_size_up {cell net} {
+  set master [[$cell getMaster] getName]
+  set index [lsearch -exact $::eco_buffer_ladder $master]
+  while {$index >= 0 && $index < [llength $::eco_buffer_ladder] - 1} {
+    if {![eco_net_violates $net [eco_electrical_violators]]} {
+      break
+    }
+    incr index
+    $cell swapMaster [[ord::get_db] findMaster [lindex $::eco_buffer_ladder $index]]
+  }
+  return [[$cell getMaster] getName]
+}
+
+# Size the driver of every net with a pin over a limit, and return the new and resized cells. Clock nets are
+# left to the passes' clock steps, since a resized clock buffer moves its sinks' arrival.
+proc eco_size_drivers {} {
+  set violators [eco_electrical_violators]
+  puts "eco: [dict size $violators] pins over a slew or capacitance limit before sizing"
+  set drivers [dict create]
+  dict for {name kinds} $violators {
+    set driver [eco_net_driver [get_pins $name]]
+    if {$driver eq ""} {
+      error "eco: no driver on the net of $name"
+    }
+    dict set drivers [get_full_name $driver] $driver
+  }
+  set changed {}
+  set added 0
+  dict for {name driver} $drivers {
+    set net [get_nets -of_objects $driver]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco: $name drives clock net [get_full_name $net], left as it is"
+      continue
+    }
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$cell getMaster] getName]
+    if {[lsearch -exact $::eco_buffer_ladder $master] >= 0} {
+      set sized [eco_size_up $cell $net]
+      puts "eco: $name ($master) drives [get_full_name $net]; now $sized"
+      if {$sized ne $master} {
+        lappend changed $cell
+      }
+    } else {
+      # The new buffer's net has no parasitics to size it on: it takes the stronger of the ladder's middle sizes
+      set buffer [eco_buffer_driver $driver $::env(ECO_DRIVER_BUFFER) eco_electrical_[incr added]]
+      puts "eco: $name ($master) drives [get_full_name $net]; [$buffer getName] beside it takes its loads"
+      lappend changed $buffer
+    }
+  }
+  return $changed
+}
+
+# The step: size, legalize the changed cells with the rest locked, route their nets again, and repair the
+# antennas that the routing leaves
+proc eco_electrical_step {route_args} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  global_route -start_incremental
+  set changed [eco_size_drivers]
+  puts "eco: [llength $changed] cells sized or added on the extraction"
+  if {![llength $changed]} {
+    global_route -end_incremental
+    return 0
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  eco_route_changed $changed $locked $route_args
+  set report $::env(REPORTS_DIR)/5_3_eco_antennas_electrical.log
+  set antennas [check_antennas -report_file $report]
+  if {$antennas > 0} {
+    puts "eco: antenna repair round after the electrical step on $antennas nets"
+    eco_repair_antennas electrical $report $route_args
+  }
+  return [llength $changed]
+}

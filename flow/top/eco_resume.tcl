@@ -1,0 +1,28 @@
+# Take up the ECO at its electrical step, on a layout whose ECO passes ran before that step existed
+#
+# The ECO's 5_3_eco.odb of such a run and its extraction (5_3_eco_after_CORNER.spef) stand for the passes' result
+# (5_3_eco_passes), which is what a run of eco.tcl hands its electrical step. The step and everything after it
+# then run as in eco.tcl, and the fill as in the flow's fill stage. Run it in the flow's work folder:
+#   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=... run RUN_SCRIPT=flow/top/eco_resume.tcl
+# and then the flow's targets do-5_route, do-5_route.sdc, do-finish and do-gds.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set results $::env(RESULTS_DIR)
+foreach corner $::env(CORNERS) {
+  file copy -force $results/5_3_eco_after_$corner.spef $results/5_3_eco_passes_$corner.spef
+}
+file copy -force $results/5_3_eco.odb $results/5_3_eco_passes.odb
+load_design 5_3_eco_passes.odb 5_1_grt.sdc
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/5_3_eco_passes_$corner.spef
+}
+set_propagated_clock [all_clocks]
+
+set ::eco_resume 1
+source [file join [file dirname [info script]] eco.tcl]
+
+# The flow's fill stage
+filler_placement $::env(FILL_CELLS)
+check_placement
+report_design_area
+orfs_write_db $results/5_3_fillcell.odb
