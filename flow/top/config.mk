@@ -148,3 +148,5 @@ export ECO_CLOCK_ANTENNA_BUFFER = sg13g2_buf_8
 # The ECO's electrical step puts this buffer beside a driver over a limit that it cannot size, such as an SRAM
 # output, to take the driver's loads
 export ECO_DRIVER_BUFFER = sg13g2_buf_8
+# Rounds of the electrical step, each on the extraction of the one before
+export ECO_ELECTRICAL_ROUNDS = 3

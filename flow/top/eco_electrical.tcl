@@ -11,6 +11,7 @@
 # nets routed again, antennas repaired, and the result extracted and reported.
 
 set ::eco_buffer_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::eco_electrical_count 0
 
 # The pins over their slew or capacitance limit at any corner, as a dict of pin name to kind, read from
 # report_check_types. A line in a section that does not parse stops the step.
@@ -101,8 +102,10 @@ proc eco_size_up {cell net} {
   return [[$cell getMaster] getName]
 }
 
-# Size the driver of every net with a pin over a limit, and return the new and resized cells. Clock nets are
-# left to the passes' clock steps, since a resized clock buffer moves its sinks' arrival.
+# Size the driver of every net with a pin over a limit, and return the new and resized cells. A net still over
+# with its buffer at the top of the ladder gets a buffer beside each load pin over its limit, such as an SRAM
+# input at the end of a long wire. Clock nets are left to the passes' clock steps, since a resized clock buffer
+# moves its sinks' arrival.
 proc eco_size_drivers {} {
   set violators [eco_electrical_violators]
   puts "eco: [dict size $violators] pins over a slew or capacitance limit before sizing"
@@ -115,7 +118,6 @@ proc eco_size_drivers {} {
     dict set drivers [get_full_name $driver] $driver
   }
   set changed {}
-  set added 0
   dict for {name driver} $drivers {
     set net [get_nets -of_objects $driver]
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
@@ -124,50 +126,74 @@ proc eco_size_drivers {} {
     }
     set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [[$cell getMaster] getName]
-    if {[lsearch -exact $::eco_buffer_ladder $master] >= 0} {
-      set sized [eco_size_up $cell $net]
-      puts "eco: $name ($master) drives [get_full_name $net]; now $sized"
-      if {$sized ne $master} {
-        lappend changed $cell
-      }
-    } else {
-      # The new buffer's net has no parasitics to size it on: it takes the stronger of the ladder's middle sizes
-      set buffer [eco_buffer_driver $driver $::env(ECO_DRIVER_BUFFER) eco_electrical_[incr added]]
+    if {[lsearch -exact $::eco_buffer_ladder $master] < 0} {
+      # The new buffer's net has no parasitics to size it on: it takes the driver buffer's size
+      set buffer [eco_buffer_driver $driver $::env(ECO_DRIVER_BUFFER) eco_electrical_[incr ::eco_electrical_count]]
       puts "eco: $name ($master) drives [get_full_name $net]; [$buffer getName] beside it takes its loads"
+      lappend changed $buffer
+      continue
+    }
+    set sized [eco_size_up $cell $net]
+    puts "eco: $name ($master) drives [get_full_name $net]; now $sized"
+    if {$sized ne $master} {
+      lappend changed $cell
+    }
+    set violators [eco_electrical_violators]
+    if {![eco_net_violates $net $violators]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      if {![dict exists $violators [get_full_name $pin]]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set micron [[ord::get_db_block] getDbUnitsPerMicron]
+      set buffer [eco_buffer_pin $iterm $::env(ECO_DRIVER_BUFFER) eco_electrical_[incr ::eco_electrical_count] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+      puts "eco: [get_full_name $pin] is still over its limit; [$buffer getName] beside it drives it"
       lappend changed $buffer
     }
   }
   return $changed
 }
 
-# The step: size, legalize the changed cells with the rest locked, route their nets again, and repair the
-# antennas that the routing leaves
+# The step: size, legalize the changed cells with the rest locked, route their nets again and repair the
+# antennas that the routing leaves; then extract the result and go again, for ECO_ELECTRICAL_ROUNDS rounds or
+# until a round finds nothing over a limit. In top-route-17b one round took 11 pins to 3, and its own rerouting
+# and the stronger drivers left 2 SRAM inputs over the fast corner's limit and 1 SRAM output over capacitance.
 proc eco_electrical_step {route_args} {
   set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  global_route -start_incremental
-  set changed [eco_size_drivers]
-  puts "eco: [llength $changed] cells sized or added on the extraction"
-  if {![llength $changed]} {
-    global_route -end_incremental
-    return 0
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  set total 0
+  for {set round 1} {$round <= $::env(ECO_ELECTRICAL_ROUNDS)} {incr round} {
+    if {$round > 1} {
+      set stem 5_3_eco_electrical[expr {$round - 1}]
+      orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+      eco_extract $::env(RESULTS_DIR)/$stem.odb $stem
+      eco_report "after electrical round [expr {$round - 1}], functional mode with the shift-mode port budgets"
     }
+    global_route -start_incremental
+    set changed [eco_size_drivers]
+    puts "eco: electrical round $round sized or added [llength $changed] cells on the extraction"
+    if {![llength $changed]} {
+      global_route -end_incremental
+      break
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    eco_route_changed $changed $locked $route_args
+    set report $::env(REPORTS_DIR)/5_3_eco_antennas_electrical_$round.log
+    set antennas [check_antennas -report_file $report]
+    if {$antennas > 0} {
+      puts "eco: antenna repair round after electrical round $round on $antennas nets"
+      eco_repair_antennas electrical_$round $report $route_args
+    }
+    incr total [llength $changed]
   }
-  eco_route_changed $changed $locked $route_args
-  set report $::env(REPORTS_DIR)/5_3_eco_antennas_electrical.log
-  set antennas [check_antennas -report_file $report]
-  if {$antennas > 0} {
-    puts "eco: antenna repair round after the electrical step on $antennas nets"
-    eco_repair_antennas electrical $report $route_args
-  }
-  return [llength $changed]
+  return $total
 }
