@@ -592,7 +592,7 @@ if {[info exists ::eco_resume]} {
 }
 
 # The electrical step on the passes' extraction, then the ECO's result
-if {[eco_electrical_step $final_route_args] > 0} {
+if {[eco_electrical_step $final_route_args] + [eco_reroute_shorts $final_route_args] > 0} {
   eco_check_wires
 }
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb

@@ -197,3 +197,60 @@ proc eco_electrical_step {route_args} {
   }
   return $total
 }
+
+# The signal nets of the short markers in the last detailed routing's report
+proc eco_short_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set short 0
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set short [expr {$type eq "Short"}]
+    } elseif {$short && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            close $stream
+            error "eco: no net $name in $report"
+          }
+          if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            dict set nets $name $net
+          }
+        }
+      }
+    }
+  }
+  close $stream
+  return [dict values $nets]
+}
+
+# Shorts that detailed routing leaves between signal nets: the nets lose their wires and are routed again once,
+# on new global routes. In top-route-17b the electrical step's routing ended at one violation, a Metal5 short of
+# band_buffer_118's input net, which runs 820 um along the top edge of the middle pair's lower SRAM where Metal5
+# is the only routing layer, with a net that leaves the same strip by a wrong-way jog; sign-off's checker found
+# the same net in two shorts after top-route-17b's passes.
+proc eco_reroute_shorts {route_args} {
+  set nets [eco_short_nets $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+  puts "eco: [llength $nets] signal nets in shorts after the last routing"
+  if {![llength $nets]} {
+    return 0
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    puts "eco: [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set report $::env(REPORTS_DIR)/5_3_eco_antennas_shorts.log
+  set antennas [check_antennas -report_file $report]
+  if {$antennas > 0} {
+    puts "eco: antenna repair round after the shorts' routing on $antennas nets"
+    eco_repair_antennas shorts $report $route_args
+  }
+  return [llength $nets]
+}
