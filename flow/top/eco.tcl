@@ -17,7 +17,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The extraction is sign-off's, with the cut layers' resistances and each corner's capacitance scale.
 # top-route-16c's ECO read +0.081 ns of setup on nominal parasitics where sign-off read -0.566 ns on the same
 # layout; extracted so, top-route-16d's ECO read the same -0.352 ns as sign-off.
-set ::eco_extraction [file join [file dirname [info script]] .. common extraction.tcl]
+set ::eco_dir [file dirname [file normalize [info script]]]
+set ::eco_extraction [file join $::eco_dir .. common extraction.tcl]
 source $::eco_extraction
 proc eco_extract {database stem} {
   set raw $::env(RESULTS_DIR)/$stem.spef
@@ -589,6 +590,21 @@ if {[info exists ::eco_resume]} {
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco_passes.odb
   eco_extract $::env(RESULTS_DIR)/5_3_eco_passes.odb 5_3_eco_passes
   eco_report "after the passes, functional mode with the shift-mode port budgets"
+
+  # The electrical step, the shorts and the fill run in a session of their own on the passes' layout, which
+  # eco_resume.tcl loads anew, and this session ends with it. Detailed routing in the session that ran the passes
+  # stayed at its violations: top-route-17b's passes ended at 204, the same from iteration 0 to 8 of their last
+  # routing, where the electrical step's routing on the same layout loaded anew went from 327 to 1 (top-route-17b
+  # and -17c).
+  set fill $::env(RESULTS_DIR)/5_3_fillcell.odb
+  file delete -force $fill
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join $::eco_dir eco_resume.tcl] >@ stdout 2>@ stderr
+  if {![file exists $fill]} {
+    error "eco: the electrical session wrote no $fill"
+  }
+  puts "eco: the electrical session wrote $fill; the passes' session ends here"
+  exit 0
 }
 
 # The electrical step on the passes' extraction, then the ECO's result

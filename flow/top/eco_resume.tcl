@@ -1,17 +1,24 @@
-# Take up the ECO at its electrical step, on a layout whose ECO passes ran before that step existed
+# The ECO's second session: its electrical step, the shorts and the fill, on the passes' layout loaded anew
 #
-# The ECO's 5_3_eco.odb of such a run and its extraction (5_3_eco_after_CORNER.spef) stand for the passes' result
-# (5_3_eco_passes), which is what a run of eco.tcl hands its electrical step. The step and everything after it
-# then run as in eco.tcl, and the fill as in the flow's fill stage. Run it in the flow's work folder:
-#   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=... run RUN_SCRIPT=flow/top/eco_resume.tcl
+# eco.tcl runs this in a process of its own once its passes have written 5_3_eco_passes.odb and extracted it
+# (5_3_eco_passes_CORNER.spef). The step and everything after it run as eco.tcl gives them, then the fill as in
+# the flow's fill stage, which writes 5_3_fillcell.odb.
+#
+# With ECO_RESUME_FROM_ECO = 1 it takes up a layout whose ECO passes ran before the electrical step existed: the
+# 5_3_eco.odb of such a run and its extraction (5_3_eco_after_CORNER.spef) stand for the passes' result. Run so in
+# the flow's work folder:
+#   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=... run \
+#     RUN_SCRIPT=flow/top/eco_resume.tcl ECO_RESUME_FROM_ECO=1
 # and then the flow's targets do-5_route, do-5_route.sdc, do-finish and do-gds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
-foreach corner $::env(CORNERS) {
-  file copy -force $results/5_3_eco_after_$corner.spef $results/5_3_eco_passes_$corner.spef
+if {[info exists ::env(ECO_RESUME_FROM_ECO)] && $::env(ECO_RESUME_FROM_ECO) == 1} {
+  foreach corner $::env(CORNERS) {
+    file copy -force $results/5_3_eco_after_$corner.spef $results/5_3_eco_passes_$corner.spef
+  }
+  file copy -force $results/5_3_eco.odb $results/5_3_eco_passes.odb
 }
-file copy -force $results/5_3_eco.odb $results/5_3_eco_passes.odb
 load_design 5_3_eco_passes.odb 5_1_grt.sdc
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $results/5_3_eco_passes_$corner.spef
