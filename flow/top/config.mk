@@ -150,3 +150,5 @@ export ECO_CLOCK_ANTENNA_BUFFER = sg13g2_buf_8
 export ECO_DRIVER_BUFFER = sg13g2_buf_8
 # Rounds of the electrical step, each on the extraction of the one before
 export ECO_ELECTRICAL_ROUNDS = 3
+# A short that comes back when its nets are routed again is kept out of its layer this far around its marker
+export ECO_SHORT_KEEP_OUT = 0.6

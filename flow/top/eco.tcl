@@ -608,7 +608,14 @@ if {[info exists ::eco_resume]} {
 }
 
 # The electrical step on the passes' extraction, then the ECO's result
-if {[eco_electrical_step $final_route_args] + [eco_reroute_shorts $final_route_args] > 0} {
+# A session that takes up a layout after its electrical step and its first routing of the shorts
+# (eco_resume.tcl with ECO_RESUME_FROM_SHORTS) runs only the shorts' routing with keep-outs
+set changed 0
+if {![info exists ::eco_resume_keep_out]} {
+  incr changed [eco_electrical_step $final_route_args]
+}
+incr changed [eco_reroute_shorts $final_route_args]
+if {$changed > 0} {
   eco_check_wires
 }
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb

@@ -198,15 +198,18 @@ proc eco_electrical_step {route_args} {
   return $total
 }
 
-# The signal nets of the short markers in the last detailed routing's report
-proc eco_short_nets {report} {
+# The short markers between signal nets in the last detailed routing's report: one {layer box nets} a marker,
+# the box in microns
+proc eco_short_markers {report} {
   set block [ord::get_db_block]
-  set nets [dict create]
+  set markers {}
   set short 0
+  set nets {}
   set stream [open $report]
   while {[gets $stream line] >= 0} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set short [expr {$type eq "Short"}]
+      set nets {}
     } elseif {$short && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
       foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
@@ -216,41 +219,87 @@ proc eco_short_nets {report} {
             error "eco: no net $name in $report"
           }
           if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-            dict set nets $name $net
+            lappend nets $net
           }
         }
       }
+    } elseif {$short && [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+        $line -> x0 y0 x1 y1 layer]} {
+      if {[llength $nets] > 0} {
+        lappend markers [list $layer [list $x0 $y0 $x1 $y1] $nets]
+      }
+    } elseif {$short && [string match *bbox* $line]} {
+      close $stream
+      error "eco: unparsed marker box in $report: $line"
     }
   }
   close $stream
-  return [dict values $nets]
+  return $markers
 }
 
-# Shorts that detailed routing leaves between signal nets: the nets lose their wires and are routed again once,
-# on new global routes. In top-route-17b the electrical step's routing ended at one violation, a Metal5 short of
-# band_buffer_118's input net, which runs 820 um along the top edge of the middle pair's lower SRAM where Metal5
-# is the only routing layer, with a net that leaves the same strip by a wrong-way jog; sign-off's checker found
-# the same net in two shorts after top-route-17b's passes.
-proc eco_reroute_shorts {route_args} {
-  set nets [eco_short_nets $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
-  puts "eco: [llength $nets] signal nets in shorts after the last routing"
-  if {![llength $nets]} {
-    return 0
+# Route the nets of the given markers again on new global routes, with each marker's spot kept out of its layer
+# while they are routed if keep_out is set
+proc eco_route_markers {markers keep_out route_args} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set micron [$block getDbUnitsPerMicron]
+  set obstructions {}
+  set nets [dict create]
+  foreach marker $markers {
+    lassign $marker layer box marker_nets
+    foreach net $marker_nets {
+      dict set nets [$net getName] $net
+    }
+    if {$keep_out} {
+      lassign $box x0 y0 x1 y1
+      set margin $::env(ECO_SHORT_KEEP_OUT)
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round(($x0 - $margin) * $micron)}] [expr {round(($y0 - $margin) * $micron)}] \
+        [expr {round(($x1 + $margin) * $micron)}] [expr {round(($y1 + $margin) * $micron)}]]
+      puts "eco: $layer kept out at ([join $box {, }]) and $margin um around"
+    }
   }
   global_route -start_incremental
-  foreach net $nets {
-    puts "eco: [$net getName] routed again"
+  dict for {name net} $nets {
+    puts "eco: $name routed again"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
   detailed_route {*}$route_args
-  set report $::env(REPORTS_DIR)/5_3_eco_antennas_shorts.log
-  set antennas [check_antennas -report_file $report]
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# Shorts that detailed routing leaves between signal nets. Their nets lose their wires and are routed again on
+# new global routes; where that comes back to a short, each marker's spot is kept out of its layer while the
+# nets are routed once more, and the keep-out is taken off afterwards, which can break no rule. In top-route-17b
+# the electrical step's routing ended at one violation, a Metal5 short of band_buffer_118's input net, which runs
+# 820 um along the top edge of the middle pair's lower SRAM where Metal5 is the only routing layer; routed again
+# on new global routes it came back to the same short (top-route-17c), and a probe with a 1.5 x 1.2 um keep-out
+# over the marker routed it clean (4 threads).
+proc eco_reroute_shorts {route_args} {
+  set report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+  set markers [eco_short_markers $report]
+  puts "eco: [llength $markers] shorts between signal nets after the last routing"
+  if {![llength $markers]} {
+    return 0
+  }
+  if {![info exists ::eco_resume_keep_out]} {
+    eco_route_markers $markers 0 $route_args
+    set markers [eco_short_markers $report]
+    puts "eco: [llength $markers] shorts between signal nets after their nets were routed again"
+  }
+  if {[llength $markers]} {
+    eco_route_markers $markers 1 $route_args
+    puts "eco: [llength [eco_short_markers $report]] shorts between signal nets after routing with keep-outs"
+  }
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_shorts.log]
   if {$antennas > 0} {
     puts "eco: antenna repair round after the shorts' routing on $antennas nets"
-    eco_repair_antennas shorts $report $route_args
+    eco_repair_antennas shorts $::env(REPORTS_DIR)/5_3_eco_antennas_shorts.log $route_args
   }
-  return [llength $nets]
+  return 1
 }

@@ -9,7 +9,9 @@
 # the flow's work folder:
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=... run \
 #     RUN_SCRIPT=flow/top/eco_resume.tcl ECO_RESUME_FROM_ECO=1
-# and then the flow's targets do-5_route, do-5_route.sdc, do-finish and do-gds.
+# and then the flow's targets do-5_route, do-5_route.sdc, do-finish and do-gds. With ECO_RESUME_FROM_SHORTS = 1
+# it takes up the 5_3_eco.odb of a run whose ECO routed its shorts again once without keep-outs (top-route-17c),
+# with that run's last routing report, and runs only the shorts' routing with keep-outs.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
@@ -19,9 +21,18 @@ if {[info exists ::env(ECO_RESUME_FROM_ECO)] && $::env(ECO_RESUME_FROM_ECO) == 1
   }
   file copy -force $results/5_3_eco.odb $results/5_3_eco_passes.odb
 }
-load_design 5_3_eco_passes.odb 5_1_grt.sdc
+set start 5_3_eco_passes
+if {[info exists ::env(ECO_RESUME_FROM_SHORTS)] && $::env(ECO_RESUME_FROM_SHORTS) == 1} {
+  foreach corner $::env(CORNERS) {
+    file copy -force $results/5_3_eco_after_$corner.spef $results/5_3_eco_shorts_$corner.spef
+  }
+  file copy -force $results/5_3_eco.odb $results/5_3_eco_shorts.odb
+  set start 5_3_eco_shorts
+  set ::eco_resume_keep_out 1
+}
+load_design $start.odb 5_1_grt.sdc
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_3_eco_passes_$corner.spef
+  read_spef -corner $corner $results/${start}_$corner.spef
 }
 set_propagated_clock [all_clocks]
 
