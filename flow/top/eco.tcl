@@ -44,6 +44,13 @@ proc eco_extract {database stem} {
   set_propagated_clock [all_clocks]
 }
 
+# Write the layout as it stands, extract it in a session of its own, read the extraction and report on it
+proc eco_checkpoint {stem title} {
+  orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+  eco_extract $::env(RESULTS_DIR)/$stem.odb $stem
+  eco_report "$title, functional mode with the shift-mode port budgets"
+}
+
 proc eco_report {title} {
   puts "eco: $title"
   report_worst_slack -max -digits 3
@@ -559,10 +566,7 @@ if {[info exists ::eco_resume]} {
   set routed_to_end 0
   for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
     if {$pass > 1} {
-      set previous 5_3_eco_pass[expr {$pass - 1}]
-      orfs_write_db $::env(RESULTS_DIR)/$previous.odb
-      eco_extract $::env(RESULTS_DIR)/$previous.odb $previous
-      eco_report "after pass [expr {$pass - 1}], functional mode with the shift-mode port budgets"
+      eco_checkpoint 5_3_eco_pass[expr {$pass - 1}] "after pass [expr {$pass - 1}]"
     }
     puts "eco: repair pass $pass"
     set changed [eco_repair_pass $pass $route_args]
@@ -587,9 +591,7 @@ if {[info exists ::eco_resume]} {
 
   eco_check_wires
 
-  orfs_write_db $::env(RESULTS_DIR)/5_3_eco_passes.odb
-  eco_extract $::env(RESULTS_DIR)/5_3_eco_passes.odb 5_3_eco_passes
-  eco_report "after the passes, functional mode with the shift-mode port budgets"
+  eco_checkpoint 5_3_eco_passes "after the passes"
 
   # The electrical step, the shorts and the fill run in a session of their own on the passes' layout, which
   # eco_resume.tcl loads anew, and this session ends with it. Detailed routing in the session that ran the passes

@@ -167,10 +167,7 @@ proc eco_electrical_step {route_args} {
   set total 0
   for {set round 1} {$round <= $::env(ECO_ELECTRICAL_ROUNDS)} {incr round} {
     if {$round > 1} {
-      set stem 5_3_eco_electrical[expr {$round - 1}]
-      orfs_write_db $::env(RESULTS_DIR)/$stem.odb
-      eco_extract $::env(RESULTS_DIR)/$stem.odb $stem
-      eco_report "after electrical round [expr {$round - 1}], functional mode with the shift-mode port budgets"
+      eco_checkpoint 5_3_eco_electrical[expr {$round - 1}] "after electrical round [expr {$round - 1}]"
     }
     global_route -start_incremental
     set changed [eco_size_drivers]
