@@ -4,9 +4,9 @@ Severn-GPC integration notes
 ``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
 (``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
 the SoC fabric on its west edge and the DMD formatter on its east edge. Its views come from the
-routed top of top-route-17 and its lanes from lane-route-6. The lane is signed off (lane-signoff-7).
-The top is not: its sign-off run of top-route-17 passed 24 checks, found no DRC marker, and left
-the items under `Open items`_ open. Every figure below names the run that produced it.
+routed top of top-route-17d and its lanes from lane-route-6. The lane is signed off (lane-signoff-7).
+The top's sign-off run of top-route-17d ended SIGNOFF PASS; the items under `Open items`_ stay
+open, the project's flat clk_px skew among them. Every figure below names the run that produced it.
 
 What the block does at its ports and registers is in the interface specification, and its
 structure and clocking are in the design specification. These notes give what you need to place,
@@ -109,8 +109,8 @@ minimum is 0 ns everywhere. The constraints assume an ``sg13g2_buf_4`` driving e
      - held at 0
 
 The functional budgets of s_axi_*, imu_*, msk_*, bp_* and field_start are the interface
-specification's. At sign-off of top-route-17 every port met its budget in both modes at all three
-corners. The tightest are bp_ready, whose setup into the bit-plane output register has +0.365 ns at
+specification's. At sign-off of top-route-17d every port met its budget in both modes at all three
+corners. In top-route-17's sign-off the tightest were bp_ready, whose setup into the bit-plane output register has +0.365 ns at
 slow, scan_out[22] with +1.658 ns of output setup at slow, and s_axi_araddr[6] with +0.091 ns of hold
 at fast. In the shift mode the tightest port hold is +0.053 ns, at s_axi_araddr[6] at fast, and
 s_axi_araddr[8] has +0.164 ns.
@@ -148,8 +148,8 @@ balances its clk_cfg tree to the mean clk_px insertion. clk_imu and clk_msk reac
 through synchronizers.
 
 clk_px insertion from the clk_px pin, over every flop and SRAM clock pin of the top and of the four
-lanes, from the flat timing run of top-route-17 with each lane copy's parasitics (typical from the
-sign-off run, over the top's registers only, with the lanes as their Liberty models):
+lanes, from the flat timing run of top-route-17d with each lane copy's parasitics (typical from
+top-route-17's sign-off run, over the top's registers only, with the lanes as their Liberty models):
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +160,10 @@ sign-off run, over the top's registers only, with the lanes as their Liberty mod
      - Latest edge with derate (ns)
      - Skew (ns)
    * - functional, slow
-     - 3.163
-     - 2.885 to 3.752
-     - 3.939
-     - 0.867
+     - 3.160
+     - 2.800 to 3.599
+     - 3.779
+     - 0.799
    * - functional, typical
      - 2.041
      - not measured flat
@@ -171,30 +171,30 @@ sign-off run, over the top's registers only, with the lanes as their Liberty mod
      -
    * - functional, fast
      - 1.417
-     - 1.285 to 1.830
-     - 1.921
-     - 0.545
+     - 1.284 to 1.715
+     - 1.801
+     - 0.431
    * - shift, slow
-     - 3.171
-     - 2.885 to 3.752
-     - 3.939
-     - 0.867
+     - 3.165
+     - 2.800 to 3.599
+     - 3.779
+     - 0.799
    * - shift, fast
-     - 1.421
-     - 1.285 to 1.830
-     - 1.921
-     - 0.545
+     - 1.419
+     - 1.284 to 1.715
+     - 1.801
+     - 0.431
 
 The latest edge stays under the 5.1 ns limit. The skew counts clk_cfg flops too and is over the
-0.7 ns limit at slow in both modes (see `Open items`_). It runs from lane 0's earliest flop at
-2.885 ns to the clock pin of bank 3's SRAM in raster half 0 at 3.752 ns. The lanes' sinks average
-3.007 ns at slow and 1.342 ns at fast.
+0.7 ns limit at slow in both modes (see `Open items`_). It runs from the clock pin of bank 4's SRAM
+in raster half 0 at 2.800 ns to the output merge's bp_data[62] register at 3.599 ns. The lanes' sinks
+average 3.004 ns at slow and 1.340 ns at fast.
 
 The bp_* and field_start budgets count from the mean at the top's registers. To balance with the
 formatter, give the formatter's registers on bp_* and field_start a clk_px insertion, from the
-block's clk_px pin or the same point of your tree, of 3.163 ns at slow, 2.041 ns at typical and
-1.417 ns at fast. The block's own clk_px port registers lie within 0.442 ns of that mean at slow
-(latest u_output_merge.bp_data[62] at 3.606 ns).
+block's clk_px pin or the same point of your tree, of 3.160 ns at slow, 2.041 ns at typical (from
+top-route-17) and 1.417 ns at fast. The block's own clk_px port registers lie within 0.439 ns of that
+mean at slow (latest u_output_merge.bp_data[62] at 3.599 ns).
 
 Test mode and scan
 ------------------
@@ -208,7 +208,7 @@ of the lane controller's output.
 
 scan_en is the shift enable of every scan flop and the test enable (SCE) of every clock gate: the
 four lane gates in the hub and the gates that synthesis put inside the lanes. While it is 1 every
-gate is open. The scan enable check of top-route-17 found every one of the top's 7,315 scan flops,
+gate is open. The scan enable check of top-route-17d found every one of the top's 7,315 scan flops,
 the four lane gates and the four lanes fed from scan_en, through 1,139 buffers at most 91 deep.
 
 Both test controls are constants in both timed modes, so their own trees are not timed, and a change
@@ -217,7 +217,7 @@ constraint set for capture (test_mode 1, scan_en 0).
 
 In shift mode clk_px runs at 25 MHz and clk_cfg, clk_imu and clk_msk are held at 0. The tester
 drives scan_in and rst_n 10 ns after the clock and reads scan_out with 10 ns to spare, and rst_n is
-held high during shift. The chains of top-route-17 (top) and lane-route-6 (lanes):
+held high during shift. The chains of top-route-17d (top) and lane-route-6 (lanes):
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ held high during shift. The chains of top-route-17 (top) and lane-route-6 (lanes
 Each lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) is open while the launching
 branch's clock is low and holds the bit for half a cycle into the next branch. Every chain starts
 and ends on a clk_px or clk_cfg flop, and no chain ends on a synchronizer's first stage. A load
-takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-17 shifted a
+takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-17d shifted a
 pattern through all 24 chains at 25 MHz on the final netlists of both levels, with all 20,611 scan
 flops on a chain, and got every pattern back after its chain's length.
 
@@ -279,7 +279,7 @@ pitch of 100.8 um, as the supply table under `Pins`_ lists. Below them the spine
 of 2.2 um at a pitch of 75.6 um and Metal1 rails, the SRAMs have Metal5 straps across their supply
 pins, and each lane's TopMetal1 supply pins are joined to the TopMetal2 straps above them. Connect
 every strap at both ends to your grid of the same net. The block's TopMetal2 keeps the 5 um that
-TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-17), and
+TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-17d), and
 your own wide TopMetal2 beside the block must keep it too.
 
 Static IR drop at the power of the workload run, with ideal supplies on the pin shapes:
@@ -291,9 +291,9 @@ Static IR drop at the power of the workload run, with ideal supplies on the pin 
      - VDD
      - VSS
      - Limit
-   * - top, top-route-17
-     - 0.294% (3.53 mV)
-     - 0.456% (5.47 mV)
+   * - top, top-route-17d
+     - 0.29% (3.52 mV)
+     - 0.45% (5.45 mV)
      - 1.5%
    * - lane, lane-signoff-7
      - 0.059%
@@ -307,7 +307,8 @@ square, a strap fed at both ends and loaded evenly with its share of the workloa
 about 3 mV (0.25%) at the centre of the die.
 
 Power at the typical corner in the functional mode, with the activity of the workload run
-(sign-off of top-route-17, each lane counted at its own figure from lane-signoff-7):
+(sign-off of top-route-17, each lane counted at its own figure from lane-signoff-7; top-route-17d's
+sign-off gives 123.3 mW in all):
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +368,8 @@ A stopped lane never causes an overrun, and the mask stream never waits for it.
 Open items
 ----------
 
-The top is not signed off. These items are open from top-route-17 and its sign-off run:
+The top's sign-off run of top-route-17d ended SIGNOFF PASS. These items are open from it and
+from the project's checks on it:
 
 .. list-table::
    :header-rows: 1
@@ -375,36 +377,16 @@ The top is not signed off. These items are open from top-route-17 and its sign-o
    * - Item
      - Figure
      - What it means for you
-   * - Routing and LVS
-     - 1 routing marker, a short on Metal5 at 2400.0 x 1137.4 um, which is also the only LVS
-       short (band_buffer_118's input net with bank 2's A_BM[21]). DRC found no marker.
-     - The GDS is not fit for tape-out. The short lies along the top edge of the middle raster
-       pair's lower SRAM.
-   * - Antenna
-     - 3 nets over the rule (worst ratio 326.49 against 200 on Metal3), none at a lane pin
-     - The ECO's second antenna round leaves these.
-   * - Setup at slow, functional
-     - -0.569 ns, 37 endpoints, 4.758 ns in all: raster read data of bank 3 in both halves (30
-       endpoints, worst at A_DOUT[29]) and of bank 1 (5) into their capture flops, and two output
-       merge registers (-0.025 ns)
-     - Internal paths only, no port. Bank 3's SRAM clock arrives 0.84 ns after its capture flops'
-       clock, 0.36 ns of it from 16 antenna diodes that the ECO put on its clock net.
-   * - Hold at fast, both modes
-     - -0.096 ns, 2 endpoints: the rasterizer's write data into A_DIN[10] of bank 3 in both halves
-     - Internal paths only, no port, from the same late SRAM clock. Every port meets hold.
    * - Flat skew
-     - 0.867 ns in both modes, against 0.7 ns
-     - The clock of bank 3's SRAM in raster half 0 (3.752 ns) against lane 0's earliest flop
-       (2.885 ns).
-   * - Slew and capacitance at slow
-     - 11 pins over the slew limit (worst 1.247 ns against 0.595 at an SRAM address pin), 1 over
-       capacitance (412.5 fF against 300)
-     - Electrical limits inside the block.
+     - 0.799 ns in both modes at slow, against 0.7 ns
+     - The clock of bank 4's SRAMs (2.800 and 2.813 ns) against the output merge's and half 1's bank
+       2 capture flops (3.599 ns). Sign-off's own clock checks pass; the 0.7 ns target is the
+       requirements' skew across the top and the lanes.
    * - Rebuild
      - no ``make signoff`` from a clean checkout of the present commit
-     - top-route-17 ran from synthesis to GDS starting at 3b6041e, but its ECO ran the script of
-       576e030, and its stages from the resize after global placement on read lane views written
-       at 9add7f2.
+     - top-route-17d's ECO was taken up in sessions of its own at later commits on top-route-17's
+       routing (3b6041e's flow up to detailed routing); the committed flow runs the same steps in
+       one stage, which no run has done unattended yet.
    * - Interface specification
      - open points: a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause,
        the wait bound and the fetch latency, which no port shows
@@ -414,8 +396,8 @@ The top is not signed off. These items are open from top-route-17 and its sign-o
      - the arbiter's four-cycle wait bound has never been reached in ``tb/inside.sh``
      - No effect on the views.
    * - Flow
-     - detailed routing stops at iteration 5 with 47 violations, and the ECO's at iteration 8 with
-       147; the top's scan stitching and leaf balancing repeat parts of the lane's hooks
+     - the route stage's detailed routing stops at iteration 5 with 47 violations, which the ECO
+       routes to zero
      - No effect on the views.
 
 These were not measured or not checked at all: the IR drop along the TopMetal2 straps, power in

@@ -1,5 +1,5 @@
-ECO on sign-off's parasitics (top-route-16d, top-route-17)
-==========================================================
+ECO on sign-off's parasitics (top-route-16d to top-route-17d)
+=============================================================
 
 top-route-16c left setup, shift-mode hold, slew, antenna and routing misses that its ECO had not seen
 or had made. These runs find why, and take each class to its cause.
@@ -171,16 +171,146 @@ classes that moved; the rest of the
 setup, hold and skew misses share one cause, the antenna round's diodes on the east column's SRAM
 clock net.
 
+top-route-17b: passes until converged
+-------------------------------------
+
+top-route-17b is an ECO of 3c5588f on top-route-17's routing (``5_2_route.odb``, 12 threads). Its
+passes now alternate with antenna rounds: each pass repairs on the extraction of the layout that the
+one before left, routes its changes, and is followed by an antenna round wherever its routing broke
+the rule, until a pass changes nothing and leaves no antenna, or six have run. The SRAM clock trim
+runs in every pass; its ladder steps through ``dlygate4sd2`` as well, a step stands only if it brings
+the SRAM nearer the top's clk_px mean, and a step that gains nothing (a stronger last buffer that loads
+the delay cell ahead of it more) is undone and the trim goes on at the cell ahead. Clock gates over
+the antenna rule get a ``buf_8`` beside them in place of diodes; in top-route-17b no clock net broke
+the rule, since the first pass's trim had routed bank 3's clock net again.
+
+.. list-table:: The passes of top-route-17b, each row on sign-off's extraction of the layout after it
+   :header-rows: 1
+
+   * - Pass
+     - Cells changed
+     - Antenna round
+     - Setup (ns)
+     - Hold (ns)
+     - Routing violations after it
+   * - Before the ECO
+     - -
+     - -
+     - -0.168
+     - -0.009, shift -0.114
+     - 47
+   * - 1 (clock split, SRAM clock trim of 13 cells, all repairs)
+     - 242
+     - 257 nets
+     - -2.530
+     - +0.044
+     - 142
+   * - 2
+     - 134
+     - 45 nets
+     - -0.010
+     - +0.026
+     - 178
+   * - 3
+     - 78
+     - 11 nets
+     - -0.090
+     - +0.034
+     - 186
+   * - 4
+     - 24
+     - 1 net
+     - +0.014
+     - +0.029
+     - 198
+   * - 5
+     - 8
+     - none
+     - +0.017
+     - +0.030
+     - 200
+   * - 6, and routing to iteration 8
+     - 3
+     - none
+     - +0.018
+     - +0.033
+     - 204, the same from iteration 0 to 8
+
+The first pass's trim put the ten raster SRAMs' clocks within 0.18 ns of the top's mean on the
+extraction before the pass (3.317 ns at slow); on the extraction after it they stood from 2.94 to
+3.44 ns, bank 3's at 3.10 ns where top-route-17 had it at 3.94 ns. Later passes trimmed nothing:
+half 0's bank 0, 0.13 ns late, had no step that brought it nearer the mean.
+
+The whole sign-off run of the passes' layout (``signoff run --record``, 12 jobs, at 3c5588f) met
+setup (+0.018 ns, func slow) and hold (+0.033 ns, fast, both modes), antenna (no net over the rule),
+drc (3 of 3) and 21 other checks. It ended SIGNOFF FAIL only because the pending rows for slack and
+antenna had nothing failing under them. Left: 3 slew pins at slow (bank 0's A_ADDR[5] at 1.223 ns
+and A_ADDR[3] at 1.211 ns against 0.595) and 2 capacitance pins (``wire37330/X`` 381.7 fF against
+300, bank 3's A_DOUT[16] 65.7 fF against 64), and 2 Metal5 shorts of ``net28908``, the input net of
+``band_buffer_118`` (routing; lvs 1 short). Its figures are in runs/signoff.csv until a later run's
+replaced them: cell area 963,240 um2, power 123.26 mW.
+
+The electrical step (top-route-17b, -17c)
+-----------------------------------------
+
+Each pass's repair_design judges the buffers that it inserts on nets that have no parasitics yet, so
+a long net could end on an undersized buffer in every pass: ``wire37330`` was a ``buf_1`` on
+0.38 pF over 1.1 mm (2.43 ns of slew at its loads), a new one after each pass on the same two loads,
+and two ``buf_4`` drove 0.43 pF each into bank 0's A_ADDR[3] and A_ADDR[5]. The ECO's electrical step
+sizes the driver of every net with a pin over a limit on the net's extracted wires, which stay bound
+to the same pins through a swap: a buffer steps up to ``buf_16`` until no pin of its net is over, a
+driver that cannot be sized (an SRAM output, a flop) gets a ``buf_8`` beside it that takes its
+loads, and a load still over its limit with its driver at ``buf_16`` gets a ``buf_8`` beside it. It
+runs in rounds, each on the extraction of the one before.
+
+top-route-17b ran one round of 69bb2e6 on the passes' layout, loaded anew (``eco_resume.tcl``): 11
+pins over the flow's limits, 8 cells changed, and 2 SRAM inputs over the fast corner's 0.38 ns and
+an SRAM output over capacitance left. top-route-17c ran the rounds of 1914af6 on the same layout:
+round 1 changed 11 cells (3 buffers beside loads), round 2 changed 2, and round 3 found no pin over
+a limit at slow or fast. Setup stayed at +0.019 ns and hold at +0.029 ns on the ECO's extraction.
+
+Detailed routing in the session that ran the passes stayed at its violations (204, the same from
+iteration 0 to 8 of their last routing). The electrical step's routing, on the same layout loaded
+in a new session, went from 327 violations to 1 in top-route-17b and in top-route-17c's first
+round. eco.tcl now runs the electrical step, the shorts and the fill in a session of its own on the
+passes' layout (5e7c882); no run has gone through that path from the passes unattended yet.
+
+The short that was left each time is ``net28908`` against another net on Metal5, at the top edge of
+the middle pair's lower SRAM. ``net28908`` runs 820 um from ``place28910`` to ``place28909`` along
+that edge, where Metal5 is the only routing layer over the SRAM's top strip and the tracks above it
+in the band carry long horizontal nets on nearly every Metal5 track from 1136.8 to 1143.3 um (read
+from the GDS of top-route-17b's passes at 2060 um), and at the short one net crosses the other by a
+wrong-way Metal5 jog. top-route-17c routed both nets again on new global routes and came back to the same
+short. A probe on top-route-17c's layout (4 threads) kept a 1.5 x 1.2 um box of Metal5 out around
+the marker while the two nets were routed again, and detailed routing ended at zero violations; the
+box is taken off afterwards, which can break no rule. The ECO does so for a short that comes back
+(ec675e0), and top-route-17d is top-route-17c's ECO result with that routing run on it in a session
+of its own: detailed routing ended at zero violations, with no antenna and no pin over a limit.
+
+top-route-17c's own sign-off run (with 1ac5b88's pending rows for routing and lvs, stopped during drc once
+top-route-17d's was under way) passed every check it reached but routing and lvs, and those two
+failed only because their pending rows had nothing failing under them: sign-off's checker found no
+short where detailed routing reported one. So the keep-out took away a marker of the router's own
+checker, not a short that sign-off saw.
+
 Not done
 --------
 
-- The SRAM clock net's antennas: the round should protect a clock net without loading it (diodes
-  at its sinks only, or the net moved up to Metal5 before detailed routing), and the ECO's clock
-  split should see a clock net whose loads are mostly diodes.
-- The 147 routing violations that detailed routing leaves in the ECO (stuck from iteration 4 or 5 to
-  8), along the top edge of the middle pair's lower SRAM (Metal5, at its supply straps), in the
-  east column's lower band and at the middle band's west end; sign-off's checker finds one short
-  among them.
+- No run has gone through the committed ECO unattended: top-route-17b's passes ran 3c5588f's
+  ``eco.tcl`` in the stage, and top-route-17b, -17c and -17d took the layout up in sessions of their
+  own at later commits (``eco_resume.tcl``). A probe of 5e7c882's ECO with no passes, on
+  top-route-17's routing at 3 threads, ran the second session from ``eco.tcl`` as the stage does,
+  through three electrical rounds (27, 3 and 0 cells; two clock gates over the antenna rule
+  buffered, no diode on a clock net), the shorts (none left) and the fill, and wrote
+  ``5_3_fillcell.odb``. It then
+  stopped on a line of ``eco_resume.tcl`` that an edit made while it ran had shifted, since
+  OpenROAD reads its script as it goes, so the first session's exit after it was not seen in that
+  run; a stand-alone check showed that an ``exit 0`` in a hook sourced inside a procedure ends
+  OpenROAD with status 0 and its metrics written. The clean ``make signoff`` of the release commit
+  is the first unattended run of the whole ECO.
+- Clock nets over the antenna rule get a buffer, but no run has needed one since the change.
+- The route stage still stops detailed routing at iteration 5; the single-thread guide-tile
+  iterations of top-route-9 and -15 were not traced.
 - Three mutants survive the testbench at the top, as in top-route-15. ``tb/inside.sh`` caught two
   of them, and catches the third, the lane window's in_flight compare, with the grant-order check
   added at 655ca03 (runs/history.rst).

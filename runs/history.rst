@@ -155,6 +155,27 @@ lane copies:
      - 4.087
      - 0.597
      - 0.552
+   * - top-route-16c
+     - 3.683
+     - 3.865
+     - 0.728
+     - 0.781
+   * - top-route-17
+     - 3.939
+     - 3.939
+     - 0.867
+     - 0.867
+   * - top-route-17d
+     - 3.779
+     - 3.779
+     - 0.799
+     - 0.799
+
+In top-route-17 the latest sink was bank 3's SRAM clock (3.939 ns), late behind 16 antenna diodes on
+its clock net. In top-route-17d the ECO's trim had put bank 4's two SRAMs earliest (2.800 and
+2.813 ns nominal) and the latest sinks are capture flops of half 1's bank 2 and the output merge
+(3.599 ns nominal); the lanes' flops lie from 2.883 to 3.184 ns and the top's clk_px flops from
+3.053 to 3.599 ns (build/scripts/project_checks/flat_timing/func/slow/clock_sinks.csv of that run).
 
 The limits are 5.1 ns and 0.7 ns. In top-route-15 the latest late edge is at a lane flop
 (u_lane1/u_attenuation.mask_data_q[42]), and the spread from the earliest early to the latest late
@@ -190,3 +211,14 @@ routing 88 markers and 48 shorts, lvs 24 shorts, drc 12 markers (M2.b 7, M4.b 5)
 (worst ratio 720.59); 11 slew and 2 capacitance pins at slow; 941,050 um2 of cells, 124.96 mW. Flat
 timing: clk_px insertion 3.683 ns (func) and 3.865 ns (shift), skew 0.728 and 0.781 ns, worst
 removal +0.286 ns at fast.
+
+Top sign-off, top-route-17
+--------------------------
+
+The README's targets before top-route-17d, from top-route-17's whole sign-off run (ECO of 576e030):
+24 checks passed; setup -0.569 ns at slow on 37 endpoints (bank 3's reads into their capture flops),
+hold -0.096 ns at fast in both modes (bank 3's A_DIN[10]); routing and lvs 1 short, drc clean, 3
+antenna nets (worst ratio 326.49); 11 slew pins (worst 1.247 ns at bank 0's A_ADDR[5]) and 1
+capacitance pin at slow; 963,597 um2 of cells, 123.4 mW; IR drop 0.294% on VDD and 0.456% on VSS.
+Flat timing: clk_px insertion 3.939 ns, skew 0.867 ns in both modes, worst removal +0.202 ns at
+fast in shift mode.

@@ -366,3 +366,40 @@ cell area without the SRAMs and lanes.
        11 slew pins, 1 capacitance pin
      - read from sign-off
      - gpc_top_eco_closure.rst
+   * - top-route-17b
+     - ECO of 3c5588f on top-route-17's routing (12 threads): passes alternating with antenna rounds
+       until converged (six), SRAM clock trim in every pass; then one electrical round of 69bb2e6 in a
+       session of its own
+     - passes: 6_final, whole sign-off run with --record; electrical round: ECO report only
+     - passes: +0.018 after the ECO (extracted, flow); sign-off +0.018 (output merge transit_word)
+     - 0
+     - sign-off +0.033 at fast, both modes
+     - 5 (global route, top-route-17)
+     - passes: 204 after the ECO (the same from iteration 0 to 8); sign-off routing 2 shorts, lvs 1,
+       drc clean, antenna 0, 3 slew and 2 capacitance pins; electrical round: routing 1 violation,
+       3 pins over
+     - 963,240 (sign-off)
+     - gpc_top_eco_closure.rst
+   * - top-route-17c
+     - top-route-17b's passes, then the electrical step in rounds and the shorts' first routing of
+       1914af6, in a session of its own
+     - 6_final; sign-off run to lvs (stopped during drc)
+     - +0.019 (extracted, flow); sign-off slack passed
+     - 0
+     - +0.029 (extracted, flow)
+     - 5 (global route, top-route-17)
+     - 1 after the ECO (a Metal5 short of net28908, which sign-off's checker did not find); sign-off
+       antenna, electrical, routing and lvs passed
+     - not read
+     - gpc_top_eco_closure.rst
+   * - top-route-17d
+     - top-route-17c's ECO result, then the shorts' routing with keep-outs of ec675e0, in a session of
+       its own
+     - 6_final, whole sign-off run with --record, project checks, hand-off views of both levels
+     - sign-off and flat +0.019 (output merge transit_word[18])
+     - 0
+     - sign-off +0.029 at fast, both modes (bank 0's A_DIN[18]); flat shift fast +0.006
+     - 5 (global route, top-route-17)
+     - 0 after the ECO; sign-off routing, lvs, drc, antenna and electrical passed
+     - read from sign-off
+     - gpc_top_eco_closure.rst

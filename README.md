@@ -7,61 +7,60 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Top by unit, top-route-17](runs/gpc_top_units.png)
+![Top by unit, top-route-17d](runs/gpc_top_units.png)
 
-The design is **not signed off**. The lane is signed off (SIGNOFF PASS in lane-signoff-7). The top
-was built unattended from synthesis to GDS in top-route-17 and handed off from it. Its whole sign-off
-run passed 24 checks and ended SIGNOFF FAIL only on the pending row for drc, which had nothing failing
-(the deck found no marker); that row is removed, which leaves SIGNOFF OPEN. Setup and hold slack,
-slew and capacitance, antenna, routing and lvs stay open, each listed in signoff/pending with its
-figure. Routing and lvs are down to one short.
-runs/gpc_top_eco_closure.rst records how it got there. A CI dry run from a clean clone passed on
-655ca03; the commits after it change documents only.
+The design is **not signed off as a whole**. The lane is signed off (SIGNOFF PASS in lane-signoff-7).
+The top's layout of top-route-17d gives **SIGNOFF PASS** in a whole `signoff run` (both modes, three
+corners, --record), but the project's flat timing still misses the clk_px skew target (0.799 ns
+against 0.7 ns), and top-route-17d is no unattended run of one commit: its ECO was taken up in
+sessions of its own at later commits on top-route-17's routing (runs/gpc_top_eco_closure.rst). No
+`make signoff` from a clean clone has run since, and release 1.0 is not made.
 
 ## Targets
 
 Each figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat
 figures come from the project's timing over both netlists with each lane copy's parasitics.
-top-route-17 ran the flow unattended from synthesis to GDS, started at 3b6041e; each stage reads the
-flow's files as it starts, so its ECO ran 576e030's, and its stages from the resize after global
-placement read the lane views of 9add7f2 (runs/gpc_top_eco_closure.rst). Its sign-off run, project
-checks, tables and hand-off views ran at 576e030; later commits change documents and scripts that
-report, not the flow.
+top-route-17d is top-route-17 (unattended from synthesis to detailed routing, started at 3b6041e)
+with the ECO's passes of 3c5588f (top-route-17b), its electrical step in rounds and the first routing
+of its shorts of 1914af6 (top-route-17c), and the shorts' routing with keep-outs of ec675e0, each
+later part in a session of its own (`flow/top/eco_resume.tcl`). Its sign-off run, project checks,
+tables and hand-off views ran at f1646df and f545682, which change no stage that ran before. A CI
+dry run from a clean clone passed on 1914af6.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-17 | 576e030 |
-| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-17 | 576e030 |
+| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-17d | f1646df |
+| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-17d | f1646df |
 | Testbench runs, lane | all pass | 4 of 4 | lane-signoff-7 | 3f74171 |
-| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (3 survivors at the top) | top-route-17, lane-signoff-7 | 576e030, 3f74171 |
+| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (3 survivors at the top) | top-route-17d, lane-signoff-7 | f1646df, 3f74171 |
 | Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | coverage check | 8f0b289 |
 | Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | coverage check | 8f0b289 |
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
-| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-17 | 576e030 |
+| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-17d | f1646df |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded | lane-signoff-7 | 3f74171 |
-| Top sign-off | SIGNOFF PASS | 24 passed, 5 open, drc clean; FAIL on the drc pending row, since removed | top-route-17 | 576e030 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded | top-route-17d | f1646df |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
-| Top setup, sign-off | 0 ns | -0.569 ns, 37 endpoints (bank 3's read into its capture flops) | top-route-17 | 576e030 |
-| Top hold, sign-off | 0 ns | -0.096 ns at fast, 2 endpoints (bank 3's A_DIN); ports met in both modes | top-route-17 | 576e030 |
-| Setup and hold, flat | 0 ns | setup -0.569 ns; hold -0.096 ns at fast in both modes | top-route-17 | 576e030 |
+| Top setup, sign-off | 0 ns | +0.019 ns (output merge transit_word[18]) | top-route-17d | f1646df |
+| Top hold, sign-off | 0 ns | +0.029 ns at fast in both modes (bank 0's A_DIN[18]) | top-route-17d | f1646df |
+| Setup and hold, flat | 0 ns | setup +0.019 ns; hold +0.029 ns func, +0.006 ns shift, at fast | top-route-17d | f1646df |
 | Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
-| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-17 | 576e030 |
+| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-17d | f1646df |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
-| clk_px insertion, flat | 5.1 ns | 3.939 ns in both modes | top-route-17 | 576e030 |
-| clk_px skew, flat | 0.7 ns | 0.867 ns in both modes (bank 3's SRAM clock) | top-route-17 | 576e030 |
-| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst removal +0.202 ns (shift, fast) | top-route-17 | 576e030 |
+| clk_px insertion, flat | 5.1 ns | 3.779 ns in both modes | top-route-17d | f1646df |
+| clk_px skew, flat | 0.7 ns | 0.799 ns in both modes (bank 4's SRAM clocks at 2.80 ns, the top's latest flops at 3.60 ns) | top-route-17d | f1646df |
+| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst removal +0.238 ns (shift, fast) | top-route-17d | f1646df |
 | IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | VDD 0.294%, VSS 0.456% | top-route-17 | 576e030 |
-| Power, top | - | 123.4 mW on the workload | top-route-17 | 576e030 |
+| IR drop, top | 1.5% per rail | VDD 0.29%, VSS 0.45% | top-route-17d | f1646df |
+| Power, top | - | 123.3 mW on the workload | top-route-17d | f1646df |
 | Global route overflow, top | 0 | 5 | top-route-17 | 3b6041e |
-| Detailed route violations, top | 0 | 47 after routing, 147 after the ECO; sign-off 1 short | top-route-17 | 576e030 |
-| Antenna nets, lane and top | 0 | 0 and 3 (worst ratio 326.49) | lane-signoff-7, top-route-17 | 3f74171, 576e030 |
-| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17 | 3f74171, 576e030 |
-| LVS, lane and top | clean | clean, 1 short | lane-signoff-7, top-route-17 | 3f74171, 576e030 |
-| Slew and capacitance, top | 0 pins | 11 slew (worst 1.247 ns), 1 capacitance pin at slow | top-route-17 | 576e030 |
-| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-17 | 576e030 |
-| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-17, lane-route-6 | 576e030 |
+| Detailed route violations, top | 0 | 47 after routing, 0 after the ECO; sign-off routing passed | top-route-17d | f1646df |
+| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17d | 3f74171, f1646df |
+| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17d | 3f74171, f1646df |
+| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-17d | 3f74171, f1646df |
+| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-17d | f1646df |
+| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-17d | f1646df |
+| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-17d, lane-route-6 | f1646df |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static, at the workload's power.
@@ -90,18 +89,19 @@ IR drop is static, at the workload's power.
 - The ECO extracts as sign-off does (cut resistances, capacitance scaled per corner), and its slack equals sign-off's (top-route-16d).
 - Shift-mode hold at the ports: the ECO gives the stopped domains' ports shift mode's budget; every port meets hold in both modes.
 - A 1.0 ns transition limit in the flow's constraints buffers long nets at every stage.
-- Routing to one short and drc clean at the top; antenna from 47 nets to 3.
+- Top setup and hold met at sign-off (+0.019 and +0.029 ns): the ECO's SRAM clock trim runs in every pass, steps through dlygate4sd2, and keeps only steps toward the top's mean.
+- The ECO's passes alternate with antenna rounds until one changes nothing and leaves no antenna; clock gates over the rule get a buffer, not diodes. No antenna net at the top.
+- The ECO's electrical step sizes drivers on the extracted wires, in rounds, in a session of its own: no pin over a slew or capacitance limit at any corner.
+- Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
 - Lane views and hand-off SPEF extracted as sign-off does; `make handoff` writes both levels with a manifest.
 - Reset distribution report (doc/reset_distribution.rst), integration notes (doc/integration.rst) and the lane clock stop and restart sequence in the design specification.
 
 ## Open
 
-- Top setup -0.569 ns and hold -0.096 ns, and flat skew 0.867 ns: bank 3's SRAM clock arrives 0.84 ns after its capture flops', 0.36 ns of it from 16 antenna diodes that the ECO's rounds put on the SRAM clock net.
-- 11 slew pins and 1 capacitance pin at slow: the ECO's repair passes did not converge, since each sizes its new buffers on nets without parasitics.
-- 3 antenna nets, and one Metal5 short (routing and lvs) along the top edge of the middle pair's lower SRAM, where the ECO's routing stays at 147 violations.
-- Each antenna round restarts detailed routing (about 14,000 violations in its first iteration).
-- The route stage still stops detailed routing at iteration 5, since top-route-9's and -15's single-thread guide-tile iterations were never traced to a net; the ECO's routing now runs to iteration 8, which in top-route-17 took minutes and stalled at 147 violations.
+- Flat clk_px skew 0.799 ns against 0.7 ns: the ECO's trim left bank 4's SRAM clocks 0.36 ns before the top's mean (it only steps down, and it judged its steps on the wires before its own rerouting: bank 4 at 3.33 ns on them, 2.94 ns once extracted, late edges), and the lanes' flops (2.88 to 3.18 ns) sit early against the top's latest flops (3.60 ns). Next: trim in both directions in every pass, and a delay at each lane's clock pin.
+- No unattended run of the committed ECO: top-route-17d's ECO was taken up in sessions of its own at later commits; the clean `make signoff` of the release commit will be the first run of the ECO's two sessions from the stage.
+- The route stage still stops detailed routing at iteration 5, since top-route-9's and -15's single-thread guide-tile iterations were never traced to a net.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - No `make signoff` from a clean clone of the present commit has run, and release 1.0 is not made.
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
