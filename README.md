@@ -25,8 +25,8 @@ top-route-17d is top-route-17 (unattended from synthesis to detailed routing, st
 with the ECO's passes of 3c5588f (top-route-17b), its electrical step in rounds and the first routing
 of its shorts of 1914af6 (top-route-17c), and the shorts' routing with keep-outs of ec675e0, each
 later part in a session of its own (`flow/top/eco_resume.tcl`). Its sign-off run, project checks,
-tables and hand-off views ran at f1646df and f545682, which change no stage that ran before. A CI
-dry run from a clean clone passed on 1914af6.
+tables and hand-off views ran at f1646df and f545682, which change no stage that ran before. CI dry
+runs from clean clones passed on 1914af6 and aa83798; the commit after aa83798 changes the README only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -101,6 +101,7 @@ IR drop is static, at the workload's power.
 
 - Flat clk_px skew 0.799 ns against 0.7 ns: the ECO's trim left bank 4's SRAM clocks 0.36 ns before the top's mean (it only steps down, and it judged its steps on the wires before its own rerouting: bank 4 at 3.33 ns on them, 2.94 ns once extracted, late edges), and the lanes' flops (2.88 to 3.18 ns) sit early against the top's latest flops (3.60 ns). Next: trim in both directions in every pass, and a delay at each lane's clock pin.
 - No unattended run of the committed ECO: top-route-17d's ECO was taken up in sessions of its own at later commits; the clean `make signoff` of the release commit will be the first run of the ECO's two sessions from the stage.
+- Global routing overflows by 5 (top-route-17's global routing, which top-route-17d keeps); detailed routing and the ECO route it clean.
 - The route stage still stops detailed routing at iteration 5, since top-route-9's and -15's single-thread guide-tile iterations were never traced to a net.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - No `make signoff` from a clean clone of the present commit has run, and release 1.0 is not made.
