@@ -138,8 +138,12 @@ export ECO_FINAL_ROUTE_END_ITERATION = 8
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 # Top flops clocked this much before the top's clk_px mean get delay cells at their clock pins
 export ECO_EARLY_CLOCK = 0.3
-# Raster SRAMs clocked this much after that mean get smaller delay cells in front of their clock pins
+# Raster SRAMs and lanes clocked this much after that mean get smaller delay cells in front of their clock pins,
+# and lanes clocked this much before it larger or new ones (a lane counts as its pin plus its own mean insertion)
 export ECO_LATE_CLOCK = 0.1
+# Raster SRAMs clocked this much before that mean get larger or new delay cells: an early SRAM clock gives its read,
+# the longest path, more time, and the window for the flat clk_px skew leaves room for this much before the mean
+export ECO_EARLY_SRAM_CLOCK = 0.2
 # Repair passes on extracted parasitics, each on the extraction of the one before and each followed by an antenna
 # round where its routing broke the rule, until one changes nothing and leaves no antenna
 export ECO_REPAIR_PASSES = 6

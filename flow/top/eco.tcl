@@ -200,7 +200,7 @@ proc eco_delay_early_clocks {} {
   set pins [eco_top_px_pins]
   set mean [eco_mean_arrival $pins]
   puts [format "eco: %d top clk_px flops, mean clock arrival %.3f ns" [llength $pins] $mean]
-  eco_trim_sram_clocks $mean
+  eco_balance_clocks $mean
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
   set added 0
   foreach pin $pins {
@@ -214,6 +214,9 @@ proc eco_delay_early_clocks {} {
     while {[get_property $pin arrival_max_rise] < $mean - $::env(ECO_EARLY_CLOCK) / 2.0 && $cells_here < 4} {
       incr cells_here
       set before [get_property $pin arrival_max_rise]
+      while {[$block findInst eco_clock_delay_$added] ne "NULL"} {
+        incr added
+      }
       set delay [eco_buffer_pin [sta::sta_to_db_pin $pin] [lindex $cells 0] eco_clock_delay_$added \
         [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
       incr added
@@ -231,64 +234,155 @@ proc eco_delay_early_clocks {} {
   puts "eco: $added delay cells at early clock pins"
 }
 
-# Trim the delay cells in front of each raster SRAM's clock pin where the SRAM is clocked later than the top's
-# clk_px mean. The tree's hook delays each SRAM to the mean on estimates; extracted, the delay cells and their
-# slow edge put the SRAMs up to 0.6 ns late in top-route-16, where a capture flop beside its SRAM then missed
-# setup on the read by 0.176 ns. Each delay cell nearest the pin steps down to a smaller one while the SRAM is
-# over ECO_LATE_CLOCK after the mean, and a step stands only if it brings the SRAM nearer the mean. In
-# top-route-17 the ladder went from dlygate4sd3 straight to dlygate4sd1, a step of about 0.5 ns, and the rule
-# undid any step that took the SRAM more than ECO_LATE_CLOCK before the mean: both bank 3 SRAMs stayed 0.27 ns
-# late, and 0.84 ns late once antenna diodes were on their clock net.
-proc eco_trim_sram_clocks {mean} {
-  set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8}
-  set trimmed 0
-  foreach pin [all_registers -clock_pins] {
-    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
+# The lanes' mean flop insertion at the slow corner, from the lane's own clock report, as a late edge: the
+# report gives the mean midway between the derated edges, and the ECO reads late arrivals (the tree's hook reads
+# the same report and scales it so)
+proc eco_lane_insertion {} {
+  set stream [open $::env(LANE_CLOCK_REPORT)]
+  set insertion ""
+  set corner ""
+  while {[gets $stream line] >= 0} {
+    regexp {^clock report: (\w+) corner} $line -> corner
+    if {$corner eq "slow" && [regexp {^clock report: flop +\d+ sinks, insertion min [0-9.]+ mean ([0-9.]+)} $line -> mean]} {
+      set insertion $mean
     }
-    set start [get_property $pin arrival_max_rise]
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    set steps 0
-    while {[get_property $pin arrival_max_rise] > $mean + $::env(ECO_LATE_CLOCK) && [incr steps] < 12} {
-      set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      set master [[$cell getMaster] getName]
-      set index [lsearch -exact $smaller $master]
-      if {![string match clock_delay_* [$cell getName]] || $index < 0 || $index >= [llength $smaller] - 1} {
-        # Step back to the delay cell ahead of this one, if there is one
-        set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
-        set feed [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
-        if {$feed eq "" || ![string match clock_delay_* [get_full_name [get_cells -of_objects $feed]]]} {
-          break
-        }
-        set driver $feed
+  }
+  close $stream
+  if {$insertion eq ""} {
+    error "eco: no slow-corner flop insertion in $::env(LANE_CLOCK_REPORT)"
+  }
+  return [expr {$insertion * 1.05}]
+}
+
+# Bring the clock of each raster SRAM, and of each lane's flops, to the top's clk_px mean, in both directions.
+# The tree's hook delays each SRAM to the lanes' mean on estimates; extracted, the delay cells and their slow
+# edge put the SRAMs up to 0.6 ns late in top-route-16, where a capture flop beside its SRAM then missed setup on
+# the read by 0.176 ns, and the trim that only made delay cells smaller left both bank 4 SRAMs 0.38 ns early in
+# top-route-17d, once its last routing had changed their wires. There, too, the lanes' flops came 0.12 to
+# 0.15 ns before the top's mean (their pins plus the lane's own tree), and the flat clk_px skew was 0.799 ns
+# against 0.7, from bank 4's SRAMs at the early end to the top's latest capture flops. A lane is judged by its
+# pin's arrival plus the lane's mean insertion, and its delay sits at its clock pin, after the lane's clock gate,
+# so that the gate's own checks stay as they were.
+proc eco_balance_clocks {mean} {
+  set lane_insertion [eco_lane_insertion]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin 0.0 $::env(ECO_EARLY_SRAM_CLOCK)
+    }
+  }
+  foreach lane [get_cells -filter "ref_name == gpc_lane" *] {
+    lappend pins [get_pins [get_full_name $lane]/clk_px] $lane_insertion $::env(ECO_LATE_CLOCK)
+  }
+  set ::eco_trim_steps 0
+  foreach {pin offset early} $pins {
+    set start [expr {[get_property $pin arrival_max_rise] + $offset}]
+    eco_trim_clock $pin $offset $mean $early $::env(ECO_LATE_CLOCK)
+    puts [format "eco: %s clocked at %.3f ns, now %.3f ns, against the mean of %.3f ns" [get_full_name $pin] $start \
+      [expr {[get_property $pin arrival_max_rise] + $offset}] $mean]
+  }
+  puts "eco: $::eco_trim_steps delay cell steps in front of SRAM and lane clock pins"
+}
+
+# The delay cells, from the least delay to the most. A delay cell is one that the tree's hook or the ECO put in
+# front of a clock pin.
+set ::eco_delay_ladder {sg13g2_buf_8 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::eco_clock_delay_count 0
+proc eco_is_delay_cell {cell} {
+  set name [$cell getName]
+  return [expr {([string match clock_delay_* $name] || [string match eco_clock_delay_* $name] ||
+    [string match eco_pin_delay_* $name]) && [lsearch -exact $::eco_delay_ladder [[$cell getMaster] getName]] >= 0}]
+}
+
+# The delay cell that drives a pin's net, or the empty string
+proc eco_delay_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {![eco_is_delay_cell $cell]} {
+    return ""
+  }
+  return $cell
+}
+
+# Take a delay cell that eco_buffer_pin put in front of a pin out again
+proc eco_unbuffer_pin {cell} {
+  set branch [[$cell findITerm X] getNet]
+  set net [[$cell findITerm A] getNet]
+  foreach iterm [$branch getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $branch
+}
+
+# Step the delay cells in front of one clock pin, one master at a time, until the pin (plus an offset, the lane's
+# own tree) lies between early and late of the mean. A late pin walks its delay cells from the pin up, each down
+# the ladder; an early pin takes the cell nearest it up the ladder, and a new delay cell at the pin once that cell
+# is the largest or where there is none. A step that gains nothing, such as a stronger last buffer that loads the
+# cell ahead of it more, is undone and a late pin's walk goes on at the cell ahead; a step that takes the pin past
+# the other side of the window is undone and ends the trim.
+proc eco_trim_clock {pin offset mean early late} {
+  set ladder $::eco_delay_ladder
+  set front $pin
+  for {set steps 0} {$steps < 16} {incr steps} {
+    set before [expr {[get_property $pin arrival_max_rise] + $offset}]
+    if {$before >= $mean - $early && $before <= $mean + $late} {
+      return
+    }
+    set cell [eco_delay_driver $front]
+    if {$before > $mean} {
+      if {$cell eq ""} {
+        return
+      }
+      set index [lsearch -exact $ladder [[$cell getMaster] getName]]
+      if {$index == 0} {
+        set front [get_pins [$cell getName]/A]
         continue
       }
-      set before [get_property $pin arrival_max_rise]
-      $cell swapMaster [[ord::get_db] findMaster [lindex $smaller [expr {$index + 1}]]]
-      incr trimmed
-      set after [get_property $pin arrival_max_rise]
-      if {$after >= $before} {
-        # A step that gains nothing, such as a stronger last buffer that loads the cell ahead of it more, is
-        # undone, and the trim goes on at the delay cell ahead
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        incr trimmed -1
-        set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
-        set feed [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
-        if {$feed eq "" || ![string match clock_delay_* [get_full_name [get_cells -of_objects $feed]]]} {
-          break
-        }
-        set driver $feed
-      } elseif {abs($after - $mean) >= abs($before - $mean)} {
-        # Undo a step that takes the SRAM as far or farther before the mean than it was after it, and stop
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        incr trimmed -1
-        break
+      set step [lindex $ladder [expr {$index - 1}]]
+    } elseif {$cell ne "" && [[$cell getMaster] getName] ne [lindex $ladder end]} {
+      set step [lindex $ladder [expr {[lsearch -exact $ladder [[$cell getMaster] getName]] + 1}]]
+    } else {
+      # A new delay cell at the pin, as small as the ladder goes, beside the cell that drives the pin's net
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+      set micron [[ord::get_db_block] getDbUnitsPerMicron]
+      while {[[ord::get_db_block] findInst eco_pin_delay_$::eco_clock_delay_count] ne "NULL"} {
+        incr ::eco_clock_delay_count
       }
+      set cell [eco_buffer_pin [sta::sta_to_db_pin $pin] [lindex $ladder 0] eco_pin_delay_$::eco_clock_delay_count \
+        [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+      incr ::eco_clock_delay_count
+      set after [expr {[get_property $pin arrival_max_rise] + $offset}]
+      if {$after > $mean + $late} {
+        eco_unbuffer_pin $cell
+        return
+      }
+      incr ::eco_trim_steps
+      set front $pin
+      continue
     }
-    puts [format "eco: %s clocked at %.3f ns, now %.3f ns, against the mean of %.3f ns" [get_full_name $pin] $start \
-      [get_property $pin arrival_max_rise] $mean]
+    set master [[$cell getMaster] getName]
+    $cell swapMaster [[ord::get_db] findMaster $step]
+    incr ::eco_trim_steps
+    set after [expr {[get_property $pin arrival_max_rise] + $offset}]
+    if {$before > $mean && $after >= $before} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      incr ::eco_trim_steps -1
+      set front [get_pins [$cell getName]/A]
+    } elseif {($before > $mean && $after < $mean - $early) || ($before < $mean && $after > $mean + $late) ||
+              ($before < $mean && $after <= $before)} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      incr ::eco_trim_steps -1
+      return
+    }
   }
-  puts "eco: $trimmed delay cells in front of SRAM clocks made smaller"
 }
 
 # Repair on the parasitics read last, legalize the new and resized cells with the rest locked, and route their
