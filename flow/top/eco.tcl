@@ -239,19 +239,13 @@ proc eco_delay_early_clocks {} {
 # the same report and scales it so)
 proc eco_lane_insertion {} {
   set stream [open $::env(LANE_CLOCK_REPORT)]
-  set insertion ""
-  set corner ""
-  while {[gets $stream line] >= 0} {
-    regexp {^clock report: (\w+) corner} $line -> corner
-    if {$corner eq "slow" && [regexp {^clock report: flop +\d+ sinks, insertion min [0-9.]+ mean ([0-9.]+)} $line -> mean]} {
-      set insertion $mean
-    }
-  }
+  set report [read $stream]
   close $stream
-  if {$insertion eq ""} {
+  if {![regexp {clock report: slow corner[^\n]*\nclock report: flop +\d+ sinks, insertion min [0-9.]+ mean ([0-9.]+)} \
+        $report -> mean]} {
     error "eco: no slow-corner flop insertion in $::env(LANE_CLOCK_REPORT)"
   }
-  return [expr {$insertion * 1.05}]
+  return [expr {$mean * 1.05}]
 }
 
 # Bring the clock of each raster SRAM, and of each lane's flops, to the top's clk_px mean, in both directions.
