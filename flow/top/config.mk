@@ -147,8 +147,12 @@ export ECO_EARLY_SRAM_CLOCK = 0.2
 # Repair passes on extracted parasitics, each on the extraction of the one before and each followed by an antenna
 # round where its routing broke the rule, until one changes nothing and leaves no antenna
 export ECO_REPAIR_PASSES = 6
-# Clock gates over the antenna rule get this buffer beside them instead of diodes
-export ECO_CLOCK_ANTENNA_BUFFER = sg13g2_buf_8
+# Clock gates over the antenna rule get this buffer beside them instead of diodes, where it is set. It is not:
+# in top-route-18 the first antenna round buffered four delay-cell inputs on one 1.1 mm clock net, whose wires
+# then had to be routed anew, and detailed routing stopped on that net in its iteration 3 (DRT-0206, the driver's
+# pin not reached). Diodes leave the net's wires in place, and the slower edge that they give the SRAMs behind
+# them is the next pass's to take back, now that the SRAM clock trim works in both directions.
+export ECO_CLOCK_ANTENNA_BUFFER =
 # The ECO's electrical step puts this buffer beside a driver over a limit that it cannot size, such as an SRAM
 # output, to take the driver's loads
 export ECO_DRIVER_BUFFER = sg13g2_buf_8

@@ -568,7 +568,7 @@ proc eco_buffer_clock_antennas {pins} {
 # and nothing is placed after the ECO but fill, so they are taken off for good: put back, they failed the fill
 # stage's row check on 239 diodes that sat in closed rows (top-route-15). Detailed routing then connects the
 # diodes. On top-route-12's ECO result one round took 310 nets to 22, and the routing violations from 24 to 18,
-# in 11 minutes. Clock gates over the rule get a buffer instead of diodes (eco_buffer_clock_antennas).
+# in 11 minutes. Clock gates over the rule get a buffer instead of diodes (eco_buffer_clock_antennas) where ECO_CLOCK_ANTENNA_BUFFER is set.
 proc eco_repair_antennas {round report route_args} {
   set block [ord::get_db_block]
   foreach blockage [$block getBlockages] {
@@ -576,7 +576,9 @@ proc eco_repair_antennas {round report route_args} {
       odb::dbBlockage_destroy $blockage
     }
   }
-  eco_buffer_clock_antennas [eco_clock_antenna_pins $report]
+  if {[info exists ::env(ECO_CLOCK_ANTENNA_BUFFER)] && $::env(ECO_CLOCK_ANTENNA_BUFFER) ne ""} {
+    eco_buffer_clock_antennas [eco_clock_antenna_pins $report]
+  }
   # Lock the placed cells, so that only the new diodes move: in a probe on top-route-15's layout the repair's
   # legalizer moved 276 routed cells aside for 712 diodes, and detailed routing began again at 22,655
   # violations
