@@ -568,7 +568,8 @@ proc eco_buffer_clock_antennas {pins} {
 # and nothing is placed after the ECO but fill, so they are taken off for good: put back, they failed the fill
 # stage's row check on 239 diodes that sat in closed rows (top-route-15). Detailed routing then connects the
 # diodes. On top-route-12's ECO result one round took 310 nets to 22, and the routing violations from 24 to 18,
-# in 11 minutes. Clock gates over the rule get a buffer instead of diodes (eco_buffer_clock_antennas) where ECO_CLOCK_ANTENNA_BUFFER is set.
+# in 11 minutes. Clock gates over the rule get a buffer instead of diodes (eco_buffer_clock_antennas) where
+# ECO_CLOCK_ANTENNA_BUFFER is set.
 proc eco_repair_antennas {round report route_args} {
   set block [ord::get_db_block]
   foreach blockage [$block getBlockages] {
