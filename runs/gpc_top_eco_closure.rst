@@ -293,22 +293,80 @@ failed only because their pending rows had nothing failing under them: sign-off'
 short where detailed routing reported one. So the keep-out took away a marker of the router's own
 checker, not a short that sign-off saw.
 
+Clock balance (top-route-17e)
+-----------------------------
+
+top-route-17d met every sign-off check, but the project's flat timing read a clk_px skew of 0.799 ns
+against 0.7 ns in both modes, from bank 4's two SRAMs (2.800 and 2.813 ns, nominal) to the top's
+latest flops, the capture flops of half 1's bank 2 and the output merge's ``bp_data[62]`` (3.599 ns).
+Two causes stood behind it. The ECO's SRAM clock trim only made delay cells smaller: it had judged
+bank 4 on the wires before its own routing (3.33 ns, late edges) and cut its delay cells to
+``dlygate4sd1``, and once extracted they sat at 2.94 ns against the top's mean of 3.319 ns, with no
+step to take them back. And the lanes' flops, taken as the arrival at each lane's clock pin plus the
+lane's mean insertion from its own clock report (1.614 ns at slow, 1.695 ns as a late edge), came at
+3.165 to 3.198 ns, 0.12 to 0.15 ns before the top's mean; in flat timing they spread from 2.883 to
+3.184 ns nominal.
+
+The ECO now balances both in every pass (5fb2cad). Each raster SRAM steps its delay cells down the
+ladder ``dlygate4sd3``, ``dlygate4sd2``, ``dlygate4sd1``, ``buf_2``, ``buf_8`` while it is more than
+ECO_LATE_CLOCK (0.1 ns) after the mean, and up the ladder, or takes a new delay cell at its pin, while
+it is more than ECO_EARLY_SRAM_CLOCK (0.2 ns) before it. The early side is wider because an early
+SRAM clock gives its read, the top's longest path, more time: in a probe on top-route-17d's layout,
+bank 3's SRAMs (3.105 ns) stepped to ``dlygate4sd3`` came to 3.434 ns, and their reads into the
+capture flops failed setup by up to 0.26 ns. A step that takes a pin past the other side of the
+window is undone. Each lane gets a delay cell at its clock pin, after its clock gate, so that the
+gate's own enable checks stay as they were, while its flops are more than ECO_LATE_CLOCK before the
+mean.
+
+top-route-17e is the committed ECO stage of ffe2b61 (the same procedures as 5fb2cad, whose only change
+reads the lane's insertion by one expression) run on top-route-17d's ECO result as its routed layout,
+at 8 threads, then finish and GDS. Both of the ECO's sessions ran from the stage unattended, in 22
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Clocks (late edges, ECO extraction)
+     - Routing violations
+   * - Pass 1
+     - 7 new or resized: a ``buf_8`` at each lane's clock pin, bank 4's delay cells to
+       ``dlygate4sd3``
+     - lanes 3.307 to 3.341 ns, bank 4 3.360 and 3.382 ns, bank 3 3.108 and 3.110 ns, against the
+       mean of 3.319 ns
+     - 111 after iteration 0, 0 after iteration 3
+   * - Pass 2
+     - none; no antenna
+     - unchanged
+     - routing to iteration 8: 231, 1, 0
+   * - Electrical session
+     - none (no pin over a limit), no short
+     - 
+     - 0
+
+After it the ECO read setup +0.019 ns and hold +0.059 ns in functional mode on its extraction. In
+the project's flat timing on sign-off's netlist and parasitics (func, slow) the clk_px skew is
+0.638 ns over 20,006 sinks, from bank 3's half 0 SRAM (2.961 ns) to the same ``bp_data[62]``
+(3.599 ns); the lanes' flops now span 3.038 to 3.340 ns.
+
 Not done
 --------
 
-- No run has gone through the committed ECO unattended: top-route-17b's passes ran 3c5588f's
-  ``eco.tcl`` in the stage, and top-route-17b, -17c and -17d took the layout up in sessions of their
-  own at later commits (``eco_resume.tcl``). A probe of 5e7c882's ECO with no passes, on
-  top-route-17's routing at 3 threads, ran the second session from ``eco.tcl`` as the stage does,
-  through three electrical rounds (27, 3 and 0 cells; two clock gates over the antenna rule
-  buffered, no diode on a clock net), the shorts (none left) and the fill, and wrote
-  ``5_3_fillcell.odb``. It then
-  stopped on a line of ``eco_resume.tcl`` that an edit made while it ran had shifted, since
-  OpenROAD reads its script as it goes, so the first session's exit after it was not seen in that
-  run; a stand-alone check showed that an ``exit 0`` in a hook sourced inside a procedure ends
-  OpenROAD with status 0 and its metrics written. The clean ``make signoff`` of the release commit
-  is the first unattended run of the whole ECO.
-- Clock nets over the antenna rule get a buffer, but no run has needed one since the change.
+- top-route-17e ran both of the committed ECO's sessions from the stage unattended, but on a layout
+  that an earlier ECO had already closed. top-route-18 is the first run of the top from synthesis
+  through the committed ECO: synthesis to detailed routing unattended in a clean clone of b98a490
+  with lane-route-6's views (1 h 18 min at 12 threads), then the ECO stage of 5fb2cad in the same
+  clone. Its first pass changed 243 cells (14 steps of the SRAM clock trim, all SRAMs 0.2 to 0.57 ns
+  after the top's mean of 3.135 ns), its routing went from 8,623 violations to 35, and its first
+  antenna round found 239 nets over the rule, among them four delay-cell inputs on ``net35294``, a
+  clock net that spans 1.1 mm (half perimeter) from the repair buffer ``wire35296`` to four delay
+  cells in front of SRAM clocks. The round put a ``buf_8`` in front of each of the four and took the net's wires off;
+  detailed routing then stopped in its iteration 3 (DRT-0206: ``net35294``, its driver's pin not
+  reached). The net had guides over every pin after global routing (a probe that repeated the
+  pass at 4 threads printed them), and no non-default rule; the router's cause was not found.
+  Since 9d39f7d clock gates over the rule get diodes again, as in top-route-17, which leave the net's
+  wires in place, and the two-way trim of the next pass takes back the slower edge.
 - The route stage still stops detailed routing at iteration 5; the single-thread guide-tile
   iterations of top-route-9 and -15 were not traced.
 - Three mutants survive the testbench at the top, as in top-route-15. ``tb/inside.sh`` caught two

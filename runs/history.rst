@@ -170,12 +170,20 @@ lane copies:
      - 3.779
      - 0.799
      - 0.799
+   * - top-route-17e
+     - 3.779
+     - 3.779
+     - 0.638
+     - 0.638
 
 In top-route-17 the latest sink was bank 3's SRAM clock (3.939 ns), late behind 16 antenna diodes on
 its clock net. In top-route-17d the ECO's trim had put bank 4's two SRAMs earliest (2.800 and
 2.813 ns nominal) and the latest sinks are capture flops of half 1's bank 2 and the output merge
 (3.599 ns nominal); the lanes' flops lie from 2.883 to 3.184 ns and the top's clk_px flops from
 3.053 to 3.599 ns (build/scripts/project_checks/flat_timing/func/slow/clock_sinks.csv of that run).
+In top-route-17e the ECO brought bank 4's SRAMs to the top's mean and each lane's flops with a
+``buf_8`` at its clock pin: the earliest sink is bank 3's SRAM in half 0 (2.961 ns), the latest the
+same output merge flop (3.599 ns), and the lanes' flops lie from 3.038 to 3.340 ns.
 
 The limits are 5.1 ns and 0.7 ns. In top-route-15 the latest late edge is at a lane flop
 (u_lane1/u_attenuation.mask_data_q[42]), and the spread from the earliest early to the latest late
@@ -222,3 +230,13 @@ antenna nets (worst ratio 326.49); 11 slew pins (worst 1.247 ns at bank 0's A_AD
 capacitance pin at slow; 963,597 um2 of cells, 123.4 mW; IR drop 0.294% on VDD and 0.456% on VSS.
 Flat timing: clk_px insertion 3.939 ns, skew 0.867 ns in both modes, worst removal +0.202 ns at
 fast in shift mode.
+
+Top sign-off, top-route-17d
+---------------------------
+
+The README's targets before top-route-17e, from top-route-17d's whole sign-off run (at f1646df): 30
+checks passed, SIGNOFF PASS; setup +0.019 ns at slow (output merge ``transit_word[18]``), hold
++0.029 ns at fast in both modes (bank 0's A_DIN[18]); no slew, capacitance or antenna item; routing,
+lvs and drc clean; 963,543 um2 of cells, 123.26 mW; IR drop 0.29% on VDD and 0.45% on VSS. Flat
+timing: clk_px insertion 3.779 ns, skew 0.799 ns in both modes (limit 0.7 ns), worst removal
++0.238 ns at fast in shift mode, hold +0.006 ns at fast in shift mode.

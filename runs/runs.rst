@@ -403,3 +403,16 @@ cell area without the SRAMs and lanes.
      - 0 after the ECO; sign-off routing, lvs, drc, antenna and electrical passed
      - read from sign-off
      - gpc_top_eco_closure.rst
+   * - top-route-17e
+     - ECO stage of ffe2b61 (SRAM and lane clocks balanced to the top's mean in both directions) on
+       top-route-17d's ECO result, both sessions from the stage unattended (8 threads), then finish
+       and GDS
+     - 6_final, whole sign-off run with --record at 5fb2cad, project checks, sign-off run with
+       --release
+     - sign-off and flat +0.019 (output merge transit_word[18])
+     - 0
+     - sign-off +0.054 at fast (shift, imu_pitch[10]), +0.059 (func); flat +0.059 func, +0.042 shift
+     - 5 (global route, top-route-17)
+     - 0 after the ECO; sign-off routing, lvs, drc, antenna and electrical passed
+     - 963,660 (sign-off)
+     - gpc_top_eco_closure.rst
