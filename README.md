@@ -7,60 +7,64 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Top by unit, top-route-17d](runs/gpc_top_units.png)
+![Top by unit, top-route-17e](runs/gpc_top_units.png)
 
-The design is **not signed off as a whole**. The lane is signed off (SIGNOFF PASS in lane-signoff-7).
-The top's layout of top-route-17d gives **SIGNOFF PASS** in a whole `signoff run` (both modes, three
-corners, --record), but the project's flat timing still misses the clk_px skew target (0.799 ns
-against 0.7 ns), and top-route-17d is no unattended run of one commit: its ECO was taken up in
-sessions of its own at later commits on top-route-17's routing (runs/gpc_top_eco_closure.rst). No
-`make signoff` from a clean clone has run since, and release 1.0 is not made.
+The design is **not released**. The lane is signed off (SIGNOFF PASS in lane-signoff-7, and again
+in a `signoff run --release` at 5fb2cad). The top's layout of top-route-17e gives **SIGNOFF PASS** in
+a whole `signoff run` (both modes, three corners, --record) and in a `signoff run --release` that
+compared its figures with the record, and every project check passes on it, flat clk_px skew
+included (0.638 ns against 0.7 ns). But top-route-17e is no unattended run of one commit: it is the
+committed ECO stage run on top-route-17d's ECO result, which was itself taken up in sessions of its
+own on top-route-17's routing (runs/gpc_top_eco_closure.rst). The first unattended run of the top
+from synthesis through the committed ECO, top-route-18, stopped in the ECO's first antenna round
+on a detailed routing error (DRT-0206), so no `make signoff` from a clean clone has passed, and
+release 1.0 is not made.
 
 ## Targets
 
 Each figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat
 figures come from the project's timing over both netlists with each lane copy's parasitics.
-top-route-17d is top-route-17 (unattended from synthesis to detailed routing, started at 3b6041e)
-with the ECO's passes of 3c5588f (top-route-17b), its electrical step in rounds and the first routing
-of its shorts of 1914af6 (top-route-17c), and the shorts' routing with keep-outs of ec675e0, each
-later part in a session of its own (`flow/top/eco_resume.tcl`). Its sign-off run, project checks,
-tables and hand-off views ran at f1646df and f545682, which change no stage that ran before. CI dry
-runs from clean clones passed on 1914af6 and aa83798; the commit after aa83798 changes the README only.
+top-route-17e is the ECO stage of ffe2b61 (5fb2cad changes only how it reads the lane's insertion)
+run at 8 threads on the ECO result of top-route-17d, which is top-route-17 (unattended from
+synthesis to detailed routing at 3b6041e) with the ECO's passes of 3c5588f, the electrical step and
+shorts of 1914af6 and the shorts' keep-outs of ec675e0. Its sign-off runs, project checks, tables,
+pictures and hand-off views ran at 5fb2cad, which changes no stage before the ECO.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-17d | f1646df |
-| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-17d | f1646df |
+| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-17e | 5fb2cad |
+| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-17e | 5fb2cad |
 | Testbench runs, lane | all pass | 4 of 4 | lane-signoff-7 | 3f74171 |
-| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (3 survivors at the top) | top-route-17d, lane-signoff-7 | f1646df, 3f74171 |
-| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | coverage check | 8f0b289 |
+| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-17e, lane-signoff-7 | 5fb2cad, 3f74171 |
+| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-17e | 5fb2cad |
 | Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | coverage check | 8f0b289 |
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
-| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-17d | f1646df |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded | lane-signoff-7 | 3f74171 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded | top-route-17d | f1646df |
+| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-17e | 5fb2cad |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded; --release PASS | lane-signoff-7 | 3f74171, 5fb2cad |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded; --release PASS | top-route-17e | 5fb2cad |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
-| Top setup, sign-off | 0 ns | +0.019 ns (output merge transit_word[18]) | top-route-17d | f1646df |
-| Top hold, sign-off | 0 ns | +0.029 ns at fast in both modes (bank 0's A_DIN[18]) | top-route-17d | f1646df |
-| Setup and hold, flat | 0 ns | setup +0.019 ns; hold +0.029 ns func, +0.006 ns shift, at fast | top-route-17d | f1646df |
+| Top setup, sign-off | 0 ns | +0.019 ns (output merge transit_word[18]) | top-route-17e | 5fb2cad |
+| Top hold, sign-off | 0 ns | +0.054 ns at fast (shift, imu_pitch[10]); +0.059 ns func (bank 0's A_DIN[1]) | top-route-17e | 5fb2cad |
+| Setup and hold, flat | 0 ns | setup +0.019 ns; hold +0.059 ns func, +0.042 ns shift, at fast | top-route-17e | 5fb2cad |
 | Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
-| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-17d | f1646df |
+| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-17e | 5fb2cad |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
-| clk_px insertion, flat | 5.1 ns | 3.779 ns in both modes | top-route-17d | f1646df |
-| clk_px skew, flat | 0.7 ns | 0.799 ns in both modes (bank 4's SRAM clocks at 2.80 ns, the top's latest flops at 3.60 ns) | top-route-17d | f1646df |
-| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst removal +0.238 ns (shift, fast) | top-route-17d | f1646df |
+| clk_px insertion, flat | 5.1 ns | 3.779 ns in both modes | top-route-17e | 5fb2cad |
+| clk_px skew, flat | 0.7 ns | 0.638 ns in both modes (bank 3's SRAM clock at 2.961 ns, the output merge's bp_data[62] at 3.599 ns) | top-route-17e | 5fb2cad |
+| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +3.523 ns, removal +0.262 ns (func, fast) | top-route-17e | 5fb2cad |
 | IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | VDD 0.29%, VSS 0.45% | top-route-17d | f1646df |
-| Power, top | - | 123.3 mW on the workload | top-route-17d | f1646df |
+| IR drop, top | 1.5% per rail | VDD 0.29%, VSS 0.45% | top-route-17e | 5fb2cad |
+| Power, top | - | 123.3 mW on the workload | top-route-17e | 5fb2cad |
 | Global route overflow, top | 0 | 5 | top-route-17 | 3b6041e |
-| Detailed route violations, top | 0 | 47 after routing, 0 after the ECO; sign-off routing passed | top-route-17d | f1646df |
-| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17d | 3f74171, f1646df |
-| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17d | 3f74171, f1646df |
-| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-17d | 3f74171, f1646df |
-| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-17d | f1646df |
-| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-17d | f1646df |
-| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-17d, lane-route-6 | f1646df |
+| Detailed route violations, top | 0 | 47 after routing, 0 after the ECO; sign-off routing passed | top-route-17e | 5fb2cad |
+| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17e | 3f74171, 5fb2cad |
+| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17e | 3f74171, 5fb2cad |
+| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-17e | 3f74171, 5fb2cad |
+| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-17e | 5fb2cad |
+| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-17e | 5fb2cad |
+| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-17e, lane-route-6 | 5fb2cad |
+| Unattended run of the committed flow | SIGNOFF PASS | top-route-18 stopped in the ECO (DRT-0206) | top-route-18 | b98a490, 5fb2cad |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static, at the workload's power.
@@ -75,7 +79,7 @@ IR drop is static, at the workload's power.
 - Lane placed, scan-stitched (four chains of 831 flops), routed to GDS with its views, and signed off.
 - Top scan: eight chains of its own with lockup latches, and all 24 chains shift clean at 25 MHz.
 - Top floorplan for routing: closed SRAM bands with their own buffers, side columns at the spine ends (runs/gpc_top_floorplan.rst).
-- Top clock tree: insertion within 5.1 ns and the sign-off clocks check met; flat skew is open.
+- Top clock tree: insertion within 5.1 ns, the sign-off clocks check met, and flat clk_px skew 0.638 ns: the ECO brings each SRAM and each lane to the top's mean in both directions, a lane by a delay cell at its clock pin (top-route-17e).
 - One port register set for each lane, in place of the registers that synthesis had merged.
 - Antenna repair at global routing and a timing ECO on the routed layout (runs/gpc_top_closure.rst).
 - The two-cycle path from word_bank to port_data, guarded by the assertion no_pending_write.
@@ -89,22 +93,22 @@ IR drop is static, at the workload's power.
 - The ECO extracts as sign-off does (cut resistances, capacitance scaled per corner), and its slack equals sign-off's (top-route-16d).
 - Shift-mode hold at the ports: the ECO gives the stopped domains' ports shift mode's budget; every port meets hold in both modes.
 - A 1.0 ns transition limit in the flow's constraints buffers long nets at every stage.
-- Top setup and hold met at sign-off (+0.019 and +0.029 ns): the ECO's SRAM clock trim runs in every pass, steps through dlygate4sd2, and keeps only steps toward the top's mean.
-- The ECO's passes alternate with antenna rounds until one changes nothing and leaves no antenna; clock gates over the rule get a buffer, not diodes. No antenna net at the top.
+- Top setup and hold met at sign-off (+0.019 and +0.054 ns), and in flat timing in both modes.
+- The ECO's passes alternate with antenna rounds until one changes nothing and leaves no antenna. No antenna net at the top.
 - The ECO's electrical step sizes drivers on the extracted wires, in rounds, in a session of its own: no pin over a slew or capacitance limit at any corner.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
 - Lane views and hand-off SPEF extracted as sign-off does; `make handoff` writes both levels with a manifest.
+- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS on lane-route-6 and top-route-17e.
 - Reset distribution report (doc/reset_distribution.rst), integration notes (doc/integration.rst) and the lane clock stop and restart sequence in the design specification.
 
 ## Open
 
-- Flat clk_px skew 0.799 ns against 0.7 ns: the ECO's trim left bank 4's SRAM clocks 0.36 ns before the top's mean (it only steps down, and it judged its steps on the wires before its own rerouting: bank 4 at 3.33 ns on them, 2.94 ns once extracted, late edges), and the lanes' flops (2.88 to 3.18 ns) sit early against the top's latest flops (3.60 ns). Next: trim in both directions in every pass, and a delay at each lane's clock pin.
-- No unattended run of the committed ECO: top-route-17d's ECO was taken up in sessions of its own at later commits; the clean `make signoff` of the release commit will be the first run of the ECO's two sessions from the stage.
-- Global routing overflows by 5 (top-route-17's global routing, which top-route-17d keeps); detailed routing and the ECO route it clean.
+- No unattended run of the committed flow has passed. top-route-18 ran the top from synthesis to detailed routing unattended in a clean clone of b98a490 (lane views of lane-route-6), and the ECO stage of 5fb2cad after it: its first pass changed 243 cells, and the routing after the first antenna round, whose clock antenna buffers took four delay-cell inputs off one long clock net, stopped on a broken net (DRT-0206, net35294, its driver's pin not reached) in iteration 3; the cause in the router is not found. Since 9d39f7d such pins get diodes again, which leave the net's wires in place (runs/gpc_top_eco_closure.rst).
+- `make signoff` from a clean clone takes about 7 hours (lane flow 1.6 h at 4 threads, top to detailed routing 1.5 h, the ECO about 2 h, sign-off of both levels 1.6 h, project checks 0.25 h), more than a working session leaves after its other work, so none has run; release 1.0 waits on it.
+- Global routing overflows by 5 (top-route-17's global routing, which top-route-17e keeps); detailed routing and the ECO route it clean.
 - The route stage still stops detailed routing at iteration 5, since top-route-9's and -15's single-thread guide-tile iterations were never traced to a net.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
-- No `make signoff` from a clean clone of the present commit has run, and release 1.0 is not made.
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
 - The interface specification leaves open a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause, and the wait bound and fetch latency, which no port shows.
 
@@ -122,4 +126,4 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 | `make bench` | The testbench on RTL at both levels |
 | `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/` |
 | `make doc-tables DOC_RUN=...` | The pin table and the reset report's tables from a finished sign-off run |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks (about 2.5 h) |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks (about 7 h one step after another; the make targets let `tb/inside.sh` and the lane's sign-off run beside the top's flow under `make -j`, which has not been run) |
