@@ -158,10 +158,53 @@ constraints have been edited since synthesis, the repair after the tree times th
 also reads the lane's clock report, and the top reads the lane's views from build/gpc_lane, so
 rebuilding the lane changes the top's inputs.
 
+top-route-18 against top-route-17
+---------------------------------
+
+top-route-18 ran the top from synthesis to detailed routing unattended at 12 threads in a clean
+clone of b98a490, whose scripts and variables for those stages equal 3b6041e's, the commit of
+top-route-17. Their files, first 12 digits of the md5 sum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - top-route-17
+     - top-route-18
+   * - 1_2_yosys.v
+     - 2e44abea0ec5
+     - 2e44abea0ec5
+   * - 1_synth.sdc
+     - 87d7cdfd7ac2
+     - 87d7cdfd7ac2
+   * - 2_floorplan.odb (and 3_1, 3_2)
+     - 2b77bbee26f8
+     - 2b77bbee26f8
+   * - 3_3_place_gp.odb
+     - 3582d7c9e18f
+     - c937d6b4d45c
+   * - 3_place.odb
+     - 9b550a946881
+     - e4ddc0ed59a7
+   * - 5_2_route.odb
+     - 1c7a65cf50d9
+     - 88888ab425de
+
+They part at global placement, and so do all later files. Global placement is timing-driven and
+reads the lane's slow and fast Liberty views. Those were written again from lane-route-6's layout
+with sign-off's extraction (typical view, LEF and GDS unchanged) at 04:14 on 2026-12-27, while
+top-route-17's global placement, which had started at 03:47 with the earlier views, was running.
+top-route-18 read the new views from its start. Global placement was run once more at 3 threads
+from top-route-17's own 3_2_place_iop.odb with the earlier views (a copy of them kept from that
+morning) and the clone's scripts: it gave 3582d7c9e18f, top-route-17's file exactly. So the
+difference comes from the lane's views, not from the flow, and global placement repeats at 3 and
+12 threads. With the new views top-route-18's global routing overflowed by 2 (top-route-17: 5) and
+its detailed routing ended at 3 violations (47).
+
 Not run
 -------
 
-Synthesis, detailed routing, the ECO, fill and the final stage were not run again here. Synthesis
-gave the same netlist in top-route-11 and -12. Detailed routing's run-to-run behaviour is known
-only from the lane, whose clean rebuild matched lane-route-4 at every stage, both at 4 threads.
-Placement was not run at a third thread count.
+Detailed routing, the ECO, fill and the final stage were not run twice on the same inputs here.
+Synthesis gave the same netlist in top-route-11, -12, -17 and -18. Detailed routing's run-to-run
+behaviour is known only from the lane, whose clean rebuild matched lane-route-4 at every stage, both
+at 4 threads. Global placement has now run at 2, 3 and 12 threads with the same result.
