@@ -381,7 +381,8 @@ These items are open:
      - What it means for you
    * - Rebuild
      - no ``make signoff`` from a clean checkout has run, and the first unattended run of the top
-       through the committed ECO (top-route-18) stopped in the ECO's routing (DRT-0206)
+       through the committed ECO (top-route-18) reached GDS but fails sign-off (setup -0.272 ns,
+       3 shorts) and the flat skew (0.792 ns)
      - top-route-17e's layout is the committed ECO stage run on an earlier run's ECO result, which
        was taken up in sessions of its own; the views are that layout's.
    * - Interface specification

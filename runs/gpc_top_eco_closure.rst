@@ -350,6 +350,24 @@ the project's flat timing on sign-off's netlist and parasitics (func, slow) the 
 0.638 ns over 20,006 sinks, from bank 3's half 0 SRAM (2.961 ns) to the same ``bp_data[62]``
 (3.599 ns); the lanes' flops now span 3.038 to 3.340 ns.
 
+The whole sign-off run with --record (12 jobs, at 5fb2cad) ended SIGNOFF PASS with 30 checks passed,
+and the run with --release that followed (8 jobs) compared its 19 recorded figures and passed. The
+release run's last lines:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 122 s
+   PASS  clocks       19 of 19 items passed, 222 s
+   PASS  routing      6 of 6 items passed, 427 s
+   PASS  lvs          11 of 11 items passed, 663 s
+   PASS  drc          3 of 3 items passed, 722 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gpc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's run with --release on lane-route-6's layout (at 5fb2cad) ended ``SIGNOFF PASS gpc_lane:
+29 passed``. The project's checks on top-route-17e all passed (``PROJECT CHECKS PASS``).
+
 Not done
 --------
 
@@ -367,6 +385,39 @@ Not done
   pass at 4 threads printed them), and no non-default rule; the router's cause was not found.
   Since 9d39f7d clock gates over the rule get diodes again, as in top-route-17, which leave the net's
   wires in place, and the two-way trim of the next pass takes back the slower edge.
+
+  The ECO stage of 018dc25 then ran again on the same routing, unattended through both sessions to
+  finish and GDS (93 minutes at 12 threads). The first antenna round put 16 diodes on ``net35294``,
+  and its routing went from 11,480 violations to 45; the next pass's trim took the SRAMs behind it
+  from 3.88 and 3.76 ns back to 3.13 and 3.06 ns, and bank 3's and 4's from 2.78 to 2.86 ns up to
+  3.10 to 3.18 ns, against the top's mean of 3.137 ns. The passes changed 243, 116, 54, 18, 8 and 8
+  cells, with antenna rounds on 239, 36, 8, 4, 3 and 2 nets, and stopped at the sixth without
+  converging. Setup stood at -0.237 to -0.306 ns after each of passes 2 to 6 (-0.273 ns after the
+  sixth), although each pass's own repair ended at +0.007 to +0.023 ns: the worst paths run from a
+  clk_cfg flop clocked late (``_75392_``, 3.424 ns) into the output merge's ``transit_word`` and the
+  fetch hub's lane 3 queue, clocked early (2.88 to 2.92 ns), and end on drivers that the repair
+  judges without parasitics on the nets that it has just changed (``_40792_``, a ``nor2_2`` with
+  0.86 ns on 46 fF after routing). The electrical step changed 21, 1 and 0 cells; 4 shorts were left,
+  6 after the routing with keep-outs, and the last routing ended at 10 violations.
+
+  top-route-18's whole sign-off run (no record, at 018dc25 with this commit's documents) failed
+  slack (setup -0.272 ns on 14 endpoints, func slow; hold met), routing (4 Metal5 short markers on 3
+  shorts: ``net30728`` to ``s_axi_araddr[10]``, ``net30927`` to ``s_axi_rdata[21]``, ``net37376`` to a
+  raster read-data net) and lvs (the same 3 shorts), and
+  passed bench, gatesim, equiv, crossings, electrical, antenna, clocks, power, ir and mutants;
+  drc passed (3 of 3), and record failed because its setup and power (126.15 mW) differ from
+  top-route-17e's recorded figures; SIGNOFF FAIL, 27 checks passed. The project's flat
+  timing failed setup (-0.272 ns) and skew (0.792 ns in both modes at slow): its top clk_px flops
+  spread from 2.839 to 3.631 ns, and its clk_cfg flops sit at a mean of 3.256 ns against the clk_px
+  flops' 2.994 ns, which is what puts ``_75392_`` late against its captures. The tree hook balanced
+  clk_cfg to the lanes' mean on placement estimates; the ECO balances SRAMs and lanes, and delays
+  only flops more than 0.3 ns early, so neither the clk_cfg offset nor the spread of the top's own
+  tree is taken back after routing. The other project checks passed.
+
+  Next: the ECO to bring clk_cfg and the top's own late and early flops back to the clk_px mean after
+  routing, as it does the SRAMs and lanes, and the repair of each pass to see estimated parasitics
+  on the nets that it changes, so that its own figure does not read 0.3 ns better than the
+  extraction after routing.
 - The route stage still stops detailed routing at iteration 5; the single-thread guide-tile
   iterations of top-route-9 and -15 were not traced.
 - Three mutants survive the testbench at the top, as in top-route-15. ``tb/inside.sh`` caught two

@@ -416,3 +416,20 @@ cell area without the SRAMs and lanes.
      - 0 after the ECO; sign-off routing, lvs, drc, antenna and electrical passed
      - 963,660 (sign-off)
      - gpc_top_eco_closure.rst
+   * - top-route-18
+     - unattended from synthesis to detailed routing in a clean clone of b98a490 (12 threads,
+       lane-route-6's views); ECO stage of 5fb2cad, stopped in its first antenna round's routing
+       (DRT-0206); ECO stage of 018dc25 (diodes on clock nets), both sessions unattended, then
+       finish and GDS
+     - 6_final, whole sign-off run (no record) at 018dc25, project checks
+     - GR -0.715 (repair's final figure; top-route-17: -0.132); after the ECO -0.272 (extracted,
+       flow; clk_cfg ``_75392_`` into output merge transit_word[18]); sign-off and flat -0.272, 14
+       endpoints
+     - after the ECO -1.315 (flow)
+     - after the ECO +0.079 func, +0.055 shift (flow); sign-off met; flat +0.060 func, +0.051
+       shift at fast
+     - 2 (global route)
+     - 3 after routing; 10 after the ECO (6 shorts after the keep-out routing);
+       sign-off routing 4 Metal5 short markers (3 shorts), lvs 3 shorts, drc clean; flat skew 0.792
+     - 966,520 (sign-off)
+     - gpc_top_eco_closure.rst, repeatability.rst

@@ -16,8 +16,9 @@ compared its figures with the record, and every project check passes on it, flat
 included (0.638 ns against 0.7 ns). But top-route-17e is no unattended run of one commit: it is the
 committed ECO stage run on top-route-17d's ECO result, which was itself taken up in sessions of its
 own on top-route-17's routing (runs/gpc_top_eco_closure.rst). The first unattended run of the top
-from synthesis through the committed ECO, top-route-18, stopped in the ECO's first antenna round
-on a detailed routing error (DRT-0206), so no `make signoff` from a clean clone has passed, and
+from synthesis through the committed ECO, top-route-18, reached GDS but not sign-off: its ECO's
+passes left setup at -0.272 ns and its last routing 10 violations, and its sign-off run and flat
+timing fail (setup, 3 shorts, skew 0.792 ns). No `make signoff` from a clean clone has run, and
 release 1.0 is not made.
 
 ## Targets
@@ -29,7 +30,8 @@ top-route-17e is the ECO stage of ffe2b61 (5fb2cad changes only how it reads the
 run at 8 threads on the ECO result of top-route-17d, which is top-route-17 (unattended from
 synthesis to detailed routing at 3b6041e) with the ECO's passes of 3c5588f, the electrical step and
 shorts of 1914af6 and the shorts' keep-outs of ec675e0. Its sign-off runs, project checks, tables,
-pictures and hand-off views ran at 5fb2cad, which changes no stage before the ECO.
+pictures and hand-off views ran at 5fb2cad and 789aac6 (which records its figures); later commits
+change the ECO's handling of clock pins over the antenna rule and documents only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -64,7 +66,7 @@ pictures and hand-off views ran at 5fb2cad, which changes no stage before the EC
 | Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-17e | 5fb2cad |
 | Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-17e | 5fb2cad |
 | Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-17e, lane-route-6 | 5fb2cad |
-| Unattended run of the committed flow | SIGNOFF PASS | top-route-18 stopped in the ECO (DRT-0206) | top-route-18 | b98a490, 5fb2cad |
+| Unattended run of the committed flow | SIGNOFF PASS | top-route-18 from synthesis: setup -0.272 ns, 3 shorts, flat skew 0.792 ns | top-route-18 | b98a490, 018dc25 |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static, at the workload's power.
@@ -89,7 +91,7 @@ IR drop is static, at the workload's power.
 - Slew and capacitance repaired 25% under their limits; the ECO locks placed cells in its antenna round and trims the SRAM clocks to the top's mean.
 - Scan paths into and out of the lanes are false in functional mode, backed by `scripts/scan_enable_check.py`.
 - Lane clock buffers over 0.12 ns of slew made stronger after routing; the lane is signed off again.
-- Runs repeat stage by stage at one thread count, and at 2 and 12 threads up to the tree (runs/repeatability.rst).
+- Runs repeat stage by stage at one thread count, and at 2 and 12 threads up to the tree; top-route-18 parts from top-route-17 at global placement only because the lane's slow and fast views were written again during top-route-17's placement, which a repeat with the earlier views reproduced exactly (runs/repeatability.rst).
 - The ECO extracts as sign-off does (cut resistances, capacitance scaled per corner), and its slack equals sign-off's (top-route-16d).
 - Shift-mode hold at the ports: the ECO gives the stopped domains' ports shift mode's budget; every port meets hold in both modes.
 - A 1.0 ns transition limit in the flow's constraints buffers long nets at every stage.
@@ -104,9 +106,10 @@ IR drop is static, at the workload's power.
 
 ## Open
 
-- No unattended run of the committed flow has passed. top-route-18 ran the top from synthesis to detailed routing unattended in a clean clone of b98a490 (lane views of lane-route-6), and the ECO stage of 5fb2cad after it: its first pass changed 243 cells, and the routing after the first antenna round, whose clock antenna buffers took four delay-cell inputs off one long clock net, stopped on a broken net (DRT-0206, net35294, its driver's pin not reached) in iteration 3; the cause in the router is not found. Since 9d39f7d such pins get diodes again, which leave the net's wires in place (runs/gpc_top_eco_closure.rst).
+- No unattended run of the committed flow has passed: top-route-18 (top from synthesis, ECO of 018dc25) reached GDS with setup -0.272 ns, 3 Metal5 shorts and flat skew 0.792 ns. The tree hook left clk_cfg 0.26 ns late and the top's flops spread over 0.79 ns, which the ECO does not balance again, and each ECO pass judges its own changes without parasitics (runs/gpc_top_eco_closure.rst).
+- The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
 - `make signoff` from a clean clone takes about 7 hours (lane flow 1.6 h at 4 threads, top to detailed routing 1.5 h, the ECO about 2 h, sign-off of both levels 1.6 h, project checks 0.25 h), more than a working session leaves after its other work, so none has run; release 1.0 waits on it.
-- Global routing overflows by 5 (top-route-17's global routing, which top-route-17e keeps); detailed routing and the ECO route it clean.
+- Global routing overflows by 5 (top-route-17's, which top-route-17e keeps; 2 in top-route-18); detailed routing and the ECO route it clean.
 - The route stage still stops detailed routing at iteration 5, since top-route-9's and -15's single-thread guide-tile iterations were never traced to a net.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
