@@ -138,12 +138,19 @@ export ECO_FINAL_ROUTE_END_ITERATION = 8
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 # Top flops clocked this much before the top's clk_px mean get delay cells at their clock pins
 export ECO_EARLY_CLOCK = 0.3
-# Raster SRAMs and lanes clocked this much after that mean get smaller delay cells in front of their clock pins,
-# and lanes clocked this much before it larger or new ones (a lane counts as its pin plus its own mean insertion)
+# Raster SRAMs, lanes and the clk_cfg, clk_imu and clk_msk flops clocked this much after that mean get smaller delay
+# cells in front of their clock pins (a lane counts as its pin plus its own mean insertion), and those three
+# domains this much before it larger or new ones
 export ECO_LATE_CLOCK = 0.1
+# The top's clk_px flops are brought within this much of the latest of them (late arrivals at slow, with OCV),
+# which leaves room in the flat skew limit for the SRAMs and lanes around the mean
+export ECO_SKEW_WINDOW = 0.55
 # Raster SRAMs clocked this much before that mean get larger or new delay cells: an early SRAM clock gives its read,
 # the longest path, more time, and the window for the flat clk_px skew leaves room for this much before the mean
 export ECO_EARLY_SRAM_CLOCK = 0.2
+# Lanes clocked this much before that mean get larger or new delay cells: an early lane clock gives the paths from
+# the lanes into the output merge more time, and the lanes' inputs have over 4 ns to spare
+export ECO_EARLY_LANE_CLOCK = 0.2
 # Repair passes on extracted parasitics, each on the extraction of the one before and each followed by an antenna
 # round where its routing broke the rule, until one changes nothing and leaves no antenna
 export ECO_REPAIR_PASSES = 6

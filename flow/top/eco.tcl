@@ -36,6 +36,11 @@ proc eco_extract {database stem} {
   if {![file exists $raw]} {
     error "eco: extraction wrote no $raw"
   }
+  # Estimate every net from placement first, so that the repairs judge the nets that they make or change on
+  # those estimates, and then read the extraction over them. A net without parasitics times as a bare pin load:
+  # in top-route-18 each pass's setup repair read +0.007 to +0.023 ns on its own changes, and the extraction
+  # after its routing -0.24 to -0.31 ns.
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
     write_corner_spef $raw $spef $corner
@@ -197,9 +202,11 @@ proc eco_split_clock_nets {} {
 proc eco_delay_early_clocks {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
+  eco_skew_window
   set pins [eco_top_px_pins]
   set mean [eco_mean_arrival $pins]
   puts [format "eco: %d top clk_px flops, mean clock arrival %.3f ns" [llength $pins] $mean]
+  eco_balance_clock_groups $mean
   eco_balance_clocks $mean
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
   set added 0
@@ -234,6 +241,135 @@ proc eco_delay_early_clocks {} {
   puts "eco: $added delay cells at early clock pins"
 }
 
+# The top's own clk_px flops below one tree cell, as a dictionary of their clock pins by name. Buffers, delay
+# cells and clock gates are walked through; SRAMs, diodes and other loads end the walk.
+proc eco_tree_sinks {inst} {
+  set sinks [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set name [[$load getInst] getName]/[[$load getMTerm] getName]
+      if {[dict exists $::eco_skew_sinks $name]} {
+        dict set sinks $name [dict get $::eco_skew_sinks $name]
+      } elseif {[eco_is_tree_cell [$load getInst]]} {
+        set sinks [dict merge $sinks [eco_tree_sinks [$load getInst]]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc eco_is_tree_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate4sd[123]|slgcp|lgcp)_} [[$inst getMaster] getName]]
+}
+
+# The earliest and latest late arrival over a dictionary of clock pins
+proc eco_arrival_range {sinks} {
+  set early 1e9
+  set late -1e9
+  foreach pin [dict values $sinks] {
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [list $early $late]
+}
+
+# Bring the top's clk_px flops into a window of ECO_SKEW_WINDOW below the latest of them by delay cells in front of
+# the tree's cells, from the root down: a cell whose flops all lie before the window's end takes the smallest
+# delay cell that lifts its earliest flop into the window, or else the largest that keeps its latest inside, and
+# the cells below it are judged again. The tree's hook balances the tree on placement estimates, and routing
+# spreads it: in top-route-18 a long branch to the bank 3 capture flops came 0.67 ns after the top's earliest
+# flops, and the flat clk_px skew was 0.792 ns against 0.7 with the rest of the tree, the SRAMs and the lanes
+# within 0.5 ns. A flop that no tree cell serves takes its delay cell at its own pin.
+proc eco_skew_window {} {
+  set ::eco_skew_sinks [dict create]
+  foreach pin [eco_top_px_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set ::eco_skew_sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+  }
+  lassign [eco_arrival_range $::eco_skew_sinks] early late
+  set low [expr {$late - $::env(ECO_SKEW_WINDOW)}]
+  puts [format "eco: top clk_px flops clocked from %.3f to %.3f ns; window from %.3f ns" $early $late $low]
+  set ::eco_skew_cells 0
+  eco_raise_tree [[ord::get_db_block] findInst clk_px_top_root] $low $late
+  lassign [eco_arrival_range $::eco_skew_sinks] early late
+  puts [format "eco: %d delay cells in the top's clk_px tree; its flops now from %.3f to %.3f ns" $::eco_skew_cells \
+    $early $late]
+}
+
+proc eco_raise_tree {inst low high} {
+  set sinks [eco_tree_sinks $inst]
+  if {![dict size $sinks]} {
+    return
+  }
+  lassign [eco_arrival_range $sinks] early late
+  if {$early >= $low} {
+    return
+  }
+  set input [$inst findITerm A]
+  if {$input ne "NULL" && $late < $high} {
+    eco_raise_pin $input $sinks $low $high
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set name [[$load getInst] getName]/[[$load getMTerm] getName]
+      if {[dict exists $::eco_skew_sinks $name]} {
+        set pin [dict get $::eco_skew_sinks $name]
+        if {[get_property $pin arrival_max_rise] < $low} {
+          eco_raise_pin $load [dict create $name $pin] $low $high
+        }
+      } elseif {[eco_is_tree_cell [$load getInst]]} {
+        eco_raise_tree [$load getInst] $low $high
+      }
+    }
+  }
+}
+
+# Put a delay cell in front of one input pin, stepped up the ladder from the least delay, and keep the first that
+# lifts the earliest of the sinks behind it to low, or the last that keeps their latest below high
+proc eco_raise_pin {iterm sinks low high} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  while {[[ord::get_db_block] findInst eco_skew_delay_$::eco_skew_count] ne "NULL"} {
+    incr ::eco_skew_count
+  }
+  set cell [eco_buffer_pin $iterm [lindex $::eco_delay_ladder 0] eco_skew_delay_$::eco_skew_count \
+    [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  incr ::eco_skew_count
+  set kept ""
+  foreach master $::eco_delay_ladder {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    lassign [eco_arrival_range $sinks] early late
+    if {$late > $high} {
+      break
+    }
+    set kept $master
+    if {$early >= $low} {
+      break
+    }
+  }
+  if {$kept eq ""} {
+    eco_unbuffer_pin $cell
+    return
+  }
+  $cell swapMaster [[ord::get_db] findMaster $kept]
+  incr ::eco_skew_cells
+}
+set ::eco_skew_count 0
+
 # The lanes' mean flop insertion at the slow corner, from the lane's own clock report, as a late edge: the
 # report gives the mean midway between the derated edges, and the ECO reads late arrivals (the tree's hook reads
 # the same report and scales it so)
@@ -266,16 +402,43 @@ proc eco_balance_clocks {mean} {
     }
   }
   foreach lane [get_cells -filter "ref_name == gpc_lane" *] {
-    lappend pins [get_pins [get_full_name $lane]/clk_px] $lane_insertion $::env(ECO_LATE_CLOCK)
+    lappend pins [get_pins [get_full_name $lane]/clk_px] $lane_insertion $::env(ECO_EARLY_LANE_CLOCK)
   }
   set ::eco_trim_steps 0
   foreach {pin offset early} $pins {
     set start [expr {[get_property $pin arrival_max_rise] + $offset}]
-    eco_trim_clock $pin $offset $mean $early $::env(ECO_LATE_CLOCK)
+    eco_trim_clock $pin [list $pin] $offset $mean $early $::env(ECO_LATE_CLOCK)
     puts [format "eco: %s clocked at %.3f ns, now %.3f ns, against the mean of %.3f ns" [get_full_name $pin] $start \
       [expr {[get_property $pin arrival_max_rise] + $offset}] $mean]
   }
   puts "eco: $::eco_trim_steps delay cell steps in front of SRAM and lane clock pins"
+}
+
+# Bring the flops of clk_cfg, clk_imu and clk_msk to the top's clk_px mean by the delay cells between each test
+# clock mux and the driver after it, which shift mode passes too. The tree's hook sets them on placement
+# estimates and overshoots by up to half a cell: in top-route-18 it left clk_cfg 0.25 ns late there, the routed
+# clk_cfg flops came 0.26 ns after the top's clk_px flops, and the paths from them into the output merge and the
+# fetch hub missed setup by 0.272 ns at sign-off. The muxes are held on the functional clocks here.
+proc eco_balance_clock_groups {mean} {
+  set ::eco_trim_steps 0
+  foreach clock {clk_cfg clk_imu clk_msk} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+      if {[lsearch -exact [lmap domain [get_property $pin clocks] {get_name $domain}] $clock] >= 0} {
+        lappend sinks $pin
+      }
+    }
+    set driver [get_cells -quiet ${clock}_mux_driver*]
+    if {[llength $driver] != 1 || ![llength $sinks]} {
+      error "eco: [llength $driver] drivers after the $clock mux and [llength $sinks] $clock flops"
+    }
+    set front [get_pins [get_full_name $driver]/A]
+    set start [eco_mean_arrival $sinks]
+    eco_trim_clock $front $sinks 0.0 $mean $::env(ECO_LATE_CLOCK) $::env(ECO_LATE_CLOCK)
+    puts [format "eco: %d %s flops clocked at %.3f ns on average, now %.3f ns, against the mean of %.3f ns" \
+      [llength $sinks] $clock $start [eco_mean_arrival $sinks] $mean]
+  }
+  puts "eco: $::eco_trim_steps delay cell steps after the test clock muxes"
 }
 
 # The delay cells, from the least delay to the most. A delay cell is one that the tree's hook or the ECO put in
@@ -315,17 +478,17 @@ proc eco_unbuffer_pin {cell} {
   odb::dbNet_destroy $branch
 }
 
-# Step the delay cells in front of one clock pin, one master at a time, until the pin (plus an offset, the lane's
-# own tree) lies between early and late of the mean. A late pin walks its delay cells from the pin up, each down
+# Step the delay cells in front of one clock pin, one master at a time, until the mean arrival of the sinks behind
+# it (plus an offset, the lane's own tree) lies between early and late of the mean. A late pin walks its delay cells from the pin up, each down
 # the ladder; an early pin takes the cell nearest it up the ladder, and a new delay cell at the pin once that cell
 # is the largest or where there is none. A step that gains nothing, such as a stronger last buffer that loads the
 # cell ahead of it more, is undone and a late pin's walk goes on at the cell ahead; a step that takes the pin past
 # the other side of the window is undone and ends the trim.
-proc eco_trim_clock {pin offset mean early late} {
+proc eco_trim_clock {pin sinks offset mean early late} {
   set ladder $::eco_delay_ladder
   set front $pin
   for {set steps 0} {$steps < 16} {incr steps} {
-    set before [expr {[get_property $pin arrival_max_rise] + $offset}]
+    set before [expr {[eco_mean_arrival $sinks] + $offset}]
     if {$before >= $mean - $early && $before <= $mean + $late} {
       return
     }
@@ -353,7 +516,7 @@ proc eco_trim_clock {pin offset mean early late} {
       set cell [eco_buffer_pin [sta::sta_to_db_pin $pin] [lindex $ladder 0] eco_pin_delay_$::eco_clock_delay_count \
         [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
       incr ::eco_clock_delay_count
-      set after [expr {[get_property $pin arrival_max_rise] + $offset}]
+      set after [expr {[eco_mean_arrival $sinks] + $offset}]
       if {$after > $mean + $late} {
         eco_unbuffer_pin $cell
         return
@@ -365,7 +528,7 @@ proc eco_trim_clock {pin offset mean early late} {
     set master [[$cell getMaster] getName]
     $cell swapMaster [[ord::get_db] findMaster $step]
     incr ::eco_trim_steps
-    set after [expr {[get_property $pin arrival_max_rise] + $offset}]
+    set after [expr {[eco_mean_arrival $sinks] + $offset}]
     if {$before > $mean && $after >= $before} {
       $cell swapMaster [[ord::get_db] findMaster $master]
       incr ::eco_trim_steps -1
@@ -398,10 +561,12 @@ proc eco_repair_pass {pass route_args} {
   # Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
   # split clock nets have none until they are routed). The routed top-route-10 read -2.02 ns of setup at slow on
   # extracted parasitics, on SRAM read paths whose nets were over the capacitance limit, against +0.03 ns at
-  # global routing's estimate.
+  # global routing's estimate. Setup repair swaps no pins: in top-route-18 passes 3 to 6 each swapped the pins
+  # of ten gates on the worst paths, judged the swaps on nets without parasitics, and the routing that followed
+  # took the gain away each time.
   repair_design_helper
   if {$pass == 1} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     eco_shift_port_budgets
     eco_mux_mode shift
@@ -410,7 +575,7 @@ proc eco_repair_pass {pass route_args} {
   } else {
     # Later passes repair timing only where the extraction shows a miss
     if {[sta::worst_slack -max] < 0} {
-      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
     }
     if {[sta::worst_slack -min] < 0} {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
