@@ -165,5 +165,7 @@ export ECO_CLOCK_ANTENNA_BUFFER =
 export ECO_DRIVER_BUFFER = sg13g2_buf_8
 # Rounds of the electrical step, each on the extraction of the one before
 export ECO_ELECTRICAL_ROUNDS = 3
-# A short that comes back when its nets are routed again is kept out of its layer this far around its marker
+# A short that comes back when its nets are routed again is kept out of its layer this far around its marker, and
+# twice as far in each further round
 export ECO_SHORT_KEEP_OUT = 0.6
+export ECO_SHORT_ROUNDS = 4

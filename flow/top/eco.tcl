@@ -36,17 +36,24 @@ proc eco_extract {database stem} {
   if {![file exists $raw]} {
     error "eco: extraction wrote no $raw"
   }
-  # Estimate every net from placement first, so that the repairs judge the nets that they make or change on
-  # those estimates, and then read the extraction over them. A net without parasitics times as a bare pin load:
-  # in top-route-18 each pass's setup repair read +0.007 to +0.023 ns on its own changes, and the extraction
-  # after its routing -0.24 to -0.31 ns.
+  foreach corner $::env(CORNERS) {
+    write_corner_spef $raw $::env(RESULTS_DIR)/${stem}_$corner.spef $corner
+  }
+  eco_read_parasitics $stem
+}
+
+# Estimate every net from placement, and read an extraction over the estimates, so that the repairs judge the nets
+# that they make or change on those estimates. A net without parasitics times as a bare pin load: in top-route-18
+# each pass's setup repair read +0.007 to +0.023 ns on its own changes, and the extraction after its routing -0.24
+# to -0.31 ns. The estimates are made again after the clock edits, which change nets in the database directly,
+# since the repairs then stop on the estimator's stale state (EST-0104).
+proc eco_read_parasitics {stem} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
-    write_corner_spef $raw $spef $corner
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
   set_propagated_clock [all_clocks]
+  set ::eco_parasitics $stem
 }
 
 # Write the layout as it stands, extract it in a session of its own, read the extraction and report on it
@@ -557,6 +564,7 @@ proc eco_repair_pass {pass route_args} {
   # Clock nets and clock arrivals in every pass, since each pass's routing and antenna round move them
   eco_split_clock_nets
   eco_delay_early_clocks
+  eco_read_parasitics $::eco_parasitics
 
   # Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
   # split clock nets have none until they are routed). The routed top-route-10 read -2.02 ns of setup at slow on
@@ -803,6 +811,7 @@ proc eco_check_wires {} {
 # The passes, skipped where eco_resume.tcl takes up a layout whose passes ran before the electrical step existed;
 # that session gets the shift-mode port budgets that the first pass sets
 if {[info exists ::eco_resume]} {
+  eco_read_parasitics $::eco_resume
   eco_shift_port_budgets
 } else {
   eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before

@@ -234,8 +234,8 @@ proc eco_short_markers {report} {
   return $markers
 }
 
-# Route the nets of the given markers again on new global routes, with each marker's spot kept out of its layer
-# while they are routed if keep_out is set
+# Route the nets of the given markers again on new global routes, with each marker's spot and keep_out times
+# ECO_SHORT_KEEP_OUT around it kept out of its layer while they are routed (none where keep_out is 0)
 proc eco_route_markers {markers keep_out route_args} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -249,7 +249,7 @@ proc eco_route_markers {markers keep_out route_args} {
     }
     if {$keep_out} {
       lassign $box x0 y0 x1 y1
-      set margin $::env(ECO_SHORT_KEEP_OUT)
+      set margin [expr {$::env(ECO_SHORT_KEEP_OUT) * $keep_out}]
       lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
         [expr {round(($x0 - $margin) * $micron)}] [expr {round(($y0 - $margin) * $micron)}] \
         [expr {round(($x1 + $margin) * $micron)}] [expr {round(($y1 + $margin) * $micron)}]]
@@ -289,14 +289,23 @@ proc eco_reroute_shorts {route_args} {
     set markers [eco_short_markers $report]
     puts "eco: [llength $markers] shorts between signal nets after their nets were routed again"
   }
-  if {[llength $markers]} {
-    eco_route_markers $markers 1 $route_args
-    puts "eco: [llength [eco_short_markers $report]] shorts between signal nets after routing with keep-outs"
-  }
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_shorts.log]
-  if {$antennas > 0} {
-    puts "eco: antenna repair round after the shorts' routing on $antennas nets"
-    eco_repair_antennas shorts $::env(REPORTS_DIR)/5_3_eco_antennas_shorts.log $route_args
+  # Keep-outs twice as wide each round, each round followed by an antenna round where its routing broke the rule,
+  # until no short is left. In top-route-18 the keep-out round left 6 Metal5 shorts and its antenna round 10,
+  # all in 150 um of Metal5 along an SRAM's top edge, where four nets met.
+  set keep_out 1
+  for {set round 1} {[llength $markers] && $round <= $::env(ECO_SHORT_ROUNDS)} {incr round} {
+    eco_route_markers $markers $keep_out $route_args
+    set markers [eco_short_markers $report]
+    puts "eco: [llength $markers] shorts between signal nets after keep-out round $round"
+    set log $::env(REPORTS_DIR)/5_3_eco_antennas_shorts_$round.log
+    set antennas [check_antennas -report_file $log]
+    if {$antennas > 0} {
+      puts "eco: antenna repair round after keep-out round $round on $antennas nets"
+      eco_repair_antennas shorts_$round $log $route_args
+      set markers [eco_short_markers $report]
+      puts "eco: [llength $markers] shorts between signal nets after its antenna round"
+    }
+    set keep_out [expr {$keep_out * 2}]
   }
   return 1
 }

@@ -31,12 +31,8 @@ if {[info exists ::env(ECO_RESUME_FROM_SHORTS)] && $::env(ECO_RESUME_FROM_SHORTS
   set ::eco_resume_keep_out 1
 }
 load_design $start.odb 5_1_grt.sdc
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/${start}_$corner.spef
-}
-set_propagated_clock [all_clocks]
 
-set ::eco_resume 1
+set ::eco_resume $start
 source [file join [file dirname [info script]] eco.tcl]
 
 # The flow's fill stage
