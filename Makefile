@@ -11,9 +11,11 @@ LANE_WORK := $(CURDIR)/build/gpc_lane
 TOP_WORK := $(CURDIR)/build/gpc_top
 LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/gpc_lane/base
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/gpc_top/base
-ORFS_LANE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+# The flow's own make runs one target at a time: under make -j2 its floorplan rules raced and it stopped at once
+# (no rule to make 2_1_floorplan.sdc)
+ORFS_LANE := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
              FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(LANE_WORK)
-ORFS_TOP := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+ORFS_TOP := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK)
 
 .PHONY: all model xcheck bench inside mutants lane-place lane-place-views top-place early floorplan ci \
