@@ -42,18 +42,17 @@ proc eco_extract {database stem} {
   eco_read_parasitics $stem
 }
 
-# Estimate every net from placement, and read an extraction over the estimates, so that the repairs judge the nets
-# that they make or change on those estimates. A net without parasitics times as a bare pin load: in top-route-18
-# each pass's setup repair read +0.007 to +0.023 ns on its own changes, and the extraction after its routing -0.24
-# to -0.31 ns. The estimates are made again after the clock edits, which change nets in the database directly,
-# since the repairs then stop on the estimator's stale state (EST-0104).
+# Read an extraction. The nets that a repair makes or changes have no parasitics until the next pass extracts them,
+# so each pass's repair judges its own changes on pin loads alone (in top-route-18 it read +0.007 to +0.023 ns on
+# them, and the extraction after its routing -0.24 to -0.31 ns). Placement estimates under the extraction, which
+# would give those nets wires, made setup repair string chains of buffers: top-route-18b's first pass put 109
+# buffers in chains of three or more on the clk_cfg paths into the output merge, and read -1.53 ns after its
+# routing, then -4.37 ns after the second pass.
 proc eco_read_parasitics {stem} {
-  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
   set_propagated_clock [all_clocks]
-  set ::eco_parasitics $stem
 }
 
 # Write the layout as it stands, extract it in a session of its own, read the extraction and report on it
@@ -564,17 +563,14 @@ proc eco_repair_pass {pass route_args} {
   # Clock nets and clock arrivals in every pass, since each pass's routing and antenna round move them
   eco_split_clock_nets
   eco_delay_early_clocks
-  eco_read_parasitics $::eco_parasitics
 
   # Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
   # split clock nets have none until they are routed). The routed top-route-10 read -2.02 ns of setup at slow on
   # extracted parasitics, on SRAM read paths whose nets were over the capacitance limit, against +0.03 ns at
-  # global routing's estimate. Setup repair swaps no pins: in top-route-18 passes 3 to 6 each swapped the pins
-  # of ten gates on the worst paths, judged the swaps on nets without parasitics, and the routing that followed
-  # took the gain away each time.
+  # global routing's estimate.
   repair_design_helper
   if {$pass == 1} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     eco_shift_port_budgets
     eco_mux_mode shift
@@ -583,7 +579,7 @@ proc eco_repair_pass {pass route_args} {
   } else {
     # Later passes repair timing only where the extraction shows a miss
     if {[sta::worst_slack -max] < 0} {
-      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
+      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
     }
     if {[sta::worst_slack -min] < 0} {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
