@@ -142,6 +142,9 @@ export ECO_EARLY_CLOCK = 0.3
 # cells in front of their clock pins (a lane counts as its pin plus its own mean insertion), and those three
 # domains this much before it larger or new ones
 export ECO_LATE_CLOCK = 0.1
+# The clk_cfg flops are brought this much before the top's clk_px mean, since the clk_cfg paths into clk_px carry
+# both trees' OCV and the paths into clk_cfg have over 1 ns to spare
+export ECO_CFG_CLOCK_LEAD = 0.25
 # The top's clk_px flops are brought within this much of the latest of them (late arrivals at slow, with OCV),
 # which leaves room in the flat skew limit for the SRAMs and lanes around the mean
 export ECO_SKEW_WINDOW = 0.55

@@ -424,10 +424,15 @@ proc eco_balance_clocks {mean} {
 # clock mux and the driver after it, which shift mode passes too. The tree's hook sets them on placement
 # estimates and overshoots by up to half a cell: in top-route-18 it left clk_cfg 0.25 ns late there, the routed
 # clk_cfg flops came 0.26 ns after the top's clk_px flops, and the paths from them into the output merge and the
-# fetch hub missed setup by 0.272 ns at sign-off. The muxes are held on the functional clocks here.
+# fetch hub missed setup by 0.272 ns at sign-off. clk_cfg is brought ECO_CFG_CLOCK_LEAD before the mean: its paths
+# into clk_px share no clock path with their captures, so they carry the full OCV of both trees, and in
+# top-route-18c, with clk_cfg 0.03 ns after the mean, the paths from _75392_ into the output merge's transit_word
+# still failed by 0.272 ns while the worst path into a clk_cfg flop had 1.07 ns to spare. The muxes are held on
+# the functional clocks here.
 proc eco_balance_clock_groups {mean} {
   set ::eco_trim_steps 0
   foreach clock {clk_cfg clk_imu clk_msk} {
+    set target [expr {$clock eq "clk_cfg" ? $mean - $::env(ECO_CFG_CLOCK_LEAD) : $mean}]
     set sinks {}
     foreach pin [all_registers -clock_pins] {
       if {[lsearch -exact [lmap domain [get_property $pin clocks] {get_name $domain}] $clock] >= 0} {
@@ -440,9 +445,9 @@ proc eco_balance_clock_groups {mean} {
     }
     set front [get_pins [get_full_name $driver]/A]
     set start [eco_mean_arrival $sinks]
-    eco_trim_clock $front $sinks 0.0 $mean $::env(ECO_LATE_CLOCK) $::env(ECO_LATE_CLOCK)
-    puts [format "eco: %d %s flops clocked at %.3f ns on average, now %.3f ns, against the mean of %.3f ns" \
-      [llength $sinks] $clock $start [eco_mean_arrival $sinks] $mean]
+    eco_trim_clock $front $sinks 0.0 $target $::env(ECO_LATE_CLOCK) $::env(ECO_LATE_CLOCK)
+    puts [format "eco: %d %s flops clocked at %.3f ns on average, now %.3f ns, against %.3f ns" \
+      [llength $sinks] $clock $start [eco_mean_arrival $sinks] $target]
   }
   puts "eco: $::eco_trim_steps delay cell steps after the test clock muxes"
 }
