@@ -42,20 +42,17 @@ proc eco_extract {database stem} {
   eco_read_parasitics $stem
 }
 
-# Estimate every net from placement, and read an extraction over the estimates, so that the repairs judge the nets
-# that they make or change on estimated wires. A net without parasitics times as a bare pin load: repair_design
-# then drives a long wire that it splits with a buf_1 (in top-route-18c and -18d such buffers took 1.25 to 1.78 ns
-# on 0.28 to 0.40 pF, and the SRAM address pins behind them missed setup by 1.3 to 2.3 ns until the next pass
-# sized them), and setup repair read +0.007 to +0.023 ns on its own changes in top-route-18, and -0.24 to
-# -0.31 ns once they were routed. The estimates are made again after the clock edits, which change nets in the
-# database directly and leave the estimator's state stale (EST-0104 in top-route-18b).
+# Read an extraction. The nets that a repair makes or changes have no parasitics until the next pass extracts them,
+# so each pass's repair judges its own changes on pin loads alone (in top-route-18 it read +0.007 to +0.023 ns on
+# them, and the extraction after its routing -0.24 to -0.31 ns). Placement estimates under the extraction, which
+# would give those nets wires, made setup repair string chains of buffers: top-route-18b's first pass put 109
+# buffers in chains of three or more on the clk_cfg paths into the output merge, and read -1.53 ns after its
+# routing, then -4.37 ns after the second pass.
 proc eco_read_parasitics {stem} {
-  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
   set_propagated_clock [all_clocks]
-  set ::eco_parasitics $stem
 }
 
 # Write the layout as it stands, extract it in a session of its own, read the extraction and report on it
@@ -493,11 +490,11 @@ proc eco_unbuffer_pin {cell} {
 }
 
 # Step the delay cells in front of one clock pin, one master at a time, until the mean arrival of the sinks behind
-# it (plus an offset, the lane's own tree) lies between early and late of the mean. A late pin walks its delay cells from the pin up, each down
-# the ladder; an early pin takes the cell nearest it up the ladder, and a new delay cell at the pin once that cell
-# is the largest or where there is none. A step that gains nothing, such as a stronger last buffer that loads the
-# cell ahead of it more, is undone and a late pin's walk goes on at the cell ahead; a step that takes the pin past
-# the other side of the window is undone and ends the trim.
+# it (plus an offset, the lane's own tree) lies between early and late of the mean. A late pin walks its delay
+# cells from the pin up, each down the ladder; an early pin takes the cell nearest it up the ladder, and a new
+# delay cell at the pin once that cell is the largest or where there is none. A step that gains nothing, such as a
+# stronger last buffer that loads the cell ahead of it more, is undone and a late pin's walk goes on at the cell
+# ahead; a step that takes the pin past the other side of the window is undone and ends the trim.
 proc eco_trim_clock {pin sinks offset mean early late} {
   set ladder $::eco_delay_ladder
   set front $pin
@@ -571,17 +568,14 @@ proc eco_repair_pass {pass route_args} {
   # Clock nets and clock arrivals in every pass, since each pass's routing and antenna round move them
   eco_split_clock_nets
   eco_delay_early_clocks
-  eco_read_parasitics $::eco_parasitics
 
   # Slew and capacitance, setup, then hold in shift mode and in functional mode, on the extracted parasitics (the
   # split clock nets have none until they are routed). The routed top-route-10 read -2.02 ns of setup at slow on
   # extracted parasitics, on SRAM read paths whose nets were over the capacitance limit, against +0.03 ns at
-  # global routing's estimate. Setup repair sizes, swaps and clones but inserts no buffers: on estimated wires
-  # its buffering strung 109 buffers in chains of three or more on the clk_cfg paths into the output merge in
-  # top-route-18b's first pass, which read -1.53 ns once routed and -4.37 ns after the second pass.
+  # global routing's estimate.
   repair_design_helper
   if {$pass == 1} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     eco_shift_port_budgets
     eco_mux_mode shift
@@ -590,7 +584,7 @@ proc eco_repair_pass {pass route_args} {
   } else {
     # Later passes repair timing only where the extraction shows a miss
     if {[sta::worst_slack -max] < 0} {
-      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
     }
     if {[sta::worst_slack -min] < 0} {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
