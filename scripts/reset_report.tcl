@@ -34,19 +34,6 @@ proc cell_pin {cell port} {
   return $pin
 }
 
-# Name the leaf cells that drive a pin's net, or the port
-proc driver_of {pin} {
-  set names {}
-  foreach driver [sta::net_driver_pins [$pin net]] {
-    if {[$driver is_top_level_port]} {
-      lappend names [get_full_name $driver]
-    } elseif {![$driver is_hierarchical]} {
-      lappend names [get_full_name [$driver instance]]
-    }
-  }
-  return [join $names ", "]
-}
-
 # Follow a pin's drivers back through buffers and inverters to a port or another cell
 proc source_of {pin} {
   while 1 {
@@ -128,7 +115,8 @@ foreach mux [get_cells -hierarchical *reset_sync.u_bypass.u_cell] {
   } else {
     set domain $prefix
   }
-  set output [driver_of [cell_pin $mux A0]]
+  # Follow back through buffers, since hold repair can put a delay cell after the synchronizer (top-route-18)
+  set output [source_of [cell_pin $mux A0]]
   set clocks [expr {[dict exists $register_clocks $output] ? [dict get $register_clocks $output] : {}}]
   dict set synchronizers $domain [dict create prefix $prefix mux $mux output $output]
   record synchronizer domain $domain instance $prefix output $output mux $name clocks $clocks
