@@ -368,56 +368,195 @@ release run's last lines:
 The lane's run with --release on lane-route-6's layout (at 5fb2cad) ended ``SIGNOFF PASS gpc_lane:
 29 passed``. The project's checks on top-route-17e all passed (``PROJECT CHECKS PASS``).
 
+The first run from synthesis (top-route-18)
+-------------------------------------------
+
+top-route-17e ran both of the committed ECO's sessions from the stage unattended, but on a layout
+that an earlier ECO had already closed. top-route-18 is the first run of the top from synthesis
+through the committed ECO: synthesis to detailed routing unattended in a clean clone of b98a490
+with lane-route-6's views (1 h 18 min at 12 threads), then the ECO stage of 5fb2cad in the same
+clone. Its first pass changed 243 cells (14 steps of the SRAM clock trim, all SRAMs 0.2 to 0.57 ns
+after the top's mean of 3.135 ns), its routing went from 8,623 violations to 35, and its first
+antenna round found 239 nets over the rule, among them four delay-cell inputs on ``net35294``, a
+clock net that spans 1.1 mm (half perimeter) from the repair buffer ``wire35296`` to four delay
+cells in front of SRAM clocks. The round put a ``buf_8`` in front of each of the four and took the net's wires off;
+detailed routing then stopped in its iteration 3 (DRT-0206: ``net35294``, its driver's pin not
+reached). The net had guides over every pin after global routing (a probe that repeated the
+pass at 4 threads printed them), and no non-default rule; the router's cause was not found.
+Since 9d39f7d clock gates over the rule get diodes again, as in top-route-17, which leave the net's
+wires in place, and the two-way trim of the next pass takes back the slower edge.
+
+The ECO stage of 018dc25 then ran again on the same routing, unattended through both sessions to
+finish and GDS (93 minutes at 12 threads). The first antenna round put 16 diodes on ``net35294``,
+and its routing went from 11,480 violations to 45; the next pass's trim took the SRAMs behind it
+from 3.88 and 3.76 ns back to 3.13 and 3.06 ns, and bank 3's and 4's from 2.78 to 2.86 ns up to
+3.10 to 3.18 ns, against the top's mean of 3.137 ns. The passes changed 243, 116, 54, 18, 8 and 8
+cells, with antenna rounds on 239, 36, 8, 4, 3 and 2 nets, and stopped at the sixth without
+converging. Setup stood at -0.237 to -0.306 ns after each of passes 2 to 6 (-0.273 ns after the
+sixth), although each pass's own repair ended at +0.007 to +0.023 ns: the worst paths run from a
+clk_cfg flop clocked late (``_75392_``, 3.424 ns) into the output merge's ``transit_word`` and the
+fetch hub's lane 3 queue, clocked early (2.88 to 2.92 ns), and end on drivers that the repair
+judges without parasitics on the nets that it has just changed (``_40792_``, a ``nor2_2`` with
+0.86 ns on 46 fF after routing). The electrical step changed 21, 1 and 0 cells; 4 shorts were left,
+6 after the routing with keep-outs, and the last routing ended at 10 violations.
+
+top-route-18's whole sign-off run (no record, at 018dc25 with this commit's documents) failed
+slack (setup -0.272 ns on 14 endpoints, func slow; hold met), routing (4 Metal5 short markers on 3
+shorts: ``net30728`` to ``s_axi_araddr[10]``, ``net30927`` to ``s_axi_rdata[21]``, ``net37376`` to a
+raster read-data net) and lvs (the same 3 shorts), and
+passed bench, gatesim, equiv, crossings, electrical, antenna, clocks, power, ir and mutants;
+drc passed (3 of 3), and record failed because its setup and power (126.15 mW) differ from
+top-route-17e's recorded figures; SIGNOFF FAIL, 27 checks passed. The project's flat
+timing failed setup (-0.272 ns) and skew (0.792 ns in both modes at slow): its top clk_px flops
+spread from 2.839 to 3.631 ns, and its clk_cfg flops sit at a mean of 3.256 ns against the clk_px
+flops' 2.994 ns, which is what puts ``_75392_`` late against its captures. The tree hook balanced
+clk_cfg to the lanes' mean on placement estimates; the ECO balances SRAMs and lanes, and delays
+only flops more than 0.3 ns early, so neither the clk_cfg offset nor the spread of the top's own
+tree is taken back after routing. The other project checks passed.
+
+Clock domains and the top's own tree after routing (top-route-18b to -18d)
+--------------------------------------------------------------------------
+
+top-route-18, the top from synthesis through the ECO of 018dc25, failed sign-off on setup
+(-0.272 ns) and the project's flat timing on skew (0.792 ns). Both came from clocks that the ECO did
+not balance again after routing.
+
+- clk_cfg, clk_imu and clk_msk. The tree's hook delays each of them after its test clock mux to the
+  lanes' mean on placement estimates, one ``dlygate4sd3`` at a time, and keeps the last cell while
+  it overshoots by less than half its delay. clk_cfg took three and stood 0.246 ns late there;
+  routed, its flops came 0.26 ns after the top's clk_px flops (3.256 against 2.994 ns nominal), and
+  the paths from the clk_cfg flop ``_75392_`` into the output merge's ``transit_word`` and the fetch
+  hub's lane 3 queue failed.
+- The top's own tree. Its flops spread from 2.839 to 3.631 ns nominal. The latest were half 0's
+  bank 3 capture flops, on a branch in the east whose leaf buffers (x 3,400 to 3,700 um) took their
+  clock 0.67 ns after the earliest leaves, behind a 0.35 ns wire buffer and with 0.3 to 0.5 ns in
+  each leaf. The earliest were lane port registers beside the hub.
+
+The ECO now does three more things in each pass, before its repairs:
+
+- The delay cells between each test clock mux and the driver after it step up or down the delay
+  ladder until the domain's mean flop arrival lies within ECO_LATE_CLOCK (0.1 ns) of its target:
+  the top's clk_px mean for clk_imu and clk_msk, and ECO_CFG_CLOCK_LEAD (0.25 ns) before it for
+  clk_cfg. Paths from clk_cfg into clk_px share no clock path with their captures, so they carry
+  the OCV of both trees in full, while the worst path into a clk_cfg flop had 1.07 ns to spare in
+  top-route-18c.
+- From the root of the top's clk_px tree down, each tree cell whose flops all come before the
+  latest top flop takes a delay cell in front of it: the smallest on the ladder that lifts its
+  earliest flop into a window of ECO_SKEW_WINDOW (0.55 ns of late edges) below the latest, or else
+  the largest that keeps its latest flop inside, and the cells below it are judged again. A flop
+  that no tree cell serves takes its cell at its own pin.
+- A lane may sit up to ECO_EARLY_LANE_CLOCK (0.2 ns) before the top's mean, since an early lane
+  gives the paths from the lanes into the output merge more time, and the lanes' inputs have over
+  4 ns to spare.
+
+Probes on top-route-18's final layout (its own extraction, func, slow): one step of clk_cfg's third
+delay cell (``dlygate4sd3`` to ``dlygate4sd2``) took the clk_cfg flops from 3.420 to 3.102 ns (late
+edges) and setup from -0.272 to +0.032 ns. The window put six delay cells into the tree and brought
+the top's flops from 2.981 to 3.813 ns to 3.247 to 3.716 ns, on placement estimates for the nets it
+split.
+
+top-route-18b ran the ECO stage of 3d21e86 on top-route-18's routing (copied into a clean clone at
+the pinned 12 threads). That commit also estimated every net from placement under the extraction,
+so that the repairs would judge the nets that they make on wires, and swapped no pins. Its first
+pass stopped in repair_design on the estimator's state (EST-0104), since the clock edits change
+nets in the database directly; f73258a estimated again after them, and the stage ran. Its first pass
+put 5 delay cells into the tree (top flops 3.160 to 3.643 ns), but the setup repair, now seeing
+wires on the nets that it made, strung buffers along the clk_cfg paths into the output merge: 109
+``rebuffer`` cells in chains of three or more, 21 ``buf_1`` on one path. Setup read -1.530 ns
+after the pass's routing and -4.371 ns after the second pass, and the run was stopped in its third.
+Without the chains the first pass's layout read -0.747 ns, and a setup repair that only sized gates
+took it to -0.591 ns. The estimates were taken out again (f836ce7).
+
+top-route-18c ran the ECO stage of f836ce7 (extraction alone, pin swaps allowed, clk_cfg brought to
+the mean) on the same routing. After the second pass clk_cfg stood at 3.423 ns against the mean of
+3.391 ns, inside the window, and ``_75392_`` into ``transit_word[18]`` still failed by 0.272 ns
+(-0.341 ns after the third pass): the path ends on a ``buf_8`` that drives 0.43 pF across the hub
+to ``_40792_``, and from the clk_cfg tree into the clk_px tree no common clock path takes back any
+OCV. The run was stopped in its third pass, and clk_cfg got its lead (c45db11). On that layout one
+step brought clk_cfg to 3.105 ns and setup to +0.046 ns; hold read -0.019 ns on short paths from
+clk_cfg into the field control's descriptors, for the pass's hold repair.
+
+top-route-18d ran the ECO stage of c45db11 on the same routing, unattended through both of the ECO's
+sessions, then finish and GDS (70 minutes at 12 threads, with other runs on the machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Clock edits
+     - Cells
+     - After the pass (extracted, func)
+   * - 1
+     - window: 5 delay cells, top flops 2.976 to 3.708 ns before, 3.160 to 3.643 after (late
+       edges); clk_cfg 3.422 to 3.104 ns against 3.086; 6 SRAM and lane steps
+     - 286; antenna round on 237 nets
+     - setup -3.051, hold +0.030
+   * - 2
+     - 2 window cells, 2 domain steps, 6 SRAM and lane steps
+     - 101; antenna round on 32 nets
+     - setup -0.980, hold +0.030
+   * - 3
+     - 2 SRAM steps
+     - 42; antenna round on 4 nets
+     - setup -1.306
+   * - 4 to 6
+     - none
+     - 18, 9, 5; antenna rounds on 1 net each in 4 and 5
+     - -0.328, -0.006, then +0.019 after the last routing
+   * - Electrical session
+     - 
+     - 22 drivers sized in its first round, none in its second; no short
+     - setup +0.018, hold +0.030; shift mode hold +0.041
+
+The misses after passes 1 to 3 each sat on a ``buf_1`` that the pass's repair_design had put on a
+long wire without parasitics on its new net (0.28 to 0.40 pF into an SRAM address pin), which the
+next pass sized; the passes' own routing stayed at 63 to 97 violations, and the electrical session's
+routing, on the layout loaded anew, took them to none. The top's clk_px flops stood from 3.231 to
+3.780 ns (late edges) from the third pass on, clk_cfg at 3.10 ns, and the lanes 0.18 to 0.20 ns before
+the mean of 3.411 ns.
+
+top-route-18d's whole sign-off run with --record (12 jobs, from the repository at 3b484d2, whose
+sign-off inputs equal c45db11's) ended SIGNOFF PASS with 30 checks passed, in 42 minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 117 s
+   PASS  routing      6 of 6 items passed, 628 s
+   PASS  mutants      2 of 2 items passed, 879 s
+   PASS  lvs          11 of 11 items passed, 892 s
+   PASS  drc          3 of 3 items passed, 2511 s
+   SIGNOFF PASS gpc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.020 ns at slow (``_75392_`` into ``transit_word[18]``), hold +0.030 ns at fast (func,
+from clk_cfg's ``shadow_descriptors[580]`` into the field control) and +0.041 ns in shift mode; no
+pin is over a slew, capacitance or fanout limit, no net breaks the antenna rule, and routing, lvs and
+drc are clean. The cell area is 967,019 um2 and the workload's power 126.2 mW; the IR drop is 0.30%
+on VDD and 0.47% on VSS. The project's checks all passed on it: flat setup +0.020 ns, hold
++0.030 ns (func) and +0.041 ns (shift) at fast, clk_px insertion 3.780 ns, skew 0.669 ns in func mode
+(from clk_cfg's ``write_data[18]`` at 2.931 ns to the output merge's ``bp_data[52]`` at 3.600 ns)
+and 0.664 ns in shift mode, recovery +2.559 ns and removal +0.291 ns at worst.
+
+top-route-18e ran the ECO stage of 3b484d2 on the same routing beside it: placement estimates under
+the extraction again, with setup repair that sizes, swaps and clones but inserts no buffers. It read
+-0.345 ns after its first pass and -0.058 ns after its second, against -3.051 and -0.980 ns in
+top-route-18d, since its repair_design sized the buffers it put on long wires for their estimated
+wires. It was stopped in its third pass once top-route-18d's layout had passed the project's checks,
+and the flow went back to c45db11's repairs (404810e, which changes comments only against c45db11).
+
 Not done
 --------
 
-- top-route-17e ran both of the committed ECO's sessions from the stage unattended, but on a layout
-  that an earlier ECO had already closed. top-route-18 is the first run of the top from synthesis
-  through the committed ECO: synthesis to detailed routing unattended in a clean clone of b98a490
-  with lane-route-6's views (1 h 18 min at 12 threads), then the ECO stage of 5fb2cad in the same
-  clone. Its first pass changed 243 cells (14 steps of the SRAM clock trim, all SRAMs 0.2 to 0.57 ns
-  after the top's mean of 3.135 ns), its routing went from 8,623 violations to 35, and its first
-  antenna round found 239 nets over the rule, among them four delay-cell inputs on ``net35294``, a
-  clock net that spans 1.1 mm (half perimeter) from the repair buffer ``wire35296`` to four delay
-  cells in front of SRAM clocks. The round put a ``buf_8`` in front of each of the four and took the net's wires off;
-  detailed routing then stopped in its iteration 3 (DRT-0206: ``net35294``, its driver's pin not
-  reached). The net had guides over every pin after global routing (a probe that repeated the
-  pass at 4 threads printed them), and no non-default rule; the router's cause was not found.
-  Since 9d39f7d clock gates over the rule get diodes again, as in top-route-17, which leave the net's
-  wires in place, and the two-way trim of the next pass takes back the slower edge.
-
-  The ECO stage of 018dc25 then ran again on the same routing, unattended through both sessions to
-  finish and GDS (93 minutes at 12 threads). The first antenna round put 16 diodes on ``net35294``,
-  and its routing went from 11,480 violations to 45; the next pass's trim took the SRAMs behind it
-  from 3.88 and 3.76 ns back to 3.13 and 3.06 ns, and bank 3's and 4's from 2.78 to 2.86 ns up to
-  3.10 to 3.18 ns, against the top's mean of 3.137 ns. The passes changed 243, 116, 54, 18, 8 and 8
-  cells, with antenna rounds on 239, 36, 8, 4, 3 and 2 nets, and stopped at the sixth without
-  converging. Setup stood at -0.237 to -0.306 ns after each of passes 2 to 6 (-0.273 ns after the
-  sixth), although each pass's own repair ended at +0.007 to +0.023 ns: the worst paths run from a
-  clk_cfg flop clocked late (``_75392_``, 3.424 ns) into the output merge's ``transit_word`` and the
-  fetch hub's lane 3 queue, clocked early (2.88 to 2.92 ns), and end on drivers that the repair
-  judges without parasitics on the nets that it has just changed (``_40792_``, a ``nor2_2`` with
-  0.86 ns on 46 fF after routing). The electrical step changed 21, 1 and 0 cells; 4 shorts were left,
-  6 after the routing with keep-outs, and the last routing ended at 10 violations.
-
-  top-route-18's whole sign-off run (no record, at 018dc25 with this commit's documents) failed
-  slack (setup -0.272 ns on 14 endpoints, func slow; hold met), routing (4 Metal5 short markers on 3
-  shorts: ``net30728`` to ``s_axi_araddr[10]``, ``net30927`` to ``s_axi_rdata[21]``, ``net37376`` to a
-  raster read-data net) and lvs (the same 3 shorts), and
-  passed bench, gatesim, equiv, crossings, electrical, antenna, clocks, power, ir and mutants;
-  drc passed (3 of 3), and record failed because its setup and power (126.15 mW) differ from
-  top-route-17e's recorded figures; SIGNOFF FAIL, 27 checks passed. The project's flat
-  timing failed setup (-0.272 ns) and skew (0.792 ns in both modes at slow): its top clk_px flops
-  spread from 2.839 to 3.631 ns, and its clk_cfg flops sit at a mean of 3.256 ns against the clk_px
-  flops' 2.994 ns, which is what puts ``_75392_`` late against its captures. The tree hook balanced
-  clk_cfg to the lanes' mean on placement estimates; the ECO balances SRAMs and lanes, and delays
-  only flops more than 0.3 ns early, so neither the clk_cfg offset nor the spread of the top's own
-  tree is taken back after routing. The other project checks passed.
-
-  Next: the ECO to bring clk_cfg and the top's own late and early flops back to the clk_px mean after
-  routing, as it does the SRAMs and lanes, and the repair of each pass to see estimated parasitics
-  on the nets that it changes, so that its own figure does not read 0.3 ns better than the
-  extraction after routing.
+- top-route-18d is the ECO stage of c45db11 on routing that the committed flow gives from a clean
+  clone (top-route-18, and top-route-19 at f836ce7 reproduced it file for file), but no single
+  ``make signoff`` of one commit has yet run from a clean clone to its end: top-route-19 was
+  stopped at the ECO, whose result top-route-18c had already shown.
+- Each pass's repair still judges the nets that it makes without parasitics, so passes 1 to 3 of
+  top-route-18d left undersized buffers that only the next pass sized, and the passes ran to their
+  cap of six (the sixth changed 5 cells). top-route-18e's estimates avoided that but were not run to
+  the end.
+- The flat clk_px skew of top-route-18d, 0.669 ns against 0.7 ns, leaves 31 ps: the lanes sit 0.18
+  to 0.20 ns before the top's mean, inside ECO_EARLY_LANE_CLOCK, and their earliest flops set the
+  early end.
 - The route stage still stops detailed routing at iteration 5; the single-thread guide-tile
   iterations of top-route-9 and -15 were not traced.
 - Three mutants survive the testbench at the top, as in top-route-15. ``tb/inside.sh`` caught two

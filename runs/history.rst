@@ -175,6 +175,16 @@ lane copies:
      - 3.779
      - 0.638
      - 0.638
+   * - top-route-18
+     - 3.813
+     - 3.813
+     - 0.792
+     - 0.792
+   * - top-route-18d
+     - 3.780
+     - 3.780
+     - 0.669
+     - 0.664
 
 In top-route-17 the latest sink was bank 3's SRAM clock (3.939 ns), late behind 16 antenna diodes on
 its clock net. In top-route-17d the ECO's trim had put bank 4's two SRAMs earliest (2.800 and
@@ -183,7 +193,12 @@ its clock net. In top-route-17d the ECO's trim had put bank 4's two SRAMs earlie
 3.053 to 3.599 ns (build/scripts/project_checks/flat_timing/func/slow/clock_sinks.csv of that run).
 In top-route-17e the ECO brought bank 4's SRAMs to the top's mean and each lane's flops with a
 ``buf_8`` at its clock pin: the earliest sink is bank 3's SRAM in half 0 (2.961 ns), the latest the
-same output merge flop (3.599 ns), and the lanes' flops lie from 3.038 to 3.340 ns.
+same output merge flop (3.599 ns), and the lanes' flops lie from 3.038 to 3.340 ns. In top-route-18
+the top's own clk_px flops spread from 2.839 to 3.631 ns and the clk_cfg flops sat 0.26 ns after
+them. In top-route-18d the ECO's tree window holds the top's clk_px flops from 3.078 to 3.600 ns, the
+clk_cfg flops lead by ECO_CFG_CLOCK_LEAD and are the earliest sinks in func mode
+(``u_cfg_registers.write_data[18]``, 2.931 ns), lane 0's flops are the earliest in shift mode
+(2.936 ns), and the latest sink is the output merge's ``bp_data[52]`` (3.600 ns).
 
 The limits are 5.1 ns and 0.7 ns. In top-route-15 the latest late edge is at a lane flop
 (u_lane1/u_attenuation.mask_data_q[42]), and the spread from the earliest early to the latest late
@@ -240,3 +255,15 @@ checks passed, SIGNOFF PASS; setup +0.019 ns at slow (output merge ``transit_wor
 lvs and drc clean; 963,543 um2 of cells, 123.26 mW; IR drop 0.29% on VDD and 0.45% on VSS. Flat
 timing: clk_px insertion 3.779 ns, skew 0.799 ns in both modes (limit 0.7 ns), worst removal
 +0.238 ns at fast in shift mode, hold +0.006 ns at fast in shift mode.
+
+Top sign-off, top-route-17e
+---------------------------
+
+The README's targets before top-route-18d, from top-route-17e's whole sign-off run with --record
+and its release run (at 5fb2cad): SIGNOFF PASS with 30 and 31 checks passed; setup +0.019 ns at slow
+(output merge ``transit_word[18]``), hold +0.054 ns at fast (shift, ``imu_pitch[10]``) and +0.059 ns
+in func mode (bank 0's A_DIN[1]); routing, lvs and drc clean, no antenna, slew or capacitance item;
+963,657 um2 of cells, 123.3 mW; IR drop 0.29% on VDD and 0.45% on VSS. Flat timing: setup
++0.019 ns, hold +0.059 ns (func) and +0.042 ns (shift) at fast, clk_px insertion 3.779 ns, skew
+0.638 ns in both modes, recovery +3.523 ns and removal +0.262 ns. top-route-17e's layout was the
+committed ECO stage run on an earlier run's ECO result, not an unattended run from synthesis.

@@ -201,10 +201,41 @@ difference comes from the lane's views, not from the flow, and global placement 
 12 threads. With the new views top-route-18's global routing overflowed by 2 (top-route-17: 5) and
 its detailed routing ended at 3 violations (47).
 
+A clean make signoff (top-route-19)
+-----------------------------------
+
+top-route-19 is ``make -j2 signoff`` of f836ce7 in a fresh clone with an empty build folder, run
+beside other flow runs. It was stopped by hand once the top had entered its ECO stage, since
+top-route-18c had already run that commit's ECO stage on the same routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time from the start
+   * - Lane flow to 6_final, views and clock report
+     - 3_place, 5_2_route and 6_final.odb and the slow Liberty and LEF views identical to
+       lane-route-6's (``cdeb724eb447`` for 6_final.odb)
+     - 25 min
+   * - ``tb/inside.sh``, beside the lane flow
+     - ``INSIDE PASS``
+     - 
+   * - Lane sign-off, beside the top's flow
+     - ``SIGNOFF PASS gpc_lane: 28 passed``
+     - 
+   * - Top synthesis to detailed routing
+     - 1_synth, 2_floorplan, 3_place, 4_1_cts and 5_2_route.odb identical to top-route-18's
+       (``88888ab425de`` for 5_2_route.odb); 5_1_grt.odb differs in its file (``c29fb0c03aa6``
+       against ``f3e155ae5b5f``) while the detailed routing read from it is the same
+     - 1 h 28 min
+
+So the committed flow up to the ECO gives the same databases from a clean clone, at the pinned
+thread counts, as the runs whose ECO stages top-route-18b to -18e took up.
+
 Not run
 -------
 
-Detailed routing, the ECO, fill and the final stage were not run twice on the same inputs here.
-Synthesis gave the same netlist in top-route-11, -12, -17 and -18. Detailed routing's run-to-run
-behaviour is known only from the lane, whose clean rebuild matched lane-route-4 at every stage, both
-at 4 threads. Global placement has now run at 2, 3 and 12 threads with the same result.
+The ECO, fill and the final stage were not run twice on the same inputs here. Synthesis gave the
+same netlist in top-route-11, -12, -17, -18 and -19. Global placement has now run at 2, 3 and 12
+threads with the same result.

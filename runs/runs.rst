@@ -433,3 +433,64 @@ cell area without the SRAMs and lanes.
        sign-off routing 4 Metal5 short markers (3 shorts), lvs 3 shorts, drc clean; flat skew 0.792
      - 966,520 (sign-off)
      - gpc_top_eco_closure.rst, repeatability.rst
+   * - top-route-18b
+     - ECO stage of 3d21e86 on top-route-18's routing in a clean clone (12 threads): stopped in the
+       first pass's repair_design (EST-0104); ECO stage of f73258a (placement estimates under the
+       extraction, no pin swaps), stopped by hand in the third pass
+     - 5_3 pass 2
+     - after pass 1 -1.530, after pass 2 -4.371 (extracted, flow; 109 buffers in chains on the
+       clk_cfg paths into the output merge)
+     - -32.8, -70.8
+     - -0.044, +0.056 (flow)
+     - 2 (top-route-18)
+     - 182 after pass 2's routing
+     - 
+     - gpc_top_eco_closure.rst
+   * - top-route-18c
+     - ECO stage of f836ce7 (extraction alone, clock domains to the mean, tree window) on
+       top-route-18's routing in a clean clone (12 threads), stopped by hand in the fourth pass
+     - 5_3 pass 3
+     - after pass 1 -2.313 (a new ``buf_1`` on 0.40 pF to an SRAM address), after pass 2 -0.272,
+       after pass 3 -0.341 (``_75392_`` into transit_word[18])
+     - -12.2, -0.77, -1.08
+     - +0.066, +0.065, +0.067 (flow)
+     - 2 (top-route-18)
+     - 115 and 120 after the passes' routing
+     - 
+     - gpc_top_eco_closure.rst
+   * - top-route-18d
+     - ECO stage of c45db11 (clk_cfg 0.25 ns before the mean) on top-route-18's routing in a clean
+       clone, both sessions unattended (12 threads), then finish and GDS
+     - 6_final, whole sign-off run with --record and project checks (from the repository at
+       3b484d2 and 404810e, which differ from c45db11 in the ECO script only)
+     - after the ECO +0.018 (extracted, flow); flat +0.020 (func slow)
+     - 0
+     - after the ECO +0.030 func, +0.041 shift (flow); flat +0.030 func, +0.041 shift at fast
+     - 2 (global route, top-route-18)
+     - 63 to 97 after the passes' routing, 0 after the electrical session's; flat skew 0.669
+     - see the record
+     - gpc_top_eco_closure.rst
+   * - top-route-18e
+     - ECO stage of 3b484d2 (placement estimates under the extraction, setup repair without
+       buffers) on the same routing (12 threads), stopped by hand in the third pass
+     - 5_3 pass 2
+     - after pass 1 -0.345, after pass 2 -0.058 (extracted, flow)
+     - -5.75, -0.13
+     - 
+     - 2 (top-route-18)
+     - 
+     - 
+     - gpc_top_eco_closure.rst
+   * - top-route-19
+     - clean ``make -j2 signoff`` of f836ce7 in a fresh clone, with other runs on the machine;
+       stopped by hand in the top's ECO stage, whose result top-route-18c had shown
+     - lane 6_final and views identical to lane-route-6's (25 min); lane sign-off SIGNOFF PASS
+       (28 passed) beside the top's flow; ``INSIDE PASS``; top 5_2_route identical to
+       top-route-18's (1 h 28 min from the start)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - repeatability.rst
