@@ -4,10 +4,10 @@ Severn-GPC integration notes
 ``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
 (``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
 the SoC fabric on its west edge and the DMD formatter on its east edge. Its views come from the
-routed top of top-route-17e and its lanes from lane-route-6. The lane is signed off (lane-signoff-7,
-and a release run). The top's sign-off runs of top-route-17e, a whole run and a release run, ended
+routed top of top-route-18d and its lanes from lane-route-6. The lane is signed off (lane-signoff-7,
+and a release run). The top's sign-off runs of top-route-18d, a whole run and a release run, ended
 SIGNOFF PASS, and the project's checks pass on it; the items under `Open items`_ stay open, the
-unattended rebuild among them. Every figure below names the run that produced it.
+clean rebuild among them. Every figure below names the run that produced it.
 
 What the block does at its ports and registers is in the interface specification, and its
 structure and clocking are in the design specification. These notes give what you need to place,
@@ -110,7 +110,7 @@ minimum is 0 ns everywhere. The constraints assume an ``sg13g2_buf_4`` driving e
      - held at 0
 
 The functional budgets of s_axi_*, imu_*, msk_*, bp_* and field_start are the interface
-specification's. At sign-off of top-route-17e every port met its budget in both modes at all three
+specification's. At sign-off of top-route-18d every port met its budget in both modes at all three
 corners. In top-route-17's sign-off the tightest were bp_ready, whose setup into the bit-plane output register has +0.365 ns at
 slow, scan_out[22] with +1.658 ns of output setup at slow, and s_axi_araddr[6] with +0.091 ns of hold
 at fast. In the shift mode the tightest port hold is +0.053 ns, at s_axi_araddr[6] at fast, and
@@ -149,7 +149,7 @@ balances its clk_cfg tree to the mean clk_px insertion. clk_imu and clk_msk reac
 through synchronizers.
 
 clk_px insertion from the clk_px pin, over every flop and SRAM clock pin of the top and of the four
-lanes, from the flat timing run of top-route-17e with each lane copy's parasitics (typical from
+lanes, from the flat timing run of top-route-18d with each lane copy's parasitics (typical from
 top-route-17's sign-off run, over the top's registers only, with the lanes as their Liberty models):
 
 .. list-table::
@@ -161,42 +161,44 @@ top-route-17's sign-off run, over the top's registers only, with the lanes as th
      - Latest edge with derate (ns)
      - Skew (ns)
    * - functional, slow
-     - 3.161
-     - 2.961 to 3.599
-     - 3.779
-     - 0.638
+     - 3.250
+     - 2.931 to 3.600
+     - 3.780
+     - 0.669
    * - functional, typical
      - 2.041
      - not measured flat
      -
      -
    * - functional, fast
-     - 1.417
-     - 1.341 to 1.715
-     - 1.801
-     - 0.374
+     - 1.477
+     - 1.312 to 1.752
+     - 1.839
+     - 0.439
    * - shift, slow
-     - 3.165
-     - 2.961 to 3.599
-     - 3.779
-     - 0.638
+     - 3.226
+     - 2.936 to 3.600
+     - 3.780
+     - 0.664
    * - shift, fast
-     - 1.419
-     - 1.341 to 1.715
-     - 1.801
-     - 0.374
+     - 1.461
+     - 1.312 to 1.752
+     - 1.839
+     - 0.439
 
 The latest edge stays under the 5.1 ns limit, and the skew, which counts clk_cfg flops too, under
-the 0.7 ns limit in both modes. At slow it runs from the clock pin of bank 3's SRAM in raster half 0
-at 2.961 ns to the output merge's bp_data[62] register at 3.599 ns. Each lane's clock passes a
-``buf_8`` at its clock pin (``eco_pin_delay_0`` to ``_3``) that brings its flops to the top's mean:
-the lanes' flops average 3.157 ns at slow and 1.400 ns at fast.
+the 0.7 ns limit in both modes. At slow it runs from the clk_cfg register ``write_data[18]`` at
+2.931 ns in func mode (lane 0's earliest flop at 2.936 ns in shift mode) to the output merge's
+``bp_data[52]`` register at 3.600 ns. The clk_cfg flops lead the top's clk_px flops by design: the
+paths from clk_cfg into clk_px share no clock path with their captures. Lanes 1 and 2 pass a
+``buf_8`` at their clock pins that brings their flops within 0.2 ns of the top's mean; the lanes'
+flops average 3.109 ns at slow and 1.387 ns at fast.
 
 The bp_* and field_start budgets count from the mean at the top's registers. To balance with the
 formatter, give the formatter's registers on bp_* and field_start a clk_px insertion, from the
-block's clk_px pin or the same point of your tree, of 3.161 ns at slow, 2.041 ns at typical (from
-top-route-17) and 1.417 ns at fast. The block's own clk_px port registers lie within 0.438 ns of that
-mean at slow (latest u_output_merge.bp_data[62] at 3.599 ns).
+block's clk_px pin or the same point of your tree, of 3.250 ns at slow, 2.041 ns at typical (from
+top-route-17) and 1.477 ns at fast. The block's own clk_px port registers lie within 0.350 ns of that
+mean at slow (latest u_output_merge.bp_data[52] at 3.600 ns).
 
 Test mode and scan
 ------------------
@@ -210,8 +212,8 @@ of the lane controller's output.
 
 scan_en is the shift enable of every scan flop and the test enable (SCE) of every clock gate: the
 four lane gates in the hub and the gates that synthesis put inside the lanes. While it is 1 every
-gate is open. The scan enable check of top-route-17e found every one of the top's 7,315 scan flops,
-the four lane gates and the four lanes fed from scan_en, through 1,139 buffers at most 91 deep.
+gate is open. The scan enable check of top-route-18d found every one of the top's 7,315 scan flops,
+the four lane gates and the four lanes fed from scan_en, through 1,141 buffers at most 92 deep.
 
 Both test controls are constants in both timed modes, so their own trees are not timed, and a change
 of either while clk_px runs is not timed either. Change them only with clk_px stopped. There is no
@@ -219,7 +221,7 @@ constraint set for capture (test_mode 1, scan_en 0).
 
 In shift mode clk_px runs at 25 MHz and clk_cfg, clk_imu and clk_msk are held at 0. The tester
 drives scan_in and rst_n 10 ns after the clock and reads scan_out with 10 ns to spare, and rst_n is
-held high during shift. The chains of top-route-17e (top) and lane-route-6 (lanes):
+held high during shift. The chains of top-route-18d (top) and lane-route-6 (lanes):
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +270,7 @@ held high during shift. The chains of top-route-17e (top) and lane-route-6 (lane
 Each lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) is open while the launching
 branch's clock is low and holds the bit for half a cycle into the next branch. Every chain starts
 and ends on a clk_px or clk_cfg flop, and no chain ends on a synchronizer's first stage. A load
-takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-17e shifted a
+takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-18d shifted a
 pattern through all 24 chains at 25 MHz on the final netlists of both levels, with all 20,611 scan
 flops on a chain, and got every pattern back after its chain's length.
 
@@ -281,7 +283,7 @@ pitch of 100.8 um, as the supply table under `Pins`_ lists. Below them the spine
 of 2.2 um at a pitch of 75.6 um and Metal1 rails, the SRAMs have Metal5 straps across their supply
 pins, and each lane's TopMetal1 supply pins are joined to the TopMetal2 straps above them. Connect
 every strap at both ends to your grid of the same net. The block's TopMetal2 keeps the 5 um that
-TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-17e), and
+TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-18d), and
 your own wide TopMetal2 beside the block must keep it too.
 
 Static IR drop at the power of the workload run, with ideal supplies on the pin shapes:
@@ -293,9 +295,9 @@ Static IR drop at the power of the workload run, with ideal supplies on the pin 
      - VDD
      - VSS
      - Limit
-   * - top, top-route-17e
-     - 0.29% (3.52 mV)
-     - 0.45% (5.45 mV)
+   * - top, top-route-18d
+     - 0.30% (3.63 mV)
+     - 0.47% (5.66 mV)
      - 1.5%
    * - lane, lane-signoff-7
      - 0.059%
@@ -309,8 +311,8 @@ square, a strap fed at both ends and loaded evenly with its share of the workloa
 about 3 mV (0.25%) at the centre of the die.
 
 Power at the typical corner in the functional mode, with the activity of the workload run
-(sign-off of top-route-17, each lane counted at its own figure from lane-signoff-7; top-route-17e's
-sign-off gives 123.3 mW in all):
+(sign-off of top-route-17, each lane counted at its own figure from lane-signoff-7; top-route-18d's
+sign-off gives 126.2 mW in all):
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +372,7 @@ A stopped lane never causes an overrun, and the mask stream never waits for it.
 Open items
 ----------
 
-The top's sign-off runs of top-route-17e ended SIGNOFF PASS, and the project's checks pass on it.
+The top's sign-off runs of top-route-18d ended SIGNOFF PASS, and the project's checks pass on it.
 These items are open:
 
 .. list-table::
@@ -380,11 +382,16 @@ These items are open:
      - Figure
      - What it means for you
    * - Rebuild
-     - no ``make signoff`` from a clean checkout has run, and the first unattended run of the top
-       through the committed ECO (top-route-18) reached GDS but fails sign-off (setup -0.272 ns,
-       3 shorts) and the flat skew (0.792 ns)
-     - top-route-17e's layout is the committed ECO stage run on an earlier run's ECO result, which
-       was taken up in sessions of its own; the views are that layout's.
+     - no ``make signoff`` of one commit has run to its end from a clean checkout; a clean run
+       (top-route-19) reproduced the lane and the top's routing file for file and was stopped at
+       the ECO
+     - top-route-18d's layout is the committed flow run unattended in two parts, the top to
+       detailed routing (top-route-18) and the ECO stage on that routing; the views are that
+       layout's.
+   * - Clock skew margin
+     - flat clk_px skew 0.669 ns against 0.7 ns
+     - The block's own sinks use all but 31 ps of the skew window; balance your formatter's
+       registers to the mean given under Clocks, not to the block's earliest or latest sink.
    * - Interface specification
      - open points: a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause,
        the wait bound and the fetch latency, which no port shows

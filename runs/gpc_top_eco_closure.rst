@@ -534,7 +534,9 @@ drc are clean. The cell area is 967,019 um2 and the workload's power 126.2 mW; t
 on VDD and 0.47% on VSS. The project's checks all passed on it: flat setup +0.020 ns, hold
 +0.030 ns (func) and +0.041 ns (shift) at fast, clk_px insertion 3.780 ns, skew 0.669 ns in func mode
 (from clk_cfg's ``write_data[18]`` at 2.931 ns to the output merge's ``bp_data[52]`` at 3.600 ns)
-and 0.664 ns in shift mode, recovery +2.559 ns and removal +0.291 ns at worst.
+and 0.664 ns in shift mode, recovery +2.559 ns and removal +0.291 ns at worst. The run with --release
+that followed (12 jobs, at 3c32db5, which records these figures) compared its 19 recorded figures and
+ended ``SIGNOFF PASS gpc_top: 31 passed`` in 22 minutes.
 
 top-route-18e ran the ECO stage of 3b484d2 on the same routing beside it: placement estimates under
 the extraction again, with setup repair that sizes, swaps and clones but inserts no buffers. It read

@@ -226,8 +226,9 @@ top-route-18c had already run that commit's ECO stage on the same routing.
      - 
    * - Top synthesis to detailed routing
      - 1_synth, 2_floorplan, 3_place, 4_1_cts and 5_2_route.odb identical to top-route-18's
-       (``88888ab425de`` for 5_2_route.odb); 5_1_grt.odb differs in its file (``c29fb0c03aa6``
-       against ``f3e155ae5b5f``) while the detailed routing read from it is the same
+       (``88888ab425de`` for 5_2_route.odb); 5_1_grt.odb differs in its file (``f3e155ae5b5f``
+       against top-route-18's ``c29fb0c03aa6``) while the detailed routing read from it is the
+       same
      - 1 h 28 min
 
 So the committed flow up to the ECO gives the same databases from a clean clone, at the pinned

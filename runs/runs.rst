@@ -462,7 +462,8 @@ cell area without the SRAMs and lanes.
      - ECO stage of c45db11 (clk_cfg 0.25 ns before the mean) on top-route-18's routing in a clean
        clone, both sessions unattended (12 threads), then finish and GDS
      - 6_final, whole sign-off run with --record and project checks (from the repository at
-       3b484d2 and 404810e, which differ from c45db11 in the ECO script only)
+       3b484d2 and 404810e, which differ from c45db11 in the ECO script only), sign-off run with
+       --release at 3c32db5
      - after the ECO +0.018 (extracted, flow); flat +0.020 (func slow)
      - 0
      - after the ECO +0.030 func, +0.041 shift (flow); flat +0.030 func, +0.041 shift at fast

@@ -7,66 +7,64 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Top by unit, top-route-17e](runs/gpc_top_units.png)
+![Top by unit, top-route-18d](runs/gpc_top_units.png)
 
-The design is **not released**. The lane is signed off (SIGNOFF PASS in lane-signoff-7, and again
-in a `signoff run --release` at 5fb2cad). The top's layout of top-route-17e gives **SIGNOFF PASS** in
-a whole `signoff run` (both modes, three corners, --record) and in a `signoff run --release` that
-compared its figures with the record, and every project check passes on it, flat clk_px skew
-included (0.638 ns against 0.7 ns). But top-route-17e is no unattended run of one commit: it is the
-committed ECO stage run on top-route-17d's ECO result, which was itself taken up in sessions of its
-own on top-route-17's routing (runs/gpc_top_eco_closure.rst). The first unattended run of the top
-from synthesis through the committed ECO, top-route-18, reached GDS but not sign-off: its ECO's
-passes left setup at -0.272 ns and its last routing 10 violations, and its sign-off run and flat
-timing fail (setup, 3 shorts, skew 0.792 ns). No `make signoff` from a clean clone has run, and
-release 1.0 is not made.
+The design is **not released**. The lane is signed off (SIGNOFF PASS in lane-signoff-7, and again in
+a `signoff run --release` at 5fb2cad), and a clean rebuild gives its layout file for file. The top's
+layout of top-route-18d gives **SIGNOFF PASS** in a whole `signoff run` (both modes, three corners,
+--record) and in a `signoff run --release` that compared its figures with the record, and every
+project check passes on it, flat clk_px skew included (0.669 ns against 0.7 ns). top-route-18d is
+the committed flow run unattended in two parts: top-route-18 took the top from synthesis to detailed
+routing in a clean clone, and the ECO stage of c45db11 (this commit's but for comments) took that
+routing to GDS. A clean `make -j2 signoff` of f836ce7 (top-route-19) gave the same lane layout and
+the same top routing before it was stopped at the ECO. No `make signoff` of one commit has yet run
+to its end, so release 1.0 is not made.
 
 ## Targets
 
 Each figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat
 figures come from the project's timing over both netlists with each lane copy's parasitics.
-top-route-17e is the ECO stage of ffe2b61 (5fb2cad changes only how it reads the lane's insertion)
-run at 8 threads on the ECO result of top-route-17d, which is top-route-17 (unattended from
-synthesis to detailed routing at 3b6041e) with the ECO's passes of 3c5588f, the electrical step and
-shorts of 1914af6 and the shorts' keep-outs of ec675e0. Its sign-off runs, project checks, tables,
-pictures and hand-off views ran at 5fb2cad and 789aac6 (which records its figures); later commits
-change the ECO's handling of clock pins over the antenna rule and documents only.
+top-route-18d is top-route-18's routing (unattended from synthesis at b98a490, whose scripts up to
+the ECO equal this commit's) taken through the ECO stage of c45db11 at the pinned 12 threads. Its
+sign-off run and project checks ran from the repository at 3b484d2 and 404810e, which differ from
+c45db11 in the ECO script only, and its tables, pictures and hand-off views at 404810e.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-17e | 5fb2cad |
-| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-17e | 5fb2cad |
+| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-18d | c45db11 |
+| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-18d | c45db11 |
 | Testbench runs, lane | all pass | 4 of 4 | lane-signoff-7 | 3f74171 |
-| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-17e, lane-signoff-7 | 5fb2cad, 3f74171 |
-| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-17e | 5fb2cad |
+| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-18d, lane-signoff-7 | c45db11, 3f74171 |
+| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-18d | c45db11 |
 | Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | coverage check | 8f0b289 |
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
-| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-17e | 5fb2cad |
+| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-18d | c45db11 |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded; --release PASS | lane-signoff-7 | 3f74171, 5fb2cad |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded; --release PASS | top-route-17e | 5fb2cad |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded; --release PASS | top-route-18d | c45db11 |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
-| Top setup, sign-off | 0 ns | +0.019 ns (output merge transit_word[18]) | top-route-17e | 5fb2cad |
-| Top hold, sign-off | 0 ns | +0.054 ns at fast (shift, imu_pitch[10]); +0.059 ns func (bank 0's A_DIN[1]) | top-route-17e | 5fb2cad |
-| Setup and hold, flat | 0 ns | setup +0.019 ns; hold +0.059 ns func, +0.042 ns shift, at fast | top-route-17e | 5fb2cad |
+| Top setup, sign-off | 0 ns | +0.020 ns (clk_cfg `_75392_` into the output merge's transit_word[18]) | top-route-18d | c45db11 |
+| Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.041 ns shift (pitch crossing) | top-route-18d | c45db11 |
+| Setup and hold, flat | 0 ns | setup +0.020 ns; hold +0.030 ns func, +0.041 ns shift, at fast | top-route-18d | c45db11 |
 | Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
-| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-17e | 5fb2cad |
+| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-18d | c45db11 |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
-| clk_px insertion, flat | 5.1 ns | 3.779 ns in both modes | top-route-17e | 5fb2cad |
-| clk_px skew, flat | 0.7 ns | 0.638 ns in both modes (bank 3's SRAM clock at 2.961 ns, the output merge's bp_data[62] at 3.599 ns) | top-route-17e | 5fb2cad |
-| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +3.523 ns, removal +0.262 ns (func, fast) | top-route-17e | 5fb2cad |
+| clk_px insertion, flat | 5.1 ns | 3.780 ns in both modes | top-route-18d | c45db11 |
+| clk_px skew, flat | 0.7 ns | 0.669 ns func, 0.664 ns shift (clk_cfg's write_data[18] at 2.931 ns, the output merge's bp_data[52] at 3.600 ns) | top-route-18d | c45db11 |
+| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.559 ns (func, slow), removal +0.291 ns (shift, fast) | top-route-18d | c45db11 |
 | IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | VDD 0.29%, VSS 0.45% | top-route-17e | 5fb2cad |
-| Power, top | - | 123.3 mW on the workload | top-route-17e | 5fb2cad |
-| Global route overflow, top | 0 | 5 | top-route-17 | 3b6041e |
-| Detailed route violations, top | 0 | 47 after routing, 0 after the ECO; sign-off routing passed | top-route-17e | 5fb2cad |
-| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17e | 3f74171, 5fb2cad |
-| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-17e | 3f74171, 5fb2cad |
-| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-17e | 3f74171, 5fb2cad |
-| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-17e | 5fb2cad |
-| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-17e | 5fb2cad |
-| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-17e, lane-route-6 | 5fb2cad |
-| Unattended run of the committed flow | SIGNOFF PASS | top-route-18 from synthesis: setup -0.272 ns, 3 shorts, flat skew 0.792 ns | top-route-18 | b98a490, 018dc25 |
+| IR drop, top | 1.5% per rail | VDD 0.30%, VSS 0.47% | top-route-18d | c45db11 |
+| Power, top | - | 126.2 mW on the workload | top-route-18d | c45db11 |
+| Global route overflow, top | 0 | 2 | top-route-18 | b98a490 |
+| Detailed route violations, top | 0 | 3 after routing, 0 after the ECO; sign-off routing passed | top-route-18d | c45db11 |
+| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-18d | 3f74171, c45db11 |
+| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-18d | 3f74171, c45db11 |
+| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-18d | 3f74171, c45db11 |
+| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-18d | c45db11 |
+| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-18d | c45db11 |
+| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-18d, lane-route-6 | c45db11 |
+| Unattended run of the committed flow | SIGNOFF PASS | SIGNOFF PASS: top-route-18 from synthesis to routing, its ECO stage in top-route-18d | top-route-18d | b98a490, c45db11 |
+| Clean `make signoff` | runs to its end | not yet: top-route-19 matched lane-route-6 and top-route-18 file for file up to the ECO and was stopped there | top-route-19 | f836ce7 |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static, at the workload's power.
@@ -81,7 +79,7 @@ IR drop is static, at the workload's power.
 - Lane placed, scan-stitched (four chains of 831 flops), routed to GDS with its views, and signed off.
 - Top scan: eight chains of its own with lockup latches, and all 24 chains shift clean at 25 MHz.
 - Top floorplan for routing: closed SRAM bands with their own buffers, side columns at the spine ends (runs/gpc_top_floorplan.rst).
-- Top clock tree: insertion within 5.1 ns, the sign-off clocks check met, and flat clk_px skew 0.638 ns: the ECO brings each SRAM and each lane to the top's mean in both directions, a lane by a delay cell at its clock pin (top-route-17e).
+- Top clock tree: insertion within 5.1 ns, the sign-off clocks check met, and flat clk_px skew 0.669 ns: after routing the ECO brings the top's clk_px flops into a 0.55 ns window by delay cells in the tree, clk_cfg 0.25 ns before the mean and clk_imu and clk_msk to it after their test clock muxes, and each SRAM and lane to the mean in both directions (top-route-18d).
 - One port register set for each lane, in place of the registers that synthesis had merged.
 - Antenna repair at global routing and a timing ECO on the routed layout (runs/gpc_top_closure.rst).
 - The two-cycle path from word_bank to port_data, guarded by the assertion no_pending_write.
@@ -95,21 +93,24 @@ IR drop is static, at the workload's power.
 - The ECO extracts as sign-off does (cut resistances, capacitance scaled per corner), and its slack equals sign-off's (top-route-16d).
 - Shift-mode hold at the ports: the ECO gives the stopped domains' ports shift mode's budget; every port meets hold in both modes.
 - A 1.0 ns transition limit in the flow's constraints buffers long nets at every stage.
-- Top setup and hold met at sign-off (+0.019 and +0.054 ns), and in flat timing in both modes.
+- Top setup and hold met at sign-off (+0.020 and +0.030 ns), and in flat timing in both modes.
 - The ECO's passes alternate with antenna rounds until one changes nothing and leaves no antenna. No antenna net at the top.
 - The ECO's electrical step sizes drivers on the extracted wires, in rounds, in a session of its own: no pin over a slew or capacitance limit at any corner.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
 - Lane views and hand-off SPEF extracted as sign-off does; `make handoff` writes both levels with a manifest.
-- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS on lane-route-6 and top-route-17e.
+- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS on lane-route-6 and top-route-18d.
+- An unattended run of the committed flow signs off: top-route-18 from synthesis to detailed routing in a clean clone, then the ECO stage of c45db11 (top-route-18d), SIGNOFF PASS with its figures recorded and every project check passing.
+- A clean `make -j2 signoff` reproduces lane-route-6 and top-route-18's routing file for file (top-route-19); the flow's own make runs one target at a time, so that make -j2 gets past the floorplan.
 - Reset distribution report (doc/reset_distribution.rst), integration notes (doc/integration.rst) and the lane clock stop and restart sequence in the design specification.
 
 ## Open
 
-- No unattended run of the committed flow has passed: top-route-18 (top from synthesis, ECO of 018dc25) reached GDS with setup -0.272 ns, 3 Metal5 shorts and flat skew 0.792 ns. The tree hook left clk_cfg 0.26 ns late and the top's flops spread over 0.79 ns, which the ECO does not balance again, and each ECO pass judges its own changes without parasitics (runs/gpc_top_eco_closure.rst).
+- No `make signoff` of one commit has run to its end from a clean clone: top-route-19 (f836ce7) was stopped at the ECO, whose result top-route-18c had shown. Its lane flow took 25 minutes and the top to detailed routing 1 h 28 min beside other runs; with the ECO (about 70 minutes) and sign-off (about 45 minutes) a whole run takes about 4 hours. Release 1.0 waits on it.
+- Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
+- The flat clk_px skew leaves 31 ps (0.669 ns against 0.7 ns): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
-- `make signoff` from a clean clone takes about 7 hours (lane flow 1.6 h at 4 threads, top to detailed routing 1.5 h, the ECO about 2 h, sign-off of both levels 1.6 h, project checks 0.25 h), more than a working session leaves after its other work, so none has run; release 1.0 waits on it.
-- Global routing overflows by 5 (top-route-17's, which top-route-17e keeps; 2 in top-route-18); detailed routing and the ECO route it clean.
+- Global routing overflows by 2 (top-route-18, which top-route-18d keeps); detailed routing and the ECO route it clean.
 - The route stage still stops detailed routing at iteration 5, since top-route-9's and -15's single-thread guide-tile iterations were never traced to a net.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
@@ -129,4 +130,4 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 | `make bench` | The testbench on RTL at both levels |
 | `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/` |
 | `make doc-tables DOC_RUN=...` | The pin table and the reset report's tables from a finished sign-off run |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks (about 7 h one step after another; the make targets let `tb/inside.sh` and the lane's sign-off run beside the top's flow under `make -j`, which has not been run) |
+| `make -j2 signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks; under `-j2` `tb/inside.sh` and the lane's sign-off run beside the top's flow (about 4 h, estimated from top-route-18d and -19) |
