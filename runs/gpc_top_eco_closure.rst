@@ -559,8 +559,13 @@ Not done
 - The flat clk_px skew of top-route-18d, 0.669 ns against 0.7 ns, leaves 31 ps: the lanes sit 0.18
   to 0.20 ns before the top's mean, inside ECO_EARLY_LANE_CLOCK, and their earliest flops set the
   early end.
-- The route stage still stops detailed routing at iteration 5; the single-thread guide-tile
-  iterations of top-route-9 and -15 were not traced.
+- The route stage still stops detailed routing at iteration 5. A probe ran the route stage on
+  top-route-18's global routing without the cap (DETAILED_ROUTE_END_ITERATION = 64, 12 threads,
+  at low priority beside other runs): 39,106, 13,408, 12,337, 653 and 18 violations after
+  iterations 0 to 4, then 3, 2, 2, 1, 1 and 0, done in 31 minutes; the iterations after the fifth
+  took 6 s, 1 s, 1 s, 1 min 55 s and under a second each, so none stalled on one thread as in
+  top-route-9 and -15. The cap stays until a full run takes it out, since top-route-18d's routing
+  was made with it.
 - Three mutants survive the testbench at the top, as in top-route-15. ``tb/inside.sh`` caught two
   of them, and catches the third, the lane window's in_flight compare, with the grant-order check
   added at 655ca03 (runs/history.rst).

@@ -482,6 +482,17 @@ cell area without the SRAMs and lanes.
      - 
      - 
      - gpc_top_eco_closure.rst
+   * - top-route-18-dr
+     - the committed route stage with DETAILED_ROUTE_END_ITERATION = 64 on top-route-18's global
+       routing (12 threads, low priority), a probe of the route stage's iteration cap
+     - 5_2_route
+     - 
+     - 
+     - 
+     - 2 (top-route-18)
+     - 0 after the eleventh iteration (3 after the fifth, where the route stage stops)
+     - 
+     - gpc_top_eco_closure.rst
    * - top-route-19
      - clean ``make -j2 signoff`` of f836ce7 in a fresh clone, with other runs on the machine;
        stopped by hand in the top's ECO stage, whose result top-route-18c had shown

@@ -111,7 +111,7 @@ IR drop is static, at the workload's power.
 - The flat clk_px skew leaves 31 ps (0.669 ns against 0.7 ns): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
 - Global routing overflows by 2 (top-route-18, which top-route-18d keeps); detailed routing and the ECO route it clean.
-- The route stage still stops detailed routing at iteration 5, since top-route-9's and -15's single-thread guide-tile iterations were never traced to a net.
+- The route stage still stops detailed routing at iteration 5. A probe without the cap on top-route-18's global routing ended at 0 violations after 11 iterations (31 min at 12 threads, beside other runs), the longest after the fifth 1 min 55 s, so no iteration stalled on one thread there; the cap stays until a full run takes it out, since top-route-18d's routing was made with it.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
 - The interface specification leaves open a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause, and the wait bound and fetch latency, which no port shows.
