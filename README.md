@@ -28,7 +28,7 @@ figures come from the project's timing over both netlists with each lane copy's 
 top-route-18d is top-route-18's routing (unattended from synthesis at b98a490, whose scripts up to
 the ECO equal this commit's) taken through the ECO stage of c45db11 at the pinned 12 threads. Its
 sign-off run and project checks ran from the repository at 3b484d2 and 404810e, which differ from
-c45db11 in the ECO script only, and its tables, pictures and hand-off views at 404810e.
+c45db11 in the ECO script only, as did its tables, pictures and hand-off views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
