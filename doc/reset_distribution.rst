@@ -9,8 +9,8 @@ flow's repair inserts under the kit's fanout limit of 8, so it is not balanced. 
 release every pin of its domain on one clock edge, which the recovery and removal checks show.
 
 The reset lengths, and what each port does while its domain is in reset, are given in the interface
-specification (Resets, Lane control). The figures here come from the routed top of top-route-18d
-with its lanes from lane-route-6.
+specification (Resets, Lane control). The figures here come from the routed top of top-route-20, the
+release run, with its lanes from lane-route-6.
 
 Reset domains
 -------------
@@ -78,7 +78,7 @@ Two paths set the lane's release, and each must fit in one clk_px period (8.372 
 * from the synchronizer's second stage through the bypass mux and the lane's tree to the lane's
   597 flops.
 
-Both are timed as recovery and removal against the lane's gated clock. In top-route-18d the release
+Both are timed as recovery and removal against the lane's gated clock. In top-route-20 the release
 reaches the last lane flop 5.693 ns after the launching edge at the clk_px port (lane 2, slow
 corner), which leaves 5.360 ns of recovery slack, and the synchronizer's input has at least
 5.487 ns (lane 0).
@@ -129,7 +129,7 @@ the repository root after a sign-off run of both levels:
 
 .. code-block:: sh
 
-   scripts/reset_report.sh --run top-route-18d --lane-run lane-route-6 --tables doc/reset_tables.rst
+   scripts/reset_report.sh --run top-route-20 --lane-run lane-route-6 --tables doc/reset_tables.rst
 
 It takes about four and a half minutes at 3 threads. Its logs and records go to
 ``build/scripts/reset_report/``, and it ends with ``RESET REPORT PASS`` or ``RESET REPORT FAIL``.
@@ -151,7 +151,7 @@ timed, and no tables are written:
 
 .. code-block:: sh
 
-   scripts/reset_report.sh --run top-route-18d --lane-run lane-route-6 \
+   scripts/reset_report.sh --run top-route-20 --lane-run lane-route-6 \
      --constraints build/scripts/cases/constraints_reset_untimed --out build/scripts/reset_report/bad
 
 Results
@@ -159,7 +159,7 @@ Results
 
 Each of the 4,729 live reset pins is either on a synchronizer's tree or is one of the
 synchronizers' own flops, and every pin meets recovery and removal in both modes at both corners.
-In top-route-18d the tightest figures are a recovery slack of 2.559 ns in the px domain (func, slow,
+In top-route-20 the tightest figures are a recovery slack of 2.559 ns in the px domain (func, slow,
 at a lane port register of lane 3) and a removal slack of 0.291 ns at ``u_px_reset_sync.stage1``
 (shift, fast); in func mode the tightest removal is 0.308 ns at the mask FIFO's
 ``u_px_released.stage1`` (fast). Insertion is measured in func mode only, since the trees are the
