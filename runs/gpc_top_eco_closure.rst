@@ -545,13 +545,31 @@ top-route-18d, since its repair_design sized the buffers it put on long wires fo
 wires. It was stopped in its third pass once top-route-18d's layout had passed the project's checks,
 and the flow went back to c45db11's repairs (404810e, which changes comments only against c45db11).
 
+The route stage without its cap (top-route-18f)
+-----------------------------------------------
+
+top-route-18-dr had taken top-route-18's global routing through the route stage without the
+iteration cap, to 0 violations after its eleventh iteration. top-route-18f took that routing through
+the ECO stage of 72e48c7, then finish and GDS, at 3 threads as a probe beside the release run
+(top-route-20), in 2 h 58 min. Its passes read -3.042, +0.018, +0.062, -0.300, -0.002 and +0.025 ns
+of setup (top-route-18d: -3.051, -0.980, -1.306, -0.328, -0.006 and +0.019 ns), so the uncapped
+routing converged no worse; the fourth pass's miss is the same undersized-buffer effect as in
+top-route-18d's passes. The passes' routing stalled at 117 violations, and the electrical session's
+routing took them to none, as in top-route-18d. After the ECO the flow read setup +0.026 ns and hold
++0.030 ns (func) and +0.040 ns (shift); the top's clk_px flops stood from 3.308 to 3.783 ns.
+Sign-off's layout checks on it (``signoff run --only`` with routing, antenna, drc, lvs, parasitics,
+corners, slack, clocks, electrical, power, ir, grid, placement and macros, 4 jobs) passed placement,
+antenna, grid, parasitics, electrical, corners, slack, macros, clocks, routing and power, with setup
++0.030 ns at slow and hold +0.030 ns (func) and +0.040 ns (shift) at fast, against +0.020, +0.030 and
++0.041 ns in the release. Its lvs stopped on the lane, whose own sign-off run the probe's build did
+not hold, and was started again with it; that run, drc and ir had not ended when this was written.
+
+This is one run at another thread count than the flow's, not a run of the committed flow, so the
+cap stays in the route stage of release 1.0.
+
 Not done
 --------
 
-- top-route-18d is the ECO stage of c45db11 on routing that the committed flow gives from a clean
-  clone (top-route-18, and top-route-19 at f836ce7 reproduced it file for file), but no single
-  ``make signoff`` of one commit has yet run from a clean clone to its end: top-route-19 was
-  stopped at the ECO, whose result top-route-18c had already shown.
 - Each pass's repair still judges the nets that it makes without parasitics, so passes 1 to 3 of
   top-route-18d left undersized buffers that only the next pass sized, and the passes ran to their
   cap of six (the sixth changed 5 cells). top-route-18e's estimates avoided that but were not run to
@@ -564,8 +582,8 @@ Not done
   at low priority beside other runs): 39,106, 13,408, 12,337, 653 and 18 violations after
   iterations 0 to 4, then 3, 2, 2, 1, 1 and 0, done in 31 minutes; the iterations after the fifth
   took 6 s, 1 s, 1 s, 1 min 55 s and under a second each, so none stalled on one thread as in
-  top-route-9 and -15. The cap stays until a full run takes it out, since top-route-18d's routing
-  was made with it.
+  top-route-9 and -15. Its routing went through the ECO in top-route-18f (above). The cap stays
+  until a full run of the committed flow takes it out, since release 1.0's routing was made with it.
 - Three mutants survive the testbench at the top, as in top-route-15. ``tb/inside.sh`` caught two
   of them, and catches the third, the lane window's in_flight compare, with the grant-order check
   added at 655ca03 (runs/history.rst).

@@ -234,9 +234,97 @@ top-route-18c had already run that commit's ECO stage on the same routing.
 So the committed flow up to the ECO gives the same databases from a clean clone, at the pinned
 thread counts, as the runs whose ECO stages top-route-18b to -18e took up.
 
+The release run (top-route-20)
+------------------------------
+
+top-route-20 is ``make -j2 signoff`` of 72e48c7 in a fresh clone with an empty build folder, run to
+its end: ``/usr/bin/time`` put it at 3 h 45 min 15 s of wall time (started at 23:58 on 2026-12-27). An
+ECO probe at 3 threads (top-route-18f) and a lane sign-off run with --release ran beside it for parts
+of that time. Its files against top-route-18d's, which took top-route-18's routing through the ECO
+stage of c45db11 (equal to 72e48c7's but for comments), first 12 digits of the md5 sum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - top-route-18d
+     - top-route-20
+   * - lane 6_final.odb
+     - cdeb724eb447 (lane-route-6)
+     - cdeb724eb447
+   * - lane views: gpc_lane.lef, gpc_lane_slow.lib
+     - 15eb20b97ff8, 9d2ee0e5d18c
+     - 15eb20b97ff8, 9d2ee0e5d18c
+   * - 1_2_yosys.v
+     - 2e44abea0ec5
+     - 2e44abea0ec5
+   * - 3_place.odb
+     - e4ddc0ed59a7
+     - e4ddc0ed59a7
+   * - 4_cts.odb
+     - a7997618c48f
+     - a7997618c48f
+   * - 5_1_grt.odb
+     - c29fb0c03aa6
+     - 68715a343b01
+   * - 5_2_route.odb
+     - 88888ab425de
+     - 88888ab425de
+   * - 5_3_fillcell.odb (after the ECO)
+     - 6cf3959d7ec7
+     - 6cf3959d7ec7
+   * - 6_final.odb
+     - 3567e9822185
+     - 3567e9822185
+   * - 6_final.v
+     - a905b6b6ae85
+     - a905b6b6ae85
+   * - 6_final.gds, 6_final.spef
+     - 3c7ee2958c57, d7f20f458848
+     - 53d8b8f3b118, 83b57fd3b82f
+
+The GDS files differ only in the time stamps of their library and cell headers: an md5 sum over the
+GDS records with those two records' contents left out (a short Python reading of the record
+stream, run by hand) gave ``d8f9b57f5ced`` for both. The SPEF files differ only in their ``*DATE``
+line. 5_1_grt.odb differs in its file as in top-route-19, while the detailed routing read from it
+is the same. The ECO's six passes read -3.051, -0.980, -1.306, -0.328, -0.006 and +0.019 ns in both
+runs. Sign-off's report of top-route-20 carries the same 99 figures as top-route-18d's record, but
+for the RTL simulation's run time.
+
+Its steps, from the start at 23:58:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended after
+   * - Lane flow to 6_final, views and clock report
+     - 27 min
+   * - Lane sign-off, beside the top's flow: ``SIGNOFF PASS gpc_lane: 28 passed``
+     - 43 min
+   * - Top synthesis to placement, tree, global routing, detailed routing
+     - 50 min, 54 min, 1 h 10 min, 1 h 26 min
+   * - Top ECO stage (82 min), then finish and GDS
+     - 2 h 48 min, 2 h 52 min
+   * - Top sign-off: ``SIGNOFF PASS gpc_top: 30 passed``
+     - 3 h 38 min
+   * - ``tb/inside.sh`` (``INSIDE PASS``, beside the lane flow) and the project checks:
+       ``PROJECT CHECKS PASS``
+     - 3 h 45 min
+
+``signoff run --release`` then ran on top-route-20's build from a clone of 72e48c7, with the locked
+limits and the recorded figures (runs/signoff.csv) compared: ``SIGNOFF PASS gpc_lane: 29 passed``
+(22 min, 6 jobs) and ``SIGNOFF PASS gpc_top: 31 passed`` (25 min, 8 jobs). Two runs with --release
+before them, from the clone that had built the layout, ended SIGNOFF PASS with 28 and 30 checks, but
+found no locked limits from that folder and so compared none; they are not counted.
+
+So the ECO, fill and the final stage repeat at the pinned 12 threads as well: the committed flow
+gives one layout from a clean clone.
+
 Not run
 -------
 
-The ECO, fill and the final stage were not run twice on the same inputs here. Synthesis gave the
-same netlist in top-route-11, -12, -17, -18 and -19. Global placement has now run at 2, 3 and 12
-threads with the same result.
+Synthesis gave the same netlist in top-route-11, -12, -17, -18, -19 and -20. Global placement has
+run at 2, 3 and 12 threads with the same result. The ECO has run at 12 threads only on one input
+twice (top-route-18d and -20); at 3 threads it ran on another routing (top-route-18f), so whether
+its result depends on the thread count is not shown.

@@ -506,3 +506,29 @@ cell area without the SRAMs and lanes.
      - 
      - 
      - repeatability.rst
+   * - top-route-18f
+     - ECO stage of 72e48c7 at 3 threads (a probe beside top-route-20) on top-route-18-dr's routing,
+       which detailed routing had taken to 0 violations without the iteration cap; then finish and
+       GDS
+     - 6_final; sign-off's layout checks (``--only``, 4 jobs): setup +0.030 (func slow), hold
+       +0.030 (func fast) and +0.040 (shift fast); drc and lvs not finished at this record
+     - after passes 1 to 6 -3.042, +0.018, +0.062, -0.300, -0.002, +0.025; after the ECO +0.026
+       (extracted, flow)
+     - 0
+     - after the ECO +0.030 func, +0.040 shift (flow)
+     - 2 (global route, top-route-18)
+     - 0 after routing; 117 after the passes' routing, 0 after the electrical session's
+     - 
+     - gpc_top_eco_closure.rst
+   * - top-route-20
+     - clean ``make -j2 signoff`` of 72e48c7 (release 1.0) in a fresh clone, run to its end
+       (3 h 45 min)
+     - lane and top 6_final; SIGNOFF PASS at both levels, ``INSIDE PASS``, PROJECT CHECKS PASS;
+       sign-off runs with --release at both levels on its build: SIGNOFF PASS (lane 29 passed, top 31 passed)
+     - flat +0.020 (func slow); the same layout as top-route-18d file for file
+     - 0
+     - flat +0.030 func, +0.041 shift at fast
+     - 2 (global route)
+     - 3 after routing, 0 after the ECO
+     - 967,019
+     - repeatability.rst
