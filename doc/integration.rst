@@ -3,11 +3,12 @@ Severn-GPC integration notes
 
 ``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
 (``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
-the SoC fabric on its west edge and the DMD formatter on its east edge. Its views come from the
-routed top of top-route-18d and its lanes from lane-route-6. The lane is signed off (lane-signoff-7,
-and a release run). The top's sign-off runs of top-route-18d, a whole run and a release run, ended
-SIGNOFF PASS, and the project's checks pass on it; the items under `Open items`_ stay open, the
-clean rebuild among them. Every figure below names the run that produced it.
+the SoC fabric on its west edge and the DMD formatter on its east edge. This is release 1.0,
+commit 72e48c7. Its views come from top-route-20, the release run: a clean ``make -j2 signoff`` of
+that commit, which ended SIGNOFF PASS at both levels with every project check passing. Its top is
+top-route-18d's layout file for file and its lanes lane-route-6's, so figures from those runs are
+the release's; the items under `Open items`_ stay open. Every figure below names the run that
+produced it.
 
 What the block does at its ports and registers is in the interface specification, and its
 structure and clocking are in the design specification. These notes give what you need to place,
@@ -17,7 +18,10 @@ Hand-off views
 --------------
 
 ``make views`` builds both levels to GDS and writes their hand-off views into ``build/handoff/``,
-one folder a level, with ``manifest.sha256`` listing every file and its checksum:
+one folder a level, with ``manifest.sha256`` listing every file and its checksum. In a build that
+``make signoff`` has already finished, run ``flow/top/handoff.sh`` alone, since ``make views``
+starts the lane's GDS merge again there; release 1.0's views were written that way from
+top-route-20's build (24 files in the manifest, 7 min 24 s):
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +114,7 @@ minimum is 0 ns everywhere. The constraints assume an ``sg13g2_buf_4`` driving e
      - held at 0
 
 The functional budgets of s_axi_*, imu_*, msk_*, bp_* and field_start are the interface
-specification's. At sign-off of top-route-18d every port met its budget in both modes at all three
+specification's. At sign-off of top-route-20 every port met its budget in both modes at all three
 corners. In top-route-17's sign-off the tightest were bp_ready, whose setup into the bit-plane output register has +0.365 ns at
 slow, scan_out[22] with +1.658 ns of output setup at slow, and s_axi_araddr[6] with +0.091 ns of hold
 at fast. In the shift mode the tightest port hold is +0.053 ns, at s_axi_araddr[6] at fast, and
@@ -149,7 +153,7 @@ balances its clk_cfg tree to the mean clk_px insertion. clk_imu and clk_msk reac
 through synchronizers.
 
 clk_px insertion from the clk_px pin, over every flop and SRAM clock pin of the top and of the four
-lanes, from the flat timing run of top-route-18d with each lane copy's parasitics (typical from
+lanes, from the flat timing run of top-route-20 with each lane copy's parasitics (typical from
 top-route-17's sign-off run, over the top's registers only, with the lanes as their Liberty models):
 
 .. list-table::
@@ -212,7 +216,7 @@ of the lane controller's output.
 
 scan_en is the shift enable of every scan flop and the test enable (SCE) of every clock gate: the
 four lane gates in the hub and the gates that synthesis put inside the lanes. While it is 1 every
-gate is open. The scan enable check of top-route-18d found every one of the top's 7,315 scan flops,
+gate is open. The scan enable check of top-route-20 found every one of the top's 7,315 scan flops,
 the four lane gates and the four lanes fed from scan_en, through 1,141 buffers at most 92 deep.
 
 Both test controls are constants in both timed modes, so their own trees are not timed, and a change
@@ -221,7 +225,7 @@ constraint set for capture (test_mode 1, scan_en 0).
 
 In shift mode clk_px runs at 25 MHz and clk_cfg, clk_imu and clk_msk are held at 0. The tester
 drives scan_in and rst_n 10 ns after the clock and reads scan_out with 10 ns to spare, and rst_n is
-held high during shift. The chains of top-route-18d (top) and lane-route-6 (lanes):
+held high during shift. The chains of top-route-20 (top) and lane-route-6 (lanes):
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +274,7 @@ held high during shift. The chains of top-route-18d (top) and lane-route-6 (lane
 Each lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) is open while the launching
 branch's clock is low and holds the bit for half a cycle into the next branch. Every chain starts
 and ends on a clk_px or clk_cfg flop, and no chain ends on a synchronizer's first stage. A load
-takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-18d shifted a
+takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-20 shifted a
 pattern through all 24 chains at 25 MHz on the final netlists of both levels, with all 20,611 scan
 flops on a chain, and got every pattern back after its chain's length.
 
@@ -283,7 +287,7 @@ pitch of 100.8 um, as the supply table under `Pins`_ lists. Below them the spine
 of 2.2 um at a pitch of 75.6 um and Metal1 rails, the SRAMs have Metal5 straps across their supply
 pins, and each lane's TopMetal1 supply pins are joined to the TopMetal2 straps above them. Connect
 every strap at both ends to your grid of the same net. The block's TopMetal2 keeps the 5 um that
-TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-18d), and
+TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-20), and
 your own wide TopMetal2 beside the block must keep it too.
 
 Static IR drop at the power of the workload run, with ideal supplies on the pin shapes:
@@ -295,7 +299,7 @@ Static IR drop at the power of the workload run, with ideal supplies on the pin 
      - VDD
      - VSS
      - Limit
-   * - top, top-route-18d
+   * - top, top-route-20
      - 0.30% (3.63 mV)
      - 0.47% (5.66 mV)
      - 1.5%
@@ -311,7 +315,7 @@ square, a strap fed at both ends and loaded evenly with its share of the workloa
 about 3 mV (0.25%) at the centre of the die.
 
 Power at the typical corner in the functional mode, with the activity of the workload run
-(sign-off of top-route-17, each lane counted at its own figure from lane-signoff-7; top-route-18d's
+(sign-off of top-route-17, each lane counted at its own figure from lane-signoff-7; top-route-20's
 sign-off gives 126.2 mW in all):
 
 .. list-table::
@@ -372,8 +376,8 @@ A stopped lane never causes an overrun, and the mask stream never waits for it.
 Open items
 ----------
 
-The top's sign-off runs of top-route-18d ended SIGNOFF PASS, and the project's checks pass on it.
-These items are open:
+The release run top-route-20 ended SIGNOFF PASS at both levels, and the project's checks pass on
+it. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -381,13 +385,6 @@ These items are open:
    * - Item
      - Figure
      - What it means for you
-   * - Rebuild
-     - no ``make signoff`` of one commit has run to its end from a clean checkout; a clean run
-       (top-route-19) reproduced the lane and the top's routing file for file and was stopped at
-       the ECO
-     - top-route-18d's layout is the committed flow run unattended in two parts, the top to
-       detailed routing (top-route-18) and the ECO stage on that routing; the views are that
-       layout's.
    * - Clock skew margin
      - flat clk_px skew 0.669 ns against 0.7 ns
      - The block's own sinks use all but 31 ps of the skew window; balance your formatter's

@@ -7,64 +7,63 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Top by unit, top-route-18d](runs/gpc_top_units.png)
+![Top by unit, top-route-20](runs/gpc_top_units.png)
 
-The design is **not released**. The lane is signed off (SIGNOFF PASS in lane-signoff-7, and again in
-a `signoff run --release` at 5fb2cad), and a clean rebuild gives its layout file for file. The top's
-layout of top-route-18d gives **SIGNOFF PASS** in a whole `signoff run` (both modes, three corners,
---record) and in a `signoff run --release` that compared its figures with the record, and every
-project check passes on it, flat clk_px skew included (0.669 ns against 0.7 ns). top-route-18d is
-the committed flow run unattended in two parts: top-route-18 took the top from synthesis to detailed
-routing in a clean clone, and the ECO stage of c45db11 (this commit's but for comments) took that
-routing to GDS. A clean `make -j2 signoff` of f836ce7 (top-route-19) gave the same lane layout and
-the same top routing before it was stopped at the ECO. No `make signoff` of one commit has yet run
-to its end, so release 1.0 is not made.
+**Release 1.0 is commit 72e48c7.** A clean `make -j2 signoff` of it in a fresh clone with an empty
+build folder (top-route-20) ran to its end in 3 h 45 min: both levels to GDS, **SIGNOFF PASS** at
+both levels, `INSIDE PASS` and `PROJECT CHECKS PASS`. Its lane is lane-route-6's layout file for
+file and its top top-route-18d's (6_final.odb `3567e9822185`), so the figures below, which
+top-route-18d recorded, are the release's. `signoff run --release` on top-route-20's build then
+gave SIGNOFF PASS at both levels (lane 29 passed in 22 min, top 31 passed in 25 min), with the
+locked limits and the recorded figures compared. The commits after 72e48c7 change documents, run
+records and one script that writes a document's table (scripts/gate_slack_table.py), none of which
+`make signoff` reads (`git diff --stat 72e48c7 HEAD`).
 
 ## Targets
 
 Each figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat
-figures come from the project's timing over both netlists with each lane copy's parasitics.
-top-route-18d is top-route-18's routing (unattended from synthesis at b98a490, whose scripts up to
-the ECO equal this commit's) taken through the ECO stage of c45db11 at the pinned 12 threads. Its
-sign-off run and project checks ran from the repository at 3b484d2 and 404810e, which differ from
-c45db11 in the ECO script only, as did its tables, pictures and hand-off views.
+figures come from the project's timing over both netlists with each lane copy's parasitics. The
+top's figures come from top-route-20, the release run of 72e48c7, whose sign-off run gave the same
+figures as top-route-18d's record (runs/signoff.csv); the lane's come from lane-signoff-7, whose
+layout top-route-20 rebuilt file for file.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-18d | c45db11 |
-| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-18d | c45db11 |
+| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-20 | 72e48c7 |
+| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-20 | 72e48c7 |
+| Lane stop, reset and restart mid-field (stop_restart) | other lanes bit-exact throughout | passes on RTL and on the final netlist from four start states | top-route-20 | 72e48c7 |
 | Testbench runs, lane | all pass | 4 of 4 | lane-signoff-7 | 3f74171 |
-| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-18d, lane-signoff-7 | c45db11, 3f74171 |
-| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-18d | c45db11 |
+| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-20, lane-signoff-7 | 72e48c7, 3f74171 |
+| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-20 | 72e48c7 |
 | Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | coverage check | 8f0b289 |
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
-| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-18d | c45db11 |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded; --release PASS | lane-signoff-7 | 3f74171, 5fb2cad |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded; --release PASS | top-route-18d | c45db11 |
+| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-20 | 72e48c7 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded (lane-signoff-7); SIGNOFF PASS and --release PASS (29 passed) in top-route-20 | lane-signoff-7, top-route-20 | 3f74171, 72e48c7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), the figures that top-route-18d recorded; --release PASS (31 passed) | top-route-20 | 72e48c7 |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
-| Top setup, sign-off | 0 ns | +0.020 ns (clk_cfg `_75392_` into the output merge's transit_word[18]) | top-route-18d | c45db11 |
-| Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.041 ns shift (pitch crossing) | top-route-18d | c45db11 |
-| Setup and hold, flat | 0 ns | setup +0.020 ns; hold +0.030 ns func, +0.041 ns shift, at fast | top-route-18d | c45db11 |
+| Top setup, sign-off | 0 ns | +0.020 ns (clk_cfg `_75392_` into the output merge's transit_word[18]) | top-route-20 | 72e48c7 |
+| Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.041 ns shift (pitch crossing) | top-route-20 | 72e48c7 |
+| Setup and hold, flat | 0 ns | setup +0.020 ns; hold +0.030 ns func, +0.041 ns shift, at fast | top-route-20 | 72e48c7 |
 | Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
-| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-18d | c45db11 |
+| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-20 | 72e48c7 |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
-| clk_px insertion, flat | 5.1 ns | 3.780 ns in both modes | top-route-18d | c45db11 |
-| clk_px skew, flat | 0.7 ns | 0.669 ns func, 0.664 ns shift (clk_cfg's write_data[18] at 2.931 ns, the output merge's bp_data[52] at 3.600 ns) | top-route-18d | c45db11 |
-| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.559 ns (func, slow), removal +0.291 ns (shift, fast) | top-route-18d | c45db11 |
+| clk_px insertion, flat | 5.1 ns | 3.780 ns in both modes | top-route-20 | 72e48c7 |
+| clk_px skew, flat | 0.7 ns | 0.669 ns func, 0.664 ns shift (clk_cfg's write_data[18] at 2.931 ns, the output merge's bp_data[52] at 3.600 ns) | top-route-20 | 72e48c7 |
+| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.559 ns (func, slow), removal +0.291 ns (shift, fast) | top-route-20 | 72e48c7 |
 | IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | VDD 0.30%, VSS 0.47% | top-route-18d | c45db11 |
-| Power, top | - | 126.2 mW on the workload | top-route-18d | c45db11 |
-| Global route overflow, top | 0 | 2 | top-route-18 | b98a490 |
-| Detailed route violations, top | 0 | 3 after routing, 0 after the ECO; sign-off routing passed | top-route-18d | c45db11 |
-| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-18d | 3f74171, c45db11 |
-| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-18d | 3f74171, c45db11 |
-| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-18d | 3f74171, c45db11 |
-| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-18d | c45db11 |
-| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-18d | c45db11 |
-| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-18d, lane-route-6 | c45db11 |
-| Unattended run of the committed flow | SIGNOFF PASS | SIGNOFF PASS: top-route-18 from synthesis to routing, its ECO stage in top-route-18d | top-route-18d | b98a490, c45db11 |
-| Clean `make signoff` | runs to its end | not yet: top-route-19 matched lane-route-6 and top-route-18 file for file up to the ECO and was stopped there | top-route-19 | f836ce7 |
+| IR drop, top | 1.5% per rail | VDD 0.30%, VSS 0.47% | top-route-20 | 72e48c7 |
+| Power, top | - | 126.2 mW on the workload | top-route-20 | 72e48c7 |
+| Global route overflow, top | 0 | 2 | top-route-20 | 72e48c7 |
+| Detailed route violations, top | 0 | 3 after routing, 0 after the ECO; sign-off routing passed | top-route-20 | 72e48c7 |
+| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-20 | 3f74171, 72e48c7 |
+| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-20 | 3f74171, 72e48c7 |
+| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-20 | 3f74171, 72e48c7 |
+| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-20 | 72e48c7 |
+| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-20 | 72e48c7 |
+| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-20, lane-route-6 | 72e48c7 |
+| Unattended run of the committed flow | SIGNOFF PASS | SIGNOFF PASS at both levels, every project check passing | top-route-20 | 72e48c7 |
+| Clean `make signoff` | runs to its end | 3 h 45 min from a fresh clone; the same layouts as lane-route-6 and top-route-18d file for file | top-route-20 | 72e48c7 |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static, at the workload's power.
@@ -99,19 +98,18 @@ IR drop is static, at the workload's power.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
 - Lane views and hand-off SPEF extracted as sign-off does; `make handoff` writes both levels with a manifest.
-- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS on lane-route-6 and top-route-18d.
-- An unattended run of the committed flow signs off: top-route-18 from synthesis to detailed routing in a clean clone, then the ECO stage of c45db11 (top-route-18d), SIGNOFF PASS with its figures recorded and every project check passing.
-- A clean `make -j2 signoff` reproduces lane-route-6 and top-route-18's routing file for file (top-route-19); the flow's own make runs one target at a time, so that make -j2 gets past the floorplan.
+- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed).
+- Release 1.0: a clean `make -j2 signoff` of 72e48c7 ran to its end (top-route-20): SIGNOFF PASS at both levels, `INSIDE PASS`, PROJECT CHECKS PASS, and every stage's database the same as in the earlier runs of the same scripts (runs/repeatability.rst); the flow's own make runs one target at a time, so that make -j2 gets past the floorplan.
 - Reset distribution report (doc/reset_distribution.rst), integration notes (doc/integration.rst) and the lane clock stop and restart sequence in the design specification.
 
 ## Open
 
-- No `make signoff` of one commit has run to its end from a clean clone: top-route-19 (f836ce7) was stopped at the ECO, whose result top-route-18c had shown. Its lane flow took 25 minutes and the top to detailed routing 1 h 28 min beside other runs; with the ECO (about 70 minutes) and sign-off (about 45 minutes) a whole run takes about 4 hours. Release 1.0 waits on it.
 - Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
 - The flat clk_px skew leaves 31 ps (0.669 ns against 0.7 ns): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
-- Global routing overflows by 2 (top-route-18, which top-route-18d keeps); detailed routing and the ECO route it clean.
-- The route stage still stops detailed routing at iteration 5. A probe without the cap on top-route-18's global routing ended at 0 violations after 11 iterations (31 min at 12 threads, beside other runs), the longest after the fifth 1 min 55 s, so no iteration stalled on one thread there; the cap stays until a full run takes it out, since top-route-18d's routing was made with it.
+- Global routing overflows by 2 on Metal3 (top-route-20); detailed routing and the ECO route it clean.
+- The route stage still stops detailed routing at iteration 5. Without the cap, top-route-18's global routing routed to 0 violations in 11 iterations (31 min, no iteration stalled on one thread), and the ECO stage at 3 threads took that routing to setup +0.026 ns and hold +0.030 ns in the flow (top-route-18f; in sign-off's timing setup +0.030 ns and hold +0.030 ns, against +0.020 and +0.030 ns in the release, with its drc and lvs not finished when this was written); the cap stays until a full run of the committed flow takes it out.
+- `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
 - The interface specification leaves open a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause, and the wait bound and fetch latency, which no port shows.
@@ -128,6 +126,6 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 |---|---|
 | `make ci` | The test command: model, four-state check, testbench, mutants, `tb/inside.sh`, lane placement with its scan and floorplan checks, early checks and coverage of both levels |
 | `make bench` | The testbench on RTL at both levels |
-| `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/` |
+| `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/`; in a build that is already finished, run `flow/top/handoff.sh` instead (see Open) |
 | `make doc-tables DOC_RUN=...` | The pin table and the reset report's tables from a finished sign-off run |
-| `make -j2 signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks; under `-j2` `tb/inside.sh` and the lane's sign-off run beside the top's flow (about 4 h, estimated from top-route-18d and -19) |
+| `make -j2 signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks; under `-j2` `tb/inside.sh` and the lane's sign-off run beside the top's flow (3 h 45 min in top-route-20) |
