@@ -559,10 +559,13 @@ routing took them to none, as in top-route-18d. After the ECO the flow read setu
 +0.030 ns (func) and +0.040 ns (shift); the top's clk_px flops stood from 3.308 to 3.783 ns.
 Sign-off's layout checks on it (``signoff run --only`` with routing, antenna, drc, lvs, parasitics,
 corners, slack, clocks, electrical, power, ir, grid, placement and macros, 4 jobs) passed placement,
-antenna, grid, parasitics, electrical, corners, slack, macros, clocks, routing and power, with setup
-+0.030 ns at slow and hold +0.030 ns (func) and +0.040 ns (shift) at fast, against +0.020, +0.030 and
-+0.041 ns in the release. Its lvs stopped on the lane, whose own sign-off run the probe's build did
-not hold, and was started again with it; that run, drc and ir had not ended when this was written.
+antenna, grid, parasitics, electrical, corners, slack, macros, clocks, routing, power and ir, with
+setup +0.030 ns at slow and hold +0.030 ns (func) and +0.040 ns (shift) at fast, against +0.020,
++0.030 and +0.041 ns in the release. The run ended SIGNOFF FAIL on two checks that it could not decide:
+lvs stopped on the lane, since the probe's build held no sign-off record of the lane's layout (a copy
+of top-route-20's lane record beside it did not serve either), and one drc deck (extra0) was killed
+by the kernel for want of memory at 12.6 GB, beside a CI run and other sign-off runs, after 1 h 55
+min. So the probe's layout is not shown drc or lvs clean.
 
 This is one run at another thread count than the flow's, not a run of the committed flow, so the
 cap stays in the route stage of release 1.0.

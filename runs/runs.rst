@@ -511,7 +511,8 @@ cell area without the SRAMs and lanes.
        which detailed routing had taken to 0 violations without the iteration cap; then finish and
        GDS
      - 6_final; sign-off's layout checks (``--only``, 4 jobs): setup +0.030 (func slow), hold
-       +0.030 (func fast) and +0.040 (shift fast); drc and lvs not finished at this record
+       +0.030 (func fast) and +0.040 (shift fast); drc and lvs undecided (SIGNOFF FAIL: one drc
+       deck killed for want of memory, lvs without the lane's sign-off record in that build)
      - after passes 1 to 6 -3.042, +0.018, +0.062, -0.300, -0.002, +0.025; after the ECO +0.026
        (extracted, flow)
      - 0

@@ -108,7 +108,7 @@ IR drop is static, at the workload's power.
 - The flat clk_px skew leaves 31 ps (0.669 ns against 0.7 ns): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
 - Global routing overflows by 2 on Metal3 (top-route-20); detailed routing and the ECO route it clean.
-- The route stage still stops detailed routing at iteration 5. Without the cap, top-route-18's global routing routed to 0 violations in 11 iterations (31 min, no iteration stalled on one thread), and the ECO stage at 3 threads took that routing to setup +0.026 ns and hold +0.030 ns in the flow (top-route-18f; in sign-off's timing setup +0.030 ns and hold +0.030 ns, against +0.020 and +0.030 ns in the release, with its drc and lvs not finished when this was written); the cap stays until a full run of the committed flow takes it out.
+- The route stage still stops detailed routing at iteration 5. Without the cap, top-route-18's global routing routed to 0 violations in 11 iterations (31 min, no iteration stalled on one thread), and the ECO stage at 3 threads took that routing to setup +0.026 ns and hold +0.030 ns in the flow (top-route-18f; in sign-off's timing setup +0.030 ns and hold +0.030 ns, against +0.020 and +0.030 ns in the release, with its drc and lvs left undecided: one drc deck was stopped by the machine running out of memory beside other runs, and lvs found no sign-off record of the lane in the probe's build); the cap stays until a full run of the committed flow takes it out.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
