@@ -116,12 +116,13 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
-# Detailed routing, bounded so that a run with leftover violations still ends. top-route-9 fell to 97
-# violations in its iterations 0 to 5, and its iteration 6, the router's first on guide tiles, which it runs
-# even when told to end at 6, stood at half done with one thread busy for over 17 minutes, twice.
-export DETAILED_ROUTE_END_ITERATION = 5
-# The violations left stay: rerouting the nets at top-route-10's 65 (those named and those of the cells within
-# 2 um, 129 nets, with their guides kept) ended at 120.
+# Detailed routing runs to its end (the router's own limit of 64 iterations), without a cap. An earlier cap at
+# iteration 5 stood in for top-route-9's and -15's stalls, where the router's first iteration on guide tiles kept
+# one thread busy for over 10 minutes; those stalls came from the routing crowded at the die centre, which the
+# floorplan has since cleared. On top-route-18's global routing the uncapped router reached 0 violations after
+# its eleventh iteration in 31 minutes at 12 threads (top-route-18-dr; 3 left after the fifth), no iteration
+# after the fifth took over 2 minutes, and the ECO stage took that routing to setup +0.030 ns and hold +0.030 ns
+# in sign-off's timing (top-route-18f).
 
 # ECO on the routed layout before fill, on extracted parasitics: clock buffers over the fanout limit split,
 # slew and capacitance repaired, hold repaired in shift and functional mode with a margin, and the touched
