@@ -3,9 +3,12 @@ Severn-GPC integration notes
 
 ``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
 (``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
-the SoC fabric on its west edge and the DMD formatter on its east edge. This is release 1.0,
-commit 72e48c7. Its views come from top-route-20, the release run: a clean ``make -j2 signoff`` of
-that commit, which ended SIGNOFF PASS at both levels with every project check passing. Its top is
+the SoC fabric on its west edge and the DMD formatter on its east edge. This is release 1.1,
+commit 7b4884e. Its views come from top-route-21, the release run: a clean ``make -j2 signoff`` of
+that commit, which ended SIGNOFF PASS at both levels with every project check passing. Figures below
+that name top-route-20 come from release 1.0 (72e48c7), whose layout differs from release 1.1's in its
+detailed routing and ECO only; they were not measured again on top-route-21 except where its name
+stands. Its top is
 top-route-18d's layout file for file and its lanes lane-route-6's, so figures from those runs are
 the release's; the items under `Open items`_ stay open. Every figure below names the run that
 produced it.
@@ -20,8 +23,8 @@ Hand-off views
 ``make views`` builds both levels to GDS and writes their hand-off views into ``build/handoff/``,
 one folder a level, with ``manifest.sha256`` listing every file and its checksum. In a build that
 ``make signoff`` has already finished, run ``flow/top/handoff.sh`` alone, since ``make views``
-starts the lane's GDS merge again there; release 1.0's views were written that way from
-top-route-20's build (24 files in the manifest, 7 min 24 s):
+starts the lane's GDS merge again there; release 1.1's views were written that way from
+top-route-21's build (24 files in the manifest, 6 min 51 s):
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +401,8 @@ it. These items are open:
      - the arbiter's four-cycle wait bound has never been reached in ``tb/inside.sh``
      - No effect on the views.
    * - Flow
-     - the route stage's detailed routing stops at iteration 5 with 47 violations, which the ECO
-       routes to zero
+     - the ECO's own detailed routing stops after iteration 3 in each pass and after iteration 8
+       in its last routing; the route stage runs to its end (0 violations in top-route-21)
      - No effect on the views.
 
 These were not measured or not checked at all: the IR drop along the TopMetal2 straps, power in

@@ -568,7 +568,18 @@ by the kernel for want of memory at 12.6 GB, beside a CI run and other sign-off 
 min. So the probe's layout is not shown drc or lvs clean.
 
 This is one run at another thread count than the flow's, not a run of the committed flow, so the
-cap stays in the route stage of release 1.0.
+cap stayed in the route stage of release 1.0. 7b4884e took it out, and its clean ``make -j2 signoff``
+(top-route-21) gave top-route-18-dr's routing and top-route-18f's layout file for file at the flow's
+12 threads, and signed off both levels, drc and lvs included.
+
+The ECO's routing caps (top-route-21p)
+--------------------------------------
+
+top-route-21p ran the ECO stage of 7b4884e on the same routing at 3 threads with
+ECO_ROUTE_END_ITERATION and ECO_FINAL_ROUTE_END_ITERATION at 64. Each of its twelve routings ended at
+0 violations in 2 to 9 iterations, its passes read -2.966, +0.020 and then +0.062 ns four times, and
+the ECO ended at setup +0.062 ns and hold +0.030 ns (func) and +0.032 ns (shift) in the flow. It had
+no sign-off run, so the ECO's caps stay.
 
 Not done
 --------
@@ -580,7 +591,7 @@ Not done
 - The flat clk_px skew of top-route-18d, 0.669 ns against 0.7 ns, leaves 31 ps: the lanes sit 0.18
   to 0.20 ns before the top's mean, inside ECO_EARLY_LANE_CLOCK, and their earliest flops set the
   early end.
-- The route stage still stops detailed routing at iteration 5. A probe ran the route stage on
+- (Closed in top-route-21.) The route stage stopped detailed routing at iteration 5. A probe ran the route stage on
   top-route-18's global routing without the cap (DETAILED_ROUTE_END_ITERATION = 64, 12 threads,
   at low priority beside other runs): 39,106, 13,408, 12,337, 653 and 18 violations after
   iterations 0 to 4, then 3, 2, 2, 1, 1 and 0, done in 31 minutes; the iterations after the fifth

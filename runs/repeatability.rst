@@ -321,10 +321,73 @@ found no locked limits from that folder and so compared none; they are not count
 So the ECO, fill and the final stage repeat at the pinned 12 threads as well: the committed flow
 gives one layout from a clean clone.
 
+The release 1.1 run (top-route-21)
+----------------------------------
+
+top-route-21 is ``make -j2 signoff`` of 7b4884e, which takes the iteration cap out of the route
+stage, in a fresh clone with an empty build folder, run to its end: ``/usr/bin/time`` put it at
+4 h 20 min 24 s of wall time (started at 05:51 on 2026-12-28), with the ECO probe top-route-21p
+beside it at 3 threads and low priority for its first 3 h 50 min. Its files against the runs that
+made each stage before, first 12 digits of the md5 sum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - earlier run
+     - top-route-21
+   * - lane 6_final.odb
+     - cdeb724eb447 (lane-route-6, top-route-20)
+     - cdeb724eb447
+   * - lane views: gpc_lane.lef, gpc_lane_slow.lib
+     - 15eb20b97ff8, 9d2ee0e5d18c (top-route-20)
+     - 15eb20b97ff8, 9d2ee0e5d18c
+   * - 1_2_yosys.v, 3_place.odb, 4_cts.odb
+     - 2e44abea0ec5, e4ddc0ed59a7, a7997618c48f (top-route-20)
+     - 2e44abea0ec5, e4ddc0ed59a7, a7997618c48f
+   * - 5_1_grt.odb
+     - 68715a343b01 (top-route-20)
+     - 67b1bd4b8601
+   * - 5_2_route.odb
+     - 5b49e8664fe8 (top-route-18-dr)
+     - 5b49e8664fe8
+   * - 5_3_fillcell.odb (after the ECO), 6_final.odb, 6_final.v
+     - 8ba23cf7e053, 9a49e8c31a37, 7cf2a4d99f1c (top-route-18f)
+     - 8ba23cf7e053, 9a49e8c31a37, 7cf2a4d99f1c
+
+5_1_grt.odb differs in its file again while the detailed routing read from it is top-route-18-dr's.
+The ECO gave top-route-18f's layout, which ran at 3 threads, at the flow's 12: its result did not
+depend on the thread count on this input. GDS and SPEF were not compared. Its steps, from the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended after
+   * - Lane flow to 6_final, views and clock report
+     - 29 min
+   * - Lane sign-off, beside the top's flow: ``SIGNOFF PASS gpc_lane: 28 passed``
+     - 45 min
+   * - Top synthesis to placement, tree, global routing, detailed routing (0 violations after
+       iteration 10, 24 min of detailed routing)
+     - 54 min, 1 h 00 min, 1 h 26 min, 1 h 52 min
+   * - Top ECO stage (84 min), then finish and GDS
+     - 3 h 16 min, 3 h 20 min
+   * - Top sign-off: ``SIGNOFF PASS gpc_top: 30 passed``
+     - 4 h 13 min
+   * - ``tb/inside.sh`` (``INSIDE PASS``, beside the lane flow) and the project checks:
+       ``PROJECT CHECKS PASS``
+     - 4 h 20 min
+
+``signoff run --release`` of the lane then ran on top-route-21's build from a clone of 7b4884e:
+``SIGNOFF PASS gpc_lane: 29 passed``. ``signoff run --record`` of the top on the same build
+(top-signoff-21) ended ``SIGNOFF PASS gpc_top: 30 passed`` and wrote runs/signoff.csv (c844a28). The
+top's run with --release against that record was not run.
+
 Not run
 -------
 
-Synthesis gave the same netlist in top-route-11, -12, -17, -18, -19 and -20. Global placement has
+Synthesis gave the same netlist in top-route-11, -12, -17, -18, -19, -20 and -21. Global placement has
 run at 2, 3 and 12 threads with the same result. The ECO has run at 12 threads only on one input
-twice (top-route-18d and -20); at 3 threads it ran on another routing (top-route-18f), so whether
-its result depends on the thread count is not shown.
+twice (top-route-18d and -20), and on top-route-18-dr's routing at 3 threads (top-route-18f) and
+at 12 (top-route-21) with the same result.

@@ -533,3 +533,39 @@ cell area without the SRAMs and lanes.
      - 3 after routing, 0 after the ECO
      - 967,019
      - repeatability.rst
+   * - top-route-21
+     - clean ``make -j2 signoff`` of 7b4884e (release 1.1: the route stage without its iteration
+       cap) in a fresh clone, run to its end (4 h 20 min)
+     - lane and top 6_final; SIGNOFF PASS at both levels (lane 28, top 30 passed), ``INSIDE PASS``,
+       PROJECT CHECKS PASS; sign-off setup +0.030 (func slow), hold +0.030 (func fast), +0.040
+       (shift fast); top-route-18-dr's routing and top-route-18f's layout file for file
+     - flat +0.062 (func slow); ECO passes -3.042, +0.018, +0.062, -0.300, -0.002, +0.025
+     - 0
+     - flat +0.030 func, +0.040 shift at fast
+     - 2 (global route)
+     - 0 after routing (eleven iterations), 0 after the ECO
+     - 966,994
+     - repeatability.rst
+   * - top-route-21p
+     - ECO stage of 7b4884e at 3 threads and low priority beside top-route-21, on top-route-18-dr's
+       routing, with ECO_ROUTE_END_ITERATION and ECO_FINAL_ROUTE_END_ITERATION at 64 (a probe of
+       the ECO's routing caps); then finish and GDS
+     - 6_final; no sign-off run
+     - passes -2.966, +0.020, +0.062, +0.062, +0.062, +0.062; after the ECO +0.062 (extracted, flow)
+     - 0
+     - after the ECO +0.030 func, +0.032 shift (flow)
+     - 2 (global route, top-route-18)
+     - each of the ECO's twelve routings 0, in 2 to 9 iterations
+     - 
+     - gpc_top_eco_closure.rst
+   * - top-signoff-21
+     - ``signoff run --record`` of gpc_top on top-route-21's build, from a clone of 7b4884e; it
+       wrote runs/signoff.csv
+     - ``SIGNOFF PASS gpc_top: 30 passed`` (record not applicable, since it wrote the record)
+     - sign-off +0.030 (func slow)
+     - 0
+     - +0.030 func, +0.040 shift at fast
+     - 
+     - 0
+     - 966,994
+     - runs/signoff.csv

@@ -7,63 +7,65 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Top by unit, top-route-20](runs/gpc_top_units.png)
+![Top by unit, top-route-21](runs/gpc_top_units.png)
 
-**Release 1.0 is commit 72e48c7.** A clean `make -j2 signoff` of it in a fresh clone with an empty
-build folder (top-route-20) ran to its end in 3 h 45 min: both levels to GDS, **SIGNOFF PASS** at
-both levels, `INSIDE PASS` and `PROJECT CHECKS PASS`. Its lane is lane-route-6's layout file for
-file and its top top-route-18d's (6_final.odb `3567e9822185`), so the figures below, which
-top-route-18d recorded, are the release's. `signoff run --release` on top-route-20's build then
-gave SIGNOFF PASS at both levels (lane 29 passed in 22 min, top 31 passed in 25 min), with the
-locked limits and the recorded figures compared. The commits after 72e48c7 change documents, run
-records and one script that writes a document's table (scripts/gate_slack_table.py), none of which
-`make signoff` reads (`git diff --stat 72e48c7 HEAD`).
+**Release 1.1 is commit 7b4884e**, with runs/signoff.csv written again by a sign-off run with
+--record on its build (top-signoff-21) in commit c844a28, which changes nothing else. A clean `make -j2 signoff` of 7b4884e in a fresh clone with
+an empty build folder (top-route-21) ran to its end in 4 h 20 min: both levels to GDS, **SIGNOFF
+PASS** at both levels, `INSIDE PASS` and `PROJECT CHECKS PASS`. It differs from release 1.0
+(72e48c7, top-route-20) only in the route stage, whose detailed routing now runs to its end: 0
+violations after its eleventh iteration, with no cap. Its lane is lane-route-6's layout file for
+file, its routing top-route-18-dr's and its top top-route-18f's (6_final.odb `9a49e8c31a37`).
+`signoff run --release` of the lane on top-route-21's build from a clone of 7b4884e gave
+`SIGNOFF PASS gpc_lane: 29 passed`; the top's run with --release against the new record was not
+run in this session and is open. The commits after c844a28 change documents, run records, pictures
+and document tables only, none of which `make signoff` reads.
 
 ## Targets
 
 Each figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat
 figures come from the project's timing over both netlists with each lane copy's parasitics. The
-top's figures come from top-route-20, the release run of 72e48c7, whose sign-off run gave the same
-figures as top-route-18d's record (runs/signoff.csv); the lane's come from lane-signoff-7, whose
-layout top-route-20 rebuilt file for file.
+top's figures come from top-route-21, the release run of 7b4884e, whose figures top-signoff-21
+recorded (runs/signoff.csv); the lane's come from lane-signoff-7, whose layout top-route-21 rebuilt
+file for file. Release 1.0's figures (top-route-20) are in runs/history.rst.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-20 | 72e48c7 |
-| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-20 | 72e48c7 |
-| Lane stop, reset and restart mid-field (stop_restart) | other lanes bit-exact throughout | passes on RTL and on the final netlist from four start states | top-route-20 | 72e48c7 |
+| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-21 | 7b4884e |
+| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-21 | 7b4884e |
+| Lane stop, reset and restart mid-field (stop_restart) | other lanes bit-exact throughout | passes on RTL and on the final netlist from four start states | top-route-21 | 7b4884e |
 | Testbench runs, lane | all pass | 4 of 4 | lane-signoff-7 | 3f74171 |
-| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-20, lane-signoff-7 | 72e48c7, 3f74171 |
-| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-20 | 72e48c7 |
+| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-21, lane-signoff-7 | 7b4884e, 3f74171 |
+| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-21 | 7b4884e |
 | Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | coverage check | 8f0b289 |
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
-| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-20 | 72e48c7 |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded (lane-signoff-7); SIGNOFF PASS and --release PASS (29 passed) in top-route-20 | lane-signoff-7, top-route-20 | 3f74171, 72e48c7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), the figures that top-route-18d recorded; --release PASS (31 passed) | top-route-20 | 72e48c7 |
+| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-21 | 7b4884e |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded (lane-signoff-7); SIGNOFF PASS (28 passed) in top-route-21 | lane-signoff-7, top-route-21 | 3f74171, 7b4884e |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed); figures recorded from its build (top-signoff-21) | top-route-21 | 7b4884e |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
-| Top setup, sign-off | 0 ns | +0.020 ns (clk_cfg `_75392_` into the output merge's transit_word[18]) | top-route-20 | 72e48c7 |
-| Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.041 ns shift (pitch crossing) | top-route-20 | 72e48c7 |
-| Setup and hold, flat | 0 ns | setup +0.020 ns; hold +0.030 ns func, +0.041 ns shift, at fast | top-route-20 | 72e48c7 |
+| Top setup, sign-off | 0 ns | +0.030 ns (bp_ready into the output merge's bp_tag[16]) | top-route-21 | 7b4884e |
+| Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.040 ns shift (pitch crossing) | top-route-21 | 7b4884e |
+| Setup and hold, flat | 0 ns | setup +0.062 ns; hold +0.030 ns func, +0.040 ns shift, at fast | top-route-21 | 7b4884e |
 | Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
-| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-20 | 72e48c7 |
+| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-21 | 7b4884e |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
-| clk_px insertion, flat | 5.1 ns | 3.780 ns in both modes | top-route-20 | 72e48c7 |
-| clk_px skew, flat | 0.7 ns | 0.669 ns func, 0.664 ns shift (clk_cfg's write_data[18] at 2.931 ns, the output merge's bp_data[52] at 3.600 ns) | top-route-20 | 72e48c7 |
-| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.559 ns (func, slow), removal +0.291 ns (shift, fast) | top-route-20 | 72e48c7 |
+| clk_px insertion, flat | 5.1 ns | 3.785 ns in both modes | top-route-21 | 7b4884e |
+| clk_px skew, flat | 0.7 ns | 0.673 ns func, 0.668 ns shift (earliest u_lane0's write_half at 2.936 ns, latest a raster read_data flop at 3.604 ns) | top-route-21 | 7b4884e |
+| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.555 ns (func, slow), removal +0.293 ns (shift, fast) | top-route-21 | 7b4884e |
 | IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | VDD 0.30%, VSS 0.47% | top-route-20 | 72e48c7 |
-| Power, top | - | 126.2 mW on the workload | top-route-20 | 72e48c7 |
-| Global route overflow, top | 0 | 2 | top-route-20 | 72e48c7 |
-| Detailed route violations, top | 0 | 3 after routing, 0 after the ECO; sign-off routing passed | top-route-20 | 72e48c7 |
-| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-20 | 3f74171, 72e48c7 |
-| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-20 | 3f74171, 72e48c7 |
-| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-20 | 3f74171, 72e48c7 |
-| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-20 | 72e48c7 |
-| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-20 | 72e48c7 |
-| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-20, lane-route-6 | 72e48c7 |
-| Unattended run of the committed flow | SIGNOFF PASS | SIGNOFF PASS at both levels, every project check passing | top-route-20 | 72e48c7 |
-| Clean `make signoff` | runs to its end | 3 h 45 min from a fresh clone; the same layouts as lane-route-6 and top-route-18d file for file | top-route-20 | 72e48c7 |
+| IR drop, top | 1.5% per rail | VDD 0.30%, VSS 0.47% | top-route-21 | 7b4884e |
+| Power, top | - | 126.3 mW on the workload | top-route-21 | 7b4884e |
+| Global route overflow, top | 0 | 2 | top-route-21 | 7b4884e |
+| Detailed route violations, top | 0 | 0 after routing (eleven iterations, no cap), 0 after the ECO; sign-off routing passed | top-route-21 | 7b4884e |
+| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-21 | 3f74171, 7b4884e |
+| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-21 | 3f74171, 7b4884e |
+| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-21 | 3f74171, 7b4884e |
+| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-21 | 7b4884e |
+| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-21 | 7b4884e |
+| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-21, lane-route-6 | 7b4884e |
+| Unattended run of the committed flow | SIGNOFF PASS | SIGNOFF PASS at both levels, every project check passing | top-route-21 | 7b4884e |
+| Clean `make signoff` | runs to its end | 4 h 20 min from a fresh clone; lane-route-6's lane and top-route-18f's top file for file | top-route-21 | 7b4884e |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static, at the workload's power.
@@ -98,17 +100,19 @@ IR drop is static, at the workload's power.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
 - Lane views and hand-off SPEF extracted as sign-off does; `make handoff` writes both levels with a manifest.
-- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed).
+- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed) and for release 1.1 the lane's (29 passed); the top's --release run on top-route-21's build is open.
 - Release 1.0: a clean `make -j2 signoff` of 72e48c7 ran to its end (top-route-20): SIGNOFF PASS at both levels, `INSIDE PASS`, PROJECT CHECKS PASS, and every stage's database the same as in the earlier runs of the same scripts (runs/repeatability.rst); the flow's own make runs one target at a time, so that make -j2 gets past the floorplan.
+- Release 1.1: detailed routing runs to its end without an iteration cap; the clean `make -j2 signoff` of 7b4884e (top-route-21) routed to 0 violations in eleven iterations and signed off both levels, and gave top-route-18-dr's routing and top-route-18f's layout file for file.
 - Reset distribution report (doc/reset_distribution.rst), integration notes (doc/integration.rst) and the lane clock stop and restart sequence in the design specification.
 
 ## Open
 
+- Release 1.1's top has no `signoff run --release` yet: top-signoff-21 (--record) passed with 30 checks on top-route-21's build, and the run with the release bars against its record was not started before the session's end.
 - Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
-- The flat clk_px skew leaves 31 ps (0.669 ns against 0.7 ns): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
+- The flat clk_px skew leaves 27 ps (0.673 ns against 0.7 ns, top-route-21): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
-- Global routing overflows by 2 on Metal3 (top-route-20); detailed routing and the ECO route it clean.
-- The route stage still stops detailed routing at iteration 5. Without the cap, top-route-18's global routing routed to 0 violations in 11 iterations (31 min, no iteration stalled on one thread), and the ECO stage at 3 threads took that routing to setup +0.026 ns and hold +0.030 ns in the flow (top-route-18f; in sign-off's timing setup +0.030 ns and hold +0.030 ns, against +0.020 and +0.030 ns in the release, with its drc and lvs left undecided: one drc deck was stopped by the machine running out of memory beside other runs, and lvs found no sign-off record of the lane in the probe's build); the cap stays until a full run of the committed flow takes it out.
+- Global routing overflows by 2 on Metal3 (top-route-21); detailed routing and the ECO route it clean.
+- The ECO's own detailed routing still stops after iteration 3 in each pass and after iteration 8 in its last routing (ECO_ROUTE_END_ITERATION, ECO_FINAL_ROUTE_END_ITERATION); its passes leave up to 117 violations, which the last routing takes to 0. Without those caps (top-route-21p, the ECO stage of 7b4884e on the same routing at 3 threads), each of the ECO's twelve routings ended at 0 violations in 2 to 9 iterations, the passes read setup -2.966, +0.020, then +0.062 ns three times (top-route-21: -3.042, +0.018, +0.062, -0.300, -0.002, +0.025) and the ECO ended at setup +0.062 ns, hold +0.030 ns func and +0.032 ns shift in the flow; the probe had no sign-off run, so the caps stay until a full run of the committed flow takes them out.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
