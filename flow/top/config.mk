@@ -129,13 +129,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 # nets routed again
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
-# The ECO's detailed routing stops after its iteration 3: in top-route-15 its iteration 4 was already the
-# router's first on guide tiles, which stood at 20% with one thread busy for over ten minutes (86 violations)
-export ECO_ROUTE_END_ITERATION = 3
-# The ECO's last detailed routing, after its antenna round, runs on to this iteration: in top-route-16c that
-# round's routing stood at 193 violations after iteration 3, and the passes' routing each took 1 to 4 minutes an
-# iteration
-export ECO_FINAL_ROUTE_END_ITERATION = 8
+# The ECO's detailed routings run to their end (flow/top/eco.tcl): the caps of 3 and 8 iterations that stood in
+# for top-route-15's stalls left up to 117 violations after a pass, and without them each of the ECO's twelve
+# routings on top-route-18-dr's routing ended at 0 violations in 2 to 9 iterations (top-route-21p)
 export ECO_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 # Top flops clocked this much before the top's clk_px mean get delay cells at their clock pins
 export ECO_EARLY_CLOCK = 0.3

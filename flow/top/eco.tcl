@@ -786,10 +786,9 @@ proc eco_repair_antennas {round report route_args} {
   return [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_after_$round.log]
 }
 set ::eco_clock_antenna_count 0
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-set final_route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_FINAL_ROUTE_END_ITERATION) -verbose 1]
+# Every detailed routing of the ECO runs to its end, as the route stage's does: on top-route-18-dr's routing each
+# of the ECO's twelve routings ended at 0 violations in 2 to 9 iterations (top-route-21p)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 source [file join [file dirname [info script]] eco_electrical.tcl]
 
 # Every net with more than one pin must have wires again
@@ -827,32 +826,22 @@ if {[info exists ::eco_resume]} {
   # top-route-17 ran four repair passes and then its second antenna round, whose rerouting left 11 slew pins, one
   # capacitance pin and -0.569 ns of setup that no pass saw. The passes go on until one changes nothing and
   # leaves no antenna, or ECO_REPAIR_PASSES have run. An antenna round's diodes restart detailed routing (13,989
-  # violations in its first iteration in top-route-16d, 57 after its eighth), so its routing runs to
-  # ECO_FINAL_ROUTE_END_ITERATION.
-  set routed_to_end 0
+  # violations in its first iteration in top-route-16d), and every routing runs to its end.
   for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
     if {$pass > 1} {
       eco_checkpoint 5_3_eco_pass[expr {$pass - 1}] "after pass [expr {$pass - 1}]"
     }
     puts "eco: repair pass $pass"
     set changed [eco_repair_pass $pass $route_args]
-    if {$changed > 0} {
-      set routed_to_end 0
-    }
     set report $::env(REPORTS_DIR)/5_3_eco_antennas_$pass.log
     set antennas [check_antennas -report_file $report]
     if {$antennas > 0} {
       puts "eco: antenna repair round $pass on $antennas nets"
-      eco_repair_antennas $pass $report $final_route_args
-      set routed_to_end 1
+      eco_repair_antennas $pass $report $route_args
     } elseif {$changed == 0} {
       puts "eco: pass $pass changed nothing and left no antenna"
       break
     }
-  }
-  if {!$routed_to_end} {
-    puts "eco: routing runs on to iteration $::env(ECO_FINAL_ROUTE_END_ITERATION)"
-    detailed_route {*}$final_route_args
   }
 
   eco_check_wires
@@ -880,9 +869,9 @@ if {[info exists ::eco_resume]} {
 # (eco_resume.tcl with ECO_RESUME_FROM_SHORTS) runs only the shorts' routing with keep-outs
 set changed 0
 if {![info exists ::eco_resume_keep_out]} {
-  incr changed [eco_electrical_step $final_route_args]
+  incr changed [eco_electrical_step $route_args]
 }
-incr changed [eco_reroute_shorts $final_route_args]
+incr changed [eco_reroute_shorts $route_args]
 if {$changed > 0} {
   eco_check_wires
 }
