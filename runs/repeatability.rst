@@ -381,8 +381,10 @@ depend on the thread count on this input. GDS and SPEF were not compared. Its st
 
 ``signoff run --release`` of the lane then ran on top-route-21's build from a clone of 7b4884e:
 ``SIGNOFF PASS gpc_lane: 29 passed``. ``signoff run --record`` of the top on the same build
-(top-signoff-21) ended ``SIGNOFF PASS gpc_top: 30 passed`` and wrote runs/signoff.csv (c844a28). The
-top's run with --release against that record was not run.
+(top-signoff-21) ended ``SIGNOFF PASS gpc_top: 30 passed`` and wrote runs/signoff.csv (c844a28).
+``signoff run --release`` of the top on the same build from a clone of c844a28 (top-signoff-21r, on
+2026-12-28 at 6 jobs, 24 min) ended ``SIGNOFF PASS gpc_top: 31 passed``, its record check passing
+19 of 19 items against that record.
 
 Not run
 -------

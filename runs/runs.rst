@@ -569,3 +569,14 @@ cell area without the SRAMs and lanes.
      - 0
      - 966,994
      - runs/signoff.csv
+   * - top-signoff-21r
+     - ``signoff run --release`` of gpc_top on top-route-21's build, from a clone of c844a28 (the
+       record of top-signoff-21), at 6 jobs beside top-route-22's lane flow (24 min)
+     - ``SIGNOFF PASS gpc_top: 31 passed`` (record 19 of 19 items passed)
+     - sign-off +0.030 (func slow)
+     - 0
+     - +0.030 at fast
+     - 
+     - 0
+     - 966,994
+     - repeatability.rst

@@ -17,9 +17,11 @@ PASS** at both levels, `INSIDE PASS` and `PROJECT CHECKS PASS`. It differs from 
 violations after its eleventh iteration, with no cap. Its lane is lane-route-6's layout file for
 file, its routing top-route-18-dr's and its top top-route-18f's (6_final.odb `9a49e8c31a37`).
 `signoff run --release` of the lane on top-route-21's build from a clone of 7b4884e gave
-`SIGNOFF PASS gpc_lane: 29 passed`; the top's run with --release against the new record was not
-run in this session and is open. The commits after c844a28 change documents, run records, pictures
-and document tables only, none of which `make signoff` reads.
+`SIGNOFF PASS gpc_lane: 29 passed`, and the top's from a clone of c844a28, against its record,
+`SIGNOFF PASS gpc_top: 31 passed` (top-signoff-21r). Commit ee8a656 takes the routing caps out of
+the top's ECO stage; its clean run is under way and not yet part of a release. The other commits
+after c844a28 change documents, run records, pictures and document tables only, none of which
+`make signoff` reads.
 
 ## Targets
 
@@ -100,19 +102,18 @@ IR drop is static, at the workload's power.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
 - Lane views and hand-off SPEF extracted as sign-off does; `make handoff` writes both levels with a manifest.
-- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed) and for release 1.1 the lane's (29 passed); the top's --release run on top-route-21's build is open.
+- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed) and on release 1.1's (top-route-21: lane 29 passed, top 31 passed in top-signoff-21r).
 - Release 1.0: a clean `make -j2 signoff` of 72e48c7 ran to its end (top-route-20): SIGNOFF PASS at both levels, `INSIDE PASS`, PROJECT CHECKS PASS, and every stage's database the same as in the earlier runs of the same scripts (runs/repeatability.rst); the flow's own make runs one target at a time, so that make -j2 gets past the floorplan.
 - Release 1.1: detailed routing runs to its end without an iteration cap; the clean `make -j2 signoff` of 7b4884e (top-route-21) routed to 0 violations in eleven iterations and signed off both levels, and gave top-route-18-dr's routing and top-route-18f's layout file for file.
 - Reset distribution report (doc/reset_distribution.rst), integration notes (doc/integration.rst) and the lane clock stop and restart sequence in the design specification.
 
 ## Open
 
-- Release 1.1's top has no `signoff run --release` yet: top-signoff-21 (--record) passed with 30 checks on top-route-21's build, and the run with the release bars against its record was not started before the session's end.
 - Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
 - The flat clk_px skew leaves 27 ps (0.673 ns against 0.7 ns, top-route-21): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
 - Global routing overflows by 2 on Metal3 (top-route-21); detailed routing and the ECO route it clean.
-- The ECO's own detailed routing still stops after iteration 3 in each pass and after iteration 8 in its last routing (ECO_ROUTE_END_ITERATION, ECO_FINAL_ROUTE_END_ITERATION); its passes leave up to 117 violations, which the last routing takes to 0. Without those caps (top-route-21p, the ECO stage of 7b4884e on the same routing at 3 threads), each of the ECO's twelve routings ended at 0 violations in 2 to 9 iterations, the passes read setup -2.966, +0.020, then +0.062 ns three times (top-route-21: -3.042, +0.018, +0.062, -0.300, -0.002, +0.025) and the ECO ended at setup +0.062 ns, hold +0.030 ns func and +0.032 ns shift in the flow; the probe had no sign-off run, so the caps stay until a full run of the committed flow takes them out.
+- Release 1.1's ECO stops its own detailed routing after iteration 3 in each pass and after iteration 8 in its last routing; its passes leave up to 117 violations, which the last routing takes to 0. Without those caps (top-route-21p, the ECO stage of 7b4884e on the same routing at 3 threads), each of the ECO's twelve routings ended at 0 violations in 2 to 9 iterations and the ECO at setup +0.062 ns, hold +0.030 ns func and +0.032 ns shift in the flow. Commit ee8a656 takes the caps out; its clean `make -j2 signoff` (top-route-22) is under way, so no release has it yet.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
 - The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
