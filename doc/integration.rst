@@ -398,7 +398,8 @@ it. These items are open:
      - Do not stop a lane in test mode, and do not rely on the order in which different lanes'
        words leave on bp_*.
    * - Verification
-     - the arbiter's four-cycle wait bound has never been reached in ``tb/inside.sh``
+     - the arbiter's four-cycle wait bound is reached only in the fetch hub's own bench, never in
+       the full-chip runs of ``tb/inside.sh``
      - No effect on the views.
    * - Flow
      - the ECO's own detailed routing stops after iteration 3 in each pass and after iteration 8

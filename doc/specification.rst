@@ -530,6 +530,18 @@ runs that fetch raster rows, workload and stop_restart. ``make inside`` runs it,
 A run in which no uncontended fetch, no pixel select or no short window was checked fails. The script ends with
 ``INSIDE PASS`` or ``INSIDE FAIL``.
 
+In those runs contention on a bank lasts at most two cycles, so the arbiter's wait bound is never
+reached there. ``tb/hub.sh`` (``make hub``, part of ``make ci``) therefore drives the fetch hub alone
+from a seeded random source: sparse requests, all four lanes on one bank, lockstep rows from word 0
+and from word k, random banks, and keep dropped for 1 to 16 cycles. A behavioural SRAM returns a word
+that depends on its bank and address. The bench checks the same arbiter rules as ``tb/inside.sh``,
+that a request which loses to others is served within four cycles and that one lane never wins two
+four-way contentions running, that each uncontended fetch returns at edge 3 of the six, and that
+every word comes back in order with the right data. It fails if the wait bound was never reached. It
+also builds three mutated copies of the hub (a bit of the priority order stuck, the rotation stopped,
+and a queue entry written to the wrong slot) and fails unless the bench fails on each. It ends with
+``HUB PASS`` or ``HUB FAIL``.
+
 The project's own scripts cover what the sign-off command does not measure: a scan shift simulation
 through every chain, a four-state simulation in which no control output is unknown after reset, flat
 timing across the levels, clk_px insertion and skew over every flop and SRAM pin in both modes, lane

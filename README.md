@@ -19,7 +19,8 @@ file, its routing top-route-18-dr's and its top top-route-18f's (6_final.odb `9a
 `signoff run --release` of the lane on top-route-21's build from a clone of 7b4884e gave
 `SIGNOFF PASS gpc_lane: 29 passed`, and the top's from a clone of c844a28, against its record,
 `SIGNOFF PASS gpc_top: 31 passed` (top-signoff-21r). Commit ee8a656 takes the routing caps out of
-the top's ECO stage; its clean run is under way and not yet part of a release. The other commits
+the top's ECO stage; its clean run is under way and not yet part of a release. The fetch hub's own testbench
+(`tb/hub.sh`) came after it, with a `make hub` target that only `make ci` runs. The other commits
 after c844a28 change documents, run records, pictures and document tables only, none of which
 `make signoff` reads.
 
@@ -78,6 +79,7 @@ IR drop is static, at the workload's power.
 - Full-size RTL of both levels (SAMPLES = 6), frozen at f960fcf with the outline from the placed lane.
 - Self-checking testbench of four runs, with mutants and coverage in CI.
 - `tb/inside.sh` checks the six-cycle fetch, the arbiter, the lane clock gates and the sampler windows inside the design.
+- `tb/hub.sh` (`make hub`, in `make ci`) drives the fetch hub alone until requests wait the whole four-cycle bound (reached 8,666 times), checks the arbiter rules and every returned word, and fails three mutated copies of the hub, among them the sign-off's fetch_address survivor.
 - Constraints for both modes at both levels.
 - Lane placed, scan-stitched (four chains of 831 flops), routed to GDS with its views, and signed off.
 - Top scan: eight chains of its own with lockup latches, and all 24 chains shift clean at 25 MHz.
@@ -115,8 +117,8 @@ IR drop is static, at the workload's power.
 - Global routing overflows by 2 on Metal3 (top-route-21); detailed routing and the ECO route it clean.
 - Release 1.1's ECO stops its own detailed routing after iteration 3 in each pass and after iteration 8 in its last routing; its passes leave up to 117 violations, which the last routing takes to 0. Without those caps (top-route-21p, the ECO stage of 7b4884e on the same routing at 3 threads), each of the ECO's twelve routings ended at 0 violations in 2 to 9 iterations and the ECO at setup +0.062 ns, hold +0.030 ns func and +0.032 ns shift in the flow. Commit ee8a656 takes the caps out; its clean `make -j2 signoff` (top-route-22) is under way, so no release has it yet.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
-- The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst).
-- The arbiter's four-cycle wait bound has never bitten in `tb/inside.sh`.
+- The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst), and `tb/hub.sh` the fetch_address one.
+- The arbiter's four-cycle wait bound is reached only in the fetch hub's own bench (`tb/hub.sh`), never in the full-chip runs of `tb/inside.sh`.
 - The interface specification leaves open a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause, and the wait bound and fetch latency, which no port shows.
 
 ## Building
@@ -129,8 +131,9 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model, four-state check, testbench, mutants, `tb/inside.sh`, lane placement with its scan and floorplan checks, early checks and coverage of both levels |
+| `make ci` | The test command: model, four-state check, testbench, mutants, `tb/inside.sh`, the fetch hub bench, lane placement with its scan and floorplan checks, early checks and coverage of both levels |
 | `make bench` | The testbench on RTL at both levels |
+| `make hub` | The fetch hub's own testbench, and its three mutants, which it must fail |
 | `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/`; in a build that is already finished, run `flow/top/handoff.sh` instead (see Open) |
 | `make doc-tables DOC_RUN=...` | The pin table and the reset report's tables from a finished sign-off run |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks; under `-j2` `tb/inside.sh` and the lane's sign-off run beside the top's flow (3 h 45 min in top-route-20) |
