@@ -393,8 +393,8 @@ it. These items are open:
      - The block's own sinks use all but 31 ps of the skew window; balance your formatter's
        registers to the mean given under Clocks, not to the block's earliest or latest sink.
    * - Interface specification
-     - open points: a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause,
-       the wait bound and the fetch latency, which no port shows
+     - open points: a lane stop in test mode, the merge order and the blank rule's RASTER_VALID
+       clause
      - Do not stop a lane in test mode, and do not rely on the order in which different lanes'
        words leave on bp_*.
    * - Verification

@@ -119,7 +119,7 @@ IR drop is static, at the workload's power.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst), and `tb/hub.sh` the fetch_address one.
 - The arbiter's four-cycle wait bound is reached only in the fetch hub's own bench (`tb/hub.sh`), never in the full-chip runs of `tb/inside.sh`.
-- The interface specification leaves open a lane stop in test mode, the merge order, the blank rule's RASTER_VALID clause, and the wait bound and fetch latency, which no port shows.
+- The interface specification leaves open a lane stop in test mode, whether the merge's round-robin order between lanes may be checked, and the blank rule's RASTER_VALID clause, which the same field start always sets. The wait bound and the six-cycle fetch, which no port shows, are checked inside the design by `tb/inside.sh` and `tb/hub.sh`.
 
 ## Building
 
