@@ -48,8 +48,11 @@ read a cycle before the previous write, which covers the two-cycle path from wor
 port_data. In the clean ``make signoff`` run of cc7d003 (top-route-12), make stopped at flat timing
 before ``tb/inside.sh`` ran, and a run afterwards in the same clone ended ``INSIDE PASS``.
 
-Not yet checked: the arbiter's four-cycle wait bound has never bitten, because contention lasts at
-most 2 cycles in these runs.
+The arbiter's four-cycle wait bound never bites in these runs, because contention lasts at most 2
+cycles there. The fetch hub's own bench, ``tb/hub.sh`` at 439f643, drives the hub alone with four
+lanes on one bank and in lockstep: 20,226 requests waited, the longest exactly the bound of three
+lost cycles (8,666 times), and it failed each of three mutated hubs (a priority bit stuck, the
+rotation stopped, a queue entry written to the wrong slot).
 
 Mutants
 -------
@@ -267,3 +270,17 @@ in func mode (bank 0's A_DIN[1]); routing, lvs and drc clean, no antenna, slew o
 +0.019 ns, hold +0.059 ns (func) and +0.042 ns (shift) at fast, clk_px insertion 3.779 ns, skew
 0.638 ns in both modes, recovery +3.523 ns and removal +0.262 ns. top-route-17e's layout was the
 committed ECO stage run on an earlier run's ECO result, not an unattended run from synthesis.
+
+Top sign-off, top-route-20 (release 1.0)
+----------------------------------------
+
+The README's targets before release 1.1, from top-route-20, the clean ``make -j2 signoff`` of
+72e48c7, and its runs with --release at both levels (lane 29, top 31 checks passed): setup
++0.020 ns at slow (clk_cfg ``_75392_`` into the output merge's ``transit_word[18]``), hold +0.030 ns
+at fast in func mode (clk_cfg descriptors into field control) and +0.041 ns in shift mode (pitch
+crossing); detailed routing 3 violations after the route stage's capped routing and 0 after the ECO,
+global routing overflow 2; routing, lvs and drc clean, no antenna, slew or capacitance item; 967,019
+um2 of cells, 126.2 mW; IR drop 0.30% on VDD and 0.47% on VSS. Flat timing: setup +0.020 ns, hold
++0.030 ns (func) and +0.041 ns (shift) at fast, clk_px insertion 3.780 ns, skew 0.669 ns (func) and
+0.664 ns (shift), recovery +2.559 ns and removal +0.291 ns on 4,729 pins. Its layout is top-route-18d's
+file for file.
