@@ -3,14 +3,13 @@ Severn-GPC integration notes
 
 ``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
 (``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
-the SoC fabric on its west edge and the DMD formatter on its east edge. This is release 1.1,
-commit 7b4884e. Its views come from top-route-21, the release run: a clean ``make -j2 signoff`` of
+the SoC fabric on its west edge and the DMD formatter on its east edge. This is release 1.2,
+commit ee8a656. Its views come from top-route-22, the release run: a clean ``make -j2 signoff`` of
 that commit, which ended SIGNOFF PASS at both levels with every project check passing. Figures below
-that name top-route-20 come from release 1.0 (72e48c7), whose layout differs from release 1.1's in its
-detailed routing and ECO only; they were not measured again on top-route-21 except where its name
-stands. Its top is
-top-route-18d's layout file for file and its lanes lane-route-6's, so figures from those runs are
-the release's; the items under `Open items`_ stay open. Every figure below names the run that
+that name top-route-20 come from release 1.0 (72e48c7), whose layout differs from release 1.2's in its
+detailed routing and ECO only; they were not measured again on top-route-22 except where its name
+stands. Its top is the ECO probe top-route-21p's layout file for file and its lanes lane-route-6's,
+so figures from those runs are the release's; the items under `Open items`_ stay open. Every figure below names the run that
 produced it.
 
 What the block does at its ports and registers is in the interface specification, and its
@@ -23,8 +22,8 @@ Hand-off views
 ``make views`` builds both levels to GDS and writes their hand-off views into ``build/handoff/``,
 one folder a level, with ``manifest.sha256`` listing every file and its checksum. In a build that
 ``make signoff`` has already finished, run ``flow/top/handoff.sh`` alone, since ``make views``
-starts the lane's GDS merge again there; release 1.1's views were written that way from
-top-route-21's build (24 files in the manifest, 6 min 51 s):
+starts the lane's GDS merge again there; release 1.2's views were written that way from
+top-route-22's build (24 files in the manifest, 8 min 25 s, beside two sign-off runs):
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +378,7 @@ A stopped lane never causes an overrun, and the mask stream never waits for it.
 Open items
 ----------
 
-The release run top-route-20 ended SIGNOFF PASS at both levels, and the project's checks pass on
+The release run top-route-22 ended SIGNOFF PASS at both levels, and the project's checks pass on
 it. These items are open:
 
 .. list-table::
@@ -389,8 +388,8 @@ it. These items are open:
      - Figure
      - What it means for you
    * - Clock skew margin
-     - flat clk_px skew 0.669 ns against 0.7 ns
-     - The block's own sinks use all but 31 ps of the skew window; balance your formatter's
+     - flat clk_px skew 0.676 ns against 0.7 ns (top-route-22)
+     - The block's own sinks use all but 24 ps of the skew window; balance your formatter's
        registers to the mean given under Clocks, not to the block's earliest or latest sink.
    * - Interface specification
      - open points: a lane stop in test mode, the merge order and the blank rule's RASTER_VALID
@@ -400,10 +399,6 @@ it. These items are open:
    * - Verification
      - the arbiter's four-cycle wait bound is reached only in the fetch hub's own bench, never in
        the full-chip runs of ``tb/inside.sh``
-     - No effect on the views.
-   * - Flow
-     - the ECO's own detailed routing stops after iteration 3 in each pass and after iteration 8
-       in its last routing; the route stage runs to its end (0 violations in top-route-21)
      - No effect on the views.
 
 These were not measured or not checked at all: the IR drop along the TopMetal2 straps, power in

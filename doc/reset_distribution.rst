@@ -9,9 +9,9 @@ flow's repair inserts under the kit's fanout limit of 8, so it is not balanced. 
 release every pin of its domain on one clock edge, which the recovery and removal checks show.
 
 The reset lengths, and what each port does while its domain is in reset, are given in the interface
-specification (Resets, Lane control). The tables come from the routed top of top-route-21, the release 1.1
+specification (Resets, Lane control). The tables come from the routed top of top-route-22, the release 1.2
 run, with its lanes from lane-route-6; figures in the text that name top-route-20 come from release
-1.0 and were not read again from top-route-21.
+1.0 and were not read again from top-route-22.
 
 Reset domains
 -------------
@@ -130,7 +130,7 @@ the repository root after a sign-off run of both levels:
 
 .. code-block:: sh
 
-   scripts/reset_report.sh --run top-route-21 --lane-run lane-route-6 --tables doc/reset_tables.rst
+   scripts/reset_report.sh --run top-route-22 --lane-run lane-route-6 --tables doc/reset_tables.rst
 
 It takes about four and a half minutes at 3 threads. Its logs and records go to
 ``build/scripts/reset_report/``, and it ends with ``RESET REPORT PASS`` or ``RESET REPORT FAIL``.
@@ -152,7 +152,7 @@ timed, and no tables are written:
 
 .. code-block:: sh
 
-   scripts/reset_report.sh --run top-route-21 --lane-run lane-route-6 \
+   scripts/reset_report.sh --run top-route-22 --lane-run lane-route-6 \
      --constraints build/scripts/cases/constraints_reset_untimed --out build/scripts/reset_report/bad
 
 Results

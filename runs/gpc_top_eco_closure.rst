@@ -579,7 +579,16 @@ top-route-21p ran the ECO stage of 7b4884e on the same routing at 3 threads with
 ECO_ROUTE_END_ITERATION and ECO_FINAL_ROUTE_END_ITERATION at 64. Each of its twelve routings ended at
 0 violations in 2 to 9 iterations, its passes read -2.966, +0.020 and then +0.062 ns four times, and
 the ECO ended at setup +0.062 ns and hold +0.030 ns (func) and +0.032 ns (shift) in the flow. It had
-no sign-off run, so the ECO's caps stay.
+no sign-off run, so the caps stayed in release 1.1.
+
+ee8a656 took the caps out of the ECO: every detailed routing of its passes, antenna rounds,
+electrical rounds and short rounds runs to its end, and the last routing after the passes, which
+ran on to iteration 8, is gone, since each pass now routes to the end. Its clean ``make -j2 signoff``
+(top-route-22) gave top-route-21p's layout file for file at the flow's 12 threads (5_3_fillcell.odb
+``a10e6222e54a``, 6_final.odb ``edc058982fb1``), the ECO stage taking 94 minutes against 84 with the
+caps in top-route-21. Sign-off read setup +0.062 ns (the rasterizer's setup ``index[0]`` into
+``x_max[5]``) against +0.030 ns with the caps, hold +0.030 ns (func) and +0.032 ns (shift) at fast,
+and routing, drc and lvs clean.
 
 Not done
 --------
@@ -591,6 +600,8 @@ Not done
 - The flat clk_px skew of top-route-18d, 0.669 ns against 0.7 ns, leaves 31 ps: the lanes sit 0.18
   to 0.20 ns before the top's mean, inside ECO_EARLY_LANE_CLOCK, and their earliest flops set the
   early end.
+- (Closed in top-route-22.) The ECO's detailed routing stopped after iteration 3 in each pass and
+  after iteration 8 in its last routing (above).
 - (Closed in top-route-21.) The route stage stopped detailed routing at iteration 5. A probe ran the route stage on
   top-route-18's global routing without the cap (DETAILED_ROUTE_END_ITERATION = 64, 12 threads,
   at low priority beside other runs): 39,106, 13,408, 12,337, 653 and 18 violations after

@@ -284,3 +284,17 @@ um2 of cells, 126.2 mW; IR drop 0.30% on VDD and 0.47% on VSS. Flat timing: setu
 +0.030 ns (func) and +0.041 ns (shift) at fast, clk_px insertion 3.780 ns, skew 0.669 ns (func) and
 0.664 ns (shift), recovery +2.559 ns and removal +0.291 ns on 4,729 pins. Its layout is top-route-18d's
 file for file.
+
+Top sign-off, top-route-21 (release 1.1)
+----------------------------------------
+
+The README's targets before release 1.2, from top-route-21, the clean ``make -j2 signoff`` of
+7b4884e, its record (top-signoff-21) and its runs with --release (lane 29, top 31 checks passed):
+setup +0.030 ns at slow (bp_ready into the output merge's ``bp_tag[16]``), hold +0.030 ns at fast in
+func mode (clk_cfg descriptors into field control) and +0.040 ns in shift mode (pitch crossing);
+detailed routing 0 violations after the route stage's eleventh iteration and 0 after the ECO, whose
+own routings were still capped; global routing overflow 2; routing, lvs and drc clean, no antenna,
+slew or capacitance item; 966,994 um2 of cells, 126.3 mW; IR drop 0.30% on VDD and 0.47% on VSS.
+Flat timing: setup +0.062 ns, hold +0.030 ns (func) and +0.040 ns (shift) at fast, clk_px insertion
+3.785 ns, skew 0.673 ns (func) and 0.668 ns (shift), recovery +2.555 ns and removal +0.293 ns on
+4,729 pins.

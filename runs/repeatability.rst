@@ -386,10 +386,72 @@ depend on the thread count on this input. GDS and SPEF were not compared. Its st
 2026-12-28 at 6 jobs, 24 min) ended ``SIGNOFF PASS gpc_top: 31 passed``, its record check passing
 19 of 19 items against that record.
 
+The release 1.2 run (top-route-22)
+----------------------------------
+
+top-route-22 is ``make -j2 signoff`` of ee8a656, which takes the routing caps out of the ECO stage,
+in a fresh clone with an empty build folder, started at 14:53 on 2026-12-28 and run to its end
+(4 h 22 min 12 s of wall time by ``/usr/bin/time``). Its files against the runs that made each stage before, first 12 digits of the md5 sum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - earlier run
+     - top-route-22
+   * - lane 6_final.odb
+     - cdeb724eb447 (lane-route-6, top-route-21)
+     - cdeb724eb447
+   * - lane views: gpc_lane.lef, gpc_lane_slow.lib, gpc_lane_typ.lib, gpc_lane_fast.lib
+     - 15eb20b97ff8, 9d2ee0e5d18c, 6cfa995225bb, 199cceb53645 (top-route-21)
+     - 15eb20b97ff8, 9d2ee0e5d18c, 6cfa995225bb, 199cceb53645
+   * - 1_2_yosys.v, 3_place.odb, 4_cts.odb
+     - 2e44abea0ec5, e4ddc0ed59a7, a7997618c48f (top-route-21)
+     - 2e44abea0ec5, e4ddc0ed59a7, a7997618c48f
+   * - 5_1_grt.odb
+     - 67b1bd4b8601 (top-route-21)
+     - 1842053fd38d
+   * - 5_2_route.odb
+     - 5b49e8664fe8 (top-route-18-dr, top-route-21)
+     - 5b49e8664fe8
+   * - 5_3_fillcell.odb (after the ECO), 6_final.odb, 6_final.v
+     - a10e6222e54a, edc058982fb1, 9651b862215e (top-route-21p)
+     - a10e6222e54a, edc058982fb1, 9651b862215e
+
+5_1_grt.odb differs in its file once more while the detailed routing read from it is the same. The
+uncapped ECO at the flow's 12 threads gave top-route-21p's layout, which ran at 3 threads, file for
+file: each of its twelve routings ended at 0 violations in 2 to 9 iterations, and its passes and its
+result read as in that probe. GDS and SPEF were not compared. Its steps, from the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended after
+   * - Lane flow to 6_final, views and clock report
+     - 29 min
+   * - Lane sign-off, beside the top's flow: ``SIGNOFF PASS gpc_lane: 28 passed``
+     - 50 min
+   * - Top placement, tree, global routing, detailed routing (0 violations after iteration 10)
+     - 58 min, 1 h 03 min, 1 h 23 min, 1 h 46 min
+   * - Top ECO stage (94 min), then finish and GDS
+     - 3 h 20 min, 3 h 24 min
+   * - Top sign-off: ``SIGNOFF PASS gpc_top: 30 passed``
+     - 4 h 16 min
+   * - ``tb/inside.sh`` (``INSIDE PASS``, beside the lane flow) and the project checks:
+       ``PROJECT CHECKS PASS``
+     - 4 h 22 min
+
+``signoff run --record`` (top-signoff-22) and ``--release`` (top-signoff-22r) of the top then
+started on top-route-22's build, side by side at 7 jobs each, and had not ended when this section
+was written. The lane's layout and views are top-route-21's file for file, whose lane release run
+ended ``SIGNOFF PASS gpc_lane: 29 passed``; it was not run again.
+
 Not run
 -------
 
 Synthesis gave the same netlist in top-route-11, -12, -17, -18, -19, -20 and -21. Global placement has
 run at 2, 3 and 12 threads with the same result. The ECO has run at 12 threads only on one input
 twice (top-route-18d and -20), and on top-route-18-dr's routing at 3 threads (top-route-18f) and
-at 12 (top-route-21) with the same result.
+at 12 (top-route-21) with the same result; without its routing caps it ran on that routing at 3
+threads (top-route-21p) and at 12 (top-route-22), again with the same result.

@@ -580,3 +580,38 @@ cell area without the SRAMs and lanes.
      - 0
      - 966,994
      - repeatability.rst
+   * - top-route-22
+     - clean ``make -j2 signoff`` of ee8a656 (release 1.2: the ECO without its routing caps) in a
+       fresh clone, run to its end (4 h 22 min)
+     - lane and top 6_final; SIGNOFF PASS at both levels (lane 28, top 30 passed), ``INSIDE PASS``,
+       PROJECT CHECKS PASS; sign-off setup +0.062 (func slow), hold +0.030 (func fast), +0.032
+       (shift fast); top-route-18-dr's routing and top-route-21p's layout file for file
+     - flat +0.062 (func slow); ECO passes as in top-route-21p
+     - 0
+     - flat +0.030 func, +0.032 shift at fast
+     - 2 (global route)
+     - 0 after routing (eleven iterations), each of the ECO's twelve routings 0 (2 to 9 iterations)
+     - 966,966
+     - repeatability.rst
+   * - top-signoff-22
+     - ``signoff run --record`` of gpc_top on top-route-22's build, from a clone of ee8a656, at 7
+       jobs beside top-signoff-22r; it wrote runs/signoff.csv
+     - not finished when this row was written
+     - sign-off +0.062 (func slow)
+     - 0
+     - +0.030 func, +0.032 shift at fast
+     - 
+     - 0
+     - 966,966
+     - runs/signoff.csv
+   * - top-signoff-22r
+     - ``signoff run --release`` of gpc_top on top-route-22's build, from a clone of f904c03, against
+       release 1.1's record (top-signoff-21), at 7 jobs beside top-signoff-22
+     - not finished when this row was written
+     - sign-off +0.062 (func slow)
+     - 0
+     - +0.030 func, +0.032 shift at fast
+     - 
+     - 0
+     - 966,966
+     - repeatability.rst

@@ -7,68 +7,63 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Top by unit, top-route-21](runs/gpc_top_units.png)
+![Top by unit, top-route-22](runs/gpc_top_units.png)
 
-**Release 1.1 is commit 7b4884e**, with runs/signoff.csv written again by a sign-off run with
---record on its build (top-signoff-21) in commit c844a28, which changes nothing else. A clean `make -j2 signoff` of 7b4884e in a fresh clone with
-an empty build folder (top-route-21) ran to its end in 4 h 20 min: both levels to GDS, **SIGNOFF
-PASS** at both levels, `INSIDE PASS` and `PROJECT CHECKS PASS`. It differs from release 1.0
-(72e48c7, top-route-20) only in the route stage, whose detailed routing now runs to its end: 0
-violations after its eleventh iteration, with no cap. Its lane is lane-route-6's layout file for
-file, its routing top-route-18-dr's and its top top-route-18f's (6_final.odb `9a49e8c31a37`).
-`signoff run --release` of the lane on top-route-21's build from a clone of 7b4884e gave
-`SIGNOFF PASS gpc_lane: 29 passed`, and the top's from a clone of c844a28, against its record,
-`SIGNOFF PASS gpc_top: 31 passed` (top-signoff-21r). Commit ee8a656 takes the routing caps out of
-the top's ECO stage; its clean run is under way and not yet part of a release. The fetch hub's own testbench
-(`tb/hub.sh`) came after it, with a `make hub` target that only `make ci` runs. The other commits
-after c844a28 change documents, run records, pictures and document tables only, none of which
-`make signoff` reads.
+**Release 1.2 is commit ee8a656.** A clean `make -j2 signoff` of it in a fresh clone with an empty
+build folder (top-route-22) ran to its end in 4 h 22 min: both levels to GDS, **SIGNOFF PASS** at
+both levels, `INSIDE PASS` and `PROJECT CHECKS PASS`. It differs from release 1.1 (7b4884e,
+top-route-21) only in the top's ECO stage, whose detailed routings now run to their end: each of its
+twelve routings ended at 0 violations in 2 to 9 iterations, with no cap. Its lane is lane-route-6's
+layout file for file, its routing top-route-18-dr's and its top the ECO probe top-route-21p's
+(6_final.odb `edc058982fb1`). `signoff run --record` (top-signoff-22) and `--release` against release 1.1's record (top-signoff-22r) on top-route-22's build were started after it and are not yet recorded here; runs/signoff.csv still holds release 1.1's figures. The later commits add the fetch hub's own testbench
+(`tb/hub.sh`, with a `make hub` target that only `make ci` runs), documents, run records, pictures
+and document tables, none of which `make signoff` reads.
 
 ## Targets
 
 Each figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat
 figures come from the project's timing over both netlists with each lane copy's parasitics. The
-top's figures come from top-route-21, the release run of 7b4884e, whose figures top-signoff-21
-recorded (runs/signoff.csv); the lane's come from lane-signoff-7, whose layout top-route-21 rebuilt
-file for file. Release 1.0's figures (top-route-20) are in runs/history.rst.
+top's figures come from top-route-22, the release run of ee8a656; the lane's come from
+lane-signoff-7, whose layout top-route-22 rebuilt file for file. Release 1.0's and 1.1's figures
+(top-route-20 and -21) are in runs/history.rst.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-21 | 7b4884e |
-| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-21 | 7b4884e |
-| Lane stop, reset and restart mid-field (stop_restart) | other lanes bit-exact throughout | passes on RTL and on the final netlist from four start states | top-route-21 | 7b4884e |
+| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-22 | ee8a656 |
+| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-22 | ee8a656 |
+| Lane stop, reset and restart mid-field (stop_restart) | other lanes bit-exact throughout | passes on RTL and on the final netlist from four start states | top-route-22 | ee8a656 |
 | Testbench runs, lane | all pass | 4 of 4 | lane-signoff-7 | 3f74171 |
-| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-21, lane-signoff-7 | 7b4884e, 3f74171 |
-| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-21 | 7b4884e |
+| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-22, lane-signoff-7 | ee8a656, 3f74171 |
+| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-22 | ee8a656 |
 | Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | coverage check | 8f0b289 |
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
-| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-21 | 7b4884e |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded (lane-signoff-7); SIGNOFF PASS (28 passed) in top-route-21 | lane-signoff-7, top-route-21 | 3f74171, 7b4884e |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed); figures recorded from its build (top-signoff-21) | top-route-21 | 7b4884e |
+| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-22 | ee8a656 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded (lane-signoff-7); SIGNOFF PASS (28 passed) in top-route-22 | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed); record and release runs on its build not yet finished | top-route-22 | ee8a656 |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
-| Top setup, sign-off | 0 ns | +0.030 ns (bp_ready into the output merge's bp_tag[16]) | top-route-21 | 7b4884e |
-| Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.040 ns shift (pitch crossing) | top-route-21 | 7b4884e |
-| Setup and hold, flat | 0 ns | setup +0.062 ns; hold +0.030 ns func, +0.040 ns shift, at fast | top-route-21 | 7b4884e |
+| Top setup, sign-off | 0 ns | +0.062 ns (the rasterizer's setup index[0] into x_max[5]) | top-route-22 | ee8a656 |
+| Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.032 ns shift (pitch crossing) | top-route-22 | ee8a656 |
+| Setup and hold, flat | 0 ns | setup +0.062 ns; hold +0.030 ns func, +0.032 ns shift, at fast | top-route-22 | ee8a656 |
 | Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
-| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-21 | 7b4884e |
+| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-22 | ee8a656 |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
-| clk_px insertion, flat | 5.1 ns | 3.785 ns in both modes | top-route-21 | 7b4884e |
-| clk_px skew, flat | 0.7 ns | 0.673 ns func, 0.668 ns shift (earliest u_lane0's write_half at 2.936 ns, latest a raster read_data flop at 3.604 ns) | top-route-21 | 7b4884e |
-| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.555 ns (func, slow), removal +0.293 ns (shift, fast) | top-route-21 | 7b4884e |
+| clk_px insertion, flat | 5.1 ns | 3.787 ns in both modes | top-route-22 | ee8a656 |
+| clk_px skew, flat | 0.7 ns | 0.676 ns func, 0.670 ns shift (earliest clk_cfg's write_data[18] at 2.931 ns in func and u_lane0's write_half at 2.937 ns in shift, latest a raster read_data flop at 3.607 ns) | top-route-22 | ee8a656 |
+| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.618 ns (func, slow), removal +0.292 ns (shift, fast) | top-route-22 | ee8a656 |
 | IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | VDD 0.30%, VSS 0.47% | top-route-21 | 7b4884e |
-| Power, top | - | 126.3 mW on the workload | top-route-21 | 7b4884e |
-| Global route overflow, top | 0 | 2 | top-route-21 | 7b4884e |
-| Detailed route violations, top | 0 | 0 after routing (eleven iterations, no cap), 0 after the ECO; sign-off routing passed | top-route-21 | 7b4884e |
-| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-21 | 3f74171, 7b4884e |
-| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-21 | 3f74171, 7b4884e |
-| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-21 | 3f74171, 7b4884e |
-| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-21 | 7b4884e |
-| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-21 | 7b4884e |
-| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-21, lane-route-6 | 7b4884e |
-| Unattended run of the committed flow | SIGNOFF PASS | SIGNOFF PASS at both levels, every project check passing | top-route-21 | 7b4884e |
-| Clean `make signoff` | runs to its end | 4 h 20 min from a fresh clone; lane-route-6's lane and top-route-18f's top file for file | top-route-21 | 7b4884e |
+| IR drop, top | 1.5% per rail | VDD 0.30%, VSS 0.47% | top-route-22 | ee8a656 |
+| Power, top | - | 126.2 mW on the workload | top-route-22 | ee8a656 |
+| Global route overflow, top | 0 | 2 | top-route-22 | ee8a656 |
+| Detailed route violations, top | 0 | 0 after routing (eleven iterations), 0 after each of the ECO's twelve routings (2 to 9 iterations), no cap; sign-off routing passed | top-route-22 | ee8a656 |
+| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
+| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
+| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
+| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-22 | ee8a656 |
+| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-22 | ee8a656 |
+| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-22, lane-route-6 | ee8a656 |
+| Unattended run of the committed flow | SIGNOFF PASS | SIGNOFF PASS at both levels, every project check passing | top-route-22 | ee8a656 |
+| Clean `make signoff` | runs to its end | 4 h 22 min from a fresh clone; lane-route-6's lane and top-route-22p's top file for file | top-route-22 | ee8a656 |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static, at the workload's power.
@@ -98,24 +93,25 @@ IR drop is static, at the workload's power.
 - The ECO extracts as sign-off does (cut resistances, capacitance scaled per corner), and its slack equals sign-off's (top-route-16d).
 - Shift-mode hold at the ports: the ECO gives the stopped domains' ports shift mode's budget; every port meets hold in both modes.
 - A 1.0 ns transition limit in the flow's constraints buffers long nets at every stage.
-- Top setup and hold met at sign-off (+0.020 and +0.030 ns), and in flat timing in both modes.
+- Top setup and hold met at sign-off (+0.062 and +0.030 ns in top-route-22), and in flat timing in both modes.
 - The ECO's passes alternate with antenna rounds until one changes nothing and leaves no antenna. No antenna net at the top.
 - The ECO's electrical step sizes drivers on the extracted wires, in rounds, in a session of its own: no pin over a slew or capacitance limit at any corner.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
 - Lane views and hand-off SPEF extracted as sign-off does; `make handoff` writes both levels with a manifest.
-- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed) and on release 1.1's (top-route-21: lane 29 passed, top 31 passed in top-signoff-21r).
+- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed) on release 1.1's (top-route-21: lane 29 passed, top 31 passed in top-signoff-21r) and for release 1.2 the release bars run is listed under Open.
 - Release 1.0: a clean `make -j2 signoff` of 72e48c7 ran to its end (top-route-20): SIGNOFF PASS at both levels, `INSIDE PASS`, PROJECT CHECKS PASS, and every stage's database the same as in the earlier runs of the same scripts (runs/repeatability.rst); the flow's own make runs one target at a time, so that make -j2 gets past the floorplan.
 - Release 1.1: detailed routing runs to its end without an iteration cap; the clean `make -j2 signoff` of 7b4884e (top-route-21) routed to 0 violations in eleven iterations and signed off both levels, and gave top-route-18-dr's routing and top-route-18f's layout file for file.
+- Release 1.2: the ECO's detailed routings run to their end without the caps of 3 and 8 iterations; the clean `make -j2 signoff` of ee8a656 (top-route-22) ended each of the ECO's twelve routings at 0 violations, signed off both levels with top setup +0.062 ns, and gave the ECO probe top-route-21p's layout file for file at 12 threads against its 3.
 - Reset distribution report (doc/reset_distribution.rst), integration notes (doc/integration.rst) and the lane clock stop and restart sequence in the design specification.
 
 ## Open
 
+- Release 1.2's sign-off runs with --record and --release on top-route-22's build had not ended when this page was written.
 - Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
-- The flat clk_px skew leaves 27 ps (0.673 ns against 0.7 ns, top-route-21): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
+- The flat clk_px skew leaves 24 ps (0.676 ns against 0.7 ns, top-route-22): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
-- Global routing overflows by 2 on Metal3 (top-route-21); detailed routing and the ECO route it clean.
-- Release 1.1's ECO stops its own detailed routing after iteration 3 in each pass and after iteration 8 in its last routing; its passes leave up to 117 violations, which the last routing takes to 0. Without those caps (top-route-21p, the ECO stage of 7b4884e on the same routing at 3 threads), each of the ECO's twelve routings ended at 0 violations in 2 to 9 iterations and the ECO at setup +0.062 ns, hold +0.030 ns func and +0.032 ns shift in the flow. Commit ee8a656 takes the caps out; its clean `make -j2 signoff` (top-route-22) is under way, so no release has it yet.
+- Global routing overflows by 2 on Metal3 (top-route-22); detailed routing and the ECO route it clean.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst), and `tb/hub.sh` the fetch_address one.
 - The arbiter's four-cycle wait bound is reached only in the fetch hub's own bench (`tb/hub.sh`), never in the full-chip runs of `tb/inside.sh`.
