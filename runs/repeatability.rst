@@ -443,8 +443,10 @@ result read as in that probe. GDS and SPEF were not compared. Its steps, from th
      - 4 h 22 min
 
 ``signoff run --record`` (top-signoff-22) and ``--release`` (top-signoff-22r) of the top then
-started on top-route-22's build, side by side at 7 jobs each, and had not ended when this section
-was written. The lane's layout and views are top-route-21's file for file, whose lane release run
+ran on top-route-22's build, side by side at 7 jobs each. The release run, from a clone of f904c03
+against release 1.1's record, ended ``SIGNOFF PASS gpc_top: 31 passed`` after 27 min, its record
+check passing 19 of 19 items. The record run ended ``SIGNOFF PASS gpc_top: 30 passed`` and wrote
+runs/signoff.csv. The lane's layout and views are top-route-21's file for file, whose lane release run
 ended ``SIGNOFF PASS gpc_lane: 29 passed``; it was not run again.
 
 Not run

@@ -596,7 +596,7 @@ cell area without the SRAMs and lanes.
    * - top-signoff-22
      - ``signoff run --record`` of gpc_top on top-route-22's build, from a clone of ee8a656, at 7
        jobs beside top-signoff-22r; it wrote runs/signoff.csv
-     - not finished when this row was written
+     - ``SIGNOFF PASS gpc_top: 30 passed`` (record not applicable, since it wrote the record)
      - sign-off +0.062 (func slow)
      - 0
      - +0.030 func, +0.032 shift at fast
@@ -606,8 +606,8 @@ cell area without the SRAMs and lanes.
      - runs/signoff.csv
    * - top-signoff-22r
      - ``signoff run --release`` of gpc_top on top-route-22's build, from a clone of f904c03, against
-       release 1.1's record (top-signoff-21), at 7 jobs beside top-signoff-22
-     - not finished when this row was written
+       release 1.1's record (top-signoff-21), at 7 jobs beside top-signoff-22 (27 min)
+     - ``SIGNOFF PASS gpc_top: 31 passed`` (record 19 of 19 items passed against release 1.1's figures)
      - sign-off +0.062 (func slow)
      - 0
      - +0.030 func, +0.032 shift at fast
