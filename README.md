@@ -107,6 +107,7 @@ IR drop is static, at the workload's power.
 
 ## Open
 
+- Release 1.2's run with the release bars compared its figures with release 1.1's record (top-signoff-22r); a run against its own record (acb4c8e) has not been made.
 - Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
 - The flat clk_px skew leaves 24 ps (0.676 ns against 0.7 ns, top-route-22): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
