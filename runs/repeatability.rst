@@ -446,7 +446,8 @@ result read as in that probe. GDS and SPEF were not compared. Its steps, from th
 ran on top-route-22's build, side by side at 7 jobs each. The release run, from a clone of f904c03
 against release 1.1's record, ended ``SIGNOFF PASS gpc_top: 31 passed`` after 27 min, its record
 check passing 19 of 19 items. The record run ended ``SIGNOFF PASS gpc_top: 30 passed`` and wrote
-runs/signoff.csv. The lane's layout and views are top-route-21's file for file, whose lane release run
+runs/signoff.csv (acb4c8e). A release run against that record, from a clone of 83052a2 at 14 jobs
+(top-signoff-22s), ended ``SIGNOFF PASS gpc_top: 31 passed`` after 14 min. The lane's layout and views are top-route-21's file for file, whose lane release run
 ended ``SIGNOFF PASS gpc_lane: 29 passed``; it was not run again.
 
 Not run

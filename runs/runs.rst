@@ -615,3 +615,14 @@ cell area without the SRAMs and lanes.
      - 0
      - 966,966
      - repeatability.rst
+   * - top-signoff-22s
+     - ``signoff run --release`` of gpc_top on top-route-22's build, from a clone of 83052a2, against
+       release 1.2's own record (acb4c8e), at 14 jobs (14 min)
+     - ``SIGNOFF PASS gpc_top: 31 passed``
+     - sign-off +0.062 (func slow)
+     - 0
+     - +0.030 func, +0.032 shift at fast
+     - 
+     - 0
+     - 966,966
+     - repeatability.rst

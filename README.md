@@ -15,7 +15,7 @@ both levels, `INSIDE PASS` and `PROJECT CHECKS PASS`. It differs from release 1.
 top-route-21) only in the top's ECO stage, whose detailed routings now run to their end: each of its
 twelve routings ended at 0 violations in 2 to 9 iterations, with no cap. Its lane is lane-route-6's
 layout file for file, its routing top-route-18-dr's and its top the ECO probe top-route-21p's
-(6_final.odb `edc058982fb1`). On its build, `signoff run --record` (top-signoff-22) ended `SIGNOFF PASS gpc_top: 30 passed` and wrote runs/signoff.csv, and `--release` against release 1.1's record (top-signoff-22r) ended `SIGNOFF PASS gpc_top: 31 passed`. The lane's layout and views are release 1.1's file for file, whose lane release run passed 29 checks. The later commits add the fetch hub's own testbench
+(6_final.odb `edc058982fb1`). On its build, `signoff run --record` (top-signoff-22) ended `SIGNOFF PASS gpc_top: 30 passed` and wrote runs/signoff.csv, and `--release` ended `SIGNOFF PASS gpc_top: 31 passed` both against release 1.1's record (top-signoff-22r) and against its own (top-signoff-22s, from a clone of 83052a2). The lane's layout and views are release 1.1's file for file, whose lane release run passed 29 checks. The later commits add the fetch hub's own testbench
 (`tb/hub.sh`, with a `make hub` target that only `make ci` runs), documents, run records, pictures
 and document tables, none of which `make signoff` reads.
 
@@ -40,7 +40,7 @@ lane-signoff-7, whose layout top-route-22 rebuilt file for file. Release 1.0's a
 | Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
 | Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-22 | ee8a656 |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded (lane-signoff-7); SIGNOFF PASS (28 passed) in top-route-22 | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed); figures recorded from its build (top-signoff-22); --release 31 passed (top-signoff-22r) | top-route-22 | ee8a656 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed); figures recorded from its build (top-signoff-22); --release 31 passed against it (top-signoff-22s) | top-route-22 | ee8a656 |
 | Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
 | Top setup, sign-off | 0 ns | +0.062 ns (the rasterizer's setup index[0] into x_max[5]) | top-route-22 | ee8a656 |
 | Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.032 ns shift (pitch crossing) | top-route-22 | ee8a656 |
@@ -99,7 +99,7 @@ IR drop is static, at the workload's power.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
 - Lane views and hand-off SPEF extracted as sign-off does; `make handoff` writes both levels with a manifest.
-- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed) on release 1.1's (top-route-21: lane 29 passed, top 31 passed in top-signoff-21r) and on release 1.2's (top-route-22: top 31 passed in top-signoff-22r, against release 1.1's record).
+- Whole sign-off runs of both levels with the release bars (`signoff run --release`): SIGNOFF PASS at both levels on release 1.0's build (top-route-20: lane 29 passed, top 31 passed) on release 1.1's (top-route-21: lane 29 passed, top 31 passed in top-signoff-21r) and on release 1.2's (top-route-22: top 31 passed against its own record in top-signoff-22s).
 - Release 1.0: a clean `make -j2 signoff` of 72e48c7 ran to its end (top-route-20): SIGNOFF PASS at both levels, `INSIDE PASS`, PROJECT CHECKS PASS, and every stage's database the same as in the earlier runs of the same scripts (runs/repeatability.rst); the flow's own make runs one target at a time, so that make -j2 gets past the floorplan.
 - Release 1.1: detailed routing runs to its end without an iteration cap; the clean `make -j2 signoff` of 7b4884e (top-route-21) routed to 0 violations in eleven iterations and signed off both levels, and gave top-route-18-dr's routing and top-route-18f's layout file for file.
 - Release 1.2: the ECO's detailed routings run to their end without the caps of 3 and 8 iterations; the clean `make -j2 signoff` of ee8a656 (top-route-22) ended each of the ECO's twelve routings at 0 violations, signed off both levels with top setup +0.062 ns, and gave the ECO probe top-route-21p's layout file for file at 12 threads against its 3.
@@ -107,7 +107,6 @@ IR drop is static, at the workload's power.
 
 ## Open
 
-- Release 1.2's run with the release bars compared its figures with release 1.1's record (top-signoff-22r); a run against its own record (acb4c8e) has not been made.
 - Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
 - The flat clk_px skew leaves 24 ps (0.676 ns against 0.7 ns, top-route-22): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
