@@ -20,7 +20,7 @@ ORFS_TOP := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 
 .PHONY: all model xcheck bench inside hub mutants lane-place lane-place-views top-place early floorplan ci \
         lane-final lane-views top-final views handoff signoff signoff-lane signoff-top project-checks pictures doc-tables \
-        clean
+        bank-duty clean
 
 all: signoff
 
@@ -144,6 +144,13 @@ doc-tables:
 	$(if $(DOC_RUN),,$(error DOC_RUN is not set))
 	python3 scripts/pin_table.py --lef build/handoff/gpc_top/gpc_top.lef --run $(DOC_RUN) --out doc/pin_table.rst
 	scripts/reset_report.sh --run $(DOC_RUN) --lane-run $(DOC_LANE_RUN) --tables doc/reset_tables.rst
+
+# Load duty of every register bank on the workload, named by DUTY_RUN: make bank-duty DUTY_RUN=bank-duty-2
+bank-duty:
+	$(if $(DUTY_RUN),,$(error DUTY_RUN is not set))
+	nice -n 10 scripts/bank_duty.sh --name $(DUTY_RUN) --out build/$(DUTY_RUN)
+	cp build/$(DUTY_RUN)/bank_duty.rst runs/bank_duty.rst
+	cp build/$(DUTY_RUN)/bank_duty.tsv runs/bank_duty.tsv
 
 clean:
 	rm -rf build/gpc_lane build/gpc_top build/signoff build/handoff build/handoff_work build/scripts build/inside
