@@ -186,8 +186,10 @@ if [ -n "$unknown" ]; then
 fi
 
 # Report by part, unit and clock
+voltage=$(sed -n 's/^ *nom_voltage *: *\([0-9.]*\) *;.*/\1/p' "$cell_liberty" | head -n 1)
+[ -n "$voltage" ] || fail "no nominal voltage in $cell_liberty"
 python3 "$root/scripts/power_report.py" --work "$work" --out "$out" --run "$run" --db "$db" \
   --parasitics "$parasitics" --lane-mw "$lane_mw" --activity "$activity" --bench-log "$work/bench.log" \
-  || fail "the report failed"
+  --voltage "$voltage" || fail "the report failed"
 echo "power_estimate: report $out/power.rpt, instances $out/instances.tsv"
 echo "POWER ESTIMATE PASS"

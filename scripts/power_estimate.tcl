@@ -34,6 +34,19 @@ set scene [sta::cmd_scene]
 puts "power_estimate: design [sta::design_power $scene]"
 report_power > $::env(POWER_OUT)/report_power.rpt
 
+# Write the nets of the input ports, whose switching no cell's power holds
+set stream [open $::env(POWER_OUT)/ports.raw.tsv w]
+puts $stream "port\tpin_capacitance_farad\twire_capacitance_farad\tdensity_per_s\torigin"
+foreach port [all_inputs] {
+  set net [get_nets -quiet [get_name $port]]
+  if {$net eq ""} {
+    continue
+  }
+  lassign [get_property $port activity] density duty origin
+  puts $stream "[get_name $port]\t[$net pin_capacitance $scene max]\t[$net wire_capacitance $scene max]\t$density\t$origin"
+}
+close $stream
+
 # Write each instance's power and its clock outputs
 set stream [open $::env(POWER_OUT)/instances.raw.tsv w]
 puts $stream "instance\tmaster\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclock_outputs"

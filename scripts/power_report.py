@@ -27,8 +27,8 @@ SINK_CLOCK_PINS = {"CLK", "GATE", "GATE_N", "A_CLK", "B_CLK", "clk_px"}
 MUX_FUNCTIONAL_PIN = "A0"
 GATE_CLOCK_PIN = "CLK"
 
-# Units by the first part of the instance path, or the instance itself for the lanes
-UNIT = re.compile(r"^\\?((?:gen_\w+\[\d+\]\.)?u_\w+?)(\.|$)")
+# Units by the first part of the instance path
+UNIT = re.compile(r"^\\?((?:gen_\w+\[\d+\]\.)?u_\w+?)\.")
 
 
 class ReportError(Exception):
@@ -163,8 +163,8 @@ def assign_units(instances, pins, nets):
     # Name units by path, else by the units of the loads, else of the drivers
     for name, instance in instances.items():
         match = UNIT.match(name)
-        instance["unit"] = match.group(1) if match else None
-        instance["unit_from"] = "name" if match else None
+        instance["unit"] = name if instance["kind"] == "lane" else match.group(1) if match else None
+        instance["unit_from"] = "name" if instance["unit"] else None
     for name, instance in instances.items():
         if instance["unit"] is None and instance["kind"] == "register":
             instance["unit"] = "gpc_top"
@@ -182,8 +182,9 @@ def assign_units(instances, pins, nets):
                 votes = collections.Counter()
                 if direction == "loads":
                     for net in pins[name]["outputs"]:
+                        # Lane pins vote for nothing, since the cells that drive them belong to the hub
                         for load, _ in nets.get(net, {}).get("loads", []):
-                            if instances[load]["unit"] is not None:
+                            if instances[load]["unit"] is not None and instances[load]["kind"] != "lane":
                                 votes[instances[load]["unit"]] += 1
                 else:
                     for net in pins[name]["inputs"]:
@@ -220,6 +221,7 @@ def main():
     parser.add_argument("--lane-mw", type=float, required=True)
     parser.add_argument("--activity", required=True)
     parser.add_argument("--bench-log", required=True)
+    parser.add_argument("--voltage", type=float, required=True)
     parser.add_argument("--clocks", default=" ".join(CLOCKS))
     arguments = parser.parse_args()
     CLOCKS[:] = arguments.clocks.split()
@@ -310,6 +312,22 @@ def main():
             instance["tree_cell"] = ""
     assign_units(instances, pins, nets)
 
+    # Price the input ports' nets, which no cell drives
+    ports = {}
+    for port, pin_capacitance, wire_capacitance, density, origin in read_table(
+            os.path.join(work, "ports.raw.tsv"),
+            ["port", "pin_capacitance_farad", "wire_capacitance_farad", "density_per_s", "origin"]):
+        try:
+            capacitance = float(pin_capacitance) + float(wire_capacitance)
+            ports[port] = (capacitance, 0.5 * capacitance * arguments.voltage ** 2 * float(density), origin)
+        except ValueError:
+            raise ReportError(f"ports.raw.tsv: unparsed capacitance or activity of {port}")
+    for clock in CLOCKS:
+        if clock not in ports:
+            raise ReportError(f"ports.raw.tsv: no clock port {clock}")
+    port_clock_w = sum(ports[clock][1] for clock in CLOCKS)
+    port_data_w = sum(power for port, (_, power, _) in ports.items() if port not in CLOCKS)
+
     # Check the parts against the timer's own total
     total_w = sum(instance["power"][3] for instance in instances.values())
     if abs(total_w - groups["total"][3]) > TOTAL_TOLERANCE * groups["total"][3]:
@@ -399,6 +417,12 @@ def main():
             f"{milliwatts(entry[2]):>10.4f} {milliwatts(entry[3]):>10.3f} {100 * entry[3] / estimate_w:>5.1f}%")
     say(f"{'total':<14} {len(instances):>6} {'':>10} {'':>10} {'':>10} {milliwatts(estimate_w):>10.3f}")
     say("")
+    say(f"input port nets, driven by no cell and left out of the total, at {arguments.voltage} V:")
+    for clock in CLOCKS:
+        capacitance, power, origin = ports[clock]
+        say(f"  {clock:<9} {capacitance * 1e12:>9.3f} pF {milliwatts(power):>9.3f} mW (activity from {origin})")
+    say(f"  other inputs {milliwatts(port_data_w):.3f} mW")
+    say("")
     say("timer groups (W): internal switching leakage total")
     for name, values in groups.items():
         say(f"  {name:<14} " + " ".join(f"{value:.4e}" for value in values))
@@ -406,6 +430,13 @@ def main():
     say("clock tree cells  cells  total (mW)")
     for cell, (power, count) in tree_cells.items():
         say(f"  {cell:<14} {count:>6} {milliwatts(power):>10.3f}")
+    tree_masters = collections.defaultdict(lambda: [0.0, 0])
+    for instance in instances.values():
+        if instance["part"] == "clock_tree":
+            tree_masters[instance["master"]][0] += instance["power"][3]
+            tree_masters[instance["master"]][1] += 1
+    for master, (power, count) in sorted(tree_masters.items(), key=lambda item: -item[1][0]):
+        say(f"    {master:<22} {count:>6} {milliwatts(power):>10.3f}")
     say("")
     say("clock      tree cells  tree (mW)  registers  registers (mW)  srams  srams (mW)  lanes")
     for clock, entry in clock_parts.items():
@@ -463,6 +494,7 @@ def main():
         f"  clock tree {tree_cells.get('buffer', [0, 0])[1]} buffers, {tree_cells.get('inverter', [0, 0])[1]} "
         f"inverters, {tree_cells.get('gate', [0, 0])[1]} gates, {len(delays)} delay cells ({milliwatts(delay_w):.2f} mW)",
         f"  activity on {100 * share:.2f}% of pins, lanes {len(lanes)} x {arguments.lane_mw:.2f} mW",
+        f"  left out: the clock ports' own nets, {milliwatts(port_clock_w):.2f} mW, which no cell drives",
     ]
     with open(os.path.join(arguments.out, "summary.txt"), "w") as stream:
         stream.write("\n".join(summary) + "\n")

@@ -132,3 +132,4 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 | `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/`; in a build that is already finished, run `flow/top/handoff.sh` instead (see Open) |
 | `make doc-tables DOC_RUN=...` | The pin table and the reset report's tables from a finished sign-off run |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks; under `-j2` `tb/inside.sh` and the lane's sign-off run beside the top's flow (3 h 45 min in top-route-20) |
+| `scripts/power_estimate.sh --db ODB --run NAME --out DIR` | The top's power at the typical corner on the workload's activity, from a placed, clock-tree or routed database (`--spef` for extracted parasitics, `--lane-mw` for the lanes' figure), by part, unit, clock and tree level; about 12 minutes (runs/gpc_top_power_estimate.rst) |
