@@ -602,6 +602,13 @@ lane boundary, in the lane and in the top's hub beside the lane's pin corner.
      - 1
      - 1 from the cycle after the band's last out_valid until the next field_start.
 
+The hub's data registers towards the lane load only together with their strobe, so the lane sees
+a new value only in the cycle in which the strobe is 1: map_* with field_start, mask_address and
+mask_data with mask_valid, and rd_data with rd_valid. Between strobes they hold their last value.
+The hub's registers of the lane's outputs load the same way: the request's bank and address with
+fetch_valid, and the word with its tag with out_valid. A lane that is not joined at a field start
+therefore keeps the map_* values of the last field that it joined.
+
 Line fetch latency is exactly six cycles without contention: counting the edge that launches
 fetch_valid as edge 0, rd_data is in the lane's data register at edge 6 (hub request register at
 edge 1, SRAM address at edge 2, capture beside the macro at edge 3, hub read bus register at edge 4,

@@ -318,7 +318,8 @@ Top
    * - fetch hub
      - px
      - the top's registers for each lane's ports, four request queues and the arbiter onto the
-       five front-half banks
+       five front-half banks. Each data register of a lane port loads only in the cycle in which
+       its strobe register loads a 1, so it holds its value between strobes
    * - row mapping
      - px
      - horizon of the field from the latched pitch

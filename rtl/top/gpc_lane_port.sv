@@ -50,13 +50,34 @@ module gpc_lane_port (
   output logic        lane_out_credit
 );
 
+  // Load each data register only with its strobe
+  logic fetch_load;
+  logic out_load;
+  logic start_load;
+  logic mask_load;
+  logic return_load;
+
+  assign fetch_load = lane_fetch_valid & keep;
+  assign out_load = lane_out_valid & keep;
+  assign start_load = start & keep;
+  assign mask_load = mask_write & keep;
+  assign return_load = return_valid & keep;
+
   // Register the request with its bank and bank address
   always_ff @(posedge clk) begin
-    request_bank <= 5'b00001 << (lane_fetch_word % 5'd5);
-    request_address <= {lane_fetch_row, 2'(lane_fetch_word / 5'd5)};
-    // Block numbers stop at 17 and the lane's netlist ties tag bit 5 low, with no timing arc, so take
-    // the constant here rather than capture an untimed pin
-    word <= {lane_out_tag[19:6], 1'b0, lane_out_tag[4:0], lane_out_data};
+    if (fetch_load) begin
+      request_bank <= 5'b00001 << (lane_fetch_word % 5'd5);
+      request_address <= {lane_fetch_row, 2'(lane_fetch_word / 5'd5)};
+    end
+  end
+
+  // Register the word with its tag
+  // Block numbers stop at 17 and the lane's netlist ties tag bit 5 low, with no timing arc, so take the
+  // constant here rather than capture an untimed pin
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      word <= {lane_out_tag[19:6], 1'b0, lane_out_tag[4:0], lane_out_data};
+    end
   end
 
   // Register the lane's outputs, dropping them once the lane is not kept
@@ -66,8 +87,8 @@ module gpc_lane_port (
       word_valid <= 1'b0;
       done <= 1'b0;
     end else begin
-      request_valid <= lane_fetch_valid & keep;
-      word_valid <= lane_out_valid & keep;
+      request_valid <= fetch_load;
+      word_valid <= out_load;
       done <= lane_out_done;
     end
   end
@@ -82,7 +103,7 @@ module gpc_lane_port (
       lane_map_x_center <= 18'd0;
       lane_map_front <= 1'b0;
       lane_map_blank <= 1'b1;
-    end else begin
+    end else if (start_load) begin
       lane_map_horizon <= horizon;
       lane_map_k_y <= k_y;
       lane_map_y_offset <= y_offset;
@@ -95,9 +116,16 @@ module gpc_lane_port (
 
   // Register the map writes and read data for the lane
   always_ff @(posedge clk) begin
-    lane_mask_address <= mask_write_address;
-    lane_mask_data <= mask_write_data;
-    lane_rd_data <= return_data;
+    if (mask_load) begin
+      lane_mask_address <= mask_write_address;
+      lane_mask_data <= mask_write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_load) begin
+      lane_rd_data <= return_data;
+    end
   end
 
   // Register the strobes, dropping them once the lane is not kept
@@ -108,9 +136,9 @@ module gpc_lane_port (
       lane_rd_valid <= 1'b0;
       lane_out_credit <= 1'b0;
     end else begin
-      lane_field_start <= start & keep;
-      lane_mask_valid <= mask_write & keep;
-      lane_rd_valid <= return_valid & keep;
+      lane_field_start <= start_load;
+      lane_mask_valid <= mask_load;
+      lane_rd_valid <= return_load;
       lane_out_credit <= credit & keep;
     end
   end
