@@ -70,6 +70,8 @@ floorplan: top-place
 	openroad -python -exit scripts/check_floorplan.py --level top --db $(TOP_RESULTS)/3_place.odb
 	openroad -python -exit scripts/scan_enable_check.py --level lane --db $(LANE_RESULTS)/3_place.odb
 	openroad -python -exit scripts/scan_enable_check.py --level top --db $(TOP_RESULTS)/3_place.odb
+	openroad -python -exit scripts/rail_feed.py --db $(LANE_RESULTS)/3_place.odb
+	openroad -python -exit scripts/rail_feed.py --db $(TOP_RESULTS)/3_place.odb
 
 # Continuous integration: model, four-state check, testbench and mutants, the checks inside the design,
 # the fetch hub testbench, lane flow through placement with its checks, the lane's views from that
