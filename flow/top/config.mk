@@ -52,6 +52,8 @@ export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+# Via stacks onto the rails beside the SRAMs that the grid generator leaves out, on the finished grid
+export POST_PDN_TCL = $(TOP_FLOW)/rail_feeds.tcl
 
 # Estimates: the platform's wire parasitics with the signal layers' capacitance fitted to the extraction of a
 # routed top (Metal5's is nearly three times the platform's)

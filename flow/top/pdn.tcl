@@ -23,3 +23,5 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # Lane grid: TopMetal2 straps onto each lane's TopMetal1 supply pins
 define_pdn_grid -macro -name lane -cells gpc_lane
 add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
+
+# The rows beside each SRAM get their via stacks after the grid is built (rail_feeds.tcl, the stage's POST_PDN_TCL)
