@@ -12,6 +12,7 @@ RAIL_LAYER = "Metal1"
 STRAP_LAYER = "TopMetal1"
 SUPPLY = ("POWER", "GROUND")
 SHOWN = 40
+NODE_REACH_UM = 1.0
 
 
 def say(text):
@@ -212,6 +213,46 @@ def attach_load(block, rails, rows):
     return count
 
 
+def read_voltages(entries, micron):
+    # Read the node voltages that analyze_power_grid writes, by net, as rows of x, y and drop in dbu and volts
+    drops = {}
+    for net, supply, path in entries:
+        try:
+            supply = float(supply)
+        except ValueError:
+            fail(f"supply {supply} of {net} is not a voltage")
+        if not os.path.isfile(path):
+            fail(f"missing voltage file {path}")
+        nodes = collections.defaultdict(list)
+        with open(path) as lines:
+            header = lines.readline().strip().split(",")
+            if header[-3:] != ["X location", "Y location", "Voltage"]:
+                fail(f"{path} does not begin with the voltage file's header")
+            for number, line in enumerate(lines, 2):
+                fields = line.strip().split(",")
+                try:
+                    x, y, voltage = (float(field) for field in fields[-3:])
+                except ValueError:
+                    fail(f"cannot read line {number} of {path}: {line.strip()}")
+                nodes[round(y * micron)].append((round(x * micron), abs(voltage - supply)))
+        if not nodes:
+            fail(f"{path} holds no nodes")
+        drops[net] = nodes
+        say(f"{sum(len(entries) for entries in nodes.values())} {net} nodes from {path}")
+    return drops
+
+
+def worst_drop(drops, rail, low, high, reach):
+    # The largest drop at a node of the rail's net within reach of its centre line, between low and high
+    if rail.net not in drops:
+        return None
+    worst = 0.0
+    for y, entries in drops[rail.net].items():
+        if abs(y - rail.y) <= reach:
+            worst = max([worst] + [drop for x, drop in entries if low <= x <= high])
+    return worst
+
+
 def served(rail, gap):
     return overlap(gap[0], gap[1], rail.load) > 0
 
@@ -235,6 +276,9 @@ def main():
     parser.add_argument("--db", required=True, help="OpenROAD database, from the power grid onwards")
     parser.add_argument("--reach", type=float, default=20.0,
                         help="how far from a macro edge to look for its rows and rail ends, in um")
+    parser.add_argument("--voltages", nargs=3, action="append", default=[], metavar=("NET", "SUPPLY", "FILE"),
+                        help="node voltages of a net from analyze_power_grid -voltage_file, with its supply in volts, "
+                             "to give the worst drop along each rail beside a macro edge")
     arguments = parser.parse_args()
 
     say(f"reading {arguments.db}")
@@ -271,8 +315,12 @@ def main():
     rails_at = collections.defaultdict(list)
     for rail in rails:
         rails_at[rail.y].append(rail)
-    say(f"rails beside the edges of {len(macros)} macros, within {arguments.reach:g} um; lengths in um")
-    header = ("macro", "edge", "net", "rail y", "from edge", "beside", "straps", "feeds", "unfed", "longest", "row")
+    drops = read_voltages(arguments.voltages, micron)
+    node_reach = round(NODE_REACH_UM * micron)
+    say(f"rails beside the edges of {len(macros)} macros, within {arguments.reach:g} um; lengths in um, drops in mV "
+        f"at nodes within {NODE_REACH_UM:g} um of the rail")
+    header = ("macro", "edge", "net", "rail y", "from edge", "beside", "straps", "feeds", "unfed", "longest", "row",
+              "drop")
     lines = [header]
     for inst in macros:
         box = inst.getBBox()
@@ -280,7 +328,7 @@ def main():
         for edge in ("north", "south"):
             key = edge_rows(rows, box, edge, reach)
             if key is None:
-                lines.append((label, edge, "-", "-", "-", "-", "-", "-", "-", "-", "no row"))
+                lines.append((label, edge, "-", "-", "-", "-", "-", "-", "-", "-", "no row", "-"))
                 continue
             for y in key:
                 for rail in sorted(rails_at.get(y, []), key=lambda rail: rail.net):
@@ -296,8 +344,10 @@ def main():
                                    if box.xMin() <= x <= box.xMax() and low_y <= rail.y_low and high_y >= rail.y_high)
                     state = "cells" if overlap(low, high, rail.cells) else "open" if overlap(low, high, rail.open) else "closed"
                     distance = y - box.yMax() if edge == "north" else box.yMin() - y
+                    drop = worst_drop(drops, rail, low, high, node_reach)
                     lines.append((label, edge, rail.net, f"{um(y):.2f}", f"{um(distance):.2f}", f"{um(high - low):.1f}",
-                                  str(crossing), str(inside), f"{um(unfed):.1f}", f"{um(longest):.1f}", state))
+                                  str(crossing), str(inside), f"{um(unfed):.1f}", f"{um(longest):.1f}", state,
+                                  "-" if drop is None else f"{drop * 1000:.2f}"))
         for edge in ("west", "east"):
             ends = collections.defaultdict(list)
             for rail in rails:
@@ -308,7 +358,7 @@ def main():
                 elif edge == "east" and 0 <= rail.x_low - box.xMax() <= reach:
                     ends[rail.net].append((rail, rail.gaps[0]))
             if not ends:
-                lines.append((label, edge, "-", "-", "-", "-", "-", "-", "-", "-", "no row"))
+                lines.append((label, edge, "-", "-", "-", "-", "-", "-", "-", "-", "no row", "-"))
                 continue
             for net in sorted(ends):
                 entries = ends[net]
@@ -316,8 +366,12 @@ def main():
                 unfed = sum(gap[1] - gap[0] for _, gap in entries if gap[1] - gap[0] > pitch)
                 longest = max(gap[1] - gap[0] for _, gap in entries)
                 state = "cells" if any(rail.cells for rail, _ in entries) else "open" if any(rail.open for rail, _ in entries) else "closed"
+                reaches = [(rail, box.xMin() - reach, box.xMin()) if edge == "west" else (rail, box.xMax(), box.xMax() + reach)
+                           for rail, _ in entries]
+                found = [worst_drop(drops, rail, low, high, node_reach) for rail, low, high in reaches]
+                drop = "-" if None in found else f"{max(found) * 1000:.2f}"
                 lines.append((label, edge, net, f"{len(entries)} ends", f"{um(distance):.2f}", "-", "-", "-", f"{um(unfed):.1f}",
-                              f"{um(longest):.1f}", state))
+                              f"{um(longest):.1f}", state, drop))
     widths = [max(len(line[column]) for line in lines) for column in range(len(header))]
     for line in lines:
         print("  " + "  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip(), flush=True)

@@ -3,7 +3,6 @@
 # Run in a level's flow environment (make ... run RUN_SCRIPT=scripts/rail_ir.tcl) with
 #   RAIL_IR_DB       the database in the results folder, such as 3_place.odb
 #   RAIL_IR_OUT      the folder for the reports, voltage files and pictures
-#   RAIL_IR_RUN      the run name for the picture titles
 #   RAIL_IR_WINDOWS  optional pictures of parts of the die, as a list of {name x1 y1 x2 y2 width}, in um and
 #                    pixels
 # Activity and voltages are the flow's own: no activity file, PWR_NETS_VOLTAGES and GND_NETS_VOLTAGES.

@@ -157,12 +157,12 @@ proc clear {net box macros shapes} {
 }
 
 # Feed every rail run that is longer than the strap pitch at each strap of its net that crosses it
-# The grid generator keeps the core grid's stacks out of each SRAM grid's 5 um halo, and a stack's TopMetal1
-# pad reaches 0.63 um beyond the rail's centre line. A row whose rail lies 5.22 um from an SRAM edge, just
-# beyond the placement keep-out, therefore had no stack along the SRAM, and where no rail beyond it was fed
-# either, the generator also trimmed the straps back over the SRAM. So the grid's own stack is copied onto
-# such a crossing, and a trimmed strap is extended to it by at most the pitch, wherever the new shapes lie
-# over no macro with shapes on their layer and clear of the other net.
+# The grid generator keeps the core grid's stacks out of each SRAM grid's 5 um halo. The first row beyond the
+# placement keep-out of an SRAM's north edge has its rail 5.22 um from the edge, where a stack's TopMetal1 pad
+# and Metal5 fill would reach 4.59 and 4.91 um from it, so that rail had no stack along the SRAM, and where no
+# rail beyond it was fed, the generator also trimmed the straps back over the SRAM. The grid's own stack is
+# copied onto each such crossing, and a trimmed strap is extended to it by at most the pitch, wherever the new
+# shapes lie over no macro with shapes on their layer and clear of the other net.
 set added 0
 set extended 0
 set refused 0
