@@ -18,7 +18,7 @@ ORFS_LANE := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 ORFS_TOP := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK)
 
-.PHONY: all model xcheck bench inside hub mutants lane-place lane-place-views top-place early floorplan ci \
+.PHONY: all model xcheck bench inside hub port mutants lane-place lane-place-views top-place early floorplan ci \
         lane-final lane-views top-final views handoff signoff signoff-lane signoff-top project-checks pictures doc-tables \
         bank-duty clean
 
@@ -47,6 +47,10 @@ inside:
 hub:
 	tb/hub.sh --out $(CURDIR)/build/hub --jobs 2
 
+# Lane port register testbench on the whole top, and on mutated copies that it must fail
+port:
+	tb/port.sh --out $(CURDIR)/build/port --jobs 2
+
 mutants:
 	signoff run signoff/gpc_top.toml --only lock,design,bench,mutants --out build/signoff/mutants_top
 
@@ -74,10 +78,10 @@ floorplan: top-place
 	openroad -python -exit scripts/rail_feed.py --db $(TOP_RESULTS)/3_place.odb
 
 # Continuous integration: model, four-state check, testbench and mutants, the checks inside the design,
-# the fetch hub testbench, lane flow through placement with its checks, the lane's views from that
-# placement, top synthesis, and the early constraint checks of both levels
+# the fetch hub and lane port register testbenches, lane flow through placement with its checks, the
+# lane's views from that placement, top synthesis, and the early constraint checks of both levels
 CI_LANE := $(LANE_WORK)/ci
-ci: model xcheck mutants inside hub
+ci: model xcheck mutants inside hub port
 	signoff run signoff/gpc_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 	flow/lane/ci.sh
 	LANE_WORK=$(CI_LANE) flow/lane/views.sh 3_place.odb
