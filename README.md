@@ -75,6 +75,7 @@ IR drop is static, at the workload's power.
 - Self-checking testbench of four runs, with mutants and coverage in CI.
 - `tb/inside.sh` checks the six-cycle fetch, the arbiter, the lane clock gates and the sampler windows inside the design.
 - `tb/hub.sh` (`make hub`, in `make ci`) drives the fetch hub alone until requests wait the whole four-cycle bound (reached 8,666 times), checks the arbiter rules and every returned word, and fails three mutated copies of the hub, among them the sign-off's fetch_address survivor.
+- `tb/port.sh` (`make port`, in `make ci`) runs the whole top over four fields and checks at each lane's pins that map_*, the map write and rd_data change only with their strobes, that each field_start and map write carries the value of the registers, the pitch and the mask stream, and that lane 1, left out of field 3, keeps its field 2 map_* throughout; all 15 bands match the model, and six one-line mutants of the hub's port registers each fail their rule (port-bench-1, 53 s).
 - Constraints for both modes at both levels.
 - Lane placed, scan-stitched (four chains of 831 flops), routed to GDS with its views, and signed off.
 - Top scan: eight chains of its own with lockup latches, and all 24 chains shift clean at 25 MHz.
@@ -113,6 +114,7 @@ IR drop is static, at the workload's power.
 - Global routing overflows by 2 on Metal3 (top-route-22); detailed routing and the ECO route it clean.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst), and `tb/hub.sh` the fetch_address one.
+- The hub's word and request registers load only with out_valid and fetch_valid, but no port shows it: the merge queue and the fetch queue use their content only with word_valid and request_valid, so a copy that loads them in every cycle passes `tb/port.sh` (port-probe-1). In the same bench the check that a lane left out of a field keeps its map_* never fails first on a mutant, since the port register rule sees such a change in the same cycle.
 - The arbiter's four-cycle wait bound is reached only in the fetch hub's own bench (`tb/hub.sh`), never in the full-chip runs of `tb/inside.sh`.
 - The interface specification leaves open a lane stop in test mode, whether the merge's round-robin order between lanes may be checked, and the blank rule's RASTER_VALID clause, which the same field start always sets. The wait bound and the six-cycle fetch, which no port shows, are checked inside the design by `tb/inside.sh` and `tb/hub.sh`.
 
@@ -126,9 +128,10 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model, four-state check, testbench, mutants, `tb/inside.sh`, the fetch hub bench, lane placement with its scan and floorplan checks, early checks and coverage of both levels |
+| `make ci` | The test command: model, four-state check, testbench, mutants, `tb/inside.sh`, the fetch hub and lane port register benches, lane placement with its scan and floorplan checks, early checks and coverage of both levels |
 | `make bench` | The testbench on RTL at both levels |
 | `make hub` | The fetch hub's own testbench, and its three mutants, which it must fail |
+| `make port` | The lane port register testbench on the whole top, and its six mutants, which it must fail |
 | `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/`; in a build that is already finished, run `flow/top/handoff.sh` instead (see Open) |
 | `make doc-tables DOC_RUN=...` | The pin table and the reset report's tables from a finished sign-off run |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks; under `-j2` `tb/inside.sh` and the lane's sign-off run beside the top's flow (3 h 45 min in top-route-20) |
