@@ -27,6 +27,12 @@ export ADDITIONAL_TYP_LIBS = $(call sram_typ_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/
 export ADDITIONAL_SLOW_LIBS = $(call sram_slow_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call sram_fast_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane_fast.lib
 
+# Synthesis
+# Clock gates go only on the banks listed in CLOCK_GATE_BANKS, by register name: the top is synthesized flat, and
+# a gate on every wide enabled bank would also gate the bit-plane output register.
+export SYNTH_SCRIPT = $(TOP_FLOW)/synth.tcl
+export CLOCK_GATE_BANKS = $(TOP_FLOW)/clock_gates.tcl
+
 # Floorplan
 # The core is two lanes and a 29.76 um channel wide (the requirement allows 30 um, on the 0.48 um site),
 # and two lanes and the 990 um spine high.
