@@ -259,15 +259,46 @@ proc mean_arrival {pins origin} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Sort the clock sinks of the top by clock
+# The clock pins below a clock driver pin, through the buffers of its tree
+proc tree_loads {driver} {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      lappend loads {*}[tree_loads [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+# The bank clock gates, each with the clock pins of its flops. A gate whose tree reaches a lane pin is a lane's.
+set bank_gates [dict create]
+set gated [dict create]
+foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+  set loads [tree_loads [get_pins -of_objects $gate -filter "direction == output"]]
+  if {[lsearch -exact [lmap load $loads {get_property [get_cells -of_objects $load] ref_name}] gpc_lane] >= 0} {
+    continue
+  }
+  dict set bank_gates [get_full_name $gate] $loads
+  foreach load $loads {
+    dict set gated [get_full_name $load] 1
+  }
+}
+
+# Sort the clock sinks of the top by clock, and each clock's flops into gated and ungated ones. The means that
+# balance a clock are the ungated flops' own: a bank gate delays its flops, and a trim by the mean of all of
+# them would pull the ungated flops early.
 set px_origin [clock_origin clk_px]
 set lane_pins {}
 set sram_pins {}
 set sinks [dict create]
+set gated_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
-  if {$master eq "gpc_lane"} {
+  if {$master eq "gpc_lane" || [string match sg13g2_slgcp_* $master]} {
     continue
   }
   if {[string match RM_IHPSG13_* $master]} {
@@ -278,7 +309,11 @@ foreach pin [all_registers -clock_pins] {
   if {[llength $clocks] != 1} {
     error "clock balance: [get_full_name $pin] has clocks [lmap clock $clocks {get_name $clock}]"
   }
-  dict lappend sinks [get_name $clocks] $pin
+  if {[dict exists $gated [get_full_name $pin]]} {
+    dict lappend gated_sinks [get_name $clocks] $pin
+  } else {
+    dict lappend sinks [get_name $clocks] $pin
+  }
 }
 foreach lane [get_cells -filter "ref_name == gpc_lane" *] {
   lappend lane_pins [get_pins [get_full_name $lane]/clk_px]
@@ -286,6 +321,76 @@ foreach lane [get_cells -filter "ref_name == gpc_lane" *] {
 if {[llength $lane_pins] != 4 || [llength $sram_pins] != 10} {
   error "clock balance: found [llength $lane_pins] lane clock pins and [llength $sram_pins] raster SRAM clock pins"
 }
+set gated_count [llength [dict keys $gated]]
+set listed_count [llength [concat {*}[dict values $gated_sinks]]]
+if {$listed_count != $gated_count} {
+  error "clock balance: $gated_count pins behind bank gates, $listed_count of them flop clock pins"
+}
+puts "clock balance: [dict size $bank_gates] bank clock gates clock $gated_count flops"
+
+# Hang each bank gate higher up its clock's tree, so that its flops arrive with the ungated flops of their clock.
+# The tree builder makes a gate a leaf of the tree above it and builds a tree of its own below it, so the gate
+# and that tree come on top of the leaf's arrival. Each net up the way, to the tree's root net, is tried in
+# turn, and the gate stays on the one that brings its flops' mean nearest the ungated mean; a net already at the
+# fanout limit is passed over.
+proc tree_root_driver {cell} {
+  set name [get_full_name $cell]
+  return [expr {$name eq "clk_px_top_root" || [string match *_mux_driver* $name]}]
+}
+set raised 0
+dict for {name loads} $bank_gates {
+  set gate [get_cells $name]
+  set clock_pin [get_pins $name/CLK]
+  set clock [get_name [get_property [lindex $loads 0] clocks]]
+  if {![dict exists $sinks $clock]} {
+    error "clock balance: $name gates $clock, which has no ungated flop"
+  }
+  set target [mean_arrival [dict get $sinks $clock] 0.0]
+  set start [mean_arrival $loads 0.0]
+  set best_net [get_nets -of_objects $clock_pin]
+  set best [expr {abs($start - $target)}]
+  set net $best_net
+  set levels 0
+  set best_levels 0
+  while {$best > 0.02} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {[tree_root_driver $cell] || ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    incr levels
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set previous [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
+    estimate_parasitics -placement
+    set after [mean_arrival $loads 0.0]
+    if {abs($after - $target) < $best} {
+      set best [expr {abs($after - $target)}]
+      set best_net $net
+      set best_levels $levels
+    }
+    $iterm disconnect
+    $iterm connect $previous
+    if {$after < $target} {
+      break
+    }
+  }
+  if {$best_levels} {
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $best_net]
+    incr raised
+  }
+  estimate_parasitics -placement
+  puts [format "clock balance: %s, %d %s flops at %+.3f ns from the ungated mean, now %+.3f ns, %d levels up" $name \
+    [llength $loads] $clock [expr {$start - $target}] [expr {[mean_arrival $loads 0.0] - $target}] $best_levels]
+}
+puts "clock balance: $raised of [dict size $bank_gates] bank clock gates hung higher"
 
 # The lanes' flops are the reference: their pin arrival plus their own tree
 set target [expr {[mean_arrival $lane_pins $px_origin] + $lane_insertion}]
@@ -372,6 +477,13 @@ foreach pin $sram_pins {
   delay_to "SRAM [get_full_name $pin]" $pin [list $pin] $px_origin $target
 }
 puts "clock balance: $::delays_added delay cells added"
+
+# Report each clock's gated flops against its ungated ones
+dict for {clock pins} $gated_sinks {
+  set origin [expr {$clock eq "clk_px" ? $px_origin : [clock_origin $clock]}]
+  puts [format "clock balance: %d gated %s flops at %.3f ns, %d ungated at %.3f ns" [llength $pins] $clock \
+    [mean_arrival $pins $origin] [llength [dict get $sinks $clock]] [mean_arrival [dict get $sinks $clock] $origin]]
+}
 detailed_placement
 global_connect
 
