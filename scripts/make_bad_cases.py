@@ -161,6 +161,55 @@ write_db {{{path}}}
     progress(f"wrote {path}: {moved[0]}")
 
 
+def write_tied_gate_enable(path, source):
+    """Copy the top database with the first bank clock gate's test enable moved from scan_en to a tie-low cell, as
+    synthesis leaves it."""
+    if shutil.which("openroad") is None:
+        sys.exit("make_bad_cases: openroad is not installed, so the tied gate enable case cannot be written")
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    script = os.path.splitext(path)[0] + ".tcl"
+    with open(script, "w") as text:
+        text.write(f"""read_db {{{source}}}
+set block [ord::get_db_block]
+set gate ""
+foreach inst [$block getInsts] {{
+  if {{[$inst findITerm SCE] eq "NULL" || [$inst findITerm GATE] eq "NULL"}} {{
+    continue
+  }}
+  set lane 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {{
+    if {{[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]}} {{
+      set lane 1
+    }}
+  }}
+  if {{!$lane}} {{
+    set gate $inst
+    break
+  }}
+}}
+if {{$gate eq ""}} {{
+  error "no clock gate of a bank"
+}}
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] bad_case_tie]
+set low [odb::dbNet_create $block bad_case_low]
+[$tie findITerm L_LO] connect $low
+set enable [$gate findITerm SCE]
+$enable disconnect
+$enable connect $low
+puts "tied SCE of [$gate getName] low"
+write_db {{{path}}}
+""")
+    log = os.path.splitext(path)[0] + ".log"
+    with open(log, "w") as stream:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script],
+                                stdout=stream, stderr=subprocess.STDOUT)
+    with open(log) as stream:
+        tied = [line.strip() for line in stream if line.startswith("tied SCE")]
+    if result.returncode != 0 or not tied or not os.path.isfile(path):
+        sys.exit(f"make_bad_cases: writing {path} failed, see {log}")
+    progress(f"wrote {path}: {tied[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bad inputs that the project's checks must reject.")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "scripts", "cases"))
@@ -170,6 +219,8 @@ def main():
         ROOT, "build", "signoff", "gpc_lane", "parasitics", "slow_1p08V_125C.spef"))
     parser.add_argument("--lane-database", default=os.path.join(
         ROOT, "build", "gpc_lane", "results", "ihp-sg13g2", "gpc_lane", "base", "6_final.odb"))
+    parser.add_argument("--top-database", default=os.path.join(
+        ROOT, "build", "gpc_top", "results", "ihp-sg13g2", "gpc_top", "base", "3_place.odb"))
     arguments = parser.parse_args()
 
     # Write wide TopMetal2 bars too close, and two passing pairs, at the space and too narrow for the rule
@@ -226,6 +277,13 @@ def main():
                                 arguments.lane_database)
     else:
         progress(f"no {arguments.lane_database}, so no stray scan enable case")
+
+    # Write a top database in which one bank clock gate's test enable is tied low, so shift cannot open it
+    if os.path.isfile(arguments.top_database):
+        write_tied_gate_enable(os.path.join(arguments.out, "scan_enable_tied_gate", "3_place.odb"),
+                               arguments.top_database)
+    else:
+        progress(f"no {arguments.top_database}, so no tied gate enable case")
 
 
 if __name__ == "__main__":

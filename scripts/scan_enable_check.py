@@ -73,6 +73,29 @@ class Tracer:
         return (None, inversions + master.startswith(INVERTER_PREFIX), depth + 1)
 
 
+def drives_lane(gate):
+    """Tell whether a clock gate's output reaches a lane's clock pin, through the buffers after it."""
+    output = gate.findITerm("GCLK")
+    nets = [output.getNet()] if output is not None and output.getNet() is not None else []
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            load = iterm.getInst()
+            if load.getMaster().getName() == LANE_MASTER:
+                return True
+            if load.getMaster().getName().startswith("sg13g2_buf_"):
+                buffered = load.findITerm("X")
+                if buffered is not None and buffered.getNet() is not None:
+                    nets.append(buffered.getNet())
+    return False
+
+
 def kind_of(inst):
     master = inst.getMaster()
     if master.getName() == LANE_MASTER:
@@ -84,7 +107,7 @@ def kind_of(inst):
     if inst.findITerm("SCD") is not None:
         return "scan flop", "SCE"
     if inst.findITerm("GATE") is not None:
-        return "clock gate", "SCE"
+        return ("lane clock gate" if drives_lane(inst) else "clock gate"), "SCE"
     return "other cell", "SCE"
 
 
@@ -144,7 +167,7 @@ def main():
         deepest = max(deepest, depth)
 
     # Report the counts and every finding
-    for kind in ("scan flop", "clock gate", "lane", "other cell"):
+    for kind in ("scan flop", "clock gate", "lane clock gate", "lane", "other cell"):
         if checked[kind]:
             step(f"{checked[kind]} {kind}s checked")
     step(f"{len(tracer.buffers)} buffers, delay cells and inverters on the {SCAN_ENABLE} tree, at most {deepest} deep")
@@ -152,6 +175,8 @@ def main():
         failures.append("no scan flop in the design")
     if arguments.level == "top" and not checked["lane"]:
         failures.append(f"no {LANE_MASTER} instance in the design")
+    if arguments.level == "top" and checked["lane clock gate"] != checked["lane"]:
+        failures.append(f"{checked['lane clock gate']} lane clock gates for {checked['lane']} lanes")
     for failure in failures:
         step(f"FAIL, {failure}")
     if failures:
