@@ -45,6 +45,13 @@ foreach iterm [$port_net getITerms] {
     }
   }
 }
+# Take the bank gates' output nets now, before the lane gates drive buffers in place of their lane pins
+set gated_roots {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![drives_lane $inst]} {
+    lappend gated_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 set lanes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm clk_px] ne "NULL"} {
@@ -226,12 +233,6 @@ set roots [list [$top_net getName]]
 foreach iterm $mux_pins {
   set output [[$iterm getInst] findITerm X]
   lappend roots [[$output getNet] getName]
-}
-set gated_roots {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![drives_lane $inst]} {
-    lappend gated_roots [[[$inst findITerm GCLK] getNet] getName]
-  }
 }
 lappend roots {*}$gated_roots
 puts "clock trunk: [llength $gated_roots] bank clock gates' nets get trees of their own"

@@ -103,14 +103,19 @@ proc eco_shift_port_budgets {} {
     [llength $inputs] [llength $outputs] [get_full_name $reference] [get_property $reference arrival_max_rise] $mean]
 }
 
-# The clock pins below a clock driver pin, through the buffers and delay cells of its tree
+# The clock pins of flops, latches, SRAMs and lanes below a clock driver pin, through the buffers and delay cells
+# of its tree. Diodes and the tree builder's dummy loads are left out.
 proc eco_tree_loads {driver} {
   set loads {}
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
     set cell [get_cells -of_objects $load]
-    if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} [get_property $cell ref_name]]} {
-      lappend loads {*}[eco_tree_loads [get_pins -of_objects $cell -filter "direction == output"]]
-    } elseif {[get_property $cell ref_name] ne "sg13g2_antennanp"} {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} [$master getName]]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[get_nets -quiet -of_objects $output] ne ""} {
+        lappend loads {*}[eco_tree_loads $output]
+      }
+    } elseif {[$master isSequential] || [$master isBlock]} {
       lappend loads $load
     }
   }

@@ -259,14 +259,19 @@ proc mean_arrival {pins origin} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The clock pins below a clock driver pin, through the buffers of its tree
+# The clock pins of flops, latches, SRAMs and lanes below a clock driver pin, through the buffers of its tree.
+# The tree builder's dummy loads, which drive nothing, are left out.
 proc tree_loads {driver} {
   set loads {}
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
     set cell [get_cells -of_objects $load]
-    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
-      lappend loads {*}[tree_loads [get_pins -of_objects $cell -filter "direction == output"]]
-    } else {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[get_nets -quiet -of_objects $output] ne ""} {
+        lappend loads {*}[tree_loads $output]
+      }
+    } elseif {[$master isSequential] || [$master isBlock]} {
       lappend loads $load
     }
   }
