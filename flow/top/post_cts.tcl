@@ -333,85 +333,6 @@ if {$listed_count != $gated_count} {
 }
 puts "clock balance: [dict size $bank_gates] bank clock gates clock $gated_count flops"
 
-# Hang each bank gate higher up its clock's tree, so that its flops arrive with the ungated flops of their clock.
-# The tree builder makes a gate a leaf of the tree above it and builds a tree of its own below it, so the gate
-# and that tree come on top of the leaf's arrival. Each net up the way, to the tree's root net, is tried in
-# turn, and the gate stays on the one that brings its flops' mean nearest the ungated mean; a net already at the
-# fanout limit is passed over.
-proc tree_root_driver {cell} {
-  set name [get_full_name $cell]
-  return [expr {$name eq "clk_px_top_root" || [string match *_mux_driver* $name]}]
-}
-set raised 0
-dict for {name loads} $bank_gates {
-  set gate [get_cells $name]
-  set clock_pin [get_pins $name/CLK]
-  set clock [get_name [get_property [lindex $loads 0] clocks]]
-  if {![dict exists $sinks $clock]} {
-    error "clock balance: $name gates $clock, which has no ungated flop"
-  }
-  set target [mean_arrival [dict get $sinks $clock] 0.0]
-  set start [mean_arrival $loads 0.0]
-  set best_net [get_nets -of_objects $clock_pin]
-  set best [expr {abs($start - $target)}]
-  set net $best_net
-  set levels 0
-  set best_levels 0
-  while {$best > 0.02} {
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    if {[tree_root_driver $cell] || ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
-      break
-    }
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-    incr levels
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= $::env(CTS_CLUSTER_SIZE)} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    set previous [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [sta::sta_to_db_net $net]
-    estimate_parasitics -placement
-    set after [mean_arrival $loads 0.0]
-    if {abs($after - $target) < $best} {
-      set best [expr {abs($after - $target)}]
-      set best_net $net
-      set best_levels $levels
-    }
-    $iterm disconnect
-    $iterm connect $previous
-    if {$after < $target} {
-      break
-    }
-  }
-  if {$best_levels} {
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    $iterm disconnect
-    $iterm connect [sta::sta_to_db_net $best_net]
-    incr raised
-  }
-  estimate_parasitics -placement
-  puts [format "clock balance: %s, %d %s flops at %+.3f ns from the ungated mean, now %+.3f ns, %d levels up" $name \
-    [llength $loads] $clock [expr {$start - $target}] [expr {[mean_arrival $loads 0.0] - $target}] $best_levels]
-}
-puts "clock balance: $raised of [dict size $bank_gates] bank clock gates hung higher"
-
-# The lanes' flops are the reference: their pin arrival plus their own tree
-set target [expr {[mean_arrival $lane_pins $px_origin] + $lane_insertion}]
-puts [format "clock balance: lane pins at %.3f ns, lane flops at %.3f ns (lane tree %.3f ns)" \
-  [mean_arrival $lane_pins $px_origin] $target $lane_insertion]
-foreach pin $lane_pins {
-  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
-    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
-}
-
-# Report the trunk stage by stage
-foreach pin [get_pins clk_px_trunk_*/X] {
-  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
-    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
-}
-
 # Delay a group's clock in front of one pin until its mean reaches the target. Each new delay cell starts as
 # the largest and steps down to a smaller one, by a swap of its master, while it overshoots by more than half.
 set ::delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
@@ -442,6 +363,133 @@ proc delay_to {name front pins origin target} {
     }
   }
   puts [format "clock balance: %s at %.3f ns for %.3f ns" $name [mean_arrival $pins $origin] $target]
+}
+
+# Hang each bank gate on the net of its own clock's tree whose arrival brings the gate's flops nearest the mean
+# of that clock's ungated flops. The tree builder treats a gate like an SRAM: on clk_px it joins the SRAMs' short
+# tree, and its flops came 0.4 to 0.6 ns before the ungated ones in top-probe-23g, while on clk_msk, whose tree
+# holds few flops, it sits at a leaf and its flops came 0.5 ns after them. A net qualifies if it is driven by a
+# buffer of the same tree, below the tree's root buffer, within BRANCH_FLOP_REACH of the gate, and under the
+# fanout limit; it is judged by its loads' arrival, and the gate's own delay and tree are taken as they are.
+# A second round corrects on the new arrivals, and a bank that stays early gets delay cells at its gate.
+proc tree_top {net} {
+  for {set steps 0} {$steps < 64} {incr steps} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] eq "clk_px_top_root" || [string match *_mux_driver* [get_full_name $cell]]} {
+      return [get_full_name $cell]
+    }
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      return ""
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+proc net_arrival {net} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# The candidate nets, by the tree root buffer above them, with their drivers' locations
+set tree_nets [dict create]
+foreach net [get_nets -quiet *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set root [tree_top $net]
+  if {$root ne ""} {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    dict lappend tree_nets $root [list $net $x $y]
+  }
+}
+
+set reach [expr {$::env(BRANCH_FLOP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set moved 0
+for {set round 1} {$round <= 2} {incr round} {
+  set offsets [dict create]
+  dict for {name loads} $bank_gates {
+    set clock_pin [get_pins $name/CLK]
+    set clock [get_name [get_property [lindex $loads 0] clocks]]
+    if {![dict exists $sinks $clock]} {
+      error "clock balance: $name gates $clock, which has no ungated flop"
+    }
+    set target [mean_arrival [dict get $sinks $clock] 0.0]
+    set gated_mean [mean_arrival $loads 0.0]
+    dict set offsets $name [expr {$gated_mean - $target}]
+    set wanted [expr {[get_property $clock_pin arrival_max_rise] + $target - $gated_mean}]
+    set current [get_nets -of_objects $clock_pin]
+    set root [tree_top $current]
+    if {$root eq ""} {
+      error "clock balance: $name hangs on [get_full_name $current], which no tree root buffer drives"
+    }
+    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] gate_x gate_y
+    set best $current
+    set best_off [expr {abs($gated_mean - $target)}]
+    foreach candidate [dict get $tree_nets $root] {
+      lassign $candidate net x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $reach ||
+          [llength [get_pins -of_objects $net -filter "direction == input"]] >= $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      set off [expr {abs([net_arrival $net] - $wanted)}]
+      if {$off < $best_off - 0.02} {
+        set best $net
+        set best_off $off
+      }
+    }
+    if {[get_full_name $best] ne [get_full_name $current]} {
+      set iterm [sta::sta_to_db_pin $clock_pin]
+      $iterm disconnect
+      $iterm connect [sta::sta_to_db_net $best]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  dict for {name loads} $bank_gates {
+    set clock [get_name [get_property [lindex $loads 0] clocks]]
+    set offset [expr {[mean_arrival $loads 0.0] - [mean_arrival [dict get $sinks $clock] 0.0]}]
+    puts [format "clock balance: round %d, %s, %d %s flops at %+.3f ns from the ungated mean, now %+.3f ns on %s" \
+      $round $name [llength $loads] $clock [dict get $offsets $name] $offset [get_full_name [get_nets -of_objects \
+      [get_pins $name/CLK]]]]
+  }
+}
+puts "clock balance: $moved moves of [dict size $bank_gates] bank clock gates"
+
+# Delay a bank that is still early at its gate
+dict for {name loads} $bank_gates {
+  set clock [get_name [get_property [lindex $loads 0] clocks]]
+  set target [mean_arrival [dict get $sinks $clock] 0.0]
+  if {[mean_arrival $loads 0.0] < $target - 0.1} {
+    delay_to "bank $name" [get_pins $name/CLK] $loads 0.0 $target
+  }
+}
+
+# The lanes' flops are the reference: their pin arrival plus their own tree
+set target [expr {[mean_arrival $lane_pins $px_origin] + $lane_insertion}]
+puts [format "clock balance: lane pins at %.3f ns, lane flops at %.3f ns (lane tree %.3f ns)" \
+  [mean_arrival $lane_pins $px_origin] $target $lane_insertion]
+foreach pin $lane_pins {
+  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
+    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
+}
+
+# Report the trunk stage by stage
+foreach pin [get_pins clk_px_trunk_*/X] {
+  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
+    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
 }
 
 # Bring the top's clk_px flops, latches and SRAMs to the lanes' mean in front of their root buffer
