@@ -91,7 +91,9 @@ detailed_placement
 # BRANCH_FLOP_REACH: in top-route-16c that leaf buffer, fed over the branch net's long wire, clocked
 # u_cfg_registers.read_address[10] 0.425 ns after its branch, the latest of 20,006 sinks, 0.109 ns after the
 # next, and the flat skew was 0.728 ns against 0.7. A branch net here is one with more clock buffers than flops
-# among its loads; a leaf net one whose driver is a buffer and whose loads are all flops.
+# among its loads; a leaf net one whose driver is a buffer and whose loads are all flops. A clock gate's clock pin
+# is named CLK too, but counts as no flop: top-probe-23g's second tree moved u_fetch_hub.first_lane[1] onto a leaf
+# of the SRAMs' tree that held only bank gates, 1.17 ns before the top's clk_px mean.
 proc flops_to_leaves {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -114,7 +116,8 @@ proc flops_to_leaves {} {
         if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [llength [$output getITerms]] > 1} {
           lappend buffers $inst
         }
-      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" &&
+                [$master findMTerm GATE] eq "NULL"} {
         lappend flops [$inst getName]
       }
     }
@@ -139,7 +142,8 @@ proc flops_to_leaves {} {
         set driver [$iterm getInst]
       } elseif {[$iterm isInputSignal]} {
         set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" &&
+            [$master findMTerm GATE] eq "NULL"} {
           incr flops
         } else {
           incr others
