@@ -369,6 +369,192 @@ proc delay_to {name front pins origin target} {
   puts [format "clock balance: %s at %.3f ns for %.3f ns" $name [mean_arrival $pins $origin] $target]
 }
 
+# Hang each bank gate on the net of its own clock's tree whose arrival brings the gate's flops nearest the mean
+# of that clock's ungated flops. The tree builder treats a gate like an SRAM: on clk_px it joins the SRAMs' short
+# tree, and its flops came 0.4 to 0.6 ns before the ungated ones in top-probe-23g, while on clk_msk, whose tree
+# holds few flops, the gates' own trees put their flops 0.5 ns after them. A net qualifies if it is driven by a
+# buffer of the same tree below the tree's root buffer, lies within BRANCH_FLOP_REACH of the gate, and is under
+# the fanout limit. A net is judged by its loads' arrival, with the gate's own delay and tree taken as they are;
+# a second round corrects on the new arrivals, and a gate goes back to its better net where the second round
+# made it worse. A bank that stays early then gets a delay cell at its gate, and a clock whose banks stay late
+# gets delay cells in front of its ungated flops' own tree.
+proc tree_top {net} {
+  for {set steps 0} {$steps < 64} {incr steps} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] eq "clk_px_top_root" || [string match *_mux_driver* [get_full_name $cell]]} {
+      return [get_full_name $cell]
+    }
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      return ""
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+proc net_arrival {net} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# The candidate nets, by the tree root buffer above them, with their drivers' locations
+set tree_nets [dict create]
+foreach net [get_nets -quiet *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set root [tree_top $net]
+  if {$root ne ""} {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    dict lappend tree_nets $root [list $net $x $y]
+  }
+}
+
+set reach [expr {$::env(BRANCH_FLOP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set moved 0
+set kept [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+  set offsets [dict create]
+  dict for {name loads} $bank_gates {
+    set clock_pin [get_pins $name/CLK]
+    set clock [get_name [get_property [lindex $loads 0] clocks]]
+    if {![dict exists $sinks $clock]} {
+      error "clock balance: $name gates $clock, which has no ungated flop"
+    }
+    set target [mean_arrival [dict get $sinks $clock] 0.0]
+    set gated_mean [mean_arrival $loads 0.0]
+    dict set offsets $name [expr {$gated_mean - $target}]
+    set wanted [expr {[get_property $clock_pin arrival_max_rise] + $target - $gated_mean}]
+    set current [get_nets -of_objects $clock_pin]
+    set root [tree_top $current]
+    if {$root eq ""} {
+      error "clock balance: $name hangs on [get_full_name $current], which no tree root buffer drives"
+    }
+    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] gate_x gate_y
+    set best $current
+    set best_off [expr {abs($gated_mean - $target)}]
+    foreach candidate [dict get $tree_nets $root] {
+      lassign $candidate net x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $reach ||
+          [llength [get_pins -of_objects $net -filter "direction == input"]] >= $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      set off [expr {abs([net_arrival $net] - $wanted)}]
+      if {$off < $best_off - 0.02} {
+        set best $net
+        set best_off $off
+      }
+    }
+    if {[get_full_name $best] ne [get_full_name $current]} {
+      set iterm [sta::sta_to_db_pin $clock_pin]
+      $iterm disconnect
+      $iterm connect [sta::sta_to_db_net $best]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  dict for {name loads} $bank_gates {
+    set clock [get_name [get_property [lindex $loads 0] clocks]]
+    set offset [expr {[mean_arrival $loads 0.0] - [mean_arrival [dict get $sinks $clock] 0.0]}]
+    set net [get_nets -of_objects [get_pins $name/CLK]]
+    puts [format "clock balance: round %d, %s, %d %s flops at %+.3f ns from the ungated mean, now %+.3f ns on %s" \
+      $round $name [llength $loads] $clock [dict get $offsets $name] $offset [get_full_name $net]]
+    if {$round == 1 || abs($offset) < [lindex [dict get $kept $name] 1]} {
+      dict set kept $name [list $net [expr {abs($offset)}]]
+    }
+  }
+}
+set restored 0
+dict for {name best} $kept {
+  set net [lindex $best 0]
+  if {[get_full_name [get_nets -of_objects [get_pins $name/CLK]]] ne [get_full_name $net]} {
+    set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
+    incr restored
+  }
+}
+if {$restored} {
+  estimate_parasitics -placement
+}
+puts "clock balance: $moved moves of [dict size $bank_gates] bank clock gates, $restored taken back"
+
+# Delay a bank that is still early at its gate, by the delay cell or buffer that brings it nearest the mean. A
+# swap of the cell's master leaves every wire as it was, so the parasitics are estimated once, after the insertion.
+set bank_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+dict for {name loads} $bank_gates {
+  set clock [get_name [get_property [lindex $loads 0] clocks]]
+  set target [mean_arrival [dict get $sinks $clock] 0.0]
+  set start [mean_arrival $loads 0.0]
+  if {$start >= $target - 0.1} {
+    continue
+  }
+  set front [get_pins $name/CLK]
+  set box [[sta::sta_to_db_pin $front] getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex $bank_ladder 0] -load_pins [list $front] \
+    -location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
+    -buffer_name clock_delay_$::delays_added -net_name clock_delay_net_$::delays_added
+  incr ::delays_added
+  set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $front] \
+    -filter "direction == output"]]]
+  estimate_parasitics -placement
+  set best_master ""
+  set best_off [expr {abs($start - $target)}]
+  foreach master $bank_ladder {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    set off [expr {abs([mean_arrival $loads 0.0] - $target)}]
+    if {$off < $best_off} {
+      set best_master $master
+      set best_off $off
+    }
+  }
+  $cell swapMaster [[ord::get_db] findMaster [expr {$best_master eq "" ? [lindex $bank_ladder end] : $best_master}]]
+  puts [format "clock balance: bank %s from %+.3f ns to %+.3f ns of the ungated mean by %s" $name [expr {$start - $target}] \
+    [expr {[mean_arrival $loads 0.0] - $target}] [[$cell getMaster] getName]]
+}
+
+# Delay the ungated flops of a clock whose banks stay late, in front of the root buffer of the tree that the
+# tree builder makes for the clock's flops apart from its gates and SRAMs (its net is the clock net's name with
+# _regs), so that both reach the same mean once the clock is balanced
+dict for {clock pins} $gated_sinks {
+  set gated_mean [mean_arrival $pins 0.0]
+  set ungated [dict get $sinks $clock]
+  if {$gated_mean <= [mean_arrival $ungated 0.0] + 0.1} {
+    continue
+  }
+  set net [get_nets -of_objects [lindex $ungated 0]]
+  set root ""
+  for {set steps 0} {$steps < 64 && $root eq ""} {incr steps} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      break
+    }
+    if {[string match *_regs [get_full_name $net]]} {
+      set root [get_cells -of_objects $driver]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  }
+  set below [expr {$root eq "" ? {} : [tree_loads [get_pins -of_objects $root -filter "direction == output"]]}]
+  if {$root eq "" || [lsearch -exact [lmap pin $below {dict exists $gated [get_full_name $pin]}] 1] >= 0} {
+    puts "clock balance: $clock banks stay late, and its ungated flops have no tree of their own"
+    continue
+  }
+  delay_to "ungated $clock flops below [get_full_name $root]" [get_pins [get_full_name $root]/A] $below 0.0 $gated_mean
+}
+
 # The lanes' flops are the reference: their pin arrival plus their own tree
 set target [expr {[mean_arrival $lane_pins $px_origin] + $lane_insertion}]
 puts [format "clock balance: lane pins at %.3f ns, lane flops at %.3f ns (lane tree %.3f ns)" \
@@ -415,177 +601,6 @@ foreach clock {clk_cfg clk_imu clk_msk} {
     error "clock balance: the $clock mux drives [llength $fronts] pins, not one tree root"
   }
   delay_to "$clock sinks" $fronts $pins [clock_origin $clock] $target
-}
-
-# Hang each bank gate on the net of its own clock's tree whose arrival brings the gate's flops nearest the mean
-# of that clock's ungated flops, once each clock is balanced. The tree builder treats a gate like an SRAM: on
-# clk_px it joins the SRAMs' short tree, and its flops came 0.4 to 0.6 ns before the ungated ones in
-# top-probe-23g, while on clk_msk, whose tree holds few flops, it sits at a leaf and its flops came 0.5 ns after
-# them. A net qualifies if it is driven by a buffer of the same tree below the tree's root buffer, or is the end
-# of the delay cells in front of that root buffer, lies within BRANCH_FLOP_REACH of the gate (the delay cells'
-# end at any distance), and is under the fanout limit. A net is judged by its loads' arrival, with the gate's own
-# delay and tree taken as they are; a second round corrects on the new arrivals, and a gate goes back to its
-# better net where the second round made it worse. A bank that stays early gets a delay cell at its gate.
-proc tree_top {net} {
-  for {set steps 0} {$steps < 64} {incr steps} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    if {[get_full_name $cell] eq "clk_px_top_root" || [string match *_mux_driver* [get_full_name $cell]]} {
-      return [get_full_name $cell]
-    }
-    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
-      return ""
-    }
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-  }
-  return ""
-}
-
-proc net_arrival {net} {
-  set latest 0.0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
-
-# The candidate nets, by the tree root buffer above them, with their drivers' locations
-set tree_nets [dict create]
-foreach net [get_nets -quiet *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    continue
-  }
-  set root [tree_top $net]
-  if {$root ne ""} {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-    dict lappend tree_nets $root [list $net $x $y]
-  }
-}
-
-# Add the end of the delay cells in front of each tree root buffer, where they sit apart from the lanes' and the
-# test clock muxes' nets
-set chain_ends [dict create]
-foreach root [dict keys $tree_nets] {
-  set net [get_nets -of_objects [get_pins $root/A]]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver ne "" && [string match clock_delay_* [get_full_name [get_cells -of_objects $driver]]]} {
-    dict set chain_ends $root $net
-    dict lappend tree_nets $root [list $net 0 0]
-  }
-}
-
-set reach [expr {$::env(BRANCH_FLOP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
-set moved 0
-set kept [dict create]
-for {set round 1} {$round <= 2} {incr round} {
-  set offsets [dict create]
-  dict for {name loads} $bank_gates {
-    set clock_pin [get_pins $name/CLK]
-    set clock [get_name [get_property [lindex $loads 0] clocks]]
-    if {![dict exists $sinks $clock]} {
-      error "clock balance: $name gates $clock, which has no ungated flop"
-    }
-    set target [mean_arrival [dict get $sinks $clock] 0.0]
-    set gated_mean [mean_arrival $loads 0.0]
-    dict set offsets $name [expr {$gated_mean - $target}]
-    set wanted [expr {[get_property $clock_pin arrival_max_rise] + $target - $gated_mean}]
-    set current [get_nets -of_objects $clock_pin]
-    set root [tree_top $current]
-    if {$root eq ""} {
-      error "clock balance: $name hangs on [get_full_name $current], which no tree root buffer drives"
-    }
-    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] gate_x gate_y
-    set best $current
-    set best_off [expr {abs($gated_mean - $target)}]
-    foreach candidate [dict get $tree_nets $root] {
-      lassign $candidate net x y
-      set chain_end [expr {[dict exists $chain_ends $root] &&
-        [get_full_name [dict get $chain_ends $root]] eq [get_full_name $net]}]
-      if {(!$chain_end && abs($x - $gate_x) + abs($y - $gate_y) > $reach) ||
-          [llength [get_pins -of_objects $net -filter "direction == input"]] >= $::env(CTS_CLUSTER_SIZE)} {
-        continue
-      }
-      set off [expr {abs([net_arrival $net] - $wanted)}]
-      if {$off < $best_off - 0.02} {
-        set best $net
-        set best_off $off
-      }
-    }
-    if {[get_full_name $best] ne [get_full_name $current]} {
-      set iterm [sta::sta_to_db_pin $clock_pin]
-      $iterm disconnect
-      $iterm connect [sta::sta_to_db_net $best]
-      incr moved
-    }
-  }
-  estimate_parasitics -placement
-  dict for {name loads} $bank_gates {
-    set clock [get_name [get_property [lindex $loads 0] clocks]]
-    set offset [expr {[mean_arrival $loads 0.0] - [mean_arrival [dict get $sinks $clock] 0.0]}]
-    set net [get_nets -of_objects [get_pins $name/CLK]]
-    puts [format "clock balance: round %d, %s, %d %s flops at %+.3f ns from the ungated mean, now %+.3f ns on %s" \
-      $round $name [llength $loads] $clock [dict get $offsets $name] $offset [get_full_name $net]]
-    if {$round == 1 || abs($offset) < [lindex [dict get $kept $name] 1]} {
-      dict set kept $name [list $net [expr {abs($offset)}]]
-    }
-  }
-}
-set restored 0
-dict for {name best} $kept {
-  set net [lindex $best 0]
-  if {[get_full_name [get_nets -of_objects [get_pins $name/CLK]]] ne [get_full_name $net]} {
-    set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
-    $iterm disconnect
-    $iterm connect [sta::sta_to_db_net $net]
-    incr restored
-  }
-}
-if {$restored} {
-  estimate_parasitics -placement
-}
-puts "clock balance: $moved moves of [dict size $bank_gates] bank clock gates, $restored taken back"
-
-# Delay a bank that is still early at its gate, by the delay cell or buffer that brings it nearest the mean
-set bank_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
-dict for {name loads} $bank_gates {
-  set clock [get_name [get_property [lindex $loads 0] clocks]]
-  set target [mean_arrival [dict get $sinks $clock] 0.0]
-  set start [mean_arrival $loads 0.0]
-  if {$start >= $target - 0.1} {
-    continue
-  }
-  set front [get_pins $name/CLK]
-  set box [[sta::sta_to_db_pin $front] getBBox]
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [lindex $bank_ladder 0] -load_pins [list $front] \
-    -location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
-    -buffer_name clock_delay_$::delays_added -net_name clock_delay_net_$::delays_added
-  incr ::delays_added
-  set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $front] \
-    -filter "direction == output"]]]
-  set best_master ""
-  set best_off [expr {abs($start - $target)}]
-  foreach master $bank_ladder {
-    $cell swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    set off [expr {abs([mean_arrival $loads 0.0] - $target)}]
-    if {$off < $best_off} {
-      set best_master $master
-      set best_off $off
-    }
-  }
-  $cell swapMaster [[ord::get_db] findMaster [expr {$best_master eq "" ? [lindex $bank_ladder end] : $best_master}]]
-  estimate_parasitics -placement
-  puts [format "clock balance: bank %s from %+.3f ns to %+.3f ns of the ungated mean by %s" $name [expr {$start - $target}] \
-    [expr {[mean_arrival $loads 0.0] - $target}] [[$cell getMaster] getName]]
 }
 
 # Clock each raster SRAM no earlier than the mean
