@@ -491,9 +491,11 @@ if {$restored} {
 }
 puts "clock balance: $moved moves of [dict size $bank_gates] bank clock gates, $restored taken back"
 
-# Delay a bank that is still early at its gate, by the delay cell or buffer that brings it nearest the mean. A
-# swap of the cell's master leaves every wire as it was, so the parasitics are estimated once, after the insertion.
+# Delay a bank that is still early at its gate, by the delay cell or buffer whose delay comes nearest the bank's
+# lead. Each master's delay in front of a gate is measured once, on the first such bank, since every gate's clock
+# pin is the same load, and the parasitics are estimated again after each swap of a master.
 set bank_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set ladder_delay [dict create]
 dict for {name loads} $bank_gates {
   set clock [get_name [get_property [lindex $loads 0] clocks]]
   set target [mean_arrival [dict get $sinks $clock] 0.0]
@@ -504,24 +506,41 @@ dict for {name loads} $bank_gates {
   set front [get_pins $name/CLK]
   set box [[sta::sta_to_db_pin $front] getBBox]
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [lindex $bank_ladder 0] -load_pins [list $front] \
+  set first [lindex $bank_ladder 0]
+  if {[dict size $ladder_delay]} {
+    set best_off 1e9
+    dict for {master delay} $ladder_delay {
+      if {abs($target - $start - $delay) < $best_off} {
+        set first $master
+        set best_off [expr {abs($target - $start - $delay)}]
+      }
+    }
+  }
+  insert_buffer -buffer_cell $first -load_pins [list $front] \
     -location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
     -buffer_name clock_delay_$::delays_added -net_name clock_delay_net_$::delays_added
   incr ::delays_added
   set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $front] \
     -filter "direction == output"]]]
   estimate_parasitics -placement
-  set best_master ""
-  set best_off [expr {abs($start - $target)}]
-  foreach master $bank_ladder {
-    $cell swapMaster [[ord::get_db] findMaster $master]
-    set off [expr {abs([mean_arrival $loads 0.0] - $target)}]
-    if {$off < $best_off} {
-      set best_master $master
-      set best_off $off
+  if {![dict size $ladder_delay]} {
+    foreach master $bank_ladder {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      dict set ladder_delay $master [expr {[mean_arrival $loads 0.0] - $start}]
     }
+    set best_master ""
+    set best_off 1e9
+    dict for {master delay} $ladder_delay {
+      if {abs($target - $start - $delay) < $best_off} {
+        set best_master $master
+        set best_off [expr {abs($target - $start - $delay)}]
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best_master]
+    estimate_parasitics -placement
+    puts "clock balance: delays in front of a bank gate: [dict map {master delay} $ladder_delay {format %.3f $delay}]"
   }
-  $cell swapMaster [[ord::get_db] findMaster [expr {$best_master eq "" ? [lindex $bank_ladder end] : $best_master}]]
   puts [format "clock balance: bank %s from %+.3f ns to %+.3f ns of the ungated mean by %s" $name [expr {$start - $target}] \
     [expr {[mean_arrival $loads 0.0] - $target}] [[$cell getMaster] getName]]
 }
