@@ -556,12 +556,14 @@ dict for {clock pins} $gated_sinks {
   }
   set net [get_nets -of_objects [lindex $ungated 0]]
   set root ""
-  for {set steps 0} {$steps < 64 && $root eq ""} {incr steps} {
+  for {set steps 0} {$steps < 64} {incr steps} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]] ||
+        [get_full_name [get_cells -of_objects $driver]] eq "clk_px_top_root" ||
+        [string match *_mux_driver* [get_full_name [get_cells -of_objects $driver]]]} {
       break
     }
-    if {[string match *_regs [get_full_name $net]]} {
+    if {[string match *_regs [get_full_name $net]] && ![string match clknet_* [get_full_name $net]]} {
       set root [get_cells -of_objects $driver]
     }
     set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
