@@ -547,7 +547,8 @@ dict for {name loads} $bank_gates {
 
 # Delay the ungated flops of a clock whose banks stay late, in front of the root buffer of the tree that the
 # tree builder makes for the clock's flops apart from its gates and SRAMs (its net is the clock net's name with
-# _regs), so that both reach the same mean once the clock is balanced
+# _regs), by the delay cell or buffer that brings them nearest the gated flops' mean, so that both reach the same
+# mean once the clock is balanced
 dict for {clock pins} $gated_sinks {
   set gated_mean [mean_arrival $pins 0.0]
   set ungated [dict get $sinks $clock]
@@ -573,7 +574,31 @@ dict for {clock pins} $gated_sinks {
     puts "clock balance: $clock banks stay late, and its ungated flops have no tree of their own"
     continue
   }
-  delay_to "ungated $clock flops below [get_full_name $root]" [get_pins [get_full_name $root]/A] $below 0.0 $gated_mean
+  set front [get_pins [get_full_name $root]/A]
+  set start [mean_arrival $below 0.0]
+  set box [[sta::sta_to_db_pin $front] getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex $bank_ladder 0] -load_pins [list $front] \
+    -location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
+    -buffer_name clock_delay_$::delays_added -net_name clock_delay_net_$::delays_added
+  incr ::delays_added
+  set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $front] \
+    -filter "direction == output"]]]
+  set best_master ""
+  set best_off 1e9
+  foreach master $bank_ladder {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set off [expr {abs([mean_arrival $below 0.0] - $gated_mean)}]
+    if {$off < $best_off} {
+      set best_master $master
+      set best_off $off
+    }
+  }
+  $cell swapMaster [[ord::get_db] findMaster $best_master]
+  estimate_parasitics -placement
+  puts [format "clock balance: %d ungated %s flops below %s from %.3f ns to %.3f ns by %s, gated ones at %.3f ns" \
+    [llength $below] $clock [get_full_name $root] $start [mean_arrival $below 0.0] $best_master $gated_mean]
 }
 
 # The lanes' flops are the reference: their pin arrival plus their own tree
