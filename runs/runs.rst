@@ -626,3 +626,15 @@ cell area without the SRAMs and lanes.
      - 0
      - 966,966
      - repeatability.rst
+   * - top-probe-23g
+     - f73a76b for the tree (synthesis at 94b6444, floorplan and placement at 8e2444c, whose stages
+       later commits leave as they were), on the release 1.2 rebuild's lane views, at 4 threads: 38 bank
+       clock gates on 2,280 flops
+     - 4_cts; the tree stage ran eight times on one placement until the bank gates were balanced
+     - +0.01 after the tree (flow), -0.38 before its repair
+     - 0
+     - +0.09 over a 0.10 margin after the tree (flow), 1,747 hold buffers
+     - not run
+     - not run
+     - 929,539 (4_cts)
+     - gpc_top_gating.rst
