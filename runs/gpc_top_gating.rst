@@ -94,8 +94,9 @@ after the ungated mean, and the clk_msk banks 0.04 ns after it:
 The table compares the tree with the release 1.2 rebuild's 4_cts on the same measure: each sink's
 arrival at the slow corner on placement estimates, midway between its early and late edges, with
 each lane pin's arrival plus the lane's own insertion from the rebuilt lane's clock report.
-The skew counts every clk_px and clk_cfg sink in functional mode and every sink in shift mode. The
-flow's slack is its own report after the hook's repair.
+The skew counts every clk_px and clk_cfg sink in functional mode and every sink in shift mode. These
+figures come from a probe session run on each 4_cts database, not from a project script, and are not
+the flat timing of sign-off. The flow's slack is its own report after the hook's repair.
 
 .. list-table::
    :header-rows: 1
