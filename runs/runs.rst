@@ -638,3 +638,46 @@ cell area without the SRAMs and lanes.
      - not run
      - 929,539 (4_cts)
      - gpc_top_gating.rst
+   * - top-tree-23a
+     - 705298e with CLOCK_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 (stages and leaves
+       buf_8), the tree stage alone on the clean rebuild's 3_place of 3d81f59
+     - 4_cts; power estimate 111.97 mW (clock tree 25.10)
+     - +0.07
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 908,457
+     - gpc_top_tree_buffers.rst
+   * - top-tree-23b
+     - as top-tree-23a, with CLOCK_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 and
+       CLOCK_TREE_LEAF_BUFFER = sg13g2_buf_4
+     - 4_cts; power estimate 106.51 mW (clock tree 19.92); clk_px sinks 0.10 ns later on the mean
+     - +0.05
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 896,562
+     - gpc_top_tree_buffers.rst
+   * - top-tree-23c
+     - as top-tree-23a, with CLOCK_TREE_BUFFERS = sg13g2_buf_4
+     - 4_cts; power estimate 104.96 mW (clock tree 18.37); latest top flop at 4.878 ns
+     - +0.07
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 895,031
+     - gpc_top_tree_buffers.rst
+   * - lane-tree-23a
+     - 705298e's lane flow with CTS_ARGS given on make's command line (buf_list sg13g2_buf_4
+       sg13g2_buf_8, leaves buf_4), the tree stage alone on the clean rebuild's lane 3_place
+     - 4_cts; flop insertion 1.965 ns mean, skew 0.137 ns at slow
+     - +0.27
+     - 0
+     - +0.09
+     - not run
+     - not run
+     - 368,813
+     - gpc_top_tree_buffers.rst
