@@ -103,12 +103,12 @@ export TOP_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 export CLOCK_TRUNK_STEP = 450
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CTS_BUF_DISTANCE = 200
-# Buffers of the tree builder's stages (the largest in the list) and of its leaves. Left empty, the builder takes
-# sg13g2_buf_16 throughout. Stages of sg13g2_buf_8 and leaves of sg13g2_buf_4 took the power estimate after the tree
-# from 125.3 to 106.5 mW (top-tree-23b), but every clk_px sink came about 0.1 ns later, since the lanes are then
-# delayed to the slower top tree.
-export CLOCK_TREE_BUFFERS ?=
-export CLOCK_TREE_LEAF_BUFFER ?=
+# Buffers of the tree builder's stages (the largest in the list) and of its leaves. A buf_4 drives a leaf's 8 flop
+# clock pins well within the clock slew limits, and with buf_8 stages the power estimate after the tree fell from
+# 125.3 to 106.5 mW (top-tree-23b); every clk_px sink came about 0.1 ns later, since the lanes are then delayed to
+# the slower top tree.
+export CLOCK_TREE_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_TREE_LEAF_BUFFER ?= sg13g2_buf_4
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
