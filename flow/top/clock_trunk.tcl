@@ -238,6 +238,7 @@ lappend roots {*}$gated_roots
 puts "clock trunk: [llength $gated_roots] bank clock gates' nets get trees of their own"
 set ::env(CTS_ARGS) [list -clk_nets $roots -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+
 # Name the tree's buffers where the configuration sets them. Left to choose, the tree builder takes sg13g2_buf_16
 # for every stage and leaf, since it holds each candidate to 1% of its Liberty capacitance limit and only buf_16
 # covers an 8-flop cluster at that.

@@ -99,6 +99,11 @@ proc gate_banks {} {
   }
   set gates [tcl::mathop::+ {*}[dict values $count]]
   puts "clock gates: $gates gates on $total flops in [llength $banks] banks"
+
+  # Report listed flops that clockgate left with their enable, such as those whose synchronous reset
+  # overrides the enable
+  set left [expr {[dict size $owner] - $total}]
+  puts "clock gates: $left listed flops with an enable got no gate and keep a feedback mux"
   select -clear
 }
 
