@@ -85,7 +85,7 @@ less its enable duty. A gate costs about 6.5 uW at its own clock pin (the four l
        50% duty
      - 3,423 in 74 gates
      - 26.0 mW
-     - yes
+     - yes, less the active descriptors (592 flops, 4.6 mW)
    * - (a) the same on clk_msk (mask FIFO storage)
      - 528 in 16 gates
      - 1.7 mW
@@ -108,7 +108,8 @@ less its enable duty. A gate costs about 6.5 uW at its own clock pin (the four l
      - no
    * - (d) A tree of smaller buffers than ``sg13g2_buf_16``
      - 1,458 buffers
-     - about 20 mW, to be measured after the tree
+     - about 20 mW; 18.7 mW measured after the tree with ``sg13g2_buf_8`` stages and
+       ``sg13g2_buf_4`` leaves (top-tree-23b)
      - yes
    * - Lane tree of smaller buffers (a lane run)
      - 857 buffers a lane
@@ -121,12 +122,14 @@ its flops are the earliest sinks of the block (2.931 ns in release 1.2). A gate 
 flat skew would reach 0.8 to 1.0 ns against the limit of 0.7 ns, all for 2.9 mW.
 
 Lever (c) gives almost nothing on the signed-off figure. The workload runs fields of 340,000 cycles,
-so a band leaves only about 7,900 idle cycles a field, and the top counts every lane at lane 0's
-own figure, whose gate would be closed in 0.58% of the run (rtl-idle-1, an RTL probe of the rule).
-It would also change the lane gate's specified behaviour, which the testbench checks inside the
+so a band leaves only about 7,900 idle cycles a field (2.3%), no lane is idle in the first field after
+reset, and the top counts every lane at lane 0's own figure, whose gate would be closed in 0.58% of the
+run (rtl-idle-1, an RTL probe of the rule). That is under 0.3 mW for the four lanes, and at most
+0.62 mW even at the 2.3% of a whole field. At the nominal field of 497,664 cycles a lane would be idle
+for about a third of it, about 9 mW for the four lanes, a figure that sign-off's workload does not
+measure. It would also change the lane gate's specified behaviour, which the testbench checks inside the
 design: the gate is open in every cycle of the Run state, and the lane's clock pulses once for each
-cycle in which it is open (``tb/inside.sh``). The probe's RTL failed exactly those two checks. At
-the nominal field of 497,664 cycles the idle share would be about a third of the field.
+cycle in which it is open (``tb/inside.sh``). The probe's RTL failed exactly those two checks.
 
 The lane's own tree is also built of ``sg13g2_buf_16`` and takes half of its 13.47 mW. A smaller
 tree there would need a lane run and new views, and the top's clock balance follows the lane's
@@ -135,11 +138,16 @@ insertion. The goal is within reach at the top alone, so the lane's layout stays
 Expected result
 ---------------
 
-Levers (a) and (b) together bound the saving at about 37.6 mW, to about 89 mW. Gated flops keep a
-small share of the upper tree, and each gate costs its own clock pin, so about 90 to 93 mW is
-expected from them. The smaller tree buffers come on top of that, but overlap with gating at the
-leaves: after gating, about 40% of the top's flops remain on ungated leaves. The expected total is
-about 80 mW, with the goal met by (a) and (b) alone if the tree buffers cannot change.
+The banks chosen are listed in the specification (Clock gating): 111 gates on 4,516 flops at the top's
+synthesis (e093a65), of which 2,708 are clk_px flops of the top's own banks, 1,280 the lane port data
+registers and 528 the mask FIFO words on clk_msk. The active descriptors (592 flops) stay ungated, since
+their hold check from the shadow descriptors had only 0.030 ns at the fast corner, and 85 rasterizer
+flops whose synchronous reset overrides the enable cannot be gated. The ceiling of the chosen gates is
+2,708 x 7.8 uW = 21.1 mW, plus 9.7 mW for the lane port registers at their duty and 1.7 mW on clk_msk,
+32.5 mW in all, so gating alone brings the top to about 94 mW at best; with the upper tree that gated
+flops still share and the gates' own clock pins, about 95 to 98 mW. The smaller tree buffers come on top
+of that but overlap with gating at the leaves, since gated leaves no longer switch. The expected total
+is about 83 to 90 mW. The goal of 100 mW is then met only with both gating and the smaller tree.
 
 The RTL change for lever (b) names this record as its reason. Not measured here: power at the slow
 and fast corners, in shift mode, and glitch power, since the activity comes from a simulation
