@@ -76,6 +76,8 @@ run scan_enable_lane "scan_enable_check: PASS" 600 openroad -python -exit script
   --db "$lane_results/6_final.odb"
 run scan_enable_top "scan_enable_check: PASS" 600 openroad -python -exit scripts/scan_enable_check.py --level top \
   --db "$top_db"
+run rail_feed_lane "RAIL FEED PASS" 600 openroad -python -exit scripts/rail_feed.py --db "$lane_results/6_final.odb"
+run rail_feed_top "RAIL FEED PASS" 600 openroad -python -exit scripts/rail_feed.py --db "$top_db"
 run lane_utilization "LANE UTILIZATION DONE" 600 openroad -python -exit scripts/lane_utilization.py --results "$lane_results"
 run tm2_spacing_lane "TM2 SPACING PASS" 600 "$PYTHON_EXE" scripts/tm2_spacing.py "$lane_gds"
 run tm2_spacing_top "TM2 SPACING PASS" 1800 "$PYTHON_EXE" scripts/tm2_spacing.py --expect-shapes "$top_gds"
