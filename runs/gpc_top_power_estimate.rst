@@ -68,3 +68,101 @@ netlist defines no ``gpc_top``), and, in the power step alone, on the RTL run's 
 Not measured here: the estimate against sign-off on the same final database and extracted parasitics,
 power at the slow and fast corners, glitch power (the simulation has no cell delays), and the lanes'
 own power, which is taken from their figure and not from the simulation.
+
+Clock gate model on the gated top (top-power-12h, top-power-23h)
+----------------------------------------------------------------
+
+On the top with 111 bank clock gates (``sg13g2_slgcp_1`` from synthesis), the estimate's bench did
+not build. Verilator 5.046 stopped in its localize pass::
+
+  %Error: Internal Error: tb/gpc_tb.sv:2031:7: ../V3Localize.cpp:210: AstVarRef not under function
+
+With ``-fno-localize`` it failed later with ``Verilator internal fault``. The tree after Verilator's
+trace pass shows the cause. The testbench's clk_px process, a coroutine of its own, had been given
+an activity flag, and the flag's setting for its first ``co_await`` was placed after the
+coroutine's body instead of inside it. The same coroutine has no flag in the build on release 1.2.
+The gate model in the testbench's cell file drives ``GCLK`` with a continuous assignment, so
+Verilator traces each gated clock net as the expression ``CLK & open`` of the bench's clock. With
+111 such nets the clk_px coroutine became a source of trace activity. A model with the same latch
+and an ``always_comb`` output failed in the same way, since Verilator substitutes that assignment
+too.
+
+The estimate now reads its own model of the gate (``scripts/power_cells.sv``) ahead of the
+testbench's cell file, and Verilator keeps the first of the two definitions. The model latches the
+enable and gates the clock in one process, so each gated clock net is traced as a variable and the
+clk_px coroutine gets no flag. Its function is that of the testbench's model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Gate model
+     - Build
+     - Pins with activity
+     - Total (mW)
+   * - top-power-12c
+     - release 1.2, 4_cts
+     - testbench's
+     - passes
+     - 177,283 (100%)
+     - 125.25
+   * - top-power-12h
+     - release 1.2, 4_cts
+     - estimate's
+     - passes
+     - 177,283 (100%)
+     - 125.25
+   * - top-power-23h, before
+     - gated top (p23h), 4_cts
+     - testbench's
+     - V3Localize internal error
+     - none
+     - none
+   * - top-power-23h
+     - gated top (p23h), 4_cts
+     - estimate's
+     - passes
+     - 156,348 (100%)
+     - 78.49
+
+On release 1.2's database the activity file, the instance table and every line of the report below
+its header are the same as those of top-power-12c. On the gated top the workload passed with
+``FIGURE band_cycles 331776`` in 233 s. Each gated clock pulses once per enabled cycle: the four
+skid gates toggled 106,060 times and the merge queue's entry gates 21,328 times, twice the enabled
+cycles that the RTL bench counted for those banks (53,030 and 10,664, bank-duty-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - top-power-12c, release 1.2
+     - top-power-23h, gated top
+   * - Clock tree
+     - 38.28
+     - 11.44
+   * - Registers
+     - 31.15
+     - 11.29
+   * - Other logic
+     - 0.87
+     - 0.80
+   * - Raster SRAMs
+     - 1.07
+     - 1.07
+   * - Four lanes
+     - 53.88
+     - 53.88
+   * - Total
+     - 125.25
+     - 78.49
+
+In top-power-23h, clk_px takes 9.74 mW in 2,231 tree cells and 9.24 mW in 5,876 registers, and
+clk_cfg 1.49 mW in its tree and 1.89 mW in its registers. The 115 gates (111 bank gates and the
+four lane branch gates) take 0.21 mW, and the 60 delay cells on clock nets 0.25 mW.
+
+Not checked: Verilator's own rule for which coroutines get an activity flag was not read in its
+source, so the cause above rests on its tree dumps, its generated code and the three gate models
+tried. The fix depends on Verilator keeping the first of two module definitions. With the files
+read the other way round, the build on the gated top stops with the same internal error, so the
+swap cannot go unnoticed there.

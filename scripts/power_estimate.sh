@@ -75,8 +75,8 @@ sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lane_liberty=$lane_views/gpc_lane_typ.lib
 layer_rc=$root/flow/top/layer_rc.tcl
 for file in "$cell_liberty" "$lane_liberty" "$sdc" "$layer_rc" "$root/tb/gpc_tb.sv" "$root/tb/gpc_tb_cells.sv" \
-  "$root/scripts/power_bench.sv" "$root/scripts/power_netlist.tcl" "$root/scripts/power_estimate.tcl" \
-  "$root/scripts/power_report.py"; do
+  "$root/scripts/power_bench.sv" "$root/scripts/power_cells.sv" "$root/scripts/power_netlist.tcl" \
+  "$root/scripts/power_estimate.tcl" "$root/scripts/power_report.py"; do
   [ -s "$file" ] || fail "missing $file"
 done
 for level in common lane; do
@@ -124,7 +124,8 @@ sram_files+=("$sram_models/RM_IHPSG13_2P_256x32_c2_bm_bist.v")
 mapfile -t sram_files < <(printf "%s\n" "${sram_files[@]}" | sort -u)
 
 # Write the cell models from the Liberty functions
-# The muxes and the clock gate come from the testbench's own cell file, since the gate has no function in Liberty.
+# The muxes come from the testbench's own cell file, and the clock gate from the estimate's, since the gate has no
+# function in Liberty.
 echo "power_estimate: writing cell models"
 bench_cells=$(grep -oE "^module +[A-Za-z0-9_]+" "$root/tb/gpc_tb_cells.sv" | awk '{print $2}')
 printf "read_liberty -ignore_miss_func %s\ndelete %s\nwrite_verilog -noattr %s\n" \
@@ -137,9 +138,10 @@ echo "power_estimate: $(echo "$masters" | wc -l) masters, every one with a model
 
 # Build the workload bench on the netlist with the lanes as their RTL
 # Trace depth 3 keeps the recorder, the bench and the design's own nets; underscore names are the unnamed nets.
+# The estimate's clock gate is read ahead of the testbench's, so that Verilator keeps the first one (MODDUP).
 echo "power_estimate: building the bench with $(verilator --version)"
-sources=("${sram_files[@]}" "$root/tb/gpc_tb_cells.sv" "$work/cells.v" "$root/rtl/common"/*.sv "$root/rtl/lane"/*.sv
-  "$netlist" "$root/tb/gpc_tb.sv" "$root/scripts/power_bench.sv")
+sources=("${sram_files[@]}" "$root/scripts/power_cells.sv" "$root/tb/gpc_tb_cells.sv" "$work/cells.v"
+  "$root/rtl/common"/*.sv "$root/rtl/lane"/*.sv "$netlist" "$root/tb/gpc_tb.sv" "$root/scripts/power_bench.sv")
 timeout "$time_limit" verilator --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore --trace-depth 3 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
