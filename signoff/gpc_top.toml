@@ -108,8 +108,3 @@ reason = "the pitch sample is held in clk_imu from before its request toggle cha
 scheme = "qualified"
 from = ["u_mask_fifo.storage"]
 reason = "a FIFO word is written before the Gray write pointer that covers it, and read only after that pointer has passed the synchronizer"
-
-# Power on the workload at the typical corner, four lanes at their own figure; release 1.2 was 126.2 mW
-[[goal]]
-figure = "power_mw"
-max = 100

@@ -8,60 +8,27 @@ set micron [$block getDbUnitsPerMicron]
 set port [$block findBTerm clk_px]
 set port_net [$port getNet]
 
-# The clock gate in front of each lane, found by the lane clock pin that its output drives. The other gates
-# clock banks of the top's own flops.
-proc drives_lane {gate} {
-  set output [[$gate findITerm GCLK] getNet]
-  if {$output eq "NULL"} {
-    return 0
-  }
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Sort the pin's loads into lane clock gates, test clock muxes and the top's own sinks, bank clock gates among them
+# Sort the pin's loads into lane clock gates, test clock muxes and the top's own sinks
 set gate_pins {}
 set mux_pins {}
 set top_pins {}
-set bank_gates 0
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
     continue
   }
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_slgcp_* $master] && [drives_lane $inst]} {
+  if {[string match sg13g2_slgcp_* $master]} {
     lappend gate_pins $iterm
   } elseif {[string match *clock_mux* [$inst getName]]} {
     lappend mux_pins $iterm
   } else {
     lappend top_pins $iterm
-    if {[string match sg13g2_slgcp_* $master]} {
-      incr bank_gates
-    }
   }
 }
-# Take the bank gates' output nets now, before the lane gates drive buffers in place of their lane pins
-set gated_roots {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![drives_lane $inst]} {
-    lappend gated_roots [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-set lanes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst findITerm clk_px] ne "NULL"} {
-    incr lanes
-  }
-}
-puts "clock trunk: [llength $gate_pins] lane clock gates, [llength $mux_pins] test clock muxes, [llength $top_pins] top sinks\
-  on clk_px, $bank_gates of them bank clock gates"
-if {[llength $gate_pins] != $lanes || [llength $mux_pins] != 3} {
-  error "clock trunk: expected a clock gate for each of the $lanes lanes and 3 test clock muxes on clk_px"
+puts "clock trunk: [llength $gate_pins] lane clock gates, [llength $mux_pins] test clock muxes, [llength $top_pins] top sinks on clk_px"
+if {[llength $gate_pins] != 4 || [llength $mux_pins] != 3} {
+  error "clock trunk: expected 4 lane clock gates and 3 test clock muxes on clk_px"
 }
 
 # Find the free stretches of a horizontal line: its placement rows, less the placement blockages
@@ -226,25 +193,13 @@ foreach iterm $top_pins {
 }
 puts "clock trunk: $stages $::env(CLOCK_TRUNK_BUFFER) stages from x $pin_x to the hub at x $hub_x, y $pin_y"
 
-# Build trees only below the top's root, the three test clock muxes and the bank clock gates, leaving the trunk,
-# the lane clock gates and their buffers as placed. The tree builder builds no tree behind a gate whose output
-# net is not in its list.
+# Build trees only below the top's root and the three test clock muxes, leaving the trunk, the lane clock
+# gates and their buffers as placed
 set roots [list [$top_net getName]]
 foreach iterm $mux_pins {
   set output [[$iterm getInst] findITerm X]
   lappend roots [[$output getNet] getName]
 }
-lappend roots {*}$gated_roots
-puts "clock trunk: [llength $gated_roots] bank clock gates' nets get trees of their own"
 set ::env(CTS_ARGS) [list -clk_nets $roots -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
-
-# Name the tree's buffers where the configuration sets them. Left to choose, the tree builder takes sg13g2_buf_16
-# for every stage and leaf, since it holds each candidate to 1% of its Liberty capacitance limit and only buf_16
-# covers an 8-flop cluster at that.
-foreach {variable flag} {CLOCK_TREE_BUFFERS -buf_list CLOCK_TREE_LEAF_BUFFER -sink_clustering_buffer} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list $flag $::env($variable)]]
-  }
-}
-puts "clock trunk: trees below [lrange $roots 0 3] and the bank gates' nets"
+puts "clock trunk: trees below $roots"

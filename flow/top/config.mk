@@ -27,12 +27,6 @@ export ADDITIONAL_TYP_LIBS = $(call sram_typ_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/
 export ADDITIONAL_SLOW_LIBS = $(call sram_slow_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call sram_fast_libs,$(RASTER_SRAM)) $(LANE_VIEWS)/gpc_lane_fast.lib
 
-# Synthesis
-# Clock gates go only on the banks listed in CLOCK_GATE_BANKS, by register name: the top is synthesized flat, and
-# a gate on every wide enabled bank would also gate the bit-plane output register.
-export SYNTH_SCRIPT = $(TOP_FLOW)/synth.tcl
-export CLOCK_GATE_BANKS = $(TOP_FLOW)/clock_gates.tcl
-
 # Floorplan
 # The core is two lanes and a 29.76 um channel wide (the requirement allows 30 um, on the 0.48 um site),
 # and two lanes and the 990 um spine high.
@@ -58,8 +52,6 @@ export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-# Via stacks onto the rails beside the SRAMs that the grid generator leaves out, on the finished grid
-export POST_PDN_TCL = $(TOP_FLOW)/rail_feeds.tcl
 
 # Estimates: the platform's wire parasitics with the signal layers' capacitance fitted to the extraction of a
 # routed top (Metal5's is nearly three times the platform's)
@@ -103,12 +95,6 @@ export TOP_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 export CLOCK_TRUNK_STEP = 450
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CTS_BUF_DISTANCE = 200
-# Buffers of the tree builder's stages (the largest in the list) and of its leaves. A buf_4 drives a leaf's 8 flop
-# clock pins well within the clock slew limits, and with buf_8 stages the power estimate after the tree fell from
-# 125.3 to 106.5 mW (top-tree-23b); every clk_px sink came about 0.1 ns later, since the lanes are then delayed to
-# the slower top tree.
-export CLOCK_TREE_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8
-export CLOCK_TREE_LEAF_BUFFER ?= sg13g2_buf_4
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

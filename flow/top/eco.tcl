@@ -103,58 +103,12 @@ proc eco_shift_port_budgets {} {
     [llength $inputs] [llength $outputs] [get_full_name $reference] [get_property $reference arrival_max_rise] $mean]
 }
 
-# The clock pins of flops, latches, SRAMs and lanes below a clock driver pin, through the buffers and delay cells
-# of its tree. Diodes and the tree builder's dummy loads are left out.
-proc eco_tree_loads {driver} {
-  set loads {}
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    set master [[sta::sta_to_db_inst $cell] getMaster]
-    if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} [$master getName]]} {
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      if {[get_nets -quiet -of_objects $output] ne ""} {
-        lappend loads {*}[eco_tree_loads $output]
-      }
-    } elseif {[$master isSequential] || [$master isBlock]} {
-      lappend loads $load
-    }
-  }
-  return $loads
-}
-
-# The bank clock gates, each with the clock pins of its flops, as a dictionary by the gate's name. A gate whose
-# tree reaches a lane pin is a lane's.
-proc eco_bank_gates {} {
-  set gates [dict create]
-  foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
-    set loads [eco_tree_loads [get_pins -of_objects $gate -filter "direction == output"]]
-    if {[lsearch -exact [lmap load $loads {get_property [get_cells -of_objects $load] ref_name}] gpc_lane] < 0} {
-      dict set gates [get_full_name $gate] $loads
-    }
-  }
-  return $gates
-}
-
-# The names of the clock pins behind bank clock gates
-proc eco_gated_pins {} {
-  set gated [dict create]
-  foreach loads [dict values [eco_bank_gates]] {
-    foreach pin $loads {
-      dict set gated [get_full_name $pin] 1
-    }
-  }
-  return $gated
-}
-
-# The clock pins of the top's own clk_px flops: all of them, or only those that no bank gate clocks. A mean that
-# balances a clock is its ungated flops' own, since a bank gate delays its flops.
-proc eco_top_px_pins {{kind all}} {
-  set gated [expr {$kind eq "ungated" ? [eco_gated_pins] : [dict create]}]
+# The clock pins of the top's own clk_px flops, and their mean late arrival
+proc eco_top_px_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq "gpc_lane" || [string match RM_IHPSG13_* [get_property $cell ref_name]] ||
-        [string match sg13g2_slgcp_* [get_property $cell ref_name]] || [dict exists $gated [get_full_name $pin]]} {
+    if {[get_property $cell ref_name] eq "gpc_lane" || [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
       continue
     }
     if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_px] >= 0} {
@@ -216,9 +170,6 @@ proc eco_split_clock_nets {} {
     }
     set source [$driver getInst]
     set master [$source getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-      set master [[ord::get_db] findMaster $::env(ECO_DRIVER_BUFFER)]
-    }
     set groups [expr {int(ceil([llength $loads] / double($limit)))}]
     set sorted [lsort -command {apply {{a b} {
       set ax [[[$a getInst] getBBox] xMin]
@@ -259,11 +210,10 @@ proc eco_delay_early_clocks {} {
   set micron [$block getDbUnitsPerMicron]
   eco_skew_window
   set pins [eco_top_px_pins]
-  set mean [eco_mean_arrival [eco_top_px_pins ungated]]
-  puts [format "eco: %d top clk_px flops, mean clock arrival of the ungated ones %.3f ns" [llength $pins] $mean]
+  set mean [eco_mean_arrival $pins]
+  puts [format "eco: %d top clk_px flops, mean clock arrival %.3f ns" [llength $pins] $mean]
   eco_balance_clock_groups $mean
   eco_balance_clocks $mean
-  eco_balance_bank_gates $mean
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
   set added 0
   foreach pin $pins {
@@ -369,9 +319,6 @@ proc eco_raise_tree {inst low high} {
     return
   }
   set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
-  }
   if {$input ne "NULL" && $late < $high} {
     eco_raise_pin $input $sinks $low $high
   }
@@ -484,21 +431,12 @@ proc eco_balance_clocks {mean} {
 # the functional clocks here.
 proc eco_balance_clock_groups {mean} {
   set ::eco_trim_steps 0
-  set gated [eco_gated_pins]
   foreach clock {clk_cfg clk_imu clk_msk} {
     set target [expr {$clock eq "clk_cfg" ? $mean - $::env(ECO_CFG_CLOCK_LEAD) : $mean}]
     set sinks {}
-    set gated_sinks {}
     foreach pin [all_registers -clock_pins] {
-      if {[string match sg13g2_slgcp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        continue
-      }
       if {[lsearch -exact [lmap domain [get_property $pin clocks] {get_name $domain}] $clock] >= 0} {
-        if {[dict exists $gated [get_full_name $pin]]} {
-          lappend gated_sinks $pin
-        } else {
-          lappend sinks $pin
-        }
+        lappend sinks $pin
       }
     }
     set driver [get_cells -quiet ${clock}_mux_driver*]
@@ -508,43 +446,10 @@ proc eco_balance_clock_groups {mean} {
     set front [get_pins [get_full_name $driver]/A]
     set start [eco_mean_arrival $sinks]
     eco_trim_clock $front $sinks 0.0 $target $::env(ECO_LATE_CLOCK) $::env(ECO_LATE_CLOCK)
-    puts [format "eco: %d ungated %s flops clocked at %.3f ns on average, now %.3f ns, against %.3f ns" \
+    puts [format "eco: %d %s flops clocked at %.3f ns on average, now %.3f ns, against %.3f ns" \
       [llength $sinks] $clock $start [eco_mean_arrival $sinks] $target]
-    if {[llength $gated_sinks]} {
-      puts [format "eco: %d gated %s flops clocked at %.3f ns on average" [llength $gated_sinks] $clock \
-        [eco_mean_arrival $gated_sinks]]
-    }
   }
   puts "eco: $::eco_trim_steps delay cell steps after the test clock muxes"
-}
-
-# Bring each bank gate's flops to the mean of the ungated flops of their clock, by delay cells in front of the
-# gate's clock pin, where they come more than ECO_EARLY_CLOCK before it. One cell there serves the whole bank,
-# where the early flops' own delay cells would take one for each flop. A late bank keeps its clock.
-proc eco_balance_bank_gates {px_mean} {
-  set ::eco_trim_steps 0
-  set means [dict create clk_px $px_mean]
-  dict for {name loads} [eco_bank_gates] {
-    set clock [get_name [lindex [get_property [lindex $loads 0] clocks] 0]]
-    if {![dict exists $means $clock]} {
-      set ungated {}
-      set gated [eco_gated_pins]
-      foreach pin [all_registers -clock_pins] {
-        if {![dict exists $gated [get_full_name $pin]] &&
-            ![string match sg13g2_slgcp_* [get_property [get_cells -of_objects $pin] ref_name]] &&
-            [lsearch -exact [lmap domain [get_property $pin clocks] {get_name $domain}] $clock] >= 0} {
-          lappend ungated $pin
-        }
-      }
-      dict set means $clock [eco_mean_arrival $ungated]
-    }
-    set mean [dict get $means $clock]
-    set start [eco_mean_arrival $loads]
-    eco_trim_clock [get_pins $name/CLK] $loads 0.0 $mean $::env(ECO_EARLY_CLOCK) 1e9
-    puts [format "eco: bank gate %s, %d %s flops at %.3f ns on average, now %.3f ns, against %.3f ns" $name \
-      [llength $loads] $clock $start [eco_mean_arrival $loads] $mean]
-  }
-  puts "eco: $::eco_trim_steps delay cell steps in front of bank clock gates"
 }
 
 # The delay cells, from the least delay to the most. A delay cell is one that the tree's hook or the ECO put in

@@ -15,7 +15,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # Metal5 is the only signal layer across the SRAM columns. Straps 30.24 um apart, with their via arrays
 # onto every Metal4 pin, doubled the global route probe's overflow over the macros, so they stand three to
 # a macro.
-define_pdn_grid -macro -name sram -cells RM_IHPSG13_1P_512x64_c2_bm_bist -halo {5 5}
+# The grid generator builds no core stack that reaches into this halo. The first rail beyond an SRAM edge lies
+# 5.22 um out, and its stack's TopMetal1 pad reaches to 4.59 um and its Metal5 pad to 4.91 um, so a 5 um halo
+# left that rail without a feed along the whole SRAM and trimmed the straps above the side columns short of it.
+# At 4 um every such rail is fed at the strap pitch; the rows still end 5 um from the SRAM (rows.tcl).
+define_pdn_grid -macro -name sram -cells RM_IHPSG13_1P_512x64_c2_bm_bist -halo {4 4}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 60.48 -offset 5.04
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
@@ -23,5 +27,3 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # Lane grid: TopMetal2 straps onto each lane's TopMetal1 supply pins
 define_pdn_grid -macro -name lane -cells gpc_lane
 add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
-
-# The rows beside each SRAM get their via stacks after the grid is built (rail_feeds.tcl, the stage's POST_PDN_TCL)

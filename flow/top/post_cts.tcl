@@ -91,9 +91,7 @@ detailed_placement
 # BRANCH_FLOP_REACH: in top-route-16c that leaf buffer, fed over the branch net's long wire, clocked
 # u_cfg_registers.read_address[10] 0.425 ns after its branch, the latest of 20,006 sinks, 0.109 ns after the
 # next, and the flat skew was 0.728 ns against 0.7. A branch net here is one with more clock buffers than flops
-# among its loads; a leaf net one whose driver is a buffer and whose loads are all flops. A clock gate's clock pin
-# is named CLK too, but counts as no flop: top-probe-23g's second tree moved u_fetch_hub.first_lane[1] onto a leaf
-# of the SRAMs' tree that held only bank gates, 1.17 ns before the top's clk_px mean.
+# among its loads; a leaf net one whose driver is a buffer and whose loads are all flops.
 proc flops_to_leaves {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -116,8 +114,7 @@ proc flops_to_leaves {} {
         if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [llength [$output getITerms]] > 1} {
           lappend buffers $inst
         }
-      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" &&
-                [$master findMTerm GATE] eq "NULL"} {
+      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend flops [$inst getName]
       }
     }
@@ -142,8 +139,7 @@ proc flops_to_leaves {} {
         set driver [$iterm getInst]
       } elseif {[$iterm isInputSignal]} {
         set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" &&
-            [$master findMTerm GATE] eq "NULL"} {
+        if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
           incr flops
         } else {
           incr others
@@ -263,51 +259,15 @@ proc mean_arrival {pins origin} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The clock pins of flops, latches, SRAMs and lanes below a clock driver pin, through the buffers of its tree.
-# The tree builder's dummy loads, which drive nothing, are left out.
-proc tree_loads {driver} {
-  set loads {}
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    set master [[sta::sta_to_db_inst $cell] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} {
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      if {[get_nets -quiet -of_objects $output] ne ""} {
-        lappend loads {*}[tree_loads $output]
-      }
-    } elseif {[$master isSequential] || [$master isBlock]} {
-      lappend loads $load
-    }
-  }
-  return $loads
-}
-
-# The bank clock gates, each with the clock pins of its flops. A gate whose tree reaches a lane pin is a lane's.
-set bank_gates [dict create]
-set gated [dict create]
-foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
-  set loads [tree_loads [get_pins -of_objects $gate -filter "direction == output"]]
-  if {[lsearch -exact [lmap load $loads {get_property [get_cells -of_objects $load] ref_name}] gpc_lane] >= 0} {
-    continue
-  }
-  dict set bank_gates [get_full_name $gate] $loads
-  foreach load $loads {
-    dict set gated [get_full_name $load] 1
-  }
-}
-
-# Sort the clock sinks of the top by clock, and each clock's flops into gated and ungated ones. The means that
-# balance a clock are the ungated flops' own: a bank gate delays its flops, and a trim by the mean of all of
-# them would pull the ungated flops early.
+# Sort the clock sinks of the top by clock
 set px_origin [clock_origin clk_px]
 set lane_pins {}
 set sram_pins {}
 set sinks [dict create]
-set gated_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
-  if {$master eq "gpc_lane" || [string match sg13g2_slgcp_* $master]} {
+  if {$master eq "gpc_lane"} {
     continue
   }
   if {[string match RM_IHPSG13_* $master]} {
@@ -318,11 +278,7 @@ foreach pin [all_registers -clock_pins] {
   if {[llength $clocks] != 1} {
     error "clock balance: [get_full_name $pin] has clocks [lmap clock $clocks {get_name $clock}]"
   }
-  if {[dict exists $gated [get_full_name $pin]]} {
-    dict lappend gated_sinks [get_name $clocks] $pin
-  } else {
-    dict lappend sinks [get_name $clocks] $pin
-  }
+  dict lappend sinks [get_name $clocks] $pin
 }
 foreach lane [get_cells -filter "ref_name == gpc_lane" *] {
   lappend lane_pins [get_pins [get_full_name $lane]/clk_px]
@@ -330,12 +286,21 @@ foreach lane [get_cells -filter "ref_name == gpc_lane" *] {
 if {[llength $lane_pins] != 4 || [llength $sram_pins] != 10} {
   error "clock balance: found [llength $lane_pins] lane clock pins and [llength $sram_pins] raster SRAM clock pins"
 }
-set gated_count [llength [dict keys $gated]]
-set listed_count [llength [concat {*}[dict values $gated_sinks]]]
-if {$listed_count != $gated_count} {
-  error "clock balance: $gated_count pins behind bank gates, $listed_count of them flop clock pins"
+
+# The lanes' flops are the reference: their pin arrival plus their own tree
+set target [expr {[mean_arrival $lane_pins $px_origin] + $lane_insertion}]
+puts [format "clock balance: lane pins at %.3f ns, lane flops at %.3f ns (lane tree %.3f ns)" \
+  [mean_arrival $lane_pins $px_origin] $target $lane_insertion]
+foreach pin $lane_pins {
+  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
+    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
 }
-puts "clock balance: [dict size $bank_gates] bank clock gates clock $gated_count flops"
+
+# Report the trunk stage by stage
+foreach pin [get_pins clk_px_trunk_*/X] {
+  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
+    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
+}
 
 # Delay a group's clock in front of one pin until its mean reaches the target. Each new delay cell starts as
 # the largest and steps down to a smaller one, by a swap of its master, while it overshoots by more than half.
@@ -367,253 +332,6 @@ proc delay_to {name front pins origin target} {
     }
   }
   puts [format "clock balance: %s at %.3f ns for %.3f ns" $name [mean_arrival $pins $origin] $target]
-}
-
-# Hang each bank gate on the net of its own clock's tree whose arrival brings the gate's flops nearest the mean
-# of that clock's ungated flops. The tree builder treats a gate like an SRAM: on clk_px it joins the SRAMs' short
-# tree, and its flops came 0.4 to 0.6 ns before the ungated ones in top-probe-23g, while on clk_msk, whose tree
-# holds few flops, the gates' own trees put their flops 0.5 ns after them. A net qualifies if it is driven by a
-# buffer of the same tree below the tree's root buffer, lies within BRANCH_FLOP_REACH of the gate, and is under
-# the fanout limit. A net is judged by its loads' arrival, with the gate's own delay and tree taken as they are;
-# a second round corrects on the new arrivals, and a gate goes back to its better net where the second round
-# made it worse. A bank that stays early then gets a delay cell at its gate, and a clock whose banks stay late
-# gets delay cells in front of its ungated flops' own tree.
-proc tree_top {net} {
-  for {set steps 0} {$steps < 64} {incr steps} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    if {[get_full_name $cell] eq "clk_px_top_root" || [string match *_mux_driver* [get_full_name $cell]]} {
-      return [get_full_name $cell]
-    }
-    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
-      return ""
-    }
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-  }
-  return ""
-}
-
-proc net_arrival {net} {
-  set latest 0.0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
-
-# The candidate nets, by the tree root buffer above them, with their drivers' locations
-set tree_nets [dict create]
-foreach net [get_nets -quiet *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    continue
-  }
-  set root [tree_top $net]
-  if {$root ne ""} {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-    dict lappend tree_nets $root [list $net $x $y]
-  }
-}
-
-set reach [expr {$::env(BRANCH_FLOP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
-set moved 0
-set kept [dict create]
-for {set round 1} {$round <= 2} {incr round} {
-  set offsets [dict create]
-  dict for {name loads} $bank_gates {
-    set clock_pin [get_pins $name/CLK]
-    set clock [get_name [get_property [lindex $loads 0] clocks]]
-    if {![dict exists $sinks $clock]} {
-      error "clock balance: $name gates $clock, which has no ungated flop"
-    }
-    set target [mean_arrival [dict get $sinks $clock] 0.0]
-    set gated_mean [mean_arrival $loads 0.0]
-    dict set offsets $name [expr {$gated_mean - $target}]
-    set wanted [expr {[get_property $clock_pin arrival_max_rise] + $target - $gated_mean}]
-    set current [get_nets -of_objects $clock_pin]
-    set root [tree_top $current]
-    if {$root eq ""} {
-      error "clock balance: $name hangs on [get_full_name $current], which no tree root buffer drives"
-    }
-    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] gate_x gate_y
-    set best $current
-    set best_off [expr {abs($gated_mean - $target)}]
-    foreach candidate [dict get $tree_nets $root] {
-      lassign $candidate net x y
-      if {abs($x - $gate_x) + abs($y - $gate_y) > $reach ||
-          [llength [get_pins -of_objects $net -filter "direction == input"]] >= $::env(CTS_CLUSTER_SIZE)} {
-        continue
-      }
-      set off [expr {abs([net_arrival $net] - $wanted)}]
-      if {$off < $best_off - 0.02} {
-        set best $net
-        set best_off $off
-      }
-    }
-    if {[get_full_name $best] ne [get_full_name $current]} {
-      set iterm [sta::sta_to_db_pin $clock_pin]
-      $iterm disconnect
-      $iterm connect [sta::sta_to_db_net $best]
-      incr moved
-    }
-  }
-  estimate_parasitics -placement
-  dict for {name loads} $bank_gates {
-    set clock [get_name [get_property [lindex $loads 0] clocks]]
-    set offset [expr {[mean_arrival $loads 0.0] - [mean_arrival [dict get $sinks $clock] 0.0]}]
-    set net [get_nets -of_objects [get_pins $name/CLK]]
-    puts [format "clock balance: round %d, %s, %d %s flops at %+.3f ns from the ungated mean, now %+.3f ns on %s" \
-      $round $name [llength $loads] $clock [dict get $offsets $name] $offset [get_full_name $net]]
-    if {$round == 1 || abs($offset) < [lindex [dict get $kept $name] 1]} {
-      dict set kept $name [list $net [expr {abs($offset)}]]
-    }
-  }
-}
-set restored 0
-dict for {name best} $kept {
-  set net [lindex $best 0]
-  if {[get_full_name [get_nets -of_objects [get_pins $name/CLK]]] ne [get_full_name $net]} {
-    set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
-    $iterm disconnect
-    $iterm connect [sta::sta_to_db_net $net]
-    incr restored
-  }
-}
-if {$restored} {
-  estimate_parasitics -placement
-}
-puts "clock balance: $moved moves of [dict size $bank_gates] bank clock gates, $restored taken back"
-
-# Delay a bank that is still early at its gate, by the delay cell or buffer whose delay comes nearest the bank's
-# lead. Each master's delay in front of a gate is measured once, on the first such bank, since every gate's clock
-# pin is the same load, and the parasitics are estimated again after each swap of a master.
-set bank_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
-set ladder_delay [dict create]
-dict for {name loads} $bank_gates {
-  set clock [get_name [get_property [lindex $loads 0] clocks]]
-  set target [mean_arrival [dict get $sinks $clock] 0.0]
-  set start [mean_arrival $loads 0.0]
-  if {$start >= $target - 0.1} {
-    continue
-  }
-  set front [get_pins $name/CLK]
-  set box [[sta::sta_to_db_pin $front] getBBox]
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set first [lindex $bank_ladder 0]
-  if {[dict size $ladder_delay]} {
-    set best_off 1e9
-    dict for {master delay} $ladder_delay {
-      if {abs($target - $start - $delay) < $best_off} {
-        set first $master
-        set best_off [expr {abs($target - $start - $delay)}]
-      }
-    }
-  }
-  insert_buffer -buffer_cell $first -load_pins [list $front] \
-    -location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
-    -buffer_name clock_delay_$::delays_added -net_name clock_delay_net_$::delays_added
-  incr ::delays_added
-  set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $front] \
-    -filter "direction == output"]]]
-  estimate_parasitics -placement
-  if {![dict size $ladder_delay]} {
-    foreach master $bank_ladder {
-      $cell swapMaster [[ord::get_db] findMaster $master]
-      estimate_parasitics -placement
-      dict set ladder_delay $master [expr {[mean_arrival $loads 0.0] - $start}]
-    }
-    set best_master ""
-    set best_off 1e9
-    dict for {master delay} $ladder_delay {
-      if {abs($target - $start - $delay) < $best_off} {
-        set best_master $master
-        set best_off [expr {abs($target - $start - $delay)}]
-      }
-    }
-    $cell swapMaster [[ord::get_db] findMaster $best_master]
-    estimate_parasitics -placement
-    puts "clock balance: delays in front of a bank gate: [dict map {master delay} $ladder_delay {format %.3f $delay}]"
-  }
-  puts [format "clock balance: bank %s from %+.3f ns to %+.3f ns of the ungated mean by %s" $name [expr {$start - $target}] \
-    [expr {[mean_arrival $loads 0.0] - $target}] [[$cell getMaster] getName]]
-}
-
-# Delay the ungated flops of a clock whose banks stay late, in front of the root buffer of the tree that the
-# tree builder makes for the clock's flops apart from its gates and SRAMs (its net is the clock net's name with
-# _regs), by the delay cell or buffer that brings them nearest the gated flops' mean, so that both reach the same
-# mean once the clock is balanced
-dict for {clock pins} $gated_sinks {
-  set gated_mean [mean_arrival $pins 0.0]
-  set ungated [dict get $sinks $clock]
-  if {$gated_mean <= [mean_arrival $ungated 0.0] + 0.1} {
-    continue
-  }
-  set net [get_nets -of_objects [lindex $ungated 0]]
-  set root ""
-  for {set steps 0} {$steps < 64} {incr steps} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]] ||
-        [get_full_name [get_cells -of_objects $driver]] eq "clk_px_top_root" ||
-        [string match *_mux_driver* [get_full_name [get_cells -of_objects $driver]]]} {
-      break
-    }
-    if {[string match *_regs [get_full_name $net]] && ![string match clknet_* [get_full_name $net]]} {
-      set root [get_cells -of_objects $driver]
-    }
-    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
-  }
-  set below [expr {$root eq "" ? {} : [tree_loads [get_pins -of_objects $root -filter "direction == output"]]}]
-  if {$root eq "" || [lsearch -exact [lmap pin $below {dict exists $gated [get_full_name $pin]}] 1] >= 0} {
-    puts "clock balance: $clock banks stay late, and its ungated flops have no tree of their own"
-    continue
-  }
-  set front [get_pins [get_full_name $root]/A]
-  set start [mean_arrival $below 0.0]
-  set box [[sta::sta_to_db_pin $front] getBBox]
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [lindex $bank_ladder 0] -load_pins [list $front] \
-    -location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
-    -buffer_name clock_delay_$::delays_added -net_name clock_delay_net_$::delays_added
-  incr ::delays_added
-  set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $front] \
-    -filter "direction == output"]]]
-  set best_master ""
-  set best_off 1e9
-  foreach master $bank_ladder {
-    $cell swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    set off [expr {abs([mean_arrival $below 0.0] - $gated_mean)}]
-    if {$off < $best_off} {
-      set best_master $master
-      set best_off $off
-    }
-  }
-  $cell swapMaster [[ord::get_db] findMaster $best_master]
-  estimate_parasitics -placement
-  puts [format "clock balance: %d ungated %s flops below %s from %.3f ns to %.3f ns by %s, gated ones at %.3f ns" \
-    [llength $below] $clock [get_full_name $root] $start [mean_arrival $below 0.0] $best_master $gated_mean]
-}
-
-# The lanes' flops are the reference: their pin arrival plus their own tree
-set target [expr {[mean_arrival $lane_pins $px_origin] + $lane_insertion}]
-puts [format "clock balance: lane pins at %.3f ns, lane flops at %.3f ns (lane tree %.3f ns)" \
-  [mean_arrival $lane_pins $px_origin] $target $lane_insertion]
-foreach pin $lane_pins {
-  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
-    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
-}
-
-# Report the trunk stage by stage
-foreach pin [get_pins clk_px_trunk_*/X] {
-  puts [format "clock balance: %s at %.3f ns, slew %.3f ns" [get_full_name $pin] \
-    [expr {[get_property $pin arrival_max_rise] - $px_origin}] [get_property $pin slew_max_rise]]
 }
 
 # Bring the top's clk_px flops, latches and SRAMs to the lanes' mean in front of their root buffer
@@ -654,13 +372,6 @@ foreach pin $sram_pins {
   delay_to "SRAM [get_full_name $pin]" $pin [list $pin] $px_origin $target
 }
 puts "clock balance: $::delays_added delay cells added"
-
-# Report each clock's gated flops against its ungated ones
-dict for {clock pins} $gated_sinks {
-  set origin [expr {$clock eq "clk_px" ? $px_origin : [clock_origin $clock]}]
-  puts [format "clock balance: %d gated %s flops at %.3f ns, %d ungated at %.3f ns" [llength $pins] $clock \
-    [mean_arrival $pins $origin] [llength [dict get $sinks $clock]] [mean_arrival [dict get $sinks $clock] $origin]]
-}
 detailed_placement
 global_connect
 
