@@ -152,7 +152,9 @@ Clocks
 Paths between clk_px and clk_cfg are timed as ordinary single-cycle paths with no margin beyond the
 uncertainty, so you must bring both clocks to their pins with aligned rising edges. The block
 balances its clk_cfg tree to the mean clk_px insertion. clk_imu and clk_msk reach clk_px only
-through synchronizers.
+through synchronizers. In functional mode clk_imu and clk_msk may stop, low, while no transfer is in flight on
+their port: the crossings keep their state while either clock is stopped, and work again when it
+restarts.
 
 clk_px insertion from the clk_px pin, over every flop and SRAM clock pin of the top and of the four
 lanes, from the flat timing run of top-route-20 with each lane copy's parasitics (typical from
@@ -392,8 +394,7 @@ it. These items are open:
      - The block's own sinks use all but 24 ps of the skew window; balance your formatter's
        registers to the mean given under Clocks, not to the block's earliest or latest sink.
    * - Interface specification
-     - open points: a lane stop in test mode, the merge order and the blank rule's RASTER_VALID
-       clause
+     - open points: a lane stop in test mode and the merge order
      - Do not stop a lane in test mode, and do not rely on the order in which different lanes'
        words leave on bp_*.
    * - Verification

@@ -199,7 +199,8 @@ response. Read-only fields ignore writes. Unused bits read as 0.
      - 0
      - bit 0 COMMIT_PENDING (RO); bit 1 OVERRUN (W1C); bit 2 MAP_ERROR (W1C); bit 3 RASTER_VALID
        (RO); bit 4 MAP_WAITING (RO); bits 11:8 LANE_JOINED (RO); bits 15:12 MAP_VALID (RO); bits
-       19:16 LANE_READY (RO).
+       19:16 LANE_READY (RO). An event that sets OVERRUN or MAP_ERROR in the clk_cfg cycle of a
+       write that clears it wins: the bit stays set.
    * - 0x00C
      - LANE_CTRL
      - RW
@@ -268,7 +269,11 @@ Transfers on one register
 
 The slave holds one write and one read at a time. A write is accepted when both s_axi_awvalid and
 s_axi_wvalid are high, in one cycle with s_axi_awready and s_axi_wready both high; no further write
-is accepted until its response has been taken. Reads are accepted one at a time in the same way.
+is accepted before the cycle after its response has been taken. Reads are accepted one at a time in
+the same way: no further read is accepted before the cycle after its data has been taken.
+A write takes effect at the clk_cfg edge after its transfer, the edge at which s_axi_bvalid rises:
+for a LANE_CTRL write whose handshake is at clk_cfg edge A, the lane's request changes at edge A + 1,
+and a word of that lane that is in the bp_* output register after edge A + 1 still leaves.
 When a write and a read of one register are accepted in the same cycle, the read returns the
 value from before the write. A read accepted in a later cycle returns the written value.
 
@@ -278,8 +283,8 @@ A write to DESC_POS or DESC_SHAPE while COMMIT_PENDING is 1 is discarded and ans
 Field control
 -------------
 
-The field timer counts clk_px cycles from 0 after reset. When it reaches FIELD_LENGTH - 1, as
-the register reads in that cycle, it returns to 0 and a field start is attempted. The attempt
+The field timer counts clk_px cycles from 0 after reset. When it reaches or passes FIELD_LENGTH - 1,
+as the register reads in that cycle, it returns to 0 and a field start is attempted. The attempt
 succeeds when all of these hold:
 
 * the rasterizer has finished drawing the back raster half,
@@ -301,7 +306,8 @@ A successful field start, in one cycle:
 A failed attempt is an overrun: OVERRUN is set, and nothing else changes. The raster halves, the
 pitch, the mapping, the descriptors and the maps are kept, lanes that have not finished their band
 continue it and then wait, and field_start is not raised. The next attempt is FIELD_LENGTH cycles
-later. A joined lane blanks (outputs zero for every mirror) for a whole field when RASTER_VALID or
+later. After reset the rasterizer also clears the back half, so the first field after a reset is
+blank, and it sets RASTER_VALID like every other. A joined lane blanks (outputs zero for every mirror) for a whole field when RASTER_VALID or
 its own MAP_VALID is 0 after the updates of that field start, so a map that is swapped in at a field
 start is used in that field.
 
@@ -401,7 +407,9 @@ The host writes the shadow descriptors, then writes CTRL.COMMIT. At the next suc
 start all 16 shadow descriptors are copied to the active set at once, and the rasterizer draws
 them during that field; they are shown from the field start after that. The rasterizer never reads
 the shadow set, so a half-written descriptor is never drawn. A commit written during an overrun
-waits for the next successful field start.
+waits for the next successful field start. Reset clears the active set. A DESC write that meets the
+field start taking a commit is either refused with SLVERR or stored after the copy, depending on
+the cycle; the active set never holds it.
 
 Row mapping
 -----------
@@ -513,7 +521,8 @@ After reset the lanes become ready about 30 cycles after the px domain, so a map
 once LANE_READY shows the running lanes. While MAP_WAITING is 1 the loader accepts no word, so msk_ready falls once the 16-word crossing FIFO
 is full, and the waiting map cannot be overwritten by the next one. At the next successful field
 start each lane that holds a waiting map swaps its map halves and sets MAP_VALID; MAP_WAITING then
-clears. A lane that missed the map keeps its old map and MAP_VALID, or blanks if it was stopped
+clears. A map whose msk_last reaches the loader in the cycles of a successful field start is
+swapped in by that field start or by the next one, never by both. A lane that missed the map keeps its old map and MAP_VALID, or blanks if it was stopped
 since, without holding back the others. Maps never swap at an overrun. A stopped or reset lane
 clears its MAP_VALID, and blanks from the field it rejoins until a complete map becomes its front
 half at a field start.
@@ -523,8 +532,10 @@ Pitch input
 
 Each imu_pitch transfer is carried into clk_px by a toggle handshake. imu_ready is low from the
 transfer until the sample has reached clk_px and the acknowledge has returned, about five clk_imu
-cycles. The newest sample that has reached clk_px is latched at each successful field start. It is
-0 after reset.
+cycles. While no transfer is in flight, imu_ready is high in every other clk_imu cycle, since the
+port's valid and ready are registered and a transfer is seen one cycle after it: after reset, with
+imu_valid held low, imu_ready reads 1, 0, 1, 0 at successive clk_imu edges. The newest sample that
+has reached clk_px is latched at each successful field start. It is 0 after reset.
 
 Lane ports
 ----------
@@ -547,6 +558,7 @@ lane boundary, in the lane and in the top's hub beside the lane's pin corner.
      - in
      - 1
      - Lane reset from the lane controller, or the chip rst_n in test mode. Synchronized inside.
+       field_start and mask_valid stay 0 for 16 cycles after rst_n rises.
    * - test_mode, scan_en
      - in
      - 1, 1
@@ -596,7 +608,8 @@ lane boundary, in the lane and in the top's hub beside the lane's pin corner.
    * - out_credit
      - in
      - 1
-     - One pulse for each word that the top has taken from the lane's merge queue.
+     - One pulse for each word that the top has taken from the lane's merge queue, at the earliest
+       two cycles after the word's out_valid, and any time later.
    * - out_done
      - out
      - 1

@@ -116,7 +116,7 @@ IR drop is static, at the workload's power.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst), and `tb/hub.sh` the fetch_address one.
 - The hub's word and request registers load only with out_valid and fetch_valid, but no port shows it: the merge queue and the fetch queue use their content only with word_valid and request_valid, so a copy that loads them in every cycle passes `tb/port.sh` (port-probe-1). In the same bench the check that a lane left out of a field keeps its map_* never fails first on a mutant, since the port register rule sees such a change in the same cycle.
 - The arbiter's four-cycle wait bound is reached only in the fetch hub's own bench (`tb/hub.sh`), never in the full-chip runs of `tb/inside.sh`.
-- The interface specification leaves open a lane stop in test mode, whether the merge's round-robin order between lanes may be checked, and the blank rule's RASTER_VALID clause, which the same field start always sets. The wait bound and the six-cycle fetch, which no port shows, are checked inside the design by `tb/inside.sh` and `tb/hub.sh`.
+- The interface specification leaves open a lane stop in test mode and whether the merge's round-robin order between lanes may be checked. The wait bound and the six-cycle fetch, which no port shows, are checked inside the design by `tb/inside.sh` and `tb/hub.sh`.
 
 ## Building
 
