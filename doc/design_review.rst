@@ -4,8 +4,8 @@ Design review
 The design was reviewed before the RTL by working concrete cases through it from the requirements.
 Cases 13 to 18 were added later, for hazards in the map swap, lane restart and descriptor commit
 sequences, and rows 19 to 22 are obligations that the specification must meet. Case 23 records a
-floorplan change made after the first routed layouts. Cases 24 to 33 come from the review of
-release 1.3's clock gating and power plan, which had the same rules. Each row gives the
+floorplan change made after the first routed layouts, and case 24 a power grid fault found in a
+routed layout. Each row gives the
 failing case, its severity, the fix that went into the specification, and the test or run that
 covers it. Test names are runs of the top-level testbench (``+test=NAME``), of which there are four:
 workload, stop_restart, axi and capture. ``tb/inside.sh`` repeats workload and stop_restart, the runs
@@ -248,93 +248,15 @@ yet says so, and is an open item.
      - Global routing of both sides (top-probe-16) and the routed run top-route-16, with their
        density and congestion maps in runs/.
    * - 24
-     - Gates on the top's rarely loaded banks alone reach about 104 mW at best, against the goal of
-       100 mW. A gated idle flop saves at most about 7.6 uW, the banks with an enable and a low duty
-       hold about 2,900 flops, and the hub's 1,308 lane port registers load every cycle with no
-       enable, so no gate can stop them.
+     - The first Metal1 rail beyond each raster SRAM's north edge, 5.22 um from the macro, has no via
+       stack to the TopMetal1 straps along the whole 831.6 um of the SRAM, and the straps above the
+       two side columns stop short of the last rail below the lanes. Those rails are fed only from
+       their ends: the flow's IR analysis of release 1.2's placement gives VSS 4.52% on the rail above
+       half 1 bank 2, which serves hub cells, and the band rails run through the read data capture
+       flops.
      - high
-     - The lane port data registers load only with their strobe (interface specification, Lane ports)
-       and are gated with the other chosen banks: 111 gates on 4,516 flops. The top's clock tree is
-       built of ``sg13g2_buf_8`` stages and ``sg13g2_buf_4`` leaves instead of ``sg13g2_buf_16``
-       throughout, which took 18.7 mW off release 1.2's tree (top-tree-23b).
-     - The power record of release 1.2 with the bank duty table (bank-duty-2); ``tb/port.sh`` with
-       its mutants; the power estimate after the tree of the gated top (top-probe-23h). Release
-       1.3's sign-off power is not run yet.
-   * - 25
-     - Gating clk_cfg banks delays them 0.26 to 0.34 ns. A trim of clk_cfg by the mean of all its
-       flops then pulls the ungated ones, the block's earliest sink at 2.931 ns among them, 0.13 to
-       0.32 ns earlier, to a skew of 0.8 to 1.0 ns. The same holds on clk_px, whose gated flops are
-       most of the top's: a final trim by the mean of all of them moves every ungated sink.
-     - high
-     - No clk_cfg bank is gated. Every trim after the tree and in the ECO takes its mean over the
-       clock's ungated flops, and balances each bank gate against that mean by itself.
-     - The hook's report after the tree (gated and ungated means per clock) in top-probe-23g and
-       top-probe-23h; the flat skew of the project checks on the release run, not run yet.
-   * - 26
-     - The top is synthesized flat, so a width threshold that gates the 84-bit merge queue words
-       also gates bp_valid, bp_data and bp_tag, which load every cycle and sit at the skew's late
-       end (3.600 ns).
-     - medium
-     - The banks are listed by register name with a reason (``flow/top/clock_gates.tcl``), and
-       synthesis gates only those, one gate per bank and enable, and stops on a bank that matches no
-       enabled flop. bp_* are not listed.
-     - The synthesis log, which names every gate with its bank and flops (111 gates, none on bp_*,
-       in top-probe-23h).
-   * - 27
-     - The hold check at fast from the shadow descriptors into the active ones is +0.030 ns in
-       release 1.2. A gate in front of the active bank's clock, without its enable mux in the data
-       path, takes it to about -0.05 to -0.26 ns on up to 592 endpoints in the densest area.
-     - medium
-     - The active descriptors stay ungated.
-     - The synthesis log's gate list; sign-off's hold at fast on the release run, not run yet.
-   * - 28
-     - The clock trunk script stops unless exactly four gates hang on clk_px, and the scan step
-       skips scan-enable pins that already have a net, so a gate that synthesis tied low stops its
-       bank in shift and breaks its chain.
-     - high
-     - The trunk finds each lane's gate by the lane pin that it drives and hangs any number of bank
-       gates on the top's root. The scan step joins every gate's SCE to scan_en, removes the tie
-       cells and stops if any SCE ends elsewhere.
-     - ``scripts/scan_enable_check.py`` on the placed top (42 gates in top-probe-23g) and its bad case
-       scan_enable_tied_gate, on which it fails; the scan enable check and the scan shift simulation
-       of the project checks on the final layout, not run yet for release 1.3.
-   * - 29
-     - The power record's ceiling for the gated banks counted 3,423 clk_px flops, but the banks
-       chosen hold 2,708 of the top's own, since the active descriptors stay ungated and 85 flops
-       cannot be gated. Gating then saves at most 32.5 mW, not 37.6.
-     - low
-     - The record gives the chosen banks' bound and an expected total of 83 to 90 mW, which needs
-       the smaller tree as well as the gates.
-     - The power record; release 1.3's sign-off power, not run yet.
-   * - 30
-     - The lane idle gate was judged on the workload's field of 340,000 cycles, not the nominal
-       field of 497,664 cycles, at which a lane is idle for about a third of the field, about 9 mW.
-     - low
-     - None in the design. Sign-off measures the workload, on which the gate gives under 0.3 mW, and
-       the gate would change the lane gate's specified behaviour that ``tb/inside.sh`` checks. The
-       record gives both figures.
-     - The power record and the RTL probe rtl-idle-1.
-   * - 31
-     - The step that feeds the rails beside the SRAMs copies the via stack that the grid generator
-       left out, onto the same rail 5.22 um from the macro, so the stack still reaches into the SRAM
-       grid's 5 um halo.
-     - medium
-     - The halo is the grid generator's own keep-out, not a rule of the kit. The copied stack stays
-       outside the macro and keeps each layer's spacing to the other net.
-     - ``scripts/rail_feed.py`` on the placed top (top-rails-1) and in the project checks on the
-       final layout; sign-off's drc on the release run, not run yet.
-   * - 32
-     - The smaller tree buffers rebuild the branches that set both ends of the skew window, which
-       had 31 ps of margin in release 1.2, and its hold margin of 30 ps.
-     - medium
-     - The hook after the tree and the ECO balance every branch to the lanes' mean as before. On
-       release 1.2's placement the top's clk_px flops spread over 1.168 ns against 1.268 ns after the
-       tree (top-tree-23b).
-     - The flat skew and hold of the project checks and sign-off on the release run, not run yet.
-   * - 33
-     - The bank gates are inserted by synthesis, so the RTL testbench never runs a bank gate, and
-       the equivalence check compares enabled flops against gated ones.
-     - low
-     - None in the RTL: the netlist with its gates is what sign-off's gate-level testbench runs,
-       equivalence proves, and the scan shift simulation shifts.
-     - Sign-off's bench on the netlist and its equivalence check on the release run, not run yet.
+     - The SRAM grid's halo is 4 um in place of 5 um, so that the grid generator builds the stacks
+       on those rails and extends the straps to them (design specification, Power grid).
+     - ``scripts/rail_feed.py``, which fails on release 1.2's placement (top-rails-0) and runs in the
+       project checks on both final layouts; the IR and drc checks of sign-off on the release run
+       (top-route-24).

@@ -127,150 +127,6 @@ setup is longer.
 The 512 x 64 SRAM read takes about 6.45 ns at the slow corner (6.8 ns with derate), so every SRAM
 output is captured in a flop beside its pins with no logic between, leaving about 0.96 ns.
 
-Clock gating
-~~~~~~~~~~~~
-
-Three sets of integrated clock gates (``sg13g2_slgcp_1``) stop clocks that have nothing to load:
-
-* the four lane branch gates in the hub, which stop a lane during its stop and restart sequence
-  (`Lane clock stop and restart`_);
-* the lane's own bank gates, which the lane's synthesis puts on every register bank of 16 or more
-  flops that shares one load enable;
-* the top's bank gates, which the top's synthesis puts on the banks chosen in the table below.
-
-The top is synthesized flat, so its gates are chosen bank by bank and never by width. A width
-threshold would also gate bp_valid, bp_data and bp_tag, which load in 98.5% of cycles and sit at the
-late end of the skew window. Synthesis (Yosys ``clockgate``) gives each listed bank one gate for each
-load enable, takes the enable off its flops, and leaves every other flop as it was. Enable duty is the
-share of the clock's cycles with the enable active on the workload (run bank-duty-2 of
-``scripts/bank_duty.sh``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Register bank
-     - Gates
-     - Flops
-     - Clock
-     - Enable duty
-   * - output merge
-     - queue words, four per lane
-     - 16
-     - 1,328
-     - clk_px
-     - 0.78% (lane 2: 1.53%)
-   * - output merge
-     - skid words with their lane tags
-     - 4
-     - 340
-     - clk_px
-     - 3.86%
-   * - fetch hub
-     - lane port data registers: map, map write, read data, request, word
-     - 20
-     - 1,280
-     - clk_px
-     - 0.01% to 6.1%, the share of their strobe (Lane ports in the interface specification)
-   * - fetch hub
-     - queued requests
-     - 16
-     - 224
-     - clk_px
-     - under 0.01%
-   * - field control and row mapping
-     - field count, mapping and its multiplier
-     - 4
-     - 218
-     - clk_px
-     - under 0.01%
-   * - mask loader and crossing
-     - map word assembly, FIFO read word
-     - 3
-     - 140
-     - clk_px
-     - 0.40% to 0.80%
-   * - rasterizer
-     - setup, edge function and raster port registers
-     - 32
-     - 458
-     - clk_px
-     - 0.003% to 1.8%
-   * - mask crossing
-     - FIFO storage words
-     - 16
-     - 528
-     - clk_msk
-     - 0.12%
-   * - all
-     -
-     - 111
-     - 4,516
-     -
-     -
-
-These stay ungated:
-
-* bp_valid, bp_data, bp_tag and field_start, which load in 98.5% of cycles and set the late end of
-  the skew window;
-* the raster SRAM read data registers, which have no enable, sit beside the SRAM pins with no logic
-  between and also set the late end;
-* the active descriptors (592 flops, loaded twice in the run). A gate takes its bank's enable mux out
-  of the data path, and the hold check from the shadow descriptors into the active ones met the fast
-  corner by only 0.030 ns in release 1.2, so up to 592 endpoints would need hold repair;
-* every clk_cfg flop, because the clk_cfg tree is balanced as a whole to the clk_px mean and the
-  earliest sinks of the block are clk_cfg flops (2.931 ns in release 1.2). A gate delays its bank by
-  0.26 to 0.34 ns, and the balancing, which counts the mean of all clk_cfg flops, would then pull the
-  ungated ones that much earlier, to a skew of 0.8 to 1.0 ns;
-* the pitch crossing's sample, whose enable also loads a synchronizer's toggle, the other enabled
-  registers outside the listed banks (1,517 flops, mostly clk_cfg and single control flops), and 85
-  rasterizer flops whose synchronous reset overrides their enable, which synthesis cannot gate.
-
-Synthesis ties each new gate's test enable (SCE) low. The scan step after the floorplan joins every
-gate's SCE to scan_en, removes the tie cells and stops if any gate's SCE ends elsewhere, since a gate
-left tied would stop its bank in shift and break its chain. Every gate is therefore open in shift
-mode, and in capture (test_mode at 1, scan_en at 0) each bank is clocked only when its enable is
-active, as in functional mode. ``scripts/scan_enable_check.py`` fails on any gate
-whose SCE does not come from scan_en, on the placed top and on the final layout, and the scan shift
-simulation runs every chain of the final netlist. The clock trunk finds each lane's gate by the lane
-pin that it drives, so any number of bank gates may hang on clk_px.
-
-The placer puts each bank gate beside its bank, and the clock trunk hangs it on the top's root with
-the other top sinks. The tree builder builds a tree below each gate, and above the gates it treats a
-gate like an SRAM: on the SRAMs' short tree the gated flops would come up to 0.58 ns before the ungated
-ones. The hook after the tree therefore takes each clock's mean over its ungated flops, moves each gate
-to the net of its own clock's tree whose arrival brings the gate's flops nearest that mean, and gives
-a bank that is still early one delay cell at its gate. Only then is each clock trimmed to the lanes'
-mean flop arrival, again by the mean of its ungated flops, so a bank that stays early or late
-cannot pull the others. The gated banks end within about 0.16 ns of the ungated mean, so
-neither end of the skew window moves: its early end (the clk_cfg flops, the lanes, the lockup
-latches) and its late end (raster read data and bp_*) stay ungated. The ECO on the routed layout
-keeps the same rule. It takes its means over ungated flops, and it delays an early bank once, at its
-gate, rather than at each flop.
-
-The bank gates are inserted by synthesis rather than written into the RTL, so the RTL keeps one
-register per bank with its load enable, and the gates follow the list. The RTL testbench therefore runs
-no bank gate. The gate-level testbench runs of sign-off, the equivalence check between the RTL and the
-netlist, and the scan shift simulation all run the netlist with its gates.
-
-The tree's buffers are chosen by size. Left to choose, the tree builder built the whole clk_px tree of
-``sg13g2_buf_16``, 1,458 of them taking 37.7 mW on the workload in release 1.2, while a leaf buffer
-drives at most 8 flop clock pins of 2.9 fF each. The tree builder is given ``sg13g2_buf_8`` for its
-stages and ``sg13g2_buf_4`` for its leaves, and the trunk keeps its ``sg13g2_buf_16`` stages. The
-smaller buffers make every branch slower, the top's as well as the SRAMs' and the test clocks', and
-the hook after the tree and the ECO balance them to the lanes' mean as before. On release 1.2's
-placement the top's clk_px flops then came 0.10 ns later on the mean and spread over 1.168 ns
-against 1.268 ns before the ECO's trims (top-tree-23b).
-
-A bank gate's clock arrives earlier than its flops' clocks by the gate and the tree below it, so the
-enable has that much less than a period to reach the gate. The enables come from registers in clk_px
-through a few gates. Sign-off times every gate's enable as a clock gating check at its GATE pin, setup
-and hold, in both modes at both corners, and ``doc/gate_slack_table.rst`` lists every gate.
-
-A gated flop has no enable mux, so every path into it is one mux shorter than before, and hold
-repair after the tree adds buffers where such a path came too close. Gating lowers no hold check
-that release 1.2 left with less than its repair margin, since the active descriptors stay ungated.
-
 Resets
 ------
 
@@ -644,15 +500,14 @@ drop limit is split 1.5% to each level, since their drops add. TopMetal2 lines w
 run side by side for more than 50 um keep 5 um apart, straps and rings included.
 
 Every placed row's rails are fed from the TopMetal1 straps at the strap pitch (75.6 um per net),
-macro edges included. The grid generator leaves out the via stacks on the first rail beyond each
-raster SRAM's north edge, 5.22 um from the macro, because a stack there would reach into the SRAM
-grid's 5 um halo, and it trims the straps short above the side columns. A step after the generator
-therefore copies one of its own stacks onto every strap crossing of such a rail, and extends a
-trimmed strap by at most one pitch to reach it, without touching the SRAM grid. The halo is the grid
-generator's own keep-out round the SRAM grid, not a rule of the kit: the copied stack stays outside
-the macro and keeps each layer's spacing to the other net, and sign-off's DRC judges it.
-``scripts/rail_feed.py`` fails on any rail beside a macro edge that serves cells or open rows and
-runs longer than the pitch without a stack.
+macro edges included. The grid generator builds no core via stack that reaches into a macro grid's
+halo. The first rail beyond a raster SRAM's edge lies 5.22 um from the macro, and its stack reaches
+to 4.59 um (TopMetal1 pad) and 4.91 um (Metal5 pad), so the SRAM grid's halo is 4 um: with 5 um that
+rail had no stack along the whole SRAM, and the straps above the side columns stopped short of the
+last rail below the lanes. The rows still end 5 um from each SRAM (the macro placement halo), and the
+SRAM grid's straps and connections are unchanged. ``scripts/rail_feed.py`` fails on any rail beside
+a macro edge, SRAM or lane, that serves cells or open rows and runs longer than the pitch without a
+stack.
 
 Verification
 ------------
