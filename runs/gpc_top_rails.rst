@@ -1,5 +1,5 @@
-Rails beside the raster SRAMs (top-rails-0, top-probe-rails-h, top-rails-1)
-===========================================================================
+Rails beside the raster SRAMs (top-rails-0, top-probe-rails-h, top-rails-1, top-route-24)
+=========================================================================================
 
 The spine's rows have Metal1 rails, and the core grid's TopMetal1 straps (2.2 um, 75.6 um pitch per
 net) cross them with a via stack at every crossing. Each raster SRAM has its own grid, Metal5 straps
@@ -59,52 +59,66 @@ eight runs; its later stages were not queried.
 
 The halo probe (top-probe-rails-h) ran the grid generator on release 1.2's ``2_3_floorplan_tapcell.odb``
 with the SRAM grid's halo lowered from 5 um to 4.9, 4.5 and 4.0 um. At 4.9 um some of the stacks
-appear and 17 runs longer than the pitch remain; at 4.5 and 4.0 um every rail is fed. The probe only
-tests the cause: the SRAM grid keeps its halo.
+appear and 17 runs longer than the pitch remain; at 4.5 and 4.0 um every rail is fed.
 
-Fix (top-rails-1)
------------------
+A step after the grid (top-rails-1), taken out
+----------------------------------------------
 
-``flow/top/rail_feeds.tcl`` runs after the grid generator, as the stage's ``POST_PDN_TCL``. For each
-supply net it finds the rails, the strap columns and their pitch, and a stack that the generator
-built, all by query. Wherever a rail runs longer than the pitch without a feed, it copies that stack
-onto each crossing of a strap of the same net, and where the strap was trimmed short of the rail, it
-extends the strap by at most the pitch. It refuses any shape over a macro with shapes on that layer
-or within the layer's spacing of the other net. In top-rails-1 it added 80 stacks, 20 of them on
-straps extended by 39.85 um over the tops of the side columns, and refused none. The SRAM grid, its
-halo, the TopMetal2 straps and the placement keep-out are unchanged.
+The first fix, ``flow/top/rail_feeds.tcl`` at f4a00cc, ran after the grid generator as the stage's
+``POST_PDN_TCL``. For each supply net it found the rails, the strap columns and their pitch, and a
+stack that the generator had built, all by query, copied that stack onto each crossing of a strap of
+the same net wherever a rail ran longer than the pitch without a feed, and extended a strap trimmed
+short of the rail by at most the pitch. In top-rails-1 (the top's floorplan and placement from
+release 1.2's synthesis and lane views, at four threads) it added 80 stacks, 20 of them on straps
+extended by 39.85 um over the tops of the side columns. It mended the result and left the cause, the
+halo, in place, and no layout with it was routed; ca78f55 took it out for the fix below.
 
-top-rails-1 ran the top's floorplan and placement from release 1.2's synthesis and lane views at
-four threads. Its floorplan databases up to ``2_3_floorplan_tapcell.odb`` are release 1.2's file for
-file. The placement differs from global placement on, since the placer's routing estimate sees the
-new shapes (51,663 placed cells against 51,628).
+Fix in the grid (top-route-24)
+------------------------------
+
+ca78f55 lowers the SRAM grid's halo from 5 um to 4 um (``flow/top/pdn.tcl``). The grid generator
+then builds the stacks on the rails 5.22 um beyond the SRAM edges itself, and extends the straps
+above the side columns over the last rail below the lanes. The SRAM grid's straps and connections,
+the TopMetal2 straps and the placement keep-out (rows end 5 um from each SRAM) are unchanged.
+
+In top-route-24, the clean run of ca78f55, ``scripts/rail_feed.py`` ended ``RAIL FEED PASS`` on
+``2_floorplan.odb`` and on ``3_place.odb`` (``705133b41ebc``), with 0 runs longer than the pitch;
+every rail of the table below has a stack at each of its 10 or 11 strap crossings, and the VDD rail
+at 1663.20 um, which no strap had crossed, now has 10. The flow's IR analysis of that placement
+(``scripts/rail_ir.tcl``, as in top-rails-0) gives:
 
 .. list-table:: Runs without a feed, and the worst drop at a node within 1 um of the rail
    :header-rows: 1
 
    * - Rail
      - Rows beside it
-     - top-rails-0
-     - top-rails-1
+     - top-rails-0 (5 um halo)
+     - top-rails-1 (step after the grid)
+     - top-route-24 (4 um halo)
    * - VSS 1432.62
      - hub, above half 1 bank 2
      - 831.6 um, 54.26 mV
      - 75.6 um, 1.67 mV
+     - 75.6 um, 1.60 mV
    * - VSS 1145.34
      - band of bank 2
      - 831.6 um, 19.76 mV
      - 75.6 um, 0.36 mV
+     - 75.6 um, 0.28 mV
    * - VDD 892.08
      - bands of banks 0 and 3
      - 831.6 um each, 21.61 and 21.26 mV
      - 75.6 um, 0.32 and 0.30 mV
+     - 75.6 um, 0.35 and 0.31 mV
    * - VDD 1368.36
      - bands of banks 1 and 4
      - 831.6 um each, 19.94 and 19.84 mV
      - 75.6 um, 0.31 and 0.28 mV
+     - 75.6 um, 0.51 and 0.28 mV
    * - VDD 1663.20
      - above half 1 banks 1 and 4, no cells
      - 831.6 um each, no drop
+     - 75.6 um, no drop
      - 75.6 um, no drop
 
 .. list-table:: The flow's IR analysis of each placement (slow corner, no activity file)
@@ -113,43 +127,44 @@ new shapes (51,663 placed cells against 51,628).
    * - Figure
      - top-rails-0
      - top-rails-1
+     - top-route-24
    * - Power
      - 139 mW
      - 135 mW
+     - 138 mW
    * - VDD worst drop
      - 21.6 mV, 1.80 %
      - 9.40 mV, 0.78 %
+     - 7.97 mV, 0.66 %
    * - VSS worst drop
      - 54.3 mV, 4.52 %
      - 5.71 mV, 0.48 %
+     - 11.8 mV, 0.98 %
    * - Worst VDD node
      - band capture flop of half 0 bank 0
      - rail ends west of half 0 bank 2, (2004.02, 1043.77)
+     - clk_cfg's test clock mux at the die's west edge, (21.84, 1179.83)
    * - Worst VSS node
      - above half 1 bank 2, (2431.44, 1433.01)
      - west end of the spine, (293.49, 926.43)
+     - clk_msk's test clock mux, (873.87, 1032.27), on a rail end beside half 0 bank 2's east edge
 
-``runs/gpc_top_rails1_vss_middle.png``, ``runs/gpc_top_rails1_vdd_west.png`` and
-``runs/gpc_top_rails1_vdd_east.png`` show the same windows after the fix, with no line along an SRAM
-edge. Each picture has its own scale. On top-rails-1's placement ``scripts/rail_feed.py`` ends
-``RAIL FEED PASS``, ``check_power_grid`` reports every shape of VDD and VSS connected,
-``scripts/check_floorplan.py --level top`` and ``scripts/scan_enable_check.py --level top`` pass,
-and ``scripts/tm2_spacing.py --expect-shapes`` passes on a GDS that the flow's own DEF to GDS step
-wrote from ``3_place.odb`` (46 TopMetal2 shapes, no place closer than 5 um). The lane's ``6_final.odb``
-and ``3_place.odb`` of the rebuild pass ``scripts/rail_feed.py`` as they are.
+top-route-24's worst VSS node sits on a rail that starts at the SRAM's keep-out and reaches its first
+feed 65.9 um further east, a run from a rail end that the check counts like a run between two feeds
+(see below); the clk_msk test clock mux there toggles at the flow's default activity on the clock's
+full rate. ``runs/gpc_top_rails24_vss_middle.png``, ``runs/gpc_top_rails24_vdd_west.png`` and
+``runs/gpc_top_rails24_vdd_east.png`` show top-route-24's placement in the windows of the earlier
+pictures, with no line along an SRAM edge (``runs/gpc_top_rails0_*.png`` show release 1.2's,
+``runs/gpc_top_rails1_*.png`` top-rails-1's). Each picture has its own scale. The final layout's rail
+feed check, sign-off's drc and ir, and the flow's final report are in the run record of top-route-24
+(``runs/gpc_top_route.rst``) and in the README.
 
 Not checked
 -----------
 
-- The top was not taken past placement with the fix: its tree, routing, the ECO, DRC, LVS and the
-  sign-off ir check at the workload's power were not run. The new stacks lie inside the SRAM grid's
-  halo (pad 4.59 um, Metal5 fill 4.91 um from the edge), where no SRAM shape lies, but no DRC has
-  seen them, and their Metal5 fill takes a little of the Metal5 that crosses the SRAM columns.
-- The flow's final report of release 1.2's routed layout was not read, since the rebuild had not
-  written it. The figures here are the flow's analysis of the placed databases, with placement
-  estimates.
 - ``scripts/rail_feed.py`` treats a run from a rail's end to its first feed like a run between two
   feeds. The rail ends beside the SRAMs' west and east edges run up to 65.9 um from their last feed,
-  and after the fix the worst VDD node lies on such ends (9.40 mV, 54.4 um run).
-- The placement ran at four threads, not the twelve that the top's configuration pins, and differs
-  from release 1.2's from global placement on.
+  and top-route-24's worst VSS node in the flow's analysis lies on such an end.
+- The figures of top-rails-0 and top-rails-1 are the flow's analysis of placed databases, with
+  placement estimates; top-rails-1 ran at four threads, not the twelve that the top's configuration
+  pins.

@@ -681,3 +681,65 @@ cell area without the SRAMs and lanes.
      - not run
      - 368,813
      - gpc_top_tree_buffers.rst
+   * - top-route-23
+     - clean ``make -j2 signoff`` of 3d81f59 (release 1.2's flow) in a fresh clone, to rebuild
+       release 1.2's databases for the power and rail records
+     - lane SIGNOFF PASS (28 passed); top 6_final and a sign-off run in which drc, lvs and rtl had
+       passed when the session ended; the rest of that run was not read; 3_place.odb ``e4ddc0ed59a7``,
+       top-route-22's file
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - gpc_top_power.rst, gpc_top_rails.rst
+   * - top-rails-0
+     - ``scripts/rail_feed.py`` and ``scripts/rail_ir.tcl`` (flow IR analysis, slow corner, no activity
+       file) on top-route-23's 3_place.odb
+     - RAIL FEED FAIL: eight 831.6 um rail runs without a via stack, 5.22 um beyond the raster SRAMs'
+       north edges; VSS 54.3 mV (4.52%), VDD 21.6 mV (1.80%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_top_rails.rst
+   * - top-probe-rails-h
+     - the grid generator alone on top-route-23's 2_3_floorplan_tapcell.odb with the SRAM grid's halo
+       at 4.9, 4.5 and 4.0 um
+     - 2_4_floorplan_pdn; 17 rail runs longer than the pitch at 4.9 um, none at 4.5 and 4.0 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_top_rails.rst
+   * - top-rails-1
+     - f4a00cc: a step after the grid generator (rail_feeds.tcl, since taken out) copies its via
+       stacks onto the unfed rails; floorplan and placement from top-route-23's synthesis and lane
+       views at 4 threads
+     - 3_place; 80 stacks, RAIL FEED PASS; VSS 0.48%, VDD 0.78% in the flow's IR analysis
+     - not read
+     - not read
+     - 
+     - 
+     - 
+     - 
+     - gpc_top_rails.rst
+   * - top-probe-23h
+     - e093a65's 111 bank clock gates, d0b01ed's tree of sg13g2_buf_8 stages and sg13g2_buf_4
+       leaves, the rail feed step and the lane port load enables, on top-route-23's lane views
+     - 5_1_grt; detailed routing started and stopped by the session's end. clk_px probe skew
+       1.202 ns, insertion 4.394 ns after the tree. The SRAM clock delay cells of the tree's hook,
+       legalized far from their pins, and buf_4 leaves in the SRAM bands gave clock nets of 2.3 to
+       2.9 ns at global route
+     - +0.06 after the tree; -1.091 at global route (half 1 bank 0 read_data[31])
+     - not read
+     - +0.06 after the tree; -0.490 at global route before repair (half 0 bank 0 read_data[35])
+     - 17 (Metal3 3, Metal5 14)
+     - not run
+     - not read
+     - gpc_top_power_estimate.rst (78.49 mW after the tree)
