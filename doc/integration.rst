@@ -12,6 +12,15 @@ stands. Its top is the ECO probe top-route-21p's layout file for file and its la
 so figures from those runs are the release's; the items under `Open items`_ stay open. Every figure below names the run that
 produced it.
 
+The present commit is not signed off, and these notes do not describe its layout. It differs from
+release 1.2 in the hub's lane port data registers, which load only with their strobe (interface
+specification, Lane ports), and in the SRAM grid's 4 um halo, which feeds the rails beside the raster
+SRAMs (design specification, Power grid). Its clean run, top-route-24, stopped in the top's ECO before
+sign-off, so none of its views or figures is handed off. In release 1.2's layout the first rail beyond
+each raster SRAM's north edge has no via stack along the SRAM: sign-off's ir check passed it at the
+workload's power (VSS 0.47%), but the flow's own analysis of its placement gives 4.52% on the worst
+such rail, above hub cells over half 1 bank 2 (top-rails-0).
+
 What the block does at its ports and registers is in the interface specification, and its
 structure and clocking are in the design specification. These notes give what you need to place,
 connect, time and bring up the block in the chip.

@@ -156,8 +156,8 @@ full rate. ``runs/gpc_top_rails24_vss_middle.png``, ``runs/gpc_top_rails24_vdd_w
 ``runs/gpc_top_rails24_vdd_east.png`` show top-route-24's placement in the windows of the earlier
 pictures, with no line along an SRAM edge (``runs/gpc_top_rails0_*.png`` show release 1.2's,
 ``runs/gpc_top_rails1_*.png`` top-rails-1's). Each picture has its own scale. The final layout's rail
-feed check, sign-off's drc and ir, and the flow's final report are in the run record of top-route-24
-(``runs/gpc_top_route.rst``) and in the README.
+feed check, sign-off's drc and ir, and the flow's final report did not run: top-route-24 stopped in
+the top's ECO (``runs/gpc_top_route24.rst``).
 
 Not checked
 -----------

@@ -743,3 +743,17 @@ cell area without the SRAMs and lanes.
      - not run
      - not read
      - gpc_top_power_estimate.rst (78.49 mW after the tree)
+   * - top-route-24
+     - clean ``make -j2 signoff`` of ca78f55 (release 1.2's flow with the lane port load enables and
+       the SRAM grid's 4 um halo) in a fresh clone
+     - lane SIGNOFF PASS (28 passed), ``INSIDE PASS``; top RAIL FEED PASS on 2_floorplan and
+       3_place; stopped with the session during the ECO's first routing
+     - +0.049 after the tree; -0.424 at global route after repair; -0.236 before the ECO
+       (extracted, flow)
+     - -275.6 at global route
+     - +0.100 over its margin at global route; -0.029 func, -0.447 shift before the ECO
+       (extracted, flow)
+     - 1 (Metal5)
+     - 0 after routing (eight iterations); the ECO's first routing at 335 after ten
+     - not read
+     - gpc_top_route24.rst

@@ -9,19 +9,40 @@ and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
 ![Top by unit, top-route-22](runs/gpc_top_units.png)
 
-**Release 1.2 is commit ee8a656.** A clean `make -j2 signoff` of it in a fresh clone with an empty
-build folder (top-route-22) ran to its end in 4 h 22 min: both levels to GDS, **SIGNOFF PASS** at
-both levels, `INSIDE PASS` and `PROJECT CHECKS PASS`. It differs from release 1.1 (7b4884e,
-top-route-21) only in the top's ECO stage, whose detailed routings now run to their end: each of its
-twelve routings ended at 0 violations in 2 to 9 iterations, with no cap. Its lane is lane-route-6's
-layout file for file, its routing top-route-18-dr's and its top the ECO probe top-route-21p's
-(6_final.odb `edc058982fb1`). On its build, `signoff run --record` (top-signoff-22) ended `SIGNOFF PASS gpc_top: 30 passed` and wrote runs/signoff.csv, and `--release` ended `SIGNOFF PASS gpc_top: 31 passed` both against release 1.1's record (top-signoff-22r) and against its own (top-signoff-22s, from a clone of 83052a2). The lane's layout and views are release 1.1's file for file, whose lane release run passed 29 checks. The later commits add the fetch hub's own testbench
-(`tb/hub.sh`, with a `make hub` target that only `make ci` runs), documents, run records, pictures
-and document tables, none of which `make signoff` reads.
+**The design at HEAD is not signed off.** Its flow is release 1.2's but for two changes, and no
+run of it has reached sign-off yet:
+
+- The hub's lane port data registers load only with their strobe (interface specification, Lane
+  ports), with their own testbench `tb/port.sh`.
+- The SRAM grid's halo is 4 um in place of 5 um (design specification, Power grid), so that the grid
+  generator feeds the first rail beyond each raster SRAM edge at the strap pitch. In release 1.2's
+  layout eight such rails, 831.6 um each, had no via stack at all (runs/gpc_top_rails.rst).
+
+top-route-24, a clean `make -j2 signoff` of ca78f55 (the flow of HEAD) in a fresh clone with an
+empty build folder, had reached the top's ECO when the session ended: lane **SIGNOFF PASS** (28
+passed), `INSIDE PASS`, `RAIL FEED PASS` on the top's floorplan and placement, global route overflow
+1 (Metal5), detailed routing at 0 violations after its eighth iteration, and the ECO's first routing
+at 335 violations after ten iterations, still running. The top's sign-off, the flat timing and the
+project checks on the final layouts did not run. The run record is runs/gpc_top_route24.rst.
+
+The last signed-off commit is **release 1.2, ee8a656**: its clean `make -j2 signoff` (top-route-22)
+ran to its end in 4 h 22 min with **SIGNOFF PASS** at both levels, `INSIDE PASS` and
+`PROJECT CHECKS PASS`. The targets table below gives its figures, which are not HEAD's. Its layout
+has the unfed rails above; sign-off's ir check (VDD 0.30%, VSS 0.47% at the workload's power) passed
+it, while the flow's own IR analysis of its placement gives VSS 4.52% on the worst of them
+(top-rails-0).
+
+Release 1.3's power work (bank clock gates, a clock tree of smaller buffers and a power goal of
+100 mW) is not in the build: top-probe-23h, which held it, missed setup by 1.091 ns at global route,
+and no layout run took it through routing. Its records stay in runs/ (gpc_top_power.rst,
+gpc_top_power_estimate.rst, gpc_top_gating.rst, gpc_top_tree_buffers.rst, bank_duty.rst) with the
+scripts that made them (`scripts/bank_duty.sh`, `scripts/power_estimate.sh`); neither `make signoff`
+nor `make ci` runs them.
 
 ## Targets
 
-Each figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
+These are release 1.2's figures (ee8a656), the last signed-off commit; HEAD has none yet. Each
+figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat
 figures come from the project's timing over both netlists with each lane copy's parasitics. The
 top's figures come from top-route-22, the release run of ee8a656; the lane's come from
@@ -52,7 +73,7 @@ lane-signoff-7, whose layout top-route-22 rebuilt file for file. Release 1.0's a
 | clk_px skew, flat | 0.7 ns | 0.676 ns func, 0.670 ns shift (earliest clk_cfg's write_data[18] at 2.931 ns in func and u_lane0's write_half at 2.937 ns in shift, latest a raster read_data flop at 3.607 ns) | top-route-22 | ee8a656 |
 | Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.618 ns (func, slow), removal +0.292 ns (shift, fast) | top-route-22 | ee8a656 |
 | IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | VDD 0.30%, VSS 0.47% | top-route-22 | ee8a656 |
+| IR drop, top | 1.5% per rail | sign-off VDD 0.30%, VSS 0.47% at the workload's power; the flow's own analysis of the same placement VSS 4.52% on an unfed rail (top-rails-0); the flow's final report of the routed layout was not recorded | top-route-22, top-rails-0 | ee8a656 |
 | Power, top | - | 126.2 mW on the workload | top-route-22 | ee8a656 |
 | Global route overflow, top | 0 | 2 | top-route-22 | ee8a656 |
 | Detailed route violations, top | 0 | 0 after routing (eleven iterations), 0 after each of the ECO's twelve routings (2 to 9 iterations), no cap; sign-off routing passed | top-route-22 | ee8a656 |
@@ -70,6 +91,11 @@ IR drop is static, at the workload's power.
 
 ## Closed
 
+- The interface specification states idle imu_ready, the edge at which a register write takes
+  effect, the next access after a response, FIELD_LENGTH below the running timer, the blank first
+  field after reset, the active set after reset, a status event against its clear, a DESC write at a
+  committing field start, a map completing at a field start, and the lane's field_start, mask and
+  out_credit timing; the integration notes allow clk_imu and clk_msk to stop in functional mode.
 - Interface and design specifications, the design review table and the Python reference model.
 - Full-size RTL of both levels (SAMPLES = 6), frozen at f960fcf with the outline from the placed lane.
 - Self-checking testbench of four runs, with mutants and coverage in CI.
@@ -108,10 +134,26 @@ IR drop is static, at the workload's power.
 
 ## Open
 
+- **HEAD is not signed off.** top-route-24, the clean run of ca78f55, stopped with the session in the
+  top's ECO; the top's sign-off (drc, lvs and ir with the rails fed among it), the flat timing, the
+  project checks (the rail feed check on both final layouts among them) and the hand-off views of
+  HEAD have not run. Before the ECO the extracted layout read setup -0.236 ns and hold -0.029 ns.
+- In top-route-24 the ECO's first routing (534 nets, 237 new or resized cells) stayed between 336
+  and 335 violations from its eighth to its tenth iteration, where release 1.2's twelve ECO routings
+  ended at 0 in 2 to 9; its markers were not read, so whether the new via stacks beside the SRAMs'
+  pin edges take part is not known.
+- IR drop of HEAD's final layout, by sign-off and by the flow's own final report at its default
+  activity, is not measured; on its placement the flow's analysis gives VDD 0.66% and VSS 0.98%
+  (top-route-24, runs/gpc_top_rails.rst).
+- Release 1.3's power work (bank clock gates, smaller tree buffers, the 100 mW goal) is not in the
+  build; top-probe-23h missed setup by 1.091 ns at global route with it.
+- `flow/top/eco_resume.tcl` with ECO_RESUME_FROM_ECO or ECO_RESUME_FROM_SHORTS takes up the ECO
+  layouts of top-route-17b (3c5588f) and top-route-17c (1914af6); neither make nor CI runs these
+  modes, and they have not run since top-route-17d (ec675e0).
 - Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
 - The flat clk_px skew leaves 24 ps (0.676 ns against 0.7 ns, top-route-22): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
-- Global routing overflows by 2 on Metal3 (top-route-22); detailed routing and the ECO route it clean.
+- Global routing overflows by 2 on Metal3 in top-route-22 and by 1 on Metal5 in top-route-24; detailed routing routes it clean in both.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
 - The sign-off's mutant check still lists three survivors at the top, since it runs the testbench alone; `tb/inside.sh` catches all three (runs/history.rst), and `tb/hub.sh` the fetch_address one.
 - The hub's word and request registers load only with out_valid and fetch_valid, but no port shows it: the merge queue and the fetch queue use their content only with word_valid and request_valid, so a copy that loads them in every cycle passes `tb/port.sh` (port-probe-1). In the same bench the check that a lane left out of a field keeps its map_* never fails first on a mutant, since the port register rule sees such a change in the same cycle.
