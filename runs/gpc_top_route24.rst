@@ -6,7 +6,7 @@ started at 20:29 UTC. ca78f55's flow is release 1.2's (3d81f59) with two changes
 data registers load only with their strobe (rtl/top/gpc_lane_port.sv), and the SRAM grid's halo is
 4 um in place of 5 um (flow/top/pdn.tcl). The bank clock gates, the smaller clock tree buffers, the
 rail feed step after the grid and the power goal, which later commits had added, are not in it. The
-session ended while the top's ECO ran, 4 h 34 min into the run; the run did not reach the top's
+session ended while the top's ECO ran, about 5 h 20 min into the run; the run did not reach the top's
 sign-off, the flat timing or the project checks. Its figures, read from the flow's logs:
 
 .. list-table::
@@ -38,8 +38,8 @@ sign-off, the flat timing or the project checks. Its figures, read from the flow
        before the shift-mode port budgets that the first pass sets
    * - ECO, first pass
      - 237 new or resized cells, 534 nets routed again; its routing went from 12,126 violations to
-       336 after the eighth iteration, 336 after the ninth and 335 after the tenth, and was still in
-       its eleventh when the session ended
+       336 after the eighth iteration, stayed at 335 to 336 to the eleventh, fell to 287, 74 and 63
+       after the twelfth to the fourteenth, and was still running when the session ended
    * - Top finish, sign-off, flat timing, project checks, hand-off views
      - not run
 
@@ -47,7 +47,7 @@ Not checked
 -----------
 
 - The ECO's routing markers were not read, since the router writes them only when it ends; whether
-  the via stacks on the rails 5.22 um beyond the SRAMs' pin edges take part in its 335 violations is
+  the via stacks on the rails 5.22 um beyond the SRAMs' pin edges take part in its slow convergence is
   not known.
 - Sign-off's drc has not seen the stacks that the 4 um halo lets the grid generator build, and the
   IR drop of the final layout was measured neither by sign-off nor by the flow's final report.

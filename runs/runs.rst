@@ -754,6 +754,6 @@ cell area without the SRAMs and lanes.
      - +0.100 over its margin at global route; -0.029 func, -0.447 shift before the ECO
        (extracted, flow)
      - 1 (Metal5)
-     - 0 after routing (eight iterations); the ECO's first routing at 335 after ten
+     - 0 after routing (eight iterations); the ECO's first routing at 63 after fourteen
      - not read
      - gpc_top_route24.rst

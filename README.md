@@ -22,7 +22,7 @@ top-route-24, a clean `make -j2 signoff` of ca78f55 (the flow of HEAD) in a fres
 empty build folder, had reached the top's ECO when the session ended: lane **SIGNOFF PASS** (28
 passed), `INSIDE PASS`, `RAIL FEED PASS` on the top's floorplan and placement, global route overflow
 1 (Metal5), detailed routing at 0 violations after its eighth iteration, and the ECO's first routing
-at 335 violations after ten iterations, still running. The top's sign-off, the flat timing and the
+at 63 violations after fourteen iterations, still running. The top's sign-off, the flat timing and the
 project checks on the final layouts did not run. The run record is runs/gpc_top_route24.rst.
 
 The last signed-off commit is **release 1.2, ee8a656**: its clean `make -j2 signoff` (top-route-22)
@@ -138,10 +138,10 @@ IR drop is static, at the workload's power.
   top's ECO; the top's sign-off (drc, lvs and ir with the rails fed among it), the flat timing, the
   project checks (the rail feed check on both final layouts among them) and the hand-off views of
   HEAD have not run. Before the ECO the extracted layout read setup -0.236 ns and hold -0.029 ns.
-- In top-route-24 the ECO's first routing (534 nets, 237 new or resized cells) stayed between 336
-  and 335 violations from its eighth to its tenth iteration, where release 1.2's twelve ECO routings
-  ended at 0 in 2 to 9; its markers were not read, so whether the new via stacks beside the SRAMs'
-  pin edges take part is not known.
+- In top-route-24 the ECO's first routing (534 nets, 237 new or resized cells) stayed at 335 to 336
+  violations from its eighth to its eleventh iteration and then fell to 287, 74 and 63, about six
+  minutes an iteration, where release 1.2's twelve ECO routings ended at 0 in 2 to 9; its markers
+  were not read, so whether the new via stacks beside the SRAMs' pin edges take part is not known.
 - IR drop of HEAD's final layout, by sign-off and by the flow's own final report at its default
   activity, is not measured; on its placement the flow's analysis gives VDD 0.66% and VSS 0.98%
   (top-route-24, runs/gpc_top_rails.rst).
