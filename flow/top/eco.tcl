@@ -814,11 +814,23 @@ if {[info exists ::eco_resume]} {
   eco_read_parasitics $::eco_resume
   eco_shift_port_budgets
 } else {
-  eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before
-  eco_report "before the ECO, functional mode"
-  eco_mux_mode shift
-  eco_report "before the ECO, shift mode"
-  eco_mux_mode func
+  # eco_resume.tcl with ECO_RESUME_FROM_PASS takes up the passes at a pass after the first, from the checkpoint
+  # that the pass before it wrote, in a new session: the shift-mode port budgets are set again on that layout
+  set first 1
+  if {[info exists ::eco_resume_pass]} {
+    set first $::eco_resume_pass
+    eco_read_parasitics 5_3_eco_pass[expr {$first - 1}]
+    eco_mux_mode func
+    eco_shift_port_budgets
+    eco_report "after pass [expr {$first - 1}], taken up in a new session, functional mode with the shift-mode\
+      port budgets"
+  } else {
+    eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_3_eco_before
+    eco_report "before the ECO, functional mode"
+    eco_mux_mode shift
+    eco_report "before the ECO, shift mode"
+    eco_mux_mode func
+  }
 
   # Passes: each repairs on the extraction of the layout that the one before left, routes its changes again, and
   # repairs the antennas that its routing leaves. A pass sees no parasitics on the nets that it makes, so its own
@@ -827,8 +839,8 @@ if {[info exists ::eco_resume]} {
   # capacitance pin and -0.569 ns of setup that no pass saw. The passes go on until one changes nothing and
   # leaves no antenna, or ECO_REPAIR_PASSES have run. An antenna round's diodes restart detailed routing (13,989
   # violations in its first iteration in top-route-16d), and every routing runs to its end.
-  for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
-    if {$pass > 1} {
+  for {set pass $first} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+    if {$pass > $first} {
       eco_checkpoint 5_3_eco_pass[expr {$pass - 1}] "after pass [expr {$pass - 1}]"
     }
     puts "eco: repair pass $pass"
@@ -855,6 +867,7 @@ if {[info exists ::eco_resume]} {
   # and -17c).
   set fill $::env(RESULTS_DIR)/5_3_fillcell.odb
   file delete -force $fill
+  unset -nocomplain ::env(ECO_RESUME_FROM_PASS)
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
     [file join $::eco_dir eco_resume.tcl] >@ stdout 2>@ stderr
   if {![file exists $fill]} {
