@@ -747,13 +747,31 @@ cell area without the SRAMs and lanes.
      - clean ``make -j2 signoff`` of ca78f55 (release 1.2's flow with the lane port load enables and
        the SRAM grid's 4 um halo) in a fresh clone
      - lane SIGNOFF PASS (28 passed), ``INSIDE PASS``; top RAIL FEED PASS on 2_floorplan and
-       3_place; stopped with the session during the ECO's first routing
+       3_place; stopped with the session during the ECO's first routing; the ECO stage started again
+       on the next day from the run's 5_2_route.odb, routed the first pass (237 cells), its antenna
+       round (280 nets) and the second pass (140 cells) to 0 violations, and was stopped with the
+       session during the second antenna round's routing; -0.080 setup, +0.035 hold after the
+       first pass (extracted, flow)
      - +0.049 after the tree; -0.424 at global route after repair; -0.236 before the ECO
        (extracted, flow)
      - -275.6 at global route
      - +0.100 over its margin at global route; -0.029 func, -0.447 shift before the ECO
        (extracted, flow)
      - 1 (Metal5)
-     - 0 after routing (eight iterations); the ECO's first routing at 63 after fourteen
+     - 0 after routing (eight iterations); 0 after the ECO's first routing (twenty iterations,
+       2 h 18 min)
      - not read
+     - gpc_top_route24.rst
+   * - top-probe-24r
+     - d80e7c3: ``flow/top/eco_resume.tcl`` with ECO_RESUME_FROM_PASS = 2 on a stand-in checkpoint
+       (top-route-24's 5_2_route.odb and its extraction copied as pass 1's), at 4 threads
+     - the ECO's second pass in a new session: port budgets set again, 237 cells repaired, 534 nets
+       routed to 12,126 violations after the first iteration, as in top-route-24's ECO stage;
+       stopped there
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - gpc_top_route24.rst

@@ -18,12 +18,19 @@ run of it has reached sign-off yet:
   generator feeds the first rail beyond each raster SRAM edge at the strap pitch. In release 1.2's
   layout eight such rails, 831.6 um each, had no via stack at all (runs/gpc_top_rails.rst).
 
-top-route-24, a clean `make -j2 signoff` of ca78f55 (the flow of HEAD) in a fresh clone with an
-empty build folder, had reached the top's ECO when the session ended: lane **SIGNOFF PASS** (28
-passed), `INSIDE PASS`, `RAIL FEED PASS` on the top's floorplan and placement, global route overflow
-1 (Metal5), detailed routing at 0 violations after its eighth iteration, and the ECO's first routing
-at 63 violations after fourteen iterations, still running. The top's sign-off, the flat timing and the
-project checks on the final layouts did not run. The run record is runs/gpc_top_route24.rst.
+top-route-24, a clean `make -j2 signoff` of ca78f55 (the flow of HEAD; later commits add only an ECO
+resume mode that the flow's own ECO stage does not take, the gate slack table generator's earlier
+form, documents and run records) in a fresh clone with an empty build folder, had
+reached the top's ECO when a session ended: lane **SIGNOFF PASS** (28 passed), `INSIDE PASS`,
+`RAIL FEED PASS` on the top's floorplan and placement, global route overflow 1 (Metal5) and detailed
+routing at 0 violations after its eighth iteration. Its ECO stage was started again from the run's
+own routed database in the next session and ran 5 h 27 min: the first pass (237 cells) and its
+antenna round (280 nets) routed in 2 h 18 min and 1 h 44 min, the second pass (140 cells) in 20
+minutes, and the layout after the first pass read setup -0.080 ns and hold +0.035 ns on the flow's
+extraction; it was stopped with the session during the second antenna round's routing, and its
+checkpoint after the first pass is kept for `flow/top/eco_resume.tcl` (Open). The top's sign-off,
+the flat timing and the project checks on the final layouts have not run. The run record is
+runs/gpc_top_route24.rst.
 
 The last signed-off commit is **release 1.2, ee8a656**: its clean `make -j2 signoff` (top-route-22)
 ran to its end in 4 h 22 min with **SIGNOFF PASS** at both levels, `INSIDE PASS` and
@@ -134,14 +141,18 @@ IR drop is static, at the workload's power.
 
 ## Open
 
-- **HEAD is not signed off.** top-route-24, the clean run of ca78f55, stopped with the session in the
-  top's ECO; the top's sign-off (drc, lvs and ir with the rails fed among it), the flat timing, the
+- **HEAD is not signed off.** top-route-24, the clean run of ca78f55, stopped twice with a session in
+  the top's ECO; the top's sign-off (drc, lvs and ir with the rails fed among it), the flat timing, the
   project checks (the rail feed check on both final layouts among them) and the hand-off views of
   HEAD have not run. Before the ECO the extracted layout read setup -0.236 ns and hold -0.029 ns.
-- In top-route-24 the ECO's first routing (534 nets, 237 new or resized cells) stayed at 335 to 336
-  violations from its eighth to its eleventh iteration and then fell to 287, 74 and 63, about six
-  minutes an iteration, where release 1.2's twelve ECO routings ended at 0 in 2 to 9; its markers
-  were not read, so whether the new via stacks beside the SRAMs' pin edges take part is not known.
+- Detailed routing of HEAD's layout is slow: the route stage took 94 minutes (31 for the routing
+  that release 1.2 gives, top-route-18-dr) and the ECO's first routing 2 h 18 min in twenty
+  iterations, where release 1.2's twelve ECO routings ended at 0 in 2 to 9. From the fourth iteration
+  on, one worker tile runs for 6 to 45 minutes an iteration on one thread while the others wait, until
+  the router's stubborn-tile iteration clears what is left. The route stage's markers lay at the west
+  corners of half 0 bank 2, between signal nets but for two against a core grid stack on a rail that
+  the 5 um halo fed too; none is on a rail that the 4 um halo feeds. The cause is not known
+  (runs/gpc_top_route24.rst).
 - IR drop of HEAD's final layout, by sign-off and by the flow's own final report at its default
   activity, is not measured; on its placement the flow's analysis gives VDD 0.66% and VSS 0.98%
   (top-route-24, runs/gpc_top_rails.rst).
@@ -149,7 +160,11 @@ IR drop is static, at the workload's power.
   build; top-probe-23h missed setup by 1.091 ns at global route with it.
 - `flow/top/eco_resume.tcl` with ECO_RESUME_FROM_ECO or ECO_RESUME_FROM_SHORTS takes up the ECO
   layouts of top-route-17b (3c5588f) and top-route-17c (1914af6); neither make nor CI runs these
-  modes, and they have not run since top-route-17d (ec675e0).
+  modes, and they have not run since top-route-17d (ec675e0). With ECO_RESUME_FROM_PASS = N (since
+  d80e7c3) it takes up the ECO's passes at pass N from the checkpoint of pass N - 1, for a run that a
+  session stop broke; it sets the shift-mode port budgets again on that checkpoint, so its layout
+  need not equal an unbroken stage's. It has run only on a stand-in checkpoint (top-probe-24r), and
+  neither make nor CI runs it.
 - Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
 - The flat clk_px skew leaves 24 ps (0.676 ns against 0.7 ns, top-route-22): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
