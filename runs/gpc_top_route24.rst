@@ -111,9 +111,14 @@ slew up to 4.15 ns against 1.0 ns on nets that the pass made or the antenna roun
 which only the next pass sees extracted. The second pass added or resized 140 cells (the slew,
 capacitance and fanout repair resized 63 and put 68 buffers on 180 nets) and routed 253 nets again, to
 0 violations in nine iterations (20 minutes). Its antenna round, on 49 nets (51 pins, three diodes on
-clock nets), was routing at 16 violations after its fifth iteration when the run was stopped with the
-session at about 07:40 UTC, 5 h 27 min into the restarted stage. The checkpoint after the first pass
-stays in the build folder, from which ECO_RESUME_FROM_PASS = 2 (below) takes the ECO up.
+clock nets), routed to 0 in seven iterations, with 5 nets left over the rule. After the second pass
+the extraction read setup -0.220 ns, hold +0.047 ns, TNS -4.002 ns. The third pass added or resized
+77 cells and routed 148 nets to 0 in four iterations, and its antenna round left 1 net. After it the
+extraction read setup -1.745 ns, hold +0.046 ns, TNS -3.278 ns: the passes had not converged. The
+fourth pass (32 cells, 57 nets) was routing when the run was stopped with the session at about
+07:58 UTC, 5 h 45 min into the restarted stage. The checkpoints after the first, second and third
+passes (5_3_eco_pass1 to 3, the last written at 07:40 UTC) stay in the build folder, from which
+ECO_RESUME_FROM_PASS = 4 (below) takes the ECO up.
 
 The ECO's passes write a checkpoint of the layout and its extraction when each begins
 (5_3_eco_passN.odb for the pass before). Since d80e7c3, ``flow/top/eco_resume.tcl`` with

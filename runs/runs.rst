@@ -749,9 +749,9 @@ cell area without the SRAMs and lanes.
      - lane SIGNOFF PASS (28 passed), ``INSIDE PASS``; top RAIL FEED PASS on 2_floorplan and
        3_place; stopped with the session during the ECO's first routing; the ECO stage started again
        on the next day from the run's 5_2_route.odb, routed the first pass (237 cells), its antenna
-       round (280 nets) and the second pass (140 cells) to 0 violations, and was stopped with the
-       session during the second antenna round's routing; -0.080 setup, +0.035 hold after the
-       first pass (extracted, flow)
+       round (280 nets), the second pass (140 cells) and the third (77 cells) to 0 violations, and
+       was stopped with the session in the fourth pass's routing; setup -0.080, -0.220, -1.745 and
+       hold +0.035, +0.047, +0.046 after passes 1 to 3 (extracted, flow)
      - +0.049 after the tree; -0.424 at global route after repair; -0.236 before the ECO
        (extracted, flow)
      - -275.6 at global route

@@ -24,11 +24,12 @@ form, documents and run records) in a fresh clone with an empty build folder, ha
 reached the top's ECO when a session ended: lane **SIGNOFF PASS** (28 passed), `INSIDE PASS`,
 `RAIL FEED PASS` on the top's floorplan and placement, global route overflow 1 (Metal5) and detailed
 routing at 0 violations after its eighth iteration. Its ECO stage was started again from the run's
-own routed database in the next session and ran 5 h 27 min: the first pass (237 cells) and its
+own routed database in the next session and ran 5 h 45 min: the first pass (237 cells) and its
 antenna round (280 nets) routed in 2 h 18 min and 1 h 44 min, the second pass (140 cells) in 20
-minutes, and the layout after the first pass read setup -0.080 ns and hold +0.035 ns on the flow's
-extraction; it was stopped with the session during the second antenna round's routing, and its
-checkpoint after the first pass is kept for `flow/top/eco_resume.tcl` (Open). The top's sign-off,
+minutes, and the third (77 cells) routed too. On the flow's extraction setup read -0.080, -0.220
+and -1.745 ns after passes 1 to 3 (hold +0.035 to +0.047 ns), so the passes had not converged. The
+run was stopped with the session in the fourth pass's routing, and its checkpoints after passes 1
+to 3 are kept for `flow/top/eco_resume.tcl` (Open). The top's sign-off,
 the flat timing and the project checks on the final layouts have not run. The run record is
 runs/gpc_top_route24.rst.
 
