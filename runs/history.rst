@@ -298,3 +298,21 @@ slew or capacitance item; 966,994 um2 of cells, 126.3 mW; IR drop 0.30% on VDD a
 Flat timing: setup +0.062 ns, hold +0.030 ns (func) and +0.040 ns (shift) at fast, clk_px insertion
 3.785 ns, skew 0.673 ns (func) and 0.668 ns (shift), recovery +2.555 ns and removal +0.293 ns on
 4,729 pins.
+
+Top sign-off, top-route-22 (release 1.2)
+----------------------------------------
+
+The README's targets before top-route-24, from top-route-22, the clean ``make -j2 signoff`` of
+ee8a656 (4 h 22 min), its record (top-signoff-22) and its run with --release (top 31 checks passed,
+top-signoff-22s); the lane's figures from lane-signoff-7 (3f74171), whose layout top-route-22 rebuilt
+file for file: top setup +0.062 ns at slow (the rasterizer's setup ``index[0]`` into ``x_max[5]``),
+hold +0.030 ns at fast in func mode (clk_cfg descriptors into field control) and +0.032 ns in shift
+mode (pitch crossing); lane setup +0.821 ns, hold +0.030 ns; global routing overflow 2, detailed
+routing 0 violations after eleven iterations and after each of the ECO's twelve routings; routing,
+lvs and drc clean, no antenna, slew or capacitance item; 44,738 cells at synthesis, 966,966 um2 of
+cells, 126.2 mW; IR drop by sign-off 0.30% on VDD and 0.47% on VSS, and by the flow's own analysis
+of its placement VSS 4.52% on a rail beside a raster SRAM that had no via stack (top-rails-0). Flat
+timing: setup +0.062 ns, hold +0.030 ns (func) and +0.032 ns (shift) at fast, clk_px insertion
+3.787 ns in both modes, skew 0.676 ns (func) and 0.670 ns (shift), recovery +2.618 ns and removal
++0.292 ns on 4,729 pins. Mutants: top 28 of 30 and 19 of 20 control, 3 survivors; coverage 99.51%
+lines and 98.78% branches at the top.

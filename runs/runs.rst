@@ -718,7 +718,7 @@ cell area without the SRAMs and lanes.
      - 
      - gpc_top_rails.rst
    * - top-rails-1
-     - f4a00cc: a step after the grid generator (rail_feeds.tcl, since taken out) copies its via
+     - f4a00cc: a step after the grid generator (rail_feeds.tcl, out of the build since ca78f55) copies its via
        stacks onto the unfed rails; floorplan and placement from top-route-23's synthesis and lane
        views at 4 threads
      - 3_place; 80 stacks, RAIL FEED PASS; VSS 0.48%, VDD 0.78% in the flow's IR analysis
@@ -746,21 +746,21 @@ cell area without the SRAMs and lanes.
    * - top-route-24
      - clean ``make -j2 signoff`` of ca78f55 (release 1.2's flow with the lane port load enables and
        the SRAM grid's 4 um halo) in a fresh clone
-     - lane SIGNOFF PASS (28 passed), ``INSIDE PASS``; top RAIL FEED PASS on 2_floorplan and
-       3_place; stopped with the session during the ECO's first routing; the ECO stage started again
-       on the next day from the run's 5_2_route.odb, routed the first pass (237 cells), its antenna
-       round (280 nets), the second pass (140 cells) and the third (77 cells) to 0 violations, and
-       was stopped with the session in the fourth pass's routing; setup -0.080, -0.220, -1.745 and
-       hold +0.035, +0.047, +0.046 after passes 1 to 3 (extracted, flow)
-     - +0.049 after the tree; -0.424 at global route after repair; -0.236 before the ECO
-       (extracted, flow)
-     - -275.6 at global route
-     - +0.100 over its margin at global route; -0.029 func, -0.447 shift before the ECO
-       (extracted, flow)
+     - 6_final at both levels; lane SIGNOFF PASS (28 passed), ``INSIDE PASS``; top RAIL
+       FEED PASS on 2_floorplan and 3_place; stopped with the session during the ECO's first routing;
+       the ECO stage started again on the next day from the run's 5_2_route.odb routed passes 1 to 3
+       (setup -0.080, -0.220 and -1.745 after them) and was stopped in the fourth; taken up at pass 4
+       from the pass-3 checkpoint by 7411b30's pass resume mode, it ran passes 4 to 6 and three
+       electrical rounds to setup +0.056, hold +0.047 (extracted, flow), then ``make finish``; final
+       report IR VDD 1.49%, VSS 0.78%
+     - +0.049 after the tree; -0.424 at global route after repair; -0.236 before the ECO; +0.056 after
+       it (extracted, flow); sign-off +0.014, flat +0.009
+     - -275.6 at global route; 0 at sign-off
+     - +0.100 over its margin at global route; -0.029 func, -0.447 shift before the ECO; +0.047 after
+       it; sign-off and flat +0.047 at fast in both modes
      - 1 (Metal5)
-     - 0 after routing (eight iterations); 0 after the ECO's first routing (twenty iterations,
-       2 h 18 min)
-     - not read
+     - 0 after routing (eight iterations) and after each of the ECO's routings; sign-off drc 0
+     - 987,839
      - gpc_top_route24.rst
    * - top-probe-24r
      - d80e7c3: ``flow/top/eco_resume.tcl`` with ECO_RESUME_FROM_PASS = 2 on a stand-in checkpoint
@@ -768,6 +768,107 @@ cell area without the SRAMs and lanes.
      - the ECO's second pass in a new session: port budgets set again, 237 cells repaired, 534 nets
        routed to 12,126 violations after the first iteration, as in top-route-24's ECO stage;
        stopped there
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_top_route24.rst
+   * - top-probe-24p
+     - 7411b30: top-route-24's checkpoint after the ECO's third pass (5_3_eco_pass3.odb and its
+       extraction) read in a session of its own, functional mode, slow corner
+     - the -1.745 ns setup miss is one net: u_rasterizer.port_data[40] into A_DIN[40] of both halves'
+       bank 2 through wire38227, an sg13g2_buf_1 driving 0.528 pF with 3.34 ns of slew at its output
+       and 4.80 ns at the SRAM pins
+     - -1.745 (extracted, flow)
+     - -3.278
+     - +0.046
+     - 
+     - 
+     - 
+     - gpc_top_route24.rst
+   * - lane-signoff-24
+     - ``signoff run`` of gpc_lane on top-route-24's build, from a checkout of 7411b30 with the locked
+       limits compared
+     - ``SIGNOFF PASS gpc_lane: 29 passed``; IR 0.059%, 13.48 mW
+     - sign-off +0.821 (func slow)
+     - 0
+     - +0.030 at fast
+     - 
+     - 0
+     - 391,275
+     - gpc_top_route24.rst
+   * - top-signoff-24
+     - ``signoff run`` of gpc_top on top-route-24's build, from a checkout of 7411b30, at 10 jobs
+       (6,519 s)
+     - ``SIGNOFF FAIL gpc_top (not signed off): 30 passed; failed: record``: every other check passed;
+       record failed on release 1.2's figures (cells at synthesis, cell area, excepted endpoints)
+     - sign-off +0.014 (func slow)
+     - 0
+     - +0.047 at fast in both modes
+     - 
+     - 0
+     - 987,839
+     - gpc_top_route24.rst
+   * - top-signoff-24r
+     - ``signoff run --record`` of gpc_top on top-route-24's build, from a checkout of 7411b30, at 12
+       jobs; it wrote runs/signoff.csv
+     - reached record, its last check, which wrote runs/signoff.csv (it writes only after every other
+       check has ended); its report and verdict line were lost with the build folder when the machine
+       was replaced, before they were read, so it is not counted as a sign-off
+     - sign-off +0.014 (func slow)
+     - 0
+     - +0.047 at fast in both modes
+     - 
+     - 0
+     - 987,839
+     - runs/signoff.csv
+   * - top-probe-24i
+     - 7411b30: top-route-24's 6_final.odb with its 6_final.spef in the flow's environment; the
+       flow's analysis written out as a voltage file and read against the layout
+     - the worst VDD node of both the flow's analysis and sign-off's is one Metal1 rail segment at
+       y = 1413.72 um between the stacks at x = 665.3 and 740.9 um, under four clock tree
+       sg13g2_buf_16; the rail is continuous and fed at every strap
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_top_route24.rst
+   * - top-probe-24j
+     - the flow's IR analysis of top-route-24's final layout with its source types (default, FULL,
+       STRAPS), with its resistor currents, with sign-off's per-instance powers, and
+       ``scripts/ir_model_probe.tcl`` (committed with the record) with the database's and the
+       technology LEF's resistances
+     - the sources change nothing; both models have the same 354,694 resistors; the database holds
+       set_layer_rc's estimate resistances (Metal1 1.367 ohm a square against the LEF's 0.135, cuts
+       2 ohm against 20): with them VDD 1.49%, VSS 0.78%, as the final report; with the LEF's VDD
+       0.38%, VSS 0.32% at sign-off's worst nodes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_top_route24.rst
+   * - lane-signoff-24s
+     - ``signoff run --release`` of gpc_lane on top-route-24's build, from a checkout of 7411b30, at 3
+       jobs
+     - not read: its report and verdict were lost with the build folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-route-25
+     - clean ``make -j2 signoff`` of 909071b (the flow of top-route-24, with the ECO's pass resume
+       mode, which the flow's ECO stage does not take) in a fresh clone with an empty build folder, to
+       build top-route-24's layout again for sign-off
+     - running
      - 
      - 
      - 
