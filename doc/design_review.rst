@@ -257,6 +257,7 @@ yet says so, and is an open item.
      - high
      - The SRAM grid's halo is 4 um in place of 5 um, so that the grid generator builds the stacks
        on those rails and extends the straps to them (design specification, Power grid).
-     - ``scripts/rail_feed.py``, which fails on release 1.2's placement (top-rails-0) and runs in the
-       project checks on both final layouts; the IR and drc checks of sign-off on the release run
-       (top-route-24).
+     - ``scripts/rail_feed.py``, which fails on release 1.2's placement (top-rails-0) and passes in
+       the project checks on both final layouts of top-route-24; sign-off's drc and ir checks passed
+       on that layout (top-signoff-24: VDD 0.37%, VSS 0.33%), and the flow's own IR analysis gives
+       VDD 1.49% and VSS 0.78% there with its estimate resistances (runs/gpc_top_route24.rst).

@@ -3,23 +3,20 @@ Severn-GPC integration notes
 
 ``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
 (``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
-the SoC fabric on its west edge and the DMD formatter on its east edge. This is release 1.2,
-commit ee8a656. Its views come from top-route-22, the release run: a clean ``make -j2 signoff`` of
-that commit, which ended SIGNOFF PASS at both levels with every project check passing. Figures below
-that name top-route-20 come from release 1.0 (72e48c7), whose layout differs from release 1.2's in its
-detailed routing and ECO only; they were not measured again on top-route-22 except where its name
-stands. Its top is the ECO probe top-route-21p's layout file for file and its lanes lane-route-6's,
-so figures from those runs are the release's; the items under `Open items`_ stay open. Every figure below names the run that
-produced it.
+the SoC fabric on its west edge and the DMD formatter on its east edge. These notes describe the
+layout of top-route-24, the layout run of ca78f55, whose RTL, constraints and flow are those of the
+present commit, and its views. Its lane is signed off (lane-signoff-24). Its top passed every check of
+its sign-off run top-signoff-24 but the record of figures, which still held release 1.2's, and the
+flat timing and every project check passed on it; no run has yet ended SIGNOFF PASS on the top, so
+the top is not signed off, and release 1.2 (ee8a656) is the last commit whose top is. Its ECO was
+taken up from a checkpoint after two session stops, so it was not one unattended run; the README
+says how. Figures below that name top-route-20 come from release 1.0 (72e48c7) and were not measured
+again on top-route-24, and figures from top-route-17 are older still; the items under `Open items`_
+stay open. Every figure below names the run that produced it.
 
-The present commit is not signed off, and these notes do not describe its layout. It differs from
-release 1.2 in the hub's lane port data registers, which load only with their strobe (interface
-specification, Lane ports), and in the SRAM grid's 4 um halo, which feeds the rails beside the raster
-SRAMs (design specification, Power grid). Its clean run, top-route-24, stopped in the top's ECO before
-sign-off, so none of its views or figures is handed off. In release 1.2's layout the first rail beyond
-each raster SRAM's north edge has no via stack along the SRAM: sign-off's ir check passed it at the
-workload's power (VSS 0.47%), but the flow's own analysis of its placement gives 4.52% on the worst
-such rail, above hub cells over half 1 bank 2 (top-rails-0).
+Since release 1.2 the hub's lane port data registers load only with their strobe (interface
+specification, Lane ports), and the SRAM grid's 4 um halo feeds the rails beside the raster SRAMs at
+the strap pitch (design specification, Power grid).
 
 What the block does at its ports and registers is in the interface specification, and its
 structure and clocking are in the design specification. These notes give what you need to place,
@@ -31,8 +28,8 @@ Hand-off views
 ``make views`` builds both levels to GDS and writes their hand-off views into ``build/handoff/``,
 one folder a level, with ``manifest.sha256`` listing every file and its checksum. In a build that
 ``make signoff`` has already finished, run ``flow/top/handoff.sh`` alone, since ``make views``
-starts the lane's GDS merge again there; release 1.2's views were written that way from
-top-route-22's build (24 files in the manifest, 8 min 25 s, beside two sign-off runs):
+starts the lane's GDS merge again there; the views were written that way from top-route-24's
+build (24 files in the manifest, 972 s):
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +122,14 @@ minimum is 0 ns everywhere. The constraints assume an ``sg13g2_buf_4`` driving e
      - held at 0
 
 The functional budgets of s_axi_*, imu_*, msk_*, bp_* and field_start are the interface
-specification's. At sign-off of top-route-20 every port met its budget in both modes at all three
-corners. In top-route-17's sign-off the tightest were bp_ready, whose setup into the bit-plane output register has +0.365 ns at
-slow, scan_out[22] with +1.658 ns of output setup at slow, and s_axi_araddr[6] with +0.091 ns of hold
-at fast. In the shift mode the tightest port hold is +0.053 ns, at s_axi_araddr[6] at fast, and
-s_axi_araddr[8] has +0.164 ns.
+specification's. At sign-off of top-route-24 (top-signoff-24) every port met its budget in both
+modes at all three corners. The tightest is bp_ready: its setup into the output merge's
+``skid_live[2]`` has +0.014 ns at slow, the block's worst setup path, so the 4.2 ns input budget of
+bp_ready leaves no room. The worst output setup is scan_out[22] with +1.69 ns at slow, and the worst
+output hold s_axi_rdata[2] with +0.214 ns in the shift mode at fast and bp_data[47] with +0.247 ns in
+the functional mode at fast. Input hold was last read port by port in top-route-17's sign-off:
+s_axi_araddr[6] with +0.091 ns at fast, and in the shift mode +0.053 ns at s_axi_araddr[6] and
++0.164 ns at s_axi_araddr[8].
 
 Clocks
 ------
@@ -166,56 +166,57 @@ their port: the crossings keep their state while either clock is stopped, and wo
 restarts.
 
 clk_px insertion from the clk_px pin, over every flop and SRAM clock pin of the top and of the four
-lanes, from the flat timing run of top-route-20 with each lane copy's parasitics (typical from
-top-route-17's sign-off run, over the top's registers only, with the lanes as their Liberty models):
+lanes, from the flat timing run of top-route-24 with each lane copy's parasitics (typical from
+top-signoff-24, over the top's registers only, with the lanes as their Liberty models):
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
-     - Mean at the top's registers (ns)
-     - Range over all clk_px sinks (ns)
+     - Mean at the top's clk_px registers (ns)
+     - Range over the clk_px and clk_cfg sinks (ns)
      - Latest edge with derate (ns)
      - Skew (ns)
    * - functional, slow
-     - 3.250
-     - 2.931 to 3.600
-     - 3.780
-     - 0.669
+     - 3.491
+     - 3.197 to 3.748
+     - 3.935
+     - 0.551
    * - functional, typical
-     - 2.041
+     - 2.244
      - not measured flat
      -
      -
    * - functional, fast
-     - 1.477
-     - 1.312 to 1.752
-     - 1.839
-     - 0.439
+     - 1.546
+     - 1.425 to 1.744
+     - 1.831
+     - 0.319
    * - shift, slow
-     - 3.226
-     - 2.936 to 3.600
-     - 3.780
-     - 0.664
+     - 3.469
+     - 3.248 to 3.748
+     - 3.935
+     - 0.500
    * - shift, fast
-     - 1.461
-     - 1.312 to 1.752
-     - 1.839
-     - 0.439
+     - 1.539
+     - 1.442 to 1.744
+     - 1.831
+     - 0.302
 
 The latest edge stays under the 5.1 ns limit, and the skew, which counts clk_cfg flops too, under
-the 0.7 ns limit in both modes. At slow it runs from the clk_cfg register ``write_data[18]`` at
-2.931 ns in func mode (lane 0's earliest flop at 2.936 ns in shift mode) to the output merge's
-``bp_data[52]`` register at 3.600 ns. The clk_cfg flops lead the top's clk_px flops by design: the
-paths from clk_cfg into clk_px share no clock path with their captures. Lanes 1 and 2 pass a
-``buf_8`` at their clock pins that brings their flops within 0.2 ns of the top's mean; the lanes'
-flops average 3.109 ns at slow and 1.387 ns at fast.
+the 0.7 ns limit in both modes. At slow it runs from the clk_cfg register ``write_address[9]`` at
+3.197 ns in func mode (3.248 ns in shift mode) to lane 3's port register ``lane_map_y_offset[7]`` in
+the hub at 3.748 ns. The clk_cfg flops lead the top's clk_px flops by design: the paths from clk_cfg
+into clk_px share no clock path with their captures. Each lane's clock pin is driven by a delay
+buffer that the ECO placed (``eco_pin_delay_1`` to ``eco_pin_delay_4``, sg13g2_buf_2); the lanes'
+flops average 3.491 to 3.504 ns at slow and 1.506 to 1.511 ns at fast, and the raster SRAMs 3.465 ns
+at slow.
 
 The bp_* and field_start budgets count from the mean at the top's registers. To balance with the
 formatter, give the formatter's registers on bp_* and field_start a clk_px insertion, from the
-block's clk_px pin or the same point of your tree, of 3.250 ns at slow, 2.041 ns at typical (from
-top-route-17) and 1.477 ns at fast. The block's own clk_px port registers lie within 0.350 ns of that
-mean at slow (latest u_output_merge.bp_data[52] at 3.600 ns).
+block's clk_px pin or the same point of your tree, of 3.491 ns at slow, 2.244 ns at typical and
+1.546 ns at fast (top-route-24). The block's own clk_px flops lie within 0.257 ns of that mean at
+slow (latest lane 3's ``lane_map_y_offset[7]`` at 3.748 ns).
 
 Test mode and scan
 ------------------
@@ -229,8 +230,8 @@ of the lane controller's output.
 
 scan_en is the shift enable of every scan flop and the test enable (SCE) of every clock gate: the
 four lane gates in the hub and the gates that synthesis put inside the lanes. While it is 1 every
-gate is open. The scan enable check of top-route-20 found every one of the top's 7,315 scan flops,
-the four lane gates and the four lanes fed from scan_en, through 1,141 buffers at most 92 deep.
+gate is open. The scan enable check of top-route-24 found every one of the top's 7,315 scan flops,
+the four lane gates and the four lanes fed from scan_en, through 1,137 buffers at most 98 deep.
 
 Both test controls are constants in both timed modes, so their own trees are not timed, and a change
 of either while clk_px runs is not timed either. Change them only with clk_px stopped. There is no
@@ -238,7 +239,7 @@ constraint set for capture (test_mode 1, scan_en 0).
 
 In shift mode clk_px runs at 25 MHz and clk_cfg, clk_imu and clk_msk are held at 0. The tester
 drives scan_in and rst_n 10 ns after the clock and reads scan_out with 10 ns to spare, and rst_n is
-held high during shift. The chains of top-route-20 (top) and lane-route-6 (lanes):
+held high during shift. The chains of top-route-24, lanes and top:
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +288,7 @@ held high during shift. The chains of top-route-20 (top) and lane-route-6 (lanes
 Each lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) is open while the launching
 branch's clock is low and holds the bit for half a cycle into the next branch. Every chain starts
 and ends on a clk_px or clk_cfg flop, and no chain ends on a synchronizer's first stage. A load
-takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-20 shifted a
+takes 915 shift cycles, 36.6 us at 25 MHz. The scan shift simulation of top-route-24 shifted a
 pattern through all 24 chains at 25 MHz on the final netlists of both levels, with all 20,611 scan
 flops on a chain, and got every pattern back after its chain's length.
 
@@ -300,10 +301,10 @@ pitch of 100.8 um, as the supply table under `Pins`_ lists. Below them the spine
 of 2.2 um at a pitch of 75.6 um and Metal1 rails, the SRAMs have Metal5 straps across their supply
 pins, and each lane's TopMetal1 supply pins are joined to the TopMetal2 straps above them. Connect
 every strap at both ends to your grid of the same net. The block's TopMetal2 keeps the 5 um that
-TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-20), and
+TM2.bR asks beside lines wider than 5 um (the TopMetal2 spacing check passed on top-route-24), and
 your own wide TopMetal2 beside the block must keep it too.
 
-Static IR drop at the power of the workload run, with ideal supplies on the pin shapes:
+Static IR drop by sign-off at the power of the workload run, with ideal supplies on the pin shapes:
 
 .. list-table::
    :header-rows: 1
@@ -312,24 +313,26 @@ Static IR drop at the power of the workload run, with ideal supplies on the pin 
      - VDD
      - VSS
      - Limit
-   * - top, top-route-20
-     - 0.30% (3.63 mV)
-     - 0.47% (5.66 mV)
+   * - top, top-signoff-24
+     - 0.37% (4.47 mV)
+     - 0.33% (3.97 mV)
      - 1.5%
-   * - lane, lane-signoff-7
+   * - lane, lane-signoff-24
      - 0.059%
      - 0.058%
      - 1.5%
 
-The drops of the two levels add, so the block takes at most 0.51% of the 3% per rail. The pin
+The drops of the two levels add, so the block takes at most 0.43% of the 3% per rail. The pin
 shapes include the whole length of each TopMetal2 strap, so these figures leave out the drop along
 the straps from the die edges. As an estimate, not a measurement: with the kit's 0.0145 ohm per
 square, a strap fed at both ends and loaded evenly with its share of the workload's 103 mA drops
-about 3 mV (0.25%) at the centre of the die.
+about 3 mV (0.25%) at the centre of the die. The flow's own final report reads VDD 1.49% and VSS
+0.78% on the same layout at its default activity (178 mW at slow), since it takes the platform's
+wire-estimate resistances (Metal1 ten times the technology LEF's); with the technology LEF's
+resistances the same analysis gives VDD 0.38% and VSS 0.32% (top-probe-24j).
 
 Power at the typical corner in the functional mode, with the activity of the workload run
-(sign-off of top-route-17, each lane counted at its own figure from lane-signoff-7; top-route-20's
-sign-off gives 126.2 mW in all):
+(top-signoff-24, each lane counted at its own figure from lane-signoff-24):
 
 .. list-table::
    :header-rows: 1
@@ -337,15 +340,15 @@ sign-off gives 126.2 mW in all):
    * - Part
      - Power (mW)
    * - Top clock tree
-     - 36.2
+     - 36.7
    * - Top registers
      - 31.2
    * - Top logic
      - 1.1
-   * - Macros: four lanes at 13.47 each, and the raster SRAMs
+   * - Macros: four lanes at 13.48 each, and the raster SRAMs
      - 55.0
    * - Total
-     - 123.4
+     - 124.0
 
 Leakage is 0.018 mW. Power in the shift mode and at the slow and fast corners has not been
 measured, and the activity comes from a simulation without cell delays, so glitch power is left out.
@@ -389,8 +392,8 @@ A stopped lane never causes an overrun, and the mask stream never waits for it.
 Open items
 ----------
 
-The release run top-route-22 ended SIGNOFF PASS at both levels, and the project's checks pass on
-it. These items are open:
+top-route-24's lane ended SIGNOFF PASS (lane-signoff-24), its top passed every sign-off check but
+the record (top-signoff-24), and the project's checks pass on it. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -398,10 +401,22 @@ it. These items are open:
    * - Item
      - Figure
      - What it means for you
+   * - Setup margin at bp_ready
+     - +0.014 ns at sign-off and +0.009 ns flat, at slow (top-route-24)
+     - bp_ready must reach its pin within its 4.2 ns budget with nothing to spare; take the
+       formatter's clock from the mean given under Clocks.
    * - Clock skew margin
-     - flat clk_px skew 0.676 ns against 0.7 ns (top-route-22)
-     - The block's own sinks use all but 24 ps of the skew window; balance your formatter's
-       registers to the mean given under Clocks, not to the block's earliest or latest sink.
+     - flat clk_px skew 0.551 ns against 0.7 ns (top-route-24)
+     - Balance your formatter's registers to the mean given under Clocks, not to the block's
+       earliest or latest sink.
+   * - Top sign-off
+     - no SIGNOFF PASS on top-route-24's top: top-signoff-24 failed the record alone
+     - The top is not signed off; release 1.2 (ee8a656) is the last commit whose top is. A run of
+       the same flow (top-route-25) builds the layout again for sign-off.
+   * - The layout run
+     - top-route-24's ECO was taken up from a checkpoint after two session stops
+     - The views are those of that layout as it stands; a later unbroken run of the same flow need
+       not give the same layout.
    * - Interface specification
      - open points: a lane stop in test mode and the merge order
      - Do not stop a lane in test mode, and do not rely on the order in which different lanes'

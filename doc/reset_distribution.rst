@@ -9,9 +9,9 @@ flow's repair inserts under the kit's fanout limit of 8, so it is not balanced. 
 release every pin of its domain on one clock edge, which the recovery and removal checks show.
 
 The reset lengths, and what each port does while its domain is in reset, are given in the interface
-specification (Resets, Lane control). The tables come from the routed top of top-route-22, the release 1.2
-run, with its lanes from lane-route-6; figures in the text that name top-route-20 come from release
-1.0 and were not read again from top-route-22.
+specification (Resets, Lane control). The tables come from the routed top and lane of top-route-24,
+the layout run of the present flow, and its sign-off netlists; figures in the text that name
+top-route-20 come from release 1.0 and were not read again from top-route-24.
 
 Reset domains
 -------------
@@ -130,7 +130,7 @@ the repository root after a sign-off run of both levels:
 
 .. code-block:: sh
 
-   scripts/reset_report.sh --run top-route-22 --lane-run lane-route-6 --tables doc/reset_tables.rst
+   scripts/reset_report.sh --run top-route-24 --lane-run top-route-24 --tables doc/reset_tables.rst
 
 It takes about four and a half minutes at 3 threads. Its logs and records go to
 ``build/scripts/reset_report/``, and it ends with ``RESET REPORT PASS`` or ``RESET REPORT FAIL``.
@@ -152,7 +152,7 @@ timed, and no tables are written:
 
 .. code-block:: sh
 
-   scripts/reset_report.sh --run top-route-22 --lane-run lane-route-6 \
+   scripts/reset_report.sh --run top-route-24 --lane-run top-route-24 \
      --constraints build/scripts/cases/constraints_reset_untimed --out build/scripts/reset_report/bad
 
 Results
@@ -160,10 +160,10 @@ Results
 
 Each of the 4,729 live reset pins is either on a synchronizer's tree or is one of the
 synchronizers' own flops, and every pin meets recovery and removal in both modes at both corners.
-In top-route-20 the tightest figures are a recovery slack of 2.559 ns in the px domain (func, slow,
-at a lane port register of lane 3) and a removal slack of 0.291 ns at ``u_px_reset_sync.stage1``
-(shift, fast); in func mode the tightest removal is 0.308 ns at the mask FIFO's
-``u_px_released.stage1`` (fast). Insertion is measured in func mode only, since the trees are the
+In top-route-24 the tightest figures are a recovery slack of 3.367 ns in the px domain (func, slow,
+at the field control's ``active_descriptors[207]``) and a removal slack of 0.236 ns at
+``u_msk_reset_sync.stage2`` (shift, fast); in func mode the tightest removal is 0.327 ns at the pitch
+crossing's ``u_px_released.stage1`` (fast). Insertion is measured in func mode only, since the trees are the
 same in shift. The report times the design. It does not
 simulate the reset sequence, which the testbench covers.
 

@@ -7,38 +7,46 @@ each hardened once and placed four times, project the raster onto their 288-row 
 1152 x 1152 mirror array at one mirror per clock, scale each mirror by a glare-free attenuation map,
 and send eight bit-planes per 64 mirrors. The main clock runs at 119.44 MHz.
 
-![Top by unit, top-route-22](runs/gpc_top_units.png)
+![Top by unit, top-route-24](runs/gpc_top_units.png)
 
-**The design at HEAD is not signed off.** Its flow is release 1.2's but for two changes, and no
-run of it has reached sign-off yet:
+**HEAD is not signed off at the top.** The lane is: lane-signoff-24 ended `SIGNOFF PASS gpc_lane:
+29 passed` on the lane of top-route-24. The top's layout of top-route-24 passed every check but one
+in the one whole top sign-off run whose verdict was read, top-signoff-24, which ended
+`SIGNOFF FAIL gpc_top (not signed off): 30 passed; failed: record`: runs/signoff.csv still held
+release 1.2's figures, and three of them moved by more than 2% (cells at synthesis 48,092 against
+44,738, cell area 987,839 um2 against 966,966, excepted endpoints 324 against 326). A second whole
+run with --record, top-signoff-24r, reached its record step, which runs after every other check, and
+wrote the present runs/signoff.csv; its report and verdict line were lost with the build folder when
+the machine was replaced, before they were read, so it counts for nothing but that file. No
+SIGNOFF PASS of the top stands on this layout. Release 1.2, **ee8a656** (top-route-22), is the last
+commit whose top ended SIGNOFF PASS; its figures are in runs/history.rst.
+
+top-route-24 is a clean `make -j2 signoff` of ca78f55 in a fresh clone, but it did not run
+unattended to its end: two session ends stopped it in the top's ECO. The ECO stage was started again
+from the run's own routed database, and then taken up at its fourth pass from the checkpoint that its
+third pass had left, by the pass resume mode of 7411b30 (whose flow stage is ca78f55's). The rest of
+the flow (fill, final report and GDS merge) ran as `make finish`. Sign-off, the flat timing, the
+project checks (`PROJECT CHECKS PASS`, the rail feed check on both final layouts among them) and the
+hand-off views then ran over that build from a checkout of 7411b30. The run record is
+runs/gpc_top_route24.rst. That build, its views among them, is gone with the machine; `make`
+builds it again, and top-route-25, a clean `make -j2 signoff` of 909071b (the same flow), is
+building it to be signed off against the record.
+
+HEAD's RTL, constraints and flow are those of ca78f55, release 1.2's flow with two changes:
 
 - The hub's lane port data registers load only with their strobe (interface specification, Lane
   ports), with their own testbench `tb/port.sh`.
 - The SRAM grid's halo is 4 um in place of 5 um (design specification, Power grid), so that the grid
   generator feeds the first rail beyond each raster SRAM edge at the strap pitch. In release 1.2's
-  layout eight such rails, 831.6 um each, had no via stack at all (runs/gpc_top_rails.rst).
+  layout eight such rails, 831.6 um each, had no via stack at all (runs/gpc_top_rails.rst), which
+  sign-off's ir check passed (VDD 0.30%, VSS 0.47%) while the flow's own IR analysis of its placement
+  gave VSS 4.52% on the worst of them (top-rails-0). The rail feed step that fed them after the grid
+  generator, `flow/top/rail_feeds.tcl`, is no longer in the build; it runs at eec26fd.
 
-top-route-24, a clean `make -j2 signoff` of ca78f55 (the flow of HEAD; later commits add only an ECO
-resume mode that the flow's own ECO stage does not take, the gate slack table generator's earlier
-form, documents and run records) in a fresh clone with an empty build folder, had
-reached the top's ECO when a session ended: lane **SIGNOFF PASS** (28 passed), `INSIDE PASS`,
-`RAIL FEED PASS` on the top's floorplan and placement, global route overflow 1 (Metal5) and detailed
-routing at 0 violations after its eighth iteration. Its ECO stage was started again from the run's
-own routed database in the next session and ran 5 h 45 min: the first pass (237 cells) and its
-antenna round (280 nets) routed in 2 h 18 min and 1 h 44 min, the second pass (140 cells) in 20
-minutes, and the third (77 cells) routed too. On the flow's extraction setup read -0.080, -0.220
-and -1.745 ns after passes 1 to 3 (hold +0.035 to +0.047 ns), so the passes had not converged. The
-run was stopped with the session in the fourth pass's routing, and its checkpoints after passes 1
-to 3 are kept for `flow/top/eco_resume.tcl` (Open). The top's sign-off,
-the flat timing and the project checks on the final layouts have not run. The run record is
-runs/gpc_top_route24.rst.
-
-The last signed-off commit is **release 1.2, ee8a656**: its clean `make -j2 signoff` (top-route-22)
-ran to its end in 4 h 22 min with **SIGNOFF PASS** at both levels, `INSIDE PASS` and
-`PROJECT CHECKS PASS`. The targets table below gives its figures, which are not HEAD's. Its layout
-has the unfed rails above; sign-off's ir check (VDD 0.30%, VSS 0.47% at the workload's power) passed
-it, while the flow's own IR analysis of its placement gives VSS 4.52% on the worst of them
-(top-rails-0).
+Between ca78f55 and HEAD come only the ECO's pass resume mode (`flow/top/eco.tcl` with
+`flow/top/eco_resume.tcl`, ECO_RESUME_FROM_PASS), which the flow's own ECO stage does not take, the
+gate slack table generator, `scripts/ir_model_probe.tcl` and `flow/top/rail_feeds.tcl`, which
+neither make nor CI runs, runs/signoff.csv, documents and run records.
 
 Release 1.3's power work (bank clock gates, a clock tree of smaller buffers and a power goal of
 100 mW) is not in the build: top-probe-23h, which held it, missed setup by 1.091 ns at global route,
@@ -49,53 +57,52 @@ nor `make ci` runs them.
 
 ## Targets
 
-These are release 1.2's figures (ee8a656), the last signed-off commit; HEAD has none yet. Each
-figure names its run (runs/runs.rst) and commit, and runs/history.rst keeps earlier ones.
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat
-figures come from the project's timing over both netlists with each lane copy's parasitics. The
-top's figures come from top-route-22, the release run of ee8a656; the lane's come from
-lane-signoff-7, whose layout top-route-22 rebuilt file for file. Release 1.0's and 1.1's figures
-(top-route-20 and -21) are in runs/history.rst.
+Each figure names its run (runs/runs.rst) and commit; runs/history.rst keeps earlier ones. The
+layout figures come from top-route-24, the run of ca78f55 above, and the sign-off figures from its
+sign-off runs at 7411b30 (lane-signoff-24, and top-signoff-24, whose figures runs/signoff.csv
+records); the flat timing and the project checks ran from the same checkout. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Flat figures come from the
+project's timing over both netlists with each lane copy's parasitics.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-route-22 | ee8a656 |
-| Testbench runs, top | all pass | 4 of 4, and the gate-level runs | top-route-22 | ee8a656 |
-| Lane stop, reset and restart mid-field (stop_restart) | other lanes bit-exact throughout | passes on RTL and on the final netlist from four start states | top-route-22 | ee8a656 |
-| Testbench runs, lane | all pass | 4 of 4 | lane-signoff-7 | 3f74171 |
-| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors) | top-route-22, lane-signoff-7 | ee8a656, 3f74171 |
-| Coverage, top | 90% lines and branches | 99.51% lines, 98.78% branches | top-route-22 | ee8a656 |
-| Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | coverage check | 8f0b289 |
-| Lane size | 30,000 planned | 12,876 at synthesis | lane-signoff-7 | 3f74171 |
-| Top size | 90,000 planned | 44,738 at synthesis (runs/size.rst by unit) | top-route-22 | ee8a656 |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded (lane-signoff-7); SIGNOFF PASS (28 passed) in top-route-22 | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed); figures recorded from its build (top-signoff-22); --release 31 passed against it (top-signoff-22s) | top-route-22 | ee8a656 |
-| Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-7 | 3f74171 |
-| Top setup, sign-off | 0 ns | +0.062 ns (the rasterizer's setup index[0] into x_max[5]) | top-route-22 | ee8a656 |
-| Top hold, sign-off | 0 ns | +0.030 ns at fast (func, clk_cfg descriptors into field control); +0.032 ns shift (pitch crossing) | top-route-22 | ee8a656 |
-| Setup and hold, flat | 0 ns | setup +0.062 ns; hold +0.030 ns func, +0.032 ns shift, at fast | top-route-22 | ee8a656 |
-| Lane utilization | 52% | 52.1% routed (46.9% placed) | lane-route-6 | 3f74171 |
-| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-22 | ee8a656 |
+| Band time (bench_band_cycles) | 331,776 cycles | 331,776 | top-signoff-24 | 7411b30 |
+| Testbench runs, top | all pass | 4 of 4, and the gate-level runs on the synthesized and final netlists | top-signoff-24 | 7411b30 |
+| Lane stop, reset and restart mid-field (stop_restart) | other lanes bit-exact throughout | passes on RTL and on the final netlist; `INSIDE PASS` | top-signoff-24, top-route-24 | 7411b30, ca78f55 |
+| Testbench runs, lane | all pass | 4 of 4 | lane-signoff-24 | 7411b30 |
+| Mutants, top and lane | 26 of 30, 14 of 20 control | pass (top 28 of 30 and 19 of 20: 3 survivors; lane 90% and 90% control) | top-signoff-24, lane-signoff-24 | 7411b30 |
+| Coverage, top | 90% lines and branches | 99.51% lines, 98.80% branches | top-signoff-24 | 7411b30 |
+| Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | lane-signoff-24 | 7411b30 |
+| Lane size | 30,000 planned | 12,876 at synthesis (11,973 without buffers and ties) | lane-signoff-24 | 7411b30 |
+| Top size | 90,000 planned | 48,092 at synthesis (36,808 without buffers and ties; runs/size.rst by unit, release 1.2) | top-signoff-24 | 7411b30 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); SIGNOFF PASS (28 passed, lock not compared) in top-route-24's own make | lane-signoff-24, top-route-24 | 7411b30, ca78f55 |
+| Top sign-off | SIGNOFF PASS | not met: SIGNOFF FAIL, 30 passed, failed record alone (release 1.2's figures in runs/signoff.csv); the run with --record that wrote its figures (top-signoff-24r) was not read to its verdict | top-signoff-24, top-signoff-24r | 7411b30 |
+| Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-24 | 7411b30 |
+| Top setup, sign-off | 0 ns | +0.014 ns (bp_ready into the output merge's skid_live[2]) | top-signoff-24 | 7411b30 |
+| Top hold, sign-off | 0 ns | +0.047 ns at fast in both modes (fetch hub queue entry_bank[2][0] into the next entry's scan input) | top-signoff-24 | 7411b30 |
+| Setup and hold, flat | 0 ns | setup +0.009 ns; hold +0.047 ns func and shift at fast | top-route-24 | 7411b30 |
+| Lane utilization | 52% | 52.1% routed (46.9% placed) | top-route-24 | ca78f55 |
+| Outline | 1.6:1, 8,833,400 um2 | 1.59:1, 8,833,312 um2 | top-route-24 | ca78f55 |
 | Channel between lanes | 30 um | 29.76 um | top-place-3 | 780e50f |
-| clk_px insertion, flat | 5.1 ns | 3.787 ns in both modes | top-route-22 | ee8a656 |
-| clk_px skew, flat | 0.7 ns | 0.676 ns func, 0.670 ns shift (earliest clk_cfg's write_data[18] at 2.931 ns in func and u_lane0's write_half at 2.937 ns in shift, latest a raster read_data flop at 3.607 ns) | top-route-22 | ee8a656 |
-| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +2.618 ns (func, slow), removal +0.292 ns (shift, fast) | top-route-22 | ee8a656 |
-| IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-7 | 3f74171 |
-| IR drop, top | 1.5% per rail | sign-off VDD 0.30%, VSS 0.47% at the workload's power; the flow's own analysis of the same placement VSS 4.52% on an unfed rail (top-rails-0); the flow's final report of the routed layout was not recorded | top-route-22, top-rails-0 | ee8a656 |
-| Power, top | - | 126.2 mW on the workload | top-route-22 | ee8a656 |
-| Global route overflow, top | 0 | 2 | top-route-22 | ee8a656 |
-| Detailed route violations, top | 0 | 0 after routing (eleven iterations), 0 after each of the ECO's twelve routings (2 to 9 iterations), no cap; sign-off routing passed | top-route-22 | ee8a656 |
-| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
-| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
-| LVS, lane and top | clean | clean and clean | lane-signoff-7, top-route-22 | 3f74171, ee8a656 |
-| Slew and capacitance, top | 0 pins | 0 at all three corners | top-route-22 | ee8a656 |
-| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-22 | ee8a656 |
-| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-22, lane-route-6 | ee8a656 |
-| Unattended run of the committed flow | SIGNOFF PASS | SIGNOFF PASS at both levels, every project check passing | top-route-22 | ee8a656 |
-| Clean `make signoff` | runs to its end | 4 h 22 min from a fresh clone; lane-route-6's lane and top-route-22p's top file for file | top-route-22 | ee8a656 |
+| clk_px insertion, flat | 5.1 ns | 3.935 ns in both modes | top-route-24 | 7411b30 |
+| clk_px skew, flat | 0.7 ns | 0.551 ns func, 0.500 ns shift (earliest clk_cfg's write_address[9] at 3.197 ns in func and 3.248 ns in shift, latest lane 3's port register lane_map_y_offset[7] at 3.748 ns) | top-route-24 | 7411b30 |
+| Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +3.367 ns (func, slow), removal +0.236 ns (shift, fast) | top-route-24 | 7411b30 |
+| IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-24 | 7411b30 |
+| IR drop, top | 1.5% per rail | sign-off VDD 0.37%, VSS 0.33% at the workload's power; the flow's final report VDD 1.49%, VSS 0.78% at its own activity, with the platform's wire-estimate resistances (see Open) | top-signoff-24, top-route-24 | 7411b30, ca78f55 |
+| Power, top | - | 124.0 mW on the workload | top-signoff-24 | 7411b30 |
+| Global route overflow, top | 0 | 1 (Metal5) | top-route-24 | ca78f55 |
+| Detailed route violations, top | 0 | 0 after routing (eight iterations) and after each of the ECO's routings; sign-off routing passed | top-route-24 | ca78f55, 7411b30 |
+| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-24, top-signoff-24 | 7411b30 |
+| DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-24, top-signoff-24 | 7411b30 |
+| LVS, lane and top | clean | clean and clean | lane-signoff-24, top-signoff-24 | 7411b30 |
+| Slew and capacitance, top | 0 pins | 0 at all three corners on the Liberty limits; 1 pin over the flow's own 1.0 ns transition limit (see Open) | top-signoff-24, top-route-24 | 7411b30 |
+| Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-24 | 7411b30 |
+| Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-24 | 7411b30 |
+| Unattended run of the committed flow | SIGNOFF PASS | not met: top-route-24 was stopped twice in the ECO and taken up again (above); release 1.2's top-route-22 was the last unattended run | top-route-24 | ca78f55 |
+| Clean `make signoff` | runs to its end | not in one session: lane, views, top flow to the ECO in 5 h 20 min; the ECO 5 h 45 min, then 53 min from its pass-3 checkpoint | top-route-24 | ca78f55 |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
-IR drop is static, at the workload's power.
+IR drop is static.
 
 ## Closed
 
@@ -128,7 +135,7 @@ IR drop is static, at the workload's power.
 - The ECO extracts as sign-off does (cut resistances, capacitance scaled per corner), and its slack equals sign-off's (top-route-16d).
 - Shift-mode hold at the ports: the ECO gives the stopped domains' ports shift mode's budget; every port meets hold in both modes.
 - A 1.0 ns transition limit in the flow's constraints buffers long nets at every stage.
-- Top setup and hold met at sign-off (+0.062 and +0.030 ns in top-route-22), and in flat timing in both modes.
+- Top setup and hold met at sign-off (+0.014 and +0.047 ns in top-signoff-24), and in flat timing in both modes.
 - The ECO's passes alternate with antenna rounds until one changes nothing and leaves no antenna. No antenna net at the top.
 - The ECO's electrical step sizes drivers on the extracted wires, in rounds, in a session of its own: no pin over a slew or capacitance limit at any corner.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
@@ -138,36 +145,63 @@ IR drop is static, at the workload's power.
 - Release 1.0: a clean `make -j2 signoff` of 72e48c7 ran to its end (top-route-20): SIGNOFF PASS at both levels, `INSIDE PASS`, PROJECT CHECKS PASS, and every stage's database the same as in the earlier runs of the same scripts (runs/repeatability.rst); the flow's own make runs one target at a time, so that make -j2 gets past the floorplan.
 - Release 1.1: detailed routing runs to its end without an iteration cap; the clean `make -j2 signoff` of 7b4884e (top-route-21) routed to 0 violations in eleven iterations and signed off both levels, and gave top-route-18-dr's routing and top-route-18f's layout file for file.
 - Release 1.2: the ECO's detailed routings run to their end without the caps of 3 and 8 iterations; the clean `make -j2 signoff` of ee8a656 (top-route-22) ended each of the ECO's twelve routings at 0 violations, signed off both levels with top setup +0.062 ns, and gave the ECO probe top-route-21p's layout file for file at 12 threads against its 3.
+- The rails beside the raster SRAMs are fed at the strap pitch: with the SRAM grid's 4 um halo the
+  grid generator builds the via stacks on the first rail beyond each SRAM edge and extends the straps
+  above the side columns to it. `scripts/rail_feed.py` fails on release 1.2's placement (top-rails-0,
+  eight unfed runs) and passes on top-route-24's floorplan, placement and final layouts of both
+  levels; sign-off's drc passed the stacks inside the old halo (top-signoff-24).
+- The flow of HEAD laid out to a finished layout and handed off: top-route-24's layout (ca78f55's flow,
+  its ECO taken up by 7411b30's pass resume mode) passed lane sign-off (lane-signoff-24), every check
+  of the top's sign-off but record (top-signoff-24), the flat timing, every project check and
+  `flow/top/handoff.sh` (24 files in the manifest, 972 s); both IR analyses of the final layout and
+  the cause of their difference are in runs/gpc_top_route24.rst. The top's sign-off is open (below).
 - Reset distribution report (doc/reset_distribution.rst), integration notes (doc/integration.rst) and the lane clock stop and restart sequence in the design specification.
 
 ## Open
 
-- **HEAD is not signed off.** top-route-24, the clean run of ca78f55, stopped twice with a session in
-  the top's ECO; the top's sign-off (drc, lvs and ir with the rails fed among it), the flat timing, the
-  project checks (the rail feed check on both final layouts among them) and the hand-off views of
-  HEAD have not run. Before the ECO the extracted layout read setup -0.236 ns and hold -0.029 ns.
+- The top is not signed off on HEAD's layout. Its one whole sign-off run read to its end,
+  top-signoff-24, failed record alone, on release 1.2's figures; top-signoff-24r wrote the new record
+  but its verdict was lost with the machine. top-route-25 builds the layout again from 909071b, whose
+  flow is top-route-24's; until a sign-off run of it ends SIGNOFF PASS, ee8a656 (release 1.2) is the
+  last commit with a signed-off top.
+- top-route-24 did not run unattended to its end: two session ends stopped it in the top's ECO, and
+  its layout comes from the ECO stage started again on its own routed database and then taken up at
+  its fourth pass from its pass-3 checkpoint (runs/gpc_top_route24.rst). The pass resume mode sets
+  the shift-mode port budgets again on the checkpoint, so the layout need not equal that of an
+  unbroken stage, and no run of ca78f55 or of HEAD has gone from synthesis to sign-off in one go.
+- Setup margins are thin: +0.014 ns at sign-off (bp_ready into the output merge's skid_live[2]) and
+  +0.009 ns in flat timing, at slow.
+- One pin breaks the flow's own 1.0 ns transition limit (the flow's constraints; sign-off's electrical
+  check on the Liberty limits passed): eco_electrical_21/A at 1.52 ns, whose net from wire38094
+  (sg13g2_buf_16) spans 652 um in x but has 3,536 um of routed wire. Each electrical round put a
+  buffer beside the load that was over, which did not shorten that wire.
+- The flow's IR analysis and sign-off's differ by four on the worst VDD node, the same node in both
+  (Metal1 rail y = 1413.72 um between the stacks at x = 665.3 and 740.9 um, under four clock tree
+  sg13g2_buf_16): the flow's final report gives VDD 1.49% and VSS 0.78% at its own activity (178 mW
+  at slow), sign-off VDD 0.37% and VSS 0.33% at the workload's (124 mW at typical). The flow's
+  analysis takes the resistances that the platform's set_layer_rc gives for wire estimates (Metal1
+  1.367 ohm a square, ten times the technology LEF's 0.135; cuts 2 ohm against 20), sign-off the
+  technology LEF's. With the technology LEF's resistances the flow's own analysis at its own activity
+  gives VDD 0.38% and VSS 0.32%, at sign-off's worst nodes (top-probe-24j, `scripts/ir_model_probe.tcl`;
+  runs/gpc_top_route24.rst). Sign-off's figure is the signed-off one; the flow's final report still
+  reads the estimate resistances.
 - Detailed routing of HEAD's layout is slow: the route stage took 94 minutes (31 for the routing
   that release 1.2 gives, top-route-18-dr) and the ECO's first routing 2 h 18 min in twenty
-  iterations, where release 1.2's twelve ECO routings ended at 0 in 2 to 9. From the fourth iteration
-  on, one worker tile runs for 6 to 45 minutes an iteration on one thread while the others wait, until
-  the router's stubborn-tile iteration clears what is left. The route stage's markers lay at the west
-  corners of half 0 bank 2, between signal nets but for two against a core grid stack on a rail that
-  the 5 um halo fed too; none is on a rail that the 4 um halo feeds. The cause is not known
-  (runs/gpc_top_route24.rst).
-- IR drop of HEAD's final layout, by sign-off and by the flow's own final report at its default
-  activity, is not measured; on its placement the flow's analysis gives VDD 0.66% and VSS 0.98%
-  (top-route-24, runs/gpc_top_rails.rst).
+  iterations, where release 1.2's twelve ECO routings ended at 0 in 2 to 9; the ECO's routings after
+  its third pass took 4 to 8 minutes each. From the fourth iteration on, one worker tile runs for 6 to
+  45 minutes an iteration on one thread while the others wait, until the router's stubborn-tile
+  iteration clears what is left. The route stage's markers lay at the west corners of half 0 bank 2,
+  between signal nets but for two against a core grid stack on a rail that the 5 um halo fed too;
+  none is on a rail that the 4 um halo feeds. The cause is not known (runs/gpc_top_route24.rst).
 - Release 1.3's power work (bank clock gates, smaller tree buffers, the 100 mW goal) is not in the
   build; top-probe-23h missed setup by 1.091 ns at global route with it.
 - `flow/top/eco_resume.tcl` with ECO_RESUME_FROM_ECO or ECO_RESUME_FROM_SHORTS takes up the ECO
   layouts of top-route-17b (3c5588f) and top-route-17c (1914af6); neither make nor CI runs these
   modes, and they have not run since top-route-17d (ec675e0). With ECO_RESUME_FROM_PASS = N (since
   d80e7c3) it takes up the ECO's passes at pass N from the checkpoint of pass N - 1, for a run that a
-  session stop broke; it sets the shift-mode port budgets again on that checkpoint, so its layout
-  need not equal an unbroken stage's. It has run only on a stand-in checkpoint (top-probe-24r), and
-  neither make nor CI runs it.
-- Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
-- The flat clk_px skew leaves 24 ps (0.676 ns against 0.7 ns, top-route-22): clk_cfg's lead and the lanes, up to 0.2 ns early, set its early end.
+  session stop broke; it ran on a stand-in checkpoint (top-probe-24r) and in top-route-24 from pass 4
+  (7411b30), and neither make nor CI runs it.
+- Each ECO pass judges the nets that it makes without parasitics, so top-route-18d's first three passes left undersized buffers that the next pass sized, and the passes ran to their cap of six. In top-route-24 setup read -0.080, -0.220 and -1.745 ns after passes 1 to 3 (the last from wire38227, an sg13g2_buf_1 that a pass had put on a net of 0.528 pF), before passes 4 to 6 and the electrical step brought it to +0.056 ns; top-route-18e, with placement estimates and setup repair without buffers, converged faster but was not run to the end (runs/gpc_top_eco_closure.rst).
 - The ECO of 5fb2cad stopped in top-route-18's first antenna round (DRT-0206 on a clock net whose wires its clock antenna buffers had taken off); since 9d39f7d such pins get diodes, and the router's cause is not found.
 - Global routing overflows by 2 on Metal3 in top-route-22 and by 1 on Metal5 in top-route-24; detailed routing routes it clean in both.
 - `make views` and `make handoff` are not incremental: in top-route-20's finished build, `make handoff` began the lane's GDS merge again (stopped at once), since its lane and top targets always run and the lane's klayout.lyt, written again by the views step, is newer than 6_final.def. top-route-20's hand-off views were written by `flow/top/handoff.sh` alone.
