@@ -380,3 +380,47 @@ Not checked
   layout of an unbroken run of ca78f55 exists to compare with it.
 - The verdicts of top-signoff-24r and of the lane's run with --release were not read, and the build
   folder of top-route-24, with its layouts and hand-off views, no longer exists.
+
+The same flow again on a new machine (top-route-25)
+---------------------------------------------------
+
+The machine was replaced after top-route-24's sign-off runs, and its build folder with it. On the new
+machine (15 cores of an Intel Xeon at 2.0 GHz), top-route-25 is ``make -j2 signoff`` of 909071b, whose
+flow is 7411b30's, in a fresh clone with an empty build folder, started at 06:44 UTC and stopped by
+the session's end in the top's ECO. What it gave, against top-route-24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - top-route-25
+   * - Lane flow, views and sign-off
+     - 6_final.odb ``cdeb724eb447`` and the four views (``15eb20b97ff8``, ``9d2ee0e5d18c``,
+       ``6cfa995225bb``, ``199cceb53645``), file for file as top-route-22's;
+       ``SIGNOFF PASS gpc_lane: 28 passed``; ``INSIDE PASS``
+   * - Top synthesis
+     - chip area 6,960,465 um2, as top-route-24
+   * - Top placement
+     - 3_place.odb ``6c2b59a764d9``, against top-route-24's ``705133b41ebc``; ``RAIL FEED PASS``, 0 runs
+       longer than the pitch; global placement took 31 min at 12 threads
+   * - Global route
+     - overflow 1 (Metal5); after repair setup -0.424 ns at half 1 bank 1 read_data[31], TNS
+       -275.6 ns, 536 hold buffers, as top-route-24
+   * - Detailed route
+     - 39,376 violations after iteration 0, then 14,506; 13,670; 820; 58; 48 and 48 (iterations 5 and
+       6, the guide-tile iterations, 22.7 and 25.9 min with one thread busy) and 0 after the
+       stubborn-tile iteration 7; 1 h 38 min; 5_2_route.odb ``acaede71bdbe``
+   * - ECO, before its passes (extracted)
+     - func setup -0.236 ns, hold -0.029 ns; shift setup -0.290 ns, hold -0.447 ns, as top-route-24
+   * - ECO, first pass
+     - stopped by the session's end while routing
+
+Every figure that both runs report is equal, but the placed database's checksum differs, and the
+earlier databases were not compared, since top-route-24's checksums of them were not recorded; so
+it is not shown that the two layouts are file for file the same. In the placement that the run made
+(5_1_grt.odb, cell area by cell centre in 20 um bins, scratch script), the hub between the lanes'
+pin rows and the middle pair is packed at 45 to 90% across its width and at 60 to 100% in the bins
+south and west of half 0 bank 2 (x = 1700 to 2200 um, y = 860 to 940 um), against a placement
+density of 0.45; the route stage's slow guide-tile iterations ran on that corner in top-route-24.
+Why one tile there takes over 20 minutes an iteration was not found.
+

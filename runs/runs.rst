@@ -867,12 +867,16 @@ cell area without the SRAMs and lanes.
    * - top-route-25
      - clean ``make -j2 signoff`` of 909071b (the flow of top-route-24, with the ECO's pass resume
        mode, which the flow's ECO stage does not take) in a fresh clone with an empty build folder, to
-       build top-route-24's layout again for sign-off
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
+       build top-route-24's layout again for sign-off, on the replaced machine
+     - 5_2_route, then stopped in the ECO's first pass at the session's end; lane 6_final.odb and views
+       file for file as top-route-22's (lane SIGNOFF PASS, 28 passed), ``INSIDE PASS``, RAIL FEED PASS
+       on 3_place; top figures equal to top-route-24's at every stage read, though 3_place.odb's
+       checksum differs; detailed routing 39,376 violations after its first iteration, 48 after the
+       fifth and sixth (22.7 and 25.9 min on one thread), 0 after the seventh, 1 h 38 min
+     - -0.424 at global route after repair; -0.236 before the ECO (extracted, flow)
+     - -275.6 at global route
+     - 536 hold buffers at global route; -0.029 func, -0.447 shift before the ECO
+     - 1 (Metal5)
+     - 0 after routing
      - 
      - gpc_top_route24.rst

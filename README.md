@@ -29,8 +29,10 @@ the flow (fill, final report and GDS merge) ran as `make finish`. Sign-off, the 
 project checks (`PROJECT CHECKS PASS`, the rail feed check on both final layouts among them) and the
 hand-off views then ran over that build from a checkout of 7411b30. The run record is
 runs/gpc_top_route24.rst. That build, its views among them, is gone with the machine; `make`
-builds it again, and top-route-25, a clean `make -j2 signoff` of 909071b (the same flow), is
-building it to be signed off against the record.
+builds it again. top-route-25, a clean `make -j2 signoff` of 909071b (the same flow) on the new
+machine, gave the lane file for file, `INSIDE PASS`, and top-route-24's figures at every top stage
+up to the ECO (detailed routing in 1 h 38 min, the same violation count after each iteration), and
+was stopped in the ECO's first pass by the session's end.
 
 HEAD's RTL, constraints and flow are those of ca78f55, release 1.2's flow with two changes:
 
@@ -99,7 +101,7 @@ project's timing over both netlists with each lane copy's parasitics.
 | Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-24 | 7411b30 |
 | Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-24 | 7411b30 |
 | Unattended run of the committed flow | SIGNOFF PASS | not met: top-route-24 was stopped twice in the ECO and taken up again (above); release 1.2's top-route-22 was the last unattended run | top-route-24 | ca78f55 |
-| Clean `make signoff` | runs to its end | not in one session: lane, views, top flow to the ECO in 5 h 20 min; the ECO 5 h 45 min, then 53 min from its pass-3 checkpoint | top-route-24 | ca78f55 |
+| Clean `make signoff` | runs to its end | not in one session: top-route-24 took the top to its ECO, then the ECO 5 h 45 min and 53 min from its pass-3 checkpoint; top-route-25 reached the ECO in 3 h 44 min on the new machine (detailed routing 1 h 38 min) | top-route-24, top-route-25 | ca78f55, 909071b |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static.
@@ -161,9 +163,11 @@ IR drop is static.
 
 - The top is not signed off on HEAD's layout. Its one whole sign-off run read to its end,
   top-signoff-24, failed record alone, on release 1.2's figures; top-signoff-24r wrote the new record
-  but its verdict was lost with the machine. top-route-25 builds the layout again from 909071b, whose
-  flow is top-route-24's; until a sign-off run of it ends SIGNOFF PASS, ee8a656 (release 1.2) is the
-  last commit with a signed-off top.
+  but its verdict was lost with the machine. top-route-25 built the layout again from 909071b, whose
+  flow is top-route-24's, up to the ECO, where the session's end stopped it; the ECO alone took over
+  six hours in top-route-24, so it does not fit in one session with the stages before it. Until a
+  sign-off run ends SIGNOFF PASS on the top, ee8a656 (release 1.2) is the last commit with a
+  signed-off top.
 - top-route-24 did not run unattended to its end: two session ends stopped it in the top's ECO, and
   its layout comes from the ECO stage started again on its own routed database and then taken up at
   its fourth pass from its pass-3 checkpoint (runs/gpc_top_route24.rst). The pass resume mode sets
@@ -192,7 +196,9 @@ IR drop is static.
   45 minutes an iteration on one thread while the others wait, until the router's stubborn-tile
   iteration clears what is left. The route stage's markers lay at the west corners of half 0 bank 2,
   between signal nets but for two against a core grid stack on a rail that the 5 um halo fed too;
-  none is on a rail that the 4 um halo feeds. The cause is not known (runs/gpc_top_route24.rst).
+  none is on a rail that the 4 um halo feeds. In top-route-25's placement the hub is packed at 45 to
+  90% across its width and at 60 to 100% south and west of half 0 bank 2, against a placement
+  density of 0.45. The cause of the slow tiles is not known (runs/gpc_top_route24.rst).
 - Release 1.3's power work (bank clock gates, smaller tree buffers, the 100 mW goal) is not in the
   build; top-probe-23h missed setup by 1.091 ns at global route with it.
 - `flow/top/eco_resume.tcl` with ECO_RESUME_FROM_ECO or ECO_RESUME_FROM_SHORTS takes up the ECO
