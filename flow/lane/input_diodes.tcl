@@ -1,9 +1,9 @@
 # Antenna diodes at the lane inputs
 
-# Put a diode on every signal input but the clock, beside its pin. The top's wires to these pins run for up to
-# 2 mm on Metal4 and Metal5 and are checked against the gate area behind the pin. With the diode's diffusion
-# in the lane's abstract they pass the rule for a protected gate, and the top's routing needs no diode of its
-# own at a lane pin.
+# Put a diode on every signal input but the clock, beside its pin, for the lane's own wires behind the pin. The
+# diode's diffusion is in the lane's abstract, but it protects the gates behind the pin from the top's wire
+# only from the metal on which the lane's routing joins it to them, which the abstract does not show: the top
+# puts a diode of its own beside each lane input (block_diodes.tcl of the top's flow).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]

@@ -6,6 +6,12 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+
+# A diode beside each SRAM input, the clocks now included, joined again where repair rewired the pin
+source [file join [file dirname [info script]] .. common pin_diodes.tcl]
+set made [pin_diodes::place [pin_diodes::macro_inputs [pin_diodes::blocks RM_IHPSG13*]] pin_diode]
+global_connect
+puts "pin diodes: $made more antenna diodes beside the SRAMs' inputs"
 detailed_placement
 global_route -end_incremental
 global_connect

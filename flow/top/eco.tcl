@@ -7,6 +7,7 @@
 # detailed routing route those nets again, as after antenna repair.
 
 source [file join [file dirname [info script]] displacement.tcl]
+source [file join [file dirname [info script]] block_diodes.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -763,6 +764,10 @@ proc eco_repair_antennas {round report route_args} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  # Diodes beside the macro inputs and the lane-driven gates that the ECO's buffers added (block_diodes.tcl)
+  if {[top_pin_diodes] > 0} {
+    detailed_placement
   }
   repair_antennas -iterations 1
   check_placement -verbose

@@ -3,3 +3,10 @@
 # Split the SRAM band nets, then stitch the scan chains on the placed flops
 source [file join [file dirname [info script]] band_buffers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# A diode beside each input of the SRAMs and the lanes but the clocks, which get theirs after the tree, with the
+# gates that the lanes drive (post_global_route.tcl)
+source [file join [file dirname [info script]] .. common pin_diodes.tcl]
+set made [pin_diodes::place [pin_diodes::macro_inputs [pin_diodes::blocks *] {*CLK clk_*}] pin_diode]
+global_connect
+puts "pin diodes: $made antenna diodes beside the SRAMs' and the lanes' inputs"

@@ -11,6 +11,15 @@
 # here: parasitics estimated from the global routes after the repair stop with EST-0104, so the ECO on the
 # routed layout repairs it on extracted parasitics.
 source [file join [file dirname [info script]] displacement.tcl]
+
+# A diode beside each input of the SRAMs and the lanes, the clocks now included, and beside each gate that a
+# lane drives, the repair's buffers included
+source [file join [file dirname [info script]] block_diodes.tcl]
+global_route -start_incremental
+top_pin_diodes
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_before_repair.log
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
