@@ -120,7 +120,7 @@ signoff-top: top-final signoff-lane
 	signoff run signoff/gpc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/gpc_top
 
 # The project's own checks beside sign-off: flat timing with clock insertion, skew and recovery and
-# removal, TopMetal2 spacing and lane utilization
+# removal, TopMetal2 spacing, lane utilization and antennas on the GDS
 project-checks: signoff-top
 	scripts/project_checks.sh
 

@@ -37,6 +37,52 @@ def write_bars(path, layer_map, width_um, gap_um):
     progress(f"wrote {path}: two {width_um:g} um bars, {gap_um:g} um apart over {BAR_LENGTH_UM:g} um")
 
 
+def write_antenna_gate(path, diode):
+    """Write a gate whose Metal2 wire is 450 times its area: alone, with a diode that Metal1 and Metal2 join, or
+    with a diode that only Metal3 joins. Layers are the kit's antenna deck's."""
+    deck = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc",
+                        "rule_decks", "antenna.drc")
+    if not os.path.isfile(deck):
+        sys.exit(f"make_bad_cases: missing {deck}, so the antenna cases cannot be written")
+    with open(deck) as stream:
+        numbers = dict((name, (int(layer), int(datatype))) for name, layer, datatype in
+                       re.findall(r"(?m)^(\w+)_drw = get_polygons\((\d+), (\d+)\)", stream.read()))
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("antenna_gate")
+
+    def draw(name, *box):
+        if name not in numbers:
+            sys.exit(f"make_bad_cases: {deck} reads no {name} drawing layer")
+        cell.shapes(layout.layer(*numbers[name])).insert(db.Box(*[round(value * 1000) for value in box]))
+
+    # A 0.2 by 2 um gate, its poly pad joined up to Metal2, and a 0.3 by 600 um Metal2 wire
+    draw("activ", 0, 0, 2, 2)
+    draw("gatpoly", 0.9, -0.5, 1.1, 3.5)
+    draw("gatpoly", 0.6, 3.5, 1.4, 4.3)
+    draw("cont", 0.9, 3.8, 1.06, 3.96)
+    draw("metal1", 0.7, 3.6, 1.3, 4.2)
+    draw("via1", 0.9, 3.8, 1.09, 3.99)
+    draw("metal2", 0.7, 3.6, 1.3, 4.2)
+    draw("metal2", 1.0, 3.6, 601, 3.9)
+    if diode:
+        # A 2 by 2 um diffusion, 20 um along the wire, with its contact up to Metal2
+        draw("activ", 20, 10, 22, 12)
+        draw("cont", 20.9, 10.9, 21.06, 11.06)
+        draw("metal1", 20.7, 10.7, 21.3, 11.3)
+        draw("via1", 20.9, 10.9, 21.09, 11.09)
+        if diode == "metal2":
+            draw("metal2", 20.7, 3.6, 21.3, 11.3)
+        else:
+            draw("metal2", 20.7, 10.7, 21.3, 11.3)
+            draw("via2", 20.9, 10.9, 21.09, 11.09)
+            draw("metal3", 20.7, 3.6, 21.3, 11.3)
+            draw("via2", 20.9, 3.65, 21.09, 3.84)
+    layout.write(path)
+    joined = {None: "no diode", "metal2": "a diode joined on Metal2", "metal3": "a diode joined only on Metal3"}
+    progress(f"wrote {path}: a gate with a 180 um2 Metal2 wire and {joined[diode]}")
+
+
 def write_short_period(path, source):
     """Copy the functional constraints with clk_px at half its period."""
     with open(source) as text:
@@ -228,6 +274,11 @@ def main():
     write_bars(os.path.join(arguments.out, "tm2_close_bars.gds"), arguments.layer_map, 10.0, 4.0)
     write_bars(os.path.join(arguments.out, "tm2_spaced_bars.gds"), arguments.layer_map, 10.0, 5.0)
     write_bars(os.path.join(arguments.out, "tm2_narrow_bars.gds"), arguments.layer_map, 5.0, 4.0)
+
+    # Write a gate over the antenna rule, one whose diode only a higher metal joins, and one that a diode protects
+    write_antenna_gate(os.path.join(arguments.out, "antenna_bare.gds"), None)
+    write_antenna_gate(os.path.join(arguments.out, "antenna_late_diode.gds"), "metal3")
+    write_antenna_gate(os.path.join(arguments.out, "antenna_diode.gds"), "metal2")
 
     # Write a lane database that cannot be read
     corrupt = os.path.join(arguments.out, "lane_corrupt")

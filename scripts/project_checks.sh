@@ -39,7 +39,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-for tool in openroad timeout; do
+for tool in openroad timeout klayout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${PYTHON_EXE:-}" ] || fail "PYTHON_EXE is not set, and the spacing check needs its klayout module"
@@ -81,6 +81,11 @@ run rail_feed_top "RAIL FEED PASS" 600 openroad -python -exit scripts/rail_feed.
 run lane_utilization "LANE UTILIZATION DONE" 600 openroad -python -exit scripts/lane_utilization.py --results "$lane_results"
 run tm2_spacing_lane "TM2 SPACING PASS" 600 "$PYTHON_EXE" scripts/tm2_spacing.py "$lane_gds"
 run tm2_spacing_top "TM2 SPACING PASS" 1800 "$PYTHON_EXE" scripts/tm2_spacing.py --expect-shapes "$top_gds"
+# Antennas on the GDS, with the metal and gates inside the macros, each diode counting from the metal that joins it
+run strict_antenna_lane "STRICT ANTENNA PASS" 3600 python3 scripts/strict_antenna.py "$lane_gds" --top gpc_lane \
+  --threads 8 --out "$out/strict_antenna_lane"
+run strict_antenna_top "STRICT ANTENNA PASS" 7200 python3 scripts/strict_antenna.py "$top_gds" --top gpc_top \
+  --threads 8 --out "$out/strict_antenna_top"
 # Allow each of the four flat sessions its own time limit
 run flat_timing "FLAT TIMING PASS" $((4 * time_limit + 60)) scripts/flat_timing.sh --out "$out/flat_timing" \
   --constraints "$constraints" --time-limit "$time_limit"
