@@ -7,9 +7,10 @@
 # inside the macro from the top's wire, and a diode beside each gate that a lane output drives protects that
 # gate from the lane's wire behind the output. An SRAM's own wire behind an input takes up to 41% of the rule.
 #
-# pin_diodes_place puts an sg13g2_antennanp beside each pin that it is given, named for the pin, and leaves it
+# pin_diodes::place puts an sg13g2_antennanp beside each pin that it is given, named for the pin, and leaves it
 # PLACED for the caller's legalization; it skips a pin whose diode already stands, so each later stage that
-# adds cells calls it again on the same list.
+# adds cells calls it again on the same list. The top sets its SRAMs' diodes in their bands itself (bands.tcl),
+# under the same names, since the legalizer would take them out of the closed bands, far from their pins.
 
 namespace eval pin_diodes {
   variable master_name sg13g2_antennanp

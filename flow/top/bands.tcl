@@ -8,6 +8,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] .. common pin_diodes.tcl]
 
 # Find the face-to-face SRAM pairs
 source [file join [file dirname [info script]] sram_pairs.tcl]
@@ -99,6 +100,104 @@ proc place_in_rows {cells rows x_low x_high} {
   return $placed
 }
 
+# Put an antenna diode beside each input pin of an SRAM, in the band's rows nearest the pin edge: the free site
+# nearest its pin, after the pin cells. Outside the band the legalizer would take it to the nearest open row,
+# in a probe of the flow 87 um from its pin at the median and up to 320 um, where it guards nothing and its wire
+# crowds the hub. A clock pin's diode is only set here, unconnected, since a diode on a clock net would be a
+# sink of the tree: block_diodes.tcl joins it after the tree, and flow/common/pin_diodes.tcl finds each diode
+# here by its name and adds no other.
+proc place_diodes {block sram rows x_low x_high} {
+  set master [[ord::get_db] findMaster $::pin_diodes::master_name]
+  set width [$master getWidth]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      lappend fixed $inst
+    }
+  }
+  # Free sites of each row, after the fixed cells at their widest drive strength; a row's first site lies on its
+  # own grid at or after x_low
+  set free {}
+  foreach row $rows {
+    set site [[$row getSite] getWidth]
+    set box [$row getBBox]
+    set row_x [lindex [$row getOrigin] 0]
+    set low [expr {$row_x + ((max($x_low, [$box xMin]) - $row_x + $site - 1) / $site) * $site}]
+    set count [expr {(min($x_high, [$box xMax]) - $low) / $site}]
+    set map [lrepeat $count 1]
+    foreach inst $fixed {
+      set cell [$inst getBBox]
+      if {[$cell yMin] != [$box yMin]} {
+        continue
+      }
+      set first [expr {max(0, ([$cell xMin] - $low) / $site)}]
+      set last [expr {min($count - 1, ([$cell xMin] + [widest_variant [$inst getMaster]] - $low + $site - 1) / $site - 1)}]
+      for {set i $first} {$i <= $last} {incr i} {
+        lset map $i 0
+      }
+    }
+    lappend free [list $low $site [expr {($width + $site - 1) / $site}] $map]
+  }
+  set row_box [[lindex $rows 0] getBBox]
+  set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+  set placed 0
+  foreach iterm [pin_diodes::macro_inputs [list $sram]] {
+    set pin_box [$iterm getBBox]
+    set ideal [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
+    # The free spot with the least displacement, rows nearer the pin edge first
+    set best ""
+    set best_cost 0
+    set index 0
+    foreach entry $free {
+      lassign $entry low site need map
+      set base [expr {$index * $row_height}]
+      if {$best ne "" && $base >= $best_cost} {
+        break
+      }
+      set want [expr {($ideal - $low) / $site}]
+      for {set step 0} {$step <= [llength $map]} {incr step} {
+        set cost [expr {$base + $step * $site}]
+        if {$best ne "" && $cost >= $best_cost} {
+          break
+        }
+        set found 0
+        foreach start [list [expr {$want - $step}] [expr {$want + $step}]] {
+          if {$start >= 0 && $start + $need <= [llength $map]
+              && [lsearch -exact [lrange $map $start [expr {$start + $need - 1}]] 0] < 0} {
+            set best [list $index $start]
+            set best_cost $cost
+            set found 1
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      error "bands: no room for a diode beside [$sram getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $best index start
+    lassign [lindex $free $index] low site need map
+    for {set i $start} {$i < $start + $need} {incr i} {
+      lset map $i 0
+    }
+    lset free $index [list $low $site $need $map]
+    set row [lindex $rows $index]
+    set diode [odb::dbInst_create $block $master [pin_diodes::name pin_diode $iterm]]
+    if {![string match *CLK [[$iterm getMTerm] getName]]} {
+      [$diode findITerm A] connect [$iterm getNet]
+    }
+    $diode setOrient [$row getOrient]
+    $diode setLocation [expr {$low + $start * $site}] [[$row getBBox] yMin]
+    $diode setPlacementStatus FIRM
+    incr placed
+  }
+  return $placed
+}
+
 # Close every free stretch of a band's rows, leaving the fixed cells on open sites at their widest drive
 # strength, and slivers too narrow for any cell but a filler. A blockage that began at a fixed cell's present
 # edge stopped its resizing: the 1.0 ns transition limit upsized the last read-data flop of 16 bands into one,
@@ -161,8 +260,10 @@ foreach pair $bands {
   set half [expr {[llength $rows] / 2}]
   set placed [place_in_rows [pin_cells $lower] [lrange $rows 0 [expr {$half - 1}]] $x_low $x_high]
   incr placed [place_in_rows [pin_cells $upper] [lreverse [lrange $rows $half end]] $x_low $x_high]
+  set diodes [place_diodes $block $lower [lrange $rows 0 [expr {$half - 1}]] $x_low $x_high]
+  incr diodes [place_diodes $block $upper [lreverse [lrange $rows $half end]] $x_low $x_high]
   set closed [close_rows $block $rows $x_low $x_high]
-  puts "bands: [$lower getName] band holds $placed fixed cells, $closed blockages close the rest"
+  puts "bands: [$lower getName] band holds $placed fixed cells and $diodes diodes, $closed blockages close the rest"
 }
 
 # Close the gap between two pairs of one column

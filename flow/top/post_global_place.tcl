@@ -4,9 +4,10 @@
 source [file join [file dirname [info script]] band_buffers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# A diode beside each input of the SRAMs and the lanes but the clocks, which get theirs after the tree, with the
-# gates that the lanes drive (post_global_route.tcl)
+# A diode beside each input of the lanes but the clocks, which get theirs after the tree, with the gates that the
+# lanes drive (post_global_route.tcl); the SRAMs' diodes stand in their bands since the floorplan (bands.tcl), and
+# those whose pins the band buffers rewired are joined to them again
 source [file join [file dirname [info script]] .. common pin_diodes.tcl]
 set made [pin_diodes::place [pin_diodes::macro_inputs [pin_diodes::blocks *] {*CLK clk_*}] pin_diode]
 global_connect
-puts "pin diodes: $made antenna diodes beside the SRAMs' and the lanes' inputs"
+puts "pin diodes: $made antenna diodes beside the lanes' inputs"
