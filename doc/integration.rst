@@ -67,6 +67,16 @@ chip wire may cross the block.
 
 .. include:: pin_table.rst
 
+Antennas at the pins
+--------------------
+
+The top's abstract carries no antenna values, and neither its metal nor its gates behind a pin show
+in it, so a chip router's antenna check judges a wire into the block on the chip's metal alone. The
+kit's rule counts both, and a driver or diode protects a gate only from the metal layer on which it
+joins it. Put a diode beside each input pin of the block, joined on a low metal, and one beside each
+chip gate that an output of the block drives. The block does the same inside for its own macros: a
+diode beside each input of every SRAM and every lane, and beside each gate that a lane drives.
+
 Port budgets
 ------------
 

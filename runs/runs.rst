@@ -880,3 +880,53 @@ cell area without the SRAMs and lanes.
      - 0 after routing
      - 
      - gpc_top_route24.rst
+   * - antenna-check-1
+     - 6442e3c: ``scripts/strict_antenna.py`` on the three antenna cases of
+       ``scripts/make_bad_cases.py``, and with ``--kit`` (the kit's deck as it is)
+     - a gate with a 180 um2 Metal2 wire: bare, both fail (ratio 451.6 from Metal2); with a diode that
+       only Metal3 joins, this check fails and the kit's deck passes; with the diode joined on Metal2,
+       both pass; fails on a missing GDS and on a deck that one edit no longer fits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_antenna_gds.rst
+   * - lane-base-26
+     - ``make lane-views`` of 66b65dd in a fresh clone, and ``scripts/strict_antenna.py`` on its GDS
+     - ``STRICT ANTENNA FAIL``: two gates at 201.6 from Metal2 inside the attenuation SRAM, beside its
+       pin A_DIN[11]
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_antenna_gds.rst
+   * - top-route-26
+     - clean ``make -j2 signoff`` of 67e78d2 (antenna diodes beside every SRAM and lane input and every
+       lane-driven gate, all placed by the legalizer) in a fresh clone with an empty build folder
+     - lane to GDS: SIGNOFF PASS (28 passed), ``INSIDE PASS``; the lane's GDS passes
+       ``scripts/strict_antenna.py`` (lane-antenna-26, 0 gates over the limit, 9 min at 3 threads);
+       top stopped at global route: the SRAM diodes lay outside the closed bands (median 87 um from
+       their pins), and the antenna repair's diodes found no site (DPL-0036)
+     - lane +0.831 (sign-off); top +0.05 after the tree, -1.405 at global route after repair
+     - top -156.7 at global route
+     - lane +0.027 (sign-off, fast); top hold repair stopped at -0.177 with 23 buffers
+     - top 5 before repair
+     - lane 0
+     - lane 392,941
+     - gpc_antenna_gds.rst
+   * - top-route-26b
+     - ``make top-final`` of 6f6c627 (the top's SRAM diodes set in their bands at the floorplan) in
+       top-route-26's clone, from the macro placement on, with top-route-26's lane
+     - detailed routing, 13 violations after the eighth iteration, stopped by the session's end; the SRAM diodes in the bands, 14 um from their pins at
+       the median; check_antennas 0 nets after the repair at global route
+     - +0.05 after the tree; +0.007 at global route after repair
+     - 
+     - met at global route with 661 buffers
+     - 11 (Metal3 2, Metal5 9)
+     - 
+     - 
+     - gpc_antenna_gds.rst

@@ -1,0 +1,159 @@
+Antennas on the GDS (antenna-check-1, lane-base-26, top-route-26, top-route-26b)
+================================================================================
+
+The kit's antenna rule counts, for each gate, the metal area that each layer adds to its net while the
+chip is made, against the gate's area: 200 for a gate that no diffusion protects. A driver or diode
+protects the gate only from the layer whose metal joins it to the gate. check_antennas and
+repair_antennas judge a net that crosses the edge of an SRAM or a lane on the wires outside the macro
+alone, since the abstracts show neither the metal nor the gates inside; and the lane's abstract gives
+each input the diffusion of the lane's own input diode, which joins the top's wire only on the metal
+that the lane's routing chose. The final GDS of 66b65dd's flow breaks the rule at lane inputs at the
+top, where check_antennas and sign-off's antenna check pass; its lane breaks it at one SRAM input
+(lane-base-26, below).
+
+The check: scripts/strict_antenna.py
+------------------------------------
+
+``scripts/strict_antenna.py GDS --top CELL`` writes a copy of the kit's antenna deck at run time, in
+its output folder, with three edits: no gate counts as protected, the diodes join each layer's
+evaluation, and a layer adds its area only while no diffusion of over 0.16 um2 joins the gate
+through the layers up to it. It runs the copy on the GDS with every block merged in and fails on any
+gate over the limit, on a deck that one of its edits no longer fits exactly once, and on a run
+without a report. ``--kit`` runs the kit's deck as it is, for comparison. ``scripts/project_checks.sh``
+runs it on the lane's GDS and on the top's final GDS.
+
+antenna-check-1 (6442e3c): ``scripts/make_bad_cases.py`` writes a 0.2 x 2 um gate with a
+0.3 x 600 um Metal2 wire, alone, with a 2 x 2 um diffusion that only Metal3 joins, and with the same
+diffusion joined on Metal2:
+
+.. code-block:: text
+
+   case                   this check                      the kit's deck (--kit)
+   antenna_bare           FAIL, ratio 451.6 from Metal2   FAIL, ratio 451.6 from Metal2
+   antenna_late_diode     FAIL, ratio 451.6 from Metal2   PASS
+   antenna_diode          PASS                            PASS
+
+It also failed on a missing GDS and on a copy of the deck in which one edit's text had changed
+(``holds 'area(d) > 0.16 ? 1 : 0' 0 times, not once``).
+
+The flow: a diode beside each macro input and each gate that a lane drives
+--------------------------------------------------------------------------
+
+``flow/common/pin_diodes.tcl`` puts an sg13g2_antennanp beside each pin that it is given, outside the
+macro off the edge nearest the pin, or at a standard cell's place, named for the pin; the stage's
+legalization places it. It skips a pin whose diode stands, joins a diode to its pin's net again where
+a repair put a buffer in front of the pin, and removes a diode that is left without a net.
+
+* Lane, after global placement: beside each SRAM input but the clocks (a diode on a clock net would be
+  a sink of the tree); after global routing's repairs, the clocks too.
+* Top, at the floorplan (``flow/top/bands.tcl``): beside each input of the ten SRAMs, in the band's
+  rows nearest the pin edge, at the free site nearest the pin after the band's capture flops and tie
+  cells, fixed; the clock pins' diodes unconnected.
+* Top, after global placement: beside each lane input but the clocks. After global routing's repairs
+  (``flow/top/block_diodes.tcl``): the lanes' clock inputs, the SRAM clock diodes joined, and each
+  standard cell input that a lane output drives, hold buffers included; again in each of the ECO's
+  antenna rounds, for the cells that the ECO's passes add.
+
+top-route-26: clean ``make -j2 signoff`` of 67e78d2
+---------------------------------------------------
+
+A fresh clone with an empty build folder, started at 23:59 UTC. 67e78d2 placed the top's SRAM diodes
+after global placement, like the lanes' (not in the bands).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Lane, after global placement
+     - 236 input diodes, as before; 586 diodes beside the two SRAMs' inputs
+   * - Lane, after global routing
+     - 6 more diodes (the SRAM clocks); 106 diodes joined again to their pins' nets after repair's
+       buffers; 26 antenna nets before the repair, 0 after it (17 jumpers, 12 diodes)
+   * - Lane, detailed routing
+     - 0 violations, 33 min
+   * - Lane diodes in the final layout
+     - the SRAM diodes lie 22 um from their pins at the median, 54 um at most
+   * - Lane sign-off (the make's own run)
+     - ``SIGNOFF PASS gpc_lane: 28 passed``; setup +0.831 ns, hold +0.027 ns (fast); IR 0.075%;
+       cell area 392,941 um2 (lane-signoff-24: +0.821 ns, +0.030 ns, 391,275 um2)
+   * - Lane GDS, ``scripts/strict_antenna.py`` (lane-antenna-26, 3 threads, 9 min)
+     - ``STRICT ANTENNA PASS``, 0 gates over the limit
+   * - Lane's routed layout before its ECO, ``scripts/routed_gds.sh lane`` (181fde6) and
+       ``scripts/strict_antenna.py`` (3 threads, 6 min)
+     - the GDS written with no merge error; ``STRICT ANTENNA PASS``, 0 gates over the limit
+   * - ``tb/inside.sh``
+     - ``INSIDE PASS``
+   * - Top, after global placement
+     - 3,764 diodes beside the SRAMs' and the lanes' inputs; the legalizer set the 2,820 SRAM diodes
+       outside the closed bands, 87 um from their pins at the median and up to 320 um, and the lanes'
+       23 um from theirs
+   * - Top, clock tree
+     - setup +0.05 ns, hold +0.10 ns after the hook's repair (flow estimates), as in top-route-24
+   * - Top, global route
+     - overflow 5 (2 on a horizontal layer) before repair; after repair setup -1.405 ns (half 0 bank 3
+       read_data[31]), against -0.424 ns in top-route-25; hold repair stopped at -0.177 ns (half 0
+       bank 3 A_ADDR[4]) with 23 buffers (RSZ-0064), against 536; 465 more diodes (lane clocks and
+       lane-driven gates); 576 antenna nets, 222 after the jumpers; the repair's diodes found no site
+       (DPL-0036) and the stage stopped
+
+The SRAM diodes far outside the bands guarded nothing and their wires crowded the hub, so 6f6c627 sets
+them in the bands at the floorplan. On top-route-26's floorplan the band placement sets all 2,840
+within 31 um of their pins (median 14 um), with no overlap and none under a hard blockage.
+
+top-route-26b: the top of 6f6c627 on top-route-26's lane
+--------------------------------------------------------
+
+``make top-final`` in top-route-26's clone at 6f6c627, with the top's results from the macro
+placement on removed, started at 02:47 UTC; the lane is top-route-26's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Top floorplan
+     - each band's 542 fixed cells as before, and 568 diodes beside its two SRAMs' inputs: 2,840 in
+       all, 20 of them (the clock pins') unconnected
+   * - Top, after global placement
+     - 944 diodes beside the lanes' inputs; the band diodes joined again where the band buffers had
+       rewired their pins; detailed placement moved cells 3.5 um on average and 238.4 um at most
+       (top-route-26: 9.0 and 307.7 um)
+   * - Top, clock tree
+     - setup +0.05 ns, hold +0.10 ns after the hook's repair (flow estimates), as in top-route-24
+   * - Top, global route
+     - overflow 11 (Metal3 2, Metal5 9) in the first routing, against 1 (Metal5) in top-route-25;
+       after repair setup +0.007 ns, 3 endpoints under the 0.05 ns repair margin (top-route-25:
+       -0.424 ns), hold met with 661 buffers (top-route-25: 536); 445 more diodes (the lanes' clock
+       inputs and the lane-driven gates) and the 20 SRAM clock diodes joined; check_antennas 396 nets
+       over the rule before the repair and 0 after it (305 jumpers, 218 diodes), 24 min
+   * - Diodes at global route
+     - 2,840 beside the SRAM inputs, 14 um from their pins at the median and 31 um at most; 805
+       nearest a lane input, 23 and 35 um; 584 nearest a standard cell input, 4 and 30 um; none
+       unconnected
+   * - Top, detailed routing
+     - 40,183 violations after its first iteration, then 14,265, 13,023, 827, 121, 47, 20 after the
+       seventh (56 min) and 13 after the eighth (1 h 19 min), against top-route-25's 39,376 to 48
+       after its sixth; the session's end stopped it in the ninth
+
+lane-base-26: the lane of 66b65dd
+---------------------------------
+
+``make lane-views`` of 66b65dd in a fresh clone, and ``scripts/strict_antenna.py`` on its GDS
+(3 threads, 8 min): ``STRICT ANTENNA FAIL``, two gates at 201.6 from Metal2, at (457.36, 483.66) and
+(457.36, 481.85) um inside the attenuation SRAM (u_attenuation.u_sram.u_macro), 6 to 8 um from its
+pin A_DIN[11]: the SRAM's own wire behind the pin with the lane's wire in front of it, which
+check_antennas passed with its 30% margin on the lane's wire alone. top-route-26's lane, with a
+diode beside each SRAM input, has none.
+
+Open
+----
+
+* No top GDS of HEAD's flow exists, so ``scripts/strict_antenna.py`` has not judged HEAD's top; the
+  ECO's antenna rounds have not run with the diode step, nor has ``make signoff``'s project check on
+  the top's GDS.
+* A diode beside a pin protects the gates behind it from the metal on which the router joins it;
+  the flow sets the diodes beside the pins but does not steer the router's layers, so the GDS check
+  is what shows it.
+* The lane diodes at the top lie up to 35 um from their pins, past the lanes' 20 um pin clearance.
+* The top's own abstract carries no antenna values (see the integration notes).

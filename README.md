@@ -21,6 +21,20 @@ the machine was replaced, before they were read, so it counts for nothing but th
 SIGNOFF PASS of the top stands on this layout. Release 1.2, **ee8a656** (top-route-22), is the last
 commit whose top ended SIGNOFF PASS; its figures are in runs/history.rst.
 
+**Antennas on the GDS are open at the top.** Measured on the GDS with the metal and gates inside the
+macros, each diode or driver counting only from the metal that joins it (`scripts/strict_antenna.py`,
+a project check), the layout that 66b65dd's flow (top-route-24's) builds breaks the kit's antenna
+rule at lane inputs at the top, and its lane breaks it at one SRAM input (lane-base-26: two gates inside the attenuation SRAM at a ratio
+of 201.6 against 200), where check_antennas and sign-off pass them. HEAD's flow puts a diode beside
+each input of every SRAM and every lane and beside each gate that a lane drives
+(runs/gpc_antenna_gds.rst). HEAD's lane (top-route-26) passes the check with no gate over the limit
+(lane-antenna-26) and lane sign-off (`SIGNOFF PASS gpc_lane: 28 passed` in the make's own run).
+HEAD's top has not been laid out to a GDS: top-route-26 stopped at the top's global route when the
+SRAM diodes, then placed by the legalizer, lay outside their bands; top-route-26b, with them set in
+the bands at the floorplan, met setup at global route (+0.007 ns after repair, flow estimates) with
+no antenna net in check_antennas, and was stopped by the session's end in detailed routing, at 13
+violations after its eighth iteration (1 h 19 min). The check has not run on a top GDS of HEAD's flow.
+
 top-route-24 is a clean `make -j2 signoff` of ca78f55 in a fresh clone, but it did not run
 unattended to its end: two session ends stopped it in the top's ECO. The ECO stage was started again
 from the run's own routed database, and then taken up at its fourth pass from the checkpoint that its
@@ -34,7 +48,8 @@ machine, gave the lane file for file, `INSIDE PASS`, and top-route-24's figures 
 up to the ECO (detailed routing in 1 h 38 min, the same violation count after each iteration), and
 was stopped in the ECO's first pass by the session's end.
 
-HEAD's RTL, constraints and flow are those of ca78f55, release 1.2's flow with two changes:
+HEAD's RTL and constraints are those of ca78f55, and its flow is ca78f55's with the antenna diodes
+above (67e78d2, 6f6c627). ca78f55's flow is release 1.2's with two changes:
 
 - The hub's lane port data registers load only with their strobe (interface specification, Lane
   ports), with their own testbench `tb/port.sh`.
@@ -45,7 +60,8 @@ HEAD's RTL, constraints and flow are those of ca78f55, release 1.2's flow with t
   gave VSS 4.52% on the worst of them (top-rails-0). The rail feed step that fed them after the grid
   generator, `flow/top/rail_feeds.tcl`, is no longer in the build; it runs at eec26fd.
 
-Between ca78f55 and HEAD come only the ECO's pass resume mode (`flow/top/eco.tcl` with
+Between ca78f55 and HEAD come only the antenna diodes and `scripts/strict_antenna.py` with
+`scripts/routed_gds.sh`, the ECO's pass resume mode (`flow/top/eco.tcl` with
 `flow/top/eco_resume.tcl`, ECO_RESUME_FROM_PASS), which the flow's own ECO stage does not take, the
 gate slack table generator, `scripts/ir_model_probe.tcl` and `flow/top/rail_feeds.tcl`, which
 neither make nor CI runs, runs/signoff.csv, documents and run records.
@@ -77,9 +93,9 @@ project's timing over both netlists with each lane copy's parasitics.
 | Coverage, lane | 90% lines and branches | 100% lines, 99.67% branches | lane-signoff-24 | 7411b30 |
 | Lane size | 30,000 planned | 12,876 at synthesis (11,973 without buffers and ties) | lane-signoff-24 | 7411b30 |
 | Top size | 90,000 planned | 48,092 at synthesis (36,808 without buffers and ties; runs/size.rst by unit, release 1.2) | top-signoff-24 | 7411b30 |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); SIGNOFF PASS (28 passed, lock not compared) in top-route-24's own make | lane-signoff-24, top-route-24 | 7411b30, ca78f55 |
+| Lane sign-off | SIGNOFF PASS | HEAD's lane: SIGNOFF PASS (28 passed, lock not compared) in top-route-26's own make; top-route-24's lane: SIGNOFF PASS (29 passed) | top-route-26, lane-signoff-24 | 67e78d2, 7411b30 |
 | Top sign-off | SIGNOFF PASS | not met: SIGNOFF FAIL, 30 passed, failed record alone (release 1.2's figures in runs/signoff.csv); the run with --record that wrote its figures (top-signoff-24r) was not read to its verdict | top-signoff-24, top-signoff-24r | 7411b30 |
-| Lane setup and hold, sign-off | 0 ns | +0.821 ns, hold +0.030 ns | lane-signoff-24 | 7411b30 |
+| Lane setup and hold, sign-off | 0 ns | HEAD's lane: +0.831 ns, hold +0.027 ns; top-route-24's lane: +0.821 ns, hold +0.030 ns | top-route-26, lane-signoff-24 | 67e78d2, 7411b30 |
 | Top setup, sign-off | 0 ns | +0.014 ns (bp_ready into the output merge's skid_live[2]) | top-signoff-24 | 7411b30 |
 | Top hold, sign-off | 0 ns | +0.047 ns at fast in both modes (fetch hub queue entry_bank[2][0] into the next entry's scan input) | top-signoff-24 | 7411b30 |
 | Setup and hold, flat | 0 ns | setup +0.009 ns; hold +0.047 ns func and shift at fast | top-route-24 | 7411b30 |
@@ -89,19 +105,20 @@ project's timing over both netlists with each lane copy's parasitics.
 | clk_px insertion, flat | 5.1 ns | 3.935 ns in both modes | top-route-24 | 7411b30 |
 | clk_px skew, flat | 0.7 ns | 0.551 ns func, 0.500 ns shift (earliest clk_cfg's write_address[9] at 3.197 ns in func and 3.248 ns in shift, latest lane 3's port register lane_map_y_offset[7] at 3.748 ns) | top-route-24 | 7411b30 |
 | Recovery and removal, flat | met, every domain and mode | met on 4,729 pins, worst recovery +3.367 ns (func, slow), removal +0.236 ns (shift, fast) | top-route-24 | 7411b30 |
-| IR drop, lane | 1.5% per rail | VDD 0.059%, VSS 0.058% | lane-signoff-24 | 7411b30 |
+| IR drop, lane | 1.5% per rail | HEAD's lane: VDD 0.075%, VSS 0.054%; top-route-24's lane: VDD 0.059%, VSS 0.058% | top-route-26, lane-signoff-24 | 67e78d2, 7411b30 |
 | IR drop, top | 1.5% per rail | sign-off VDD 0.37%, VSS 0.33% at the workload's power; the flow's final report VDD 1.49%, VSS 0.78% at its own activity, with the platform's wire-estimate resistances (see Open) | top-signoff-24, top-route-24 | 7411b30, ca78f55 |
 | Power, top | - | 124.0 mW on the workload | top-signoff-24 | 7411b30 |
-| Global route overflow, top | 0 | 1 (Metal5) | top-route-24 | ca78f55 |
+| Global route overflow, top | 0 | HEAD's flow: 11 (Metal3 2, Metal5 9); top-route-24: 1 (Metal5) | top-route-26b, top-route-24 | 6f6c627, ca78f55 |
 | Detailed route violations, top | 0 | 0 after routing (eight iterations) and after each of the ECO's routings; sign-off routing passed | top-route-24 | ca78f55, 7411b30 |
-| Antenna nets, lane and top | 0 | 0 and 0 | lane-signoff-24, top-signoff-24 | 7411b30 |
+| Antenna nets (check_antennas), lane and top | 0 | 0 and 0; HEAD's lane 0 | lane-signoff-24, top-signoff-24, top-route-26 | 7411b30, 67e78d2 |
+| Antennas on the GDS, each diode from its own metal (`scripts/strict_antenna.py`), lane and top | 0 gates over 200 | HEAD's lane 0; HEAD's top not run (not routed, see Open); 66b65dd's lane 2 gates at 201.6 | lane-antenna-26, lane-base-26 | 67e78d2, 66b65dd |
 | DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-24, top-signoff-24 | 7411b30 |
 | LVS, lane and top | clean | clean and clean | lane-signoff-24, top-signoff-24 | 7411b30 |
 | Slew and capacitance, top | 0 pins | 0 at all three corners on the Liberty limits; 1 pin over the flow's own 1.0 ns transition limit (see Open) | top-signoff-24, top-route-24 | 7411b30 |
 | Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-24 | 7411b30 |
 | Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-24 | 7411b30 |
 | Unattended run of the committed flow | SIGNOFF PASS | not met: top-route-24 was stopped twice in the ECO and taken up again (above); release 1.2's top-route-22 was the last unattended run | top-route-24 | ca78f55 |
-| Clean `make signoff` | runs to its end | not in one session: top-route-24 took the top to its ECO, then the ECO 5 h 45 min and 53 min from its pass-3 checkpoint; top-route-25 reached the ECO in 3 h 44 min on the new machine (detailed routing 1 h 38 min) | top-route-24, top-route-25 | ca78f55, 909071b |
+| Clean `make signoff` | runs to its end | not in one session: top-route-24 took the top to its ECO, then the ECO 5 h 45 min and 53 min from its pass-3 checkpoint; top-route-25 reached the ECO in 3 h 44 min on the new machine (detailed routing 1 h 38 min); HEAD's flow: top-route-26 (67e78d2) stopped at the top's global route, and top-route-26b, the top of 6f6c627 on top-route-26's lane, was stopped by the session's end in detailed routing (13 violations after its eighth iteration) | top-route-24, top-route-25, top-route-26, top-route-26b | ca78f55, 909071b, 67e78d2, 6f6c627 |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static.
@@ -128,8 +145,14 @@ IR drop is static.
 - Antenna repair at global routing and a timing ECO on the routed layout (runs/gpc_top_closure.rst).
 - The two-cycle path from word_bank to port_data, guarded by the assertion no_pending_write.
 - Project scripts for what sign-off does not measure, each seen to fail once on a bad input.
+- `scripts/strict_antenna.py` judges the antennas of a GDS with the metal and gates inside the macros,
+  each diode or driver counting only from the metal that joins it; it fails a gate whose diode only
+  Metal3 joins, which the kit's deck passes (antenna-check-1), and runs in the project checks on the
+  lane's and the top's GDS.
+- A diode beside each SRAM input in the lane; HEAD's lane passes `scripts/strict_antenna.py`
+  (lane-antenna-26), where 66b65dd's lane had two gates over the limit (lane-base-26).
 - Fifth raster pair beside the east column, so the hub between the lanes' pin rows holds only logic (design review case 23).
-- Antenna diodes at every lane input, carried in the lane's abstract: no top antenna net ends on a lane pin.
+- Antenna diodes at every lane input, inside the lane, carried in the lane's abstract.
 - Slew and capacitance repaired 25% under their limits; the ECO locks placed cells in its antenna round and trims the SRAM clocks to the top's mean.
 - Scan paths into and out of the lanes are false in functional mode, backed by `scripts/scan_enable_check.py`.
 - Lane clock buffers over 0.12 ns of slew made stronger after routing; the lane is signed off again.
@@ -138,7 +161,7 @@ IR drop is static.
 - Shift-mode hold at the ports: the ECO gives the stopped domains' ports shift mode's budget; every port meets hold in both modes.
 - A 1.0 ns transition limit in the flow's constraints buffers long nets at every stage.
 - Top setup and hold met at sign-off (+0.014 and +0.047 ns in top-signoff-24), and in flat timing in both modes.
-- The ECO's passes alternate with antenna rounds until one changes nothing and leaves no antenna. No antenna net at the top.
+- The ECO's passes alternate with antenna rounds until one changes nothing and check_antennas finds no antenna net; it finds none at the top (top-signoff-24). The GDS is another matter (Open).
 - The ECO's electrical step sizes drivers on the extracted wires, in rounds, in a session of its own: no pin over a slew or capacitance limit at any corner.
 - Routing, drc and lvs clean at the top; the ECO routes a short that comes back with a keep-out around it.
 - Lane and top hooks share their common code in flow/common; the lane flow gives the same databases through the tree.
@@ -161,6 +184,16 @@ IR drop is static.
 
 ## Open
 
+- Antennas on the top's GDS. The layout of 66b65dd's flow breaks the kit's rule at lane inputs, measured
+  with the macros' metal and gates and each diode counting from its own metal; check_antennas and
+  sign-off do not see it, since the abstracts carry neither. HEAD's flow puts a diode beside each
+  input of the ten SRAMs, in their bands at the floorplan, beside each lane input and beside each
+  gate that a lane drives (runs/gpc_antenna_gds.rst). No top GDS of HEAD's flow exists yet, so
+  `scripts/strict_antenna.py` has not judged HEAD's top, and the ECO's antenna rounds have not run
+  with the diode step; until a top GDS of HEAD's flow passes the check, the top's antennas stay
+  open. The first global route of top-route-26b overflowed by 11 (Metal3 2, Metal5 9) against 1 in
+  top-route-25, with the diodes' nets in the bands and at the lanes' pins. The top's own abstract
+  carries no antenna values; the integration notes ask for diodes at its pins.
 - The top is not signed off on HEAD's layout. Its one whole sign-off run read to its end,
   top-signoff-24, failed record alone, on release 1.2's figures; top-signoff-24r wrote the new record
   but its verdict was lost with the machine. top-route-25 built the layout again from 909071b, whose
@@ -233,4 +266,5 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 | `make views` | Both levels to GDS and their hand-off views and manifest in `build/handoff/`; in a build that is already finished, run `flow/top/handoff.sh` instead (see Open) |
 | `make doc-tables DOC_RUN=...` | The pin table and the reset report's tables from a finished sign-off run |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks; under `-j2` `tb/inside.sh` and the lane's sign-off run beside the top's flow (3 h 45 min in top-route-20) |
+| `python3 scripts/strict_antenna.py GDS --top CELL` | The antenna check of a GDS with the macros merged in, each diode or driver counting only from the metal that joins it (runs/gpc_antenna_gds.rst); the project checks run it on both levels' final GDS, and `scripts/routed_gds.sh` writes the top's routed layout before the ECO as a GDS for it; about 10 minutes for the lane |
 | `scripts/power_estimate.sh --db ODB --run NAME --out DIR` | The top's power at the typical corner on the workload's activity, from a placed, clock-tree or routed database (`--spef` for extracted parasitics, `--lane-mw` for the lanes' figure), by part, unit, clock and tree level; about 12 minutes (runs/gpc_top_power_estimate.rst) |
