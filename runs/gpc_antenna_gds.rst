@@ -133,8 +133,12 @@ placement on removed, started at 02:47 UTC; the lane is top-route-26's.
        unconnected
    * - Top, detailed routing
      - 40,183 violations after its first iteration, then 14,265, 13,023, 827, 121, 47, 20 after the
-       seventh (56 min) and 13 after the eighth (1 h 19 min), against top-route-25's 39,376 to 48
-       after its sixth; the session's end stopped it in the ninth
+       seventh (56 min), 13 after the eighth and 0 after the tenth (1 h 33 min), against
+       top-route-25's 39,376 to 0 in eight; 5_2_route.odb ``395fe754048b``. The ECO was stopped at its
+       start, since it takes over six hours
+   * - Top routed layout before the ECO, ``scripts/routed_gds.sh top`` (26 s) and
+       ``scripts/strict_antenna.py`` at 14 threads (top-antenna-26)
+     - ``STRICT ANTENNA FAIL``, 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds, which check_antennas also judges over the rule there
 
 lane-base-26: the lane of 66b65dd
 ---------------------------------
@@ -149,9 +153,10 @@ diode beside each SRAM input, has none.
 Open
 ----
 
-* No top GDS of HEAD's flow exists, so ``scripts/strict_antenna.py`` has not judged HEAD's top; the
-  ECO's antenna rounds have not run with the diode step, nor has ``make signoff``'s project check on
-  the top's GDS.
+* No final top GDS of HEAD's flow exists: the ECO's antenna rounds have not run with the diode step,
+  nor has ``make signoff``'s project check on the top's GDS; top-antenna-26 judged only the routing
+  before the ECO, without fill, and failed it. Which of its gates lie behind a macro pin or a
+  lane-driven net has not been read.
 * A diode beside a pin protects the gates behind it from the metal on which the router joins it;
   the flow sets the diodes beside the pins but does not steer the router's layers, so the GDS check
   is what shows it.

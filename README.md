@@ -32,8 +32,10 @@ each input of every SRAM and every lane and beside each gate that a lane drives
 HEAD's top has not been laid out to a GDS: top-route-26 stopped at the top's global route when the
 SRAM diodes, then placed by the legalizer, lay outside their bands; top-route-26b, with them set in
 the bands at the floorplan, met setup at global route (+0.007 ns after repair, flow estimates) with
-no antenna net in check_antennas, and was stopped by the session's end in detailed routing, at 13
-violations after its eighth iteration (1 h 19 min). The check has not run on a top GDS of HEAD's flow.
+no antenna net in check_antennas, routed to 0 violations in ten iterations (1 h 33 min), and was
+stopped at the start of its ECO. On its routed layout before the ECO, merged into a GDS without fill
+(`scripts/routed_gds.sh`), `scripts/strict_antenna.py` found 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds, which check_antennas also judges over the rule there (top-antenna-26); the
+final GDS, after the ECO's rerouting and antenna rounds, has not been judged.
 
 top-route-24 is a clean `make -j2 signoff` of ca78f55 in a fresh clone, but it did not run
 unattended to its end: two session ends stopped it in the top's ECO. The ECO stage was started again
@@ -118,7 +120,7 @@ project's timing over both netlists with each lane copy's parasitics.
 | Scan shift at 25 MHz | every chain | 24 chains, 20,611 flops | top-route-24 | 7411b30 |
 | Scan enables from scan_en | every scan flop and gate | both levels pass | top-route-24 | 7411b30 |
 | Unattended run of the committed flow | SIGNOFF PASS | not met: top-route-24 was stopped twice in the ECO and taken up again (above); release 1.2's top-route-22 was the last unattended run | top-route-24 | ca78f55 |
-| Clean `make signoff` | runs to its end | not in one session: top-route-24 took the top to its ECO, then the ECO 5 h 45 min and 53 min from its pass-3 checkpoint; top-route-25 reached the ECO in 3 h 44 min on the new machine (detailed routing 1 h 38 min); HEAD's flow: top-route-26 (67e78d2) stopped at the top's global route, and top-route-26b, the top of 6f6c627 on top-route-26's lane, was stopped by the session's end in detailed routing (13 violations after its eighth iteration) | top-route-24, top-route-25, top-route-26, top-route-26b | ca78f55, 909071b, 67e78d2, 6f6c627 |
+| Clean `make signoff` | runs to its end | not in one session: top-route-24 took the top to its ECO, then the ECO 5 h 45 min and 53 min from its pass-3 checkpoint; top-route-25 reached the ECO in 3 h 44 min on the new machine (detailed routing 1 h 38 min); HEAD's flow: top-route-26 (67e78d2) stopped at the top's global route, and top-route-26b, the top of 6f6c627 on top-route-26's lane, routed to 0 violations in 1 h 33 min and was stopped at the start of its ECO | top-route-24, top-route-25, top-route-26, top-route-26b | ca78f55, 909071b, 67e78d2, 6f6c627 |
 
 The size limits count cells without buffers and ties, and the top's count leaves the lanes out.
 IR drop is static.
@@ -188,10 +190,9 @@ IR drop is static.
   with the macros' metal and gates and each diode counting from its own metal; check_antennas and
   sign-off do not see it, since the abstracts carry neither. HEAD's flow puts a diode beside each
   input of the ten SRAMs, in their bands at the floorplan, beside each lane input and beside each
-  gate that a lane drives (runs/gpc_antenna_gds.rst). No top GDS of HEAD's flow exists yet, so
-  `scripts/strict_antenna.py` has not judged HEAD's top, and the ECO's antenna rounds have not run
-  with the diode step; until a top GDS of HEAD's flow passes the check, the top's antennas stay
-  open. The first global route of top-route-26b overflowed by 11 (Metal3 2, Metal5 9) against 1 in
+  gate that a lane drives (runs/gpc_antenna_gds.rst). No final top GDS of HEAD's flow exists yet: on its routed layout before the ECO
+  `scripts/strict_antenna.py` found 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds, which check_antennas also judges over the rule there (top-antenna-26), and the ECO's rerouting and
+  antenna rounds have not run with the diode step; the top's antennas stay open. The first global route of top-route-26b overflowed by 11 (Metal3 2, Metal5 9) against 1 in
   top-route-25, with the diodes' nets in the bands and at the lanes' pins. The top's own abstract
   carries no antenna values; the integration notes ask for diodes at its pins.
 - The top is not signed off on HEAD's layout. Its one whole sign-off run read to its end,
