@@ -138,7 +138,7 @@ placement on removed, started at 02:47 UTC; the lane is top-route-26's.
        start, since it takes over six hours
    * - Top routed layout before the ECO, ``scripts/routed_gds.sh top`` (26 s) and
        ``scripts/strict_antenna.py`` at 14 threads (top-antenna-26)
-     - ``STRICT ANTENNA FAIL``, 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds, which check_antennas also judges over the rule there
+     - ``STRICT ANTENNA FAIL``, 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds
 
 lane-base-26: the lane of 66b65dd
 ---------------------------------

@@ -922,7 +922,7 @@ cell area without the SRAMs and lanes.
      - ``make top-final`` of 6f6c627 (the top's SRAM diodes set in their bands at the floorplan) in
        top-route-26's clone, from the macro placement on, with top-route-26's lane
      - detailed routing, 0 violations after ten iterations (1 h 33 min), then stopped at the ECO's
-       start; its routed layout before the ECO fails ``scripts/strict_antenna.py`` (top-antenna-26, 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds, which check_antennas also judges over the rule there); the SRAM diodes in the bands, 14 um from their pins at
+       start; its routed layout before the ECO fails ``scripts/strict_antenna.py`` (top-antenna-26, 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds); the SRAM diodes in the bands, 14 um from their pins at
        the median; check_antennas 0 nets after the repair at global route
      - +0.05 after the tree; +0.007 at global route after repair
      - 

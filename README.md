@@ -34,7 +34,7 @@ SRAM diodes, then placed by the legalizer, lay outside their bands; top-route-26
 the bands at the floorplan, met setup at global route (+0.007 ns after repair, flow estimates) with
 no antenna net in check_antennas, routed to 0 violations in ten iterations (1 h 33 min), and was
 stopped at the start of its ECO. On its routed layout before the ECO, merged into a GDS without fill
-(`scripts/routed_gds.sh`), `scripts/strict_antenna.py` found 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds, which check_antennas also judges over the rule there (top-antenna-26); the
+(`scripts/routed_gds.sh`), `scripts/strict_antenna.py` found 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds (top-antenna-26); the
 final GDS, after the ECO's rerouting and antenna rounds, has not been judged.
 
 top-route-24 is a clean `make -j2 signoff` of ca78f55 in a fresh clone, but it did not run
@@ -191,7 +191,7 @@ IR drop is static.
   sign-off do not see it, since the abstracts carry neither. HEAD's flow puts a diode beside each
   input of the ten SRAMs, in their bands at the floorplan, beside each lane input and beside each
   gate that a lane drives (runs/gpc_antenna_gds.rst). No final top GDS of HEAD's flow exists yet: on its routed layout before the ECO
-  `scripts/strict_antenna.py` found 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds, which check_antennas also judges over the rule there (top-antenna-26), and the ECO's rerouting and
+  `scripts/strict_antenna.py` found 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds (top-antenna-26), and the ECO's rerouting and
   antenna rounds have not run with the diode step; the top's antennas stay open. The first global route of top-route-26b overflowed by 11 (Metal3 2, Metal5 9) against 1 in
   top-route-25, with the diodes' nets in the bands and at the lanes' pins. The top's own abstract
   carries no antenna values; the integration notes ask for diodes at its pins.
