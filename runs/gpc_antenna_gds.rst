@@ -140,6 +140,31 @@ placement on removed, started at 02:47 UTC; the lane is top-route-26's.
        ``scripts/strict_antenna.py`` at 14 threads (top-antenna-26)
      - ``STRICT ANTENNA FAIL``, 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds
 
+top-antenna-26: where its gates lie
+-----------------------------------
+
+``scripts/antenna_gates.tcl`` names the instance that holds each gate over the limit, and the input
+pin, net and driver behind it, from the layout whose GDS was checked and the gate list that
+``scripts/strict_antenna.py --gates`` writes. The instance is exact (the one whose outline holds the
+gate); the pin is read from the pins' shapes and is a guess, named with every candidate where two
+inputs' shapes lie within 0.1 um of the gate. On top-antenna-26's 371 gates, from its report, and
+top-route-26b's 5_2_route.odb:
+
+* all 371 gates lie in top standard cells: none inside an SRAM or a lane, and none on a net that an
+  SRAM or a lane drives or that enters one;
+* they are 159 inputs of 158 cells on 152 nets (8 inputs named with two candidate pins); 2 nets come
+  from input ports (imu_pitch[3] and s_axi_wdata[22], through hold delay cells, at 897.4 and 858.5);
+  the first layer over the limit is Metal3 on 110, Metal4 on 40 and Metal2 on 2; 127 are at 220 or
+  over;
+* check_antennas on the same database, run beside it, reports 151 nets and 158 pins over the rule,
+  on 157 cells; each of the 159 inputs but one is, or has a candidate, among those pins; the one
+  other is place31223/A, at 200.0 here and 199.46 in check_antennas (its limit 200).
+
+So the routing before the ECO breaks the rule on ordinary top nets that the router laid long on
+Metal3 and Metal4, which check_antennas sees too and which the ECO's antenna rounds exist to repair;
+it shows no fault at a macro pin. The script stops with an error on a gate that lies in no instance
+(a gate at (1, 1) um), on a line that it cannot read and on a missing file (antenna-check-2).
+
 lane-base-26: the lane of 66b65dd
 ---------------------------------
 
@@ -155,8 +180,7 @@ Open
 
 * No final top GDS of HEAD's flow exists: the ECO's antenna rounds have not run with the diode step,
   nor has ``make signoff``'s project check on the top's GDS; top-antenna-26 judged only the routing
-  before the ECO, without fill, and failed it. Which of its gates lie behind a macro pin or a
-  lane-driven net has not been read.
+  before the ECO, without fill, and failed it, on top nets that check_antennas reports too.
 * A diode beside a pin protects the gates behind it from the metal on which the router joins it;
   the flow sets the diodes beside the pins but does not steer the router's layers, so the GDS check
   is what shows it.

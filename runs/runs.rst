@@ -931,3 +931,17 @@ cell area without the SRAMs and lanes.
      - 
      - 
      - gpc_antenna_gds.rst
+   * - antenna-check-2
+     - ``scripts/antenna_gates.tcl`` on top-antenna-26's gate list (from its report) and top-route-26b's
+       5_2_route.odb, beside check_antennas on the same database
+     - 371 gates on 159 inputs of 158 top standard cells (152 nets), none inside or at a macro; 2 nets
+       from input ports; check_antennas 151 nets, 158 pins, and every input but place31223/A (200.0,
+       199.46 in check_antennas) among them; the script stopped with an error on a gate in no
+       instance, on an unreadable line and on a missing file
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_antenna_gds.rst

@@ -83,9 +83,9 @@ run tm2_spacing_lane "TM2 SPACING PASS" 600 "$PYTHON_EXE" scripts/tm2_spacing.py
 run tm2_spacing_top "TM2 SPACING PASS" 1800 "$PYTHON_EXE" scripts/tm2_spacing.py --expect-shapes "$top_gds"
 # Antennas on the GDS, with the metal and gates inside the macros, each diode counting from the metal that joins it
 run strict_antenna_lane "STRICT ANTENNA PASS" 3600 python3 scripts/strict_antenna.py "$lane_gds" --top gpc_lane \
-  --threads 8 --out "$out/strict_antenna_lane"
+  --threads 8 --out "$out/strict_antenna_lane" --gates "$out/strict_antenna_lane/gates.txt"
 run strict_antenna_top "STRICT ANTENNA PASS" 7200 python3 scripts/strict_antenna.py "$top_gds" --top gpc_top \
-  --threads 8 --out "$out/strict_antenna_top"
+  --threads 8 --out "$out/strict_antenna_top" --gates "$out/strict_antenna_top/gates.txt"
 # Allow each of the four flat sessions its own time limit
 run flat_timing "FLAT TIMING PASS" $((4 * time_limit + 60)) scripts/flat_timing.sh --out "$out/flat_timing" \
   --constraints "$constraints" --time-limit "$time_limit"

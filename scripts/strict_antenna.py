@@ -11,7 +11,10 @@ merged in, and lists each gate over the limit with its cumulative ratio and the 
 The check fails on any gate over the limit, on a deck that the three edits do not fit, and on a run that ends
 without a report.
 
-usage: python3 scripts/strict_antenna.py GDS --top CELL [--out DIR] [--threads N] [--kit]
+With --gates FILE it also writes each gate over the limit as a line "ratio layer x y cell" (um), which
+scripts/antenna_gates.tcl maps to the layout's instances, pins and nets.
+
+usage: python3 scripts/strict_antenna.py GDS --top CELL [--out DIR] [--threads N] [--kit] [--gates FILE]
 """
 
 import argparse
@@ -108,6 +111,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--kit", action="store_true",
                         help="run the kit's deck as it is, for comparison; the verdict is then that deck's")
+    parser.add_argument("--gates", help="write each gate over the limit to this file")
     arguments = parser.parse_args()
 
     pdk_root = os.environ.get("PDK_ROOT")
@@ -165,6 +169,10 @@ def main():
              else ""))
     for ratio, layer, cell, x, y in rows:
         print(f"  ratio {ratio:9.1f}  over the limit from {layer:9s}  gate at ({x:.3f}, {y:.3f}) in {cell}")
+    if arguments.gates:
+        with open(arguments.gates, "w") as stream:
+            for ratio, layer, cell, x, y in rows:
+                stream.write(f"{ratio:.1f} {layer} {x:.3f} {y:.3f} {cell}\n")
     for rule in other:
         count = sum(1 for markers in gates.values() for name, _ in markers if name == rule)
         print(f"  {rule}: {count} markers")

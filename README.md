@@ -268,4 +268,5 @@ stage. Sign-off runs take `SIGNOFF_JOBS` cores (12).
 | `make doc-tables DOC_RUN=...` | The pin table and the reset report's tables from a finished sign-off run |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, `signoff run` on both levels, `tb/inside.sh` and the project checks; under `-j2` `tb/inside.sh` and the lane's sign-off run beside the top's flow (3 h 45 min in top-route-20) |
 | `python3 scripts/strict_antenna.py GDS --top CELL` | The antenna check of a GDS with the macros merged in, each diode or driver counting only from the metal that joins it (runs/gpc_antenna_gds.rst); the project checks run it on both levels' final GDS, and `scripts/routed_gds.sh` writes the top's routed layout before the ECO as a GDS for it; about 10 minutes for the lane |
+| `ANTENNA_ODB=DB ANTENNA_GATES=FILE ANTENNA_OUT=OUT openroad -no_init -exit scripts/antenna_gates.tcl` | Names the instance, input pin (a guess from the pins' shapes, with its candidates), net and driver of each gate in the list that `scripts/strict_antenna.py --gates FILE` writes (the project checks write `gates.txt` beside each report), on the layout whose GDS was checked |
 | `scripts/power_estimate.sh --db ODB --run NAME --out DIR` | The top's power at the typical corner on the workload's activity, from a placed, clock-tree or routed database (`--spef` for extracted parasitics, `--lane-mw` for the lanes' figure), by part, unit, clock and tree level; about 12 minutes (runs/gpc_top_power_estimate.rst) |
