@@ -4,8 +4,9 @@ Severn-GPC integration notes
 ``gpc_top`` is a hard block of 3,744.96 x 2,358.72 um on IHP SG13G2. It holds the four warp lanes
 (``gpc_lane``, placed R0, MY, MX and R180 in the corners) and the ten raster SRAMs, and it faces
 the SoC fabric on its west edge and the DMD formatter on its east edge. These notes describe the
-layout of top-route-24, the layout run of ca78f55, whose RTL, constraints and flow are those of the
-present commit, and its views. Its lane is signed off (lane-signoff-24). Its top passed every check of
+layout of top-route-24, the layout run of ca78f55, whose RTL and constraints are those of the
+present commit, and its views. The present flow is ca78f55's with antenna diodes beside the macros'
+pins (`Antennas at the pins`_), which no final top layout holds yet. Its lane is signed off (lane-signoff-24). Its top passed every check of
 its sign-off run top-signoff-24 but the record of figures, which still held release 1.2's, and the
 flat timing and every project check passed on it; no run has yet ended SIGNOFF PASS on the top, so
 the top is not signed off, and release 1.2 (ee8a656) is the last commit whose top is. Its ECO was
@@ -74,8 +75,9 @@ The top's abstract carries no antenna values, and neither its metal nor its gate
 in it, so a chip router's antenna check judges a wire into the block on the chip's metal alone. The
 kit's rule counts both, and a driver or diode protects a gate only from the metal layer on which it
 joins it. Put a diode beside each input pin of the block, joined on a low metal, and one beside each
-chip gate that an output of the block drives. The block does the same inside for its own macros: a
-diode beside each input of every SRAM and every lane, and beside each gate that a lane drives.
+chip gate that an output of the block drives. The present flow does the same inside for the block's
+own macros: a diode beside each input of every SRAM and every lane, and beside each gate that a lane
+drives. top-route-24's flow did not, and its layouts break the rule at lane inputs (`Open items`_).
 
 Port budgets
 ------------
@@ -421,8 +423,16 @@ the record (top-signoff-24), and the project's checks pass on it. These items ar
        earliest or latest sink.
    * - Top sign-off
      - no SIGNOFF PASS on top-route-24's top: top-signoff-24 failed the record alone
-     - The top is not signed off; release 1.2 (ee8a656) is the last commit whose top is. A run of
-       the same flow (top-route-25) builds the layout again for sign-off.
+     - The top is not signed off; release 1.2 (ee8a656) is the last commit whose top is. No run of
+       the present flow has reached the top's sign-off.
+   * - Antennas on the top's GDS
+     - top-route-24's flow: a clean build of 66b65dd, which has that flow, breaks the kit's antenna
+       rule on eight nets into the lanes, the worst u_lane0/rd_data[45] at 1,047 on Metal4 against
+       200, counted with the macros' metal and gates and each diode from the metal that joins it
+       (measured with the same deck outside the project's runs; not repeated here); its lane breaks
+       it at one SRAM input (two gates at 201.6, lane-base-26)
+     - Do not take these views' top GDS as clean of antenna faults. The present flow's lane passes
+       the same check (lane-antenna-26); its top has no final layout yet.
    * - The layout run
      - top-route-24's ECO was taken up from a checkpoint after two session stops
      - The views are those of that layout as it stands; a later unbroken run of the same flow need

@@ -23,19 +23,18 @@ commit whose top ended SIGNOFF PASS; its figures are in runs/history.rst.
 
 **Antennas on the GDS are open at the top.** Measured on the GDS with the metal and gates inside the
 macros, each diode or driver counting only from the metal that joins it (`scripts/strict_antenna.py`,
-a project check), the layout that 66b65dd's flow (top-route-24's) builds breaks the kit's antenna
-rule at lane inputs at the top, and its lane breaks it at one SRAM input (lane-base-26: two gates inside the attenuation SRAM at a ratio
-of 201.6 against 200), where check_antennas and sign-off pass them. HEAD's flow puts a diode beside
-each input of every SRAM and every lane and beside each gate that a lane drives
-(runs/gpc_antenna_gds.rst). HEAD's lane (top-route-26) passes the check with no gate over the limit
-(lane-antenna-26) and lane sign-off (`SIGNOFF PASS gpc_lane: 28 passed` in the make's own run).
-HEAD's top has not been laid out to a GDS: top-route-26 stopped at the top's global route when the
-SRAM diodes, then placed by the legalizer, lay outside their bands; top-route-26b, with them set in
-the bands at the floorplan, met setup at global route (+0.007 ns after repair, flow estimates) with
-no antenna net in check_antennas, routed to 0 violations in ten iterations (1 h 33 min), and was
-stopped at the start of its ECO. On its routed layout before the ECO, merged into a GDS without fill
-(`scripts/routed_gds.sh`), `scripts/strict_antenna.py` found 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds (top-antenna-26); the
-final GDS, after the ECO's rerouting and antenna rounds, has not been judged.
+a project check), the layouts of top-route-24's flow break the kit's antenna rule where
+check_antennas and sign-off pass them: a clean build of 66b65dd, which has that flow, on eight nets
+into the lanes at the top, the worst u_lane0/rd_data[45] at 1,047 on Metal4 against 200 (measured
+with the same deck outside the project's runs, not repeated here), and its lane at one SRAM input
+(lane-base-26: two gates at 201.6). HEAD's flow puts a diode beside each input of every SRAM and
+every lane and beside each gate that a lane drives (runs/gpc_antenna_gds.rst). HEAD's lane passes the
+check with no gate over the limit (lane-antenna-26) and lane sign-off (`SIGNOFF PASS gpc_lane:
+28 passed`, top-route-26). No final top GDS of HEAD's flow has been checked. On the top's routing
+before the ECO (top-route-26b, without fill) the check finds 371 gates over the limit, the worst at
+897.4 from Metal3 (top-antenna-26); they are the inputs of 158 top standard cells on 152 nets, none
+inside or at a macro, and check_antennas reports all but one of them (antenna-check-2), so they are
+the nets that the ECO's antenna rounds repair.
 
 top-route-24 is a clean `make -j2 signoff` of ca78f55 in a fresh clone, but it did not run
 unattended to its end: two session ends stopped it in the top's ECO. The ECO stage was started again
@@ -113,7 +112,7 @@ project's timing over both netlists with each lane copy's parasitics.
 | Global route overflow, top | 0 | HEAD's flow: 11 (Metal3 2, Metal5 9); top-route-24: 1 (Metal5) | top-route-26b, top-route-24 | 6f6c627, ca78f55 |
 | Detailed route violations, top | 0 | 0 after routing (eight iterations) and after each of the ECO's routings; sign-off routing passed | top-route-24 | ca78f55, 7411b30 |
 | Antenna nets (check_antennas), lane and top | 0 | 0 and 0; HEAD's lane 0 | lane-signoff-24, top-signoff-24, top-route-26 | 7411b30, 67e78d2 |
-| Antennas on the GDS, each diode from its own metal (`scripts/strict_antenna.py`), lane and top | 0 gates over 200 | HEAD's lane 0; HEAD's top not run (not routed, see Open); 66b65dd's lane 2 gates at 201.6 | lane-antenna-26, lane-base-26 | 67e78d2, 66b65dd |
+| Antennas on the GDS, each diode from its own metal (`scripts/strict_antenna.py`), lane and top | 0 gates over 200 | not met: HEAD's lane 0; HEAD's top no final GDS checked, 371 gates on its routing before the ECO; 66b65dd's top 8 nets, worst 1,047 on Metal4 (measured outside the project's runs), its lane 2 gates at 201.6 | lane-antenna-26, top-antenna-26, lane-base-26 | 67e78d2, 6f6c627, 66b65dd |
 | DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-24, top-signoff-24 | 7411b30 |
 | LVS, lane and top | clean | clean and clean | lane-signoff-24, top-signoff-24 | 7411b30 |
 | Slew and capacitance, top | 0 pins | 0 at all three corners on the Liberty limits; 1 pin over the flow's own 1.0 ns transition limit (see Open) | top-signoff-24, top-route-24 | 7411b30 |
@@ -186,15 +185,16 @@ IR drop is static.
 
 ## Open
 
-- Antennas on the top's GDS. The layout of 66b65dd's flow breaks the kit's rule at lane inputs, measured
-  with the macros' metal and gates and each diode counting from its own metal; check_antennas and
-  sign-off do not see it, since the abstracts carry neither. HEAD's flow puts a diode beside each
-  input of the ten SRAMs, in their bands at the floorplan, beside each lane input and beside each
-  gate that a lane drives (runs/gpc_antenna_gds.rst). No final top GDS of HEAD's flow exists yet: on its routed layout before the ECO
-  `scripts/strict_antenna.py` found 371 gate shapes over the limit, the worst at 897.4 from Metal3 at (440.4, 1412.7) um, on the routing before the ECO's antenna rounds (top-antenna-26), and the ECO's rerouting and
-  antenna rounds have not run with the diode step; the top's antennas stay open. The first global route of top-route-26b overflowed by 11 (Metal3 2, Metal5 9) against 1 in
-  top-route-25, with the diodes' nets in the bands and at the lanes' pins. The top's own abstract
-  carries no antenna values; the integration notes ask for diodes at its pins.
+- Antennas on the top's GDS. The layouts of top-route-24's flow break the kit's rule at lane inputs,
+  measured with the macros' metal and gates and each diode counting from its own metal;
+  check_antennas and sign-off do not see it, since the abstracts carry neither. HEAD's flow puts a
+  diode beside each input of the ten SRAMs, in their bands at the floorplan, beside each lane input
+  and beside each gate that a lane drives (runs/gpc_antenna_gds.rst). No final top GDS of HEAD's flow
+  has been checked; its routing before the ECO breaks the rule on 152 top nets (top-antenna-26), none
+  at a macro. The diodes' joins to their pins are not steered to a layer, so only the GDS check shows
+  whether each protects its pin. The first global route of HEAD's top overflows by 11 (Metal3 2,
+  Metal5 9; top-route-26b) against 1 in top-route-25. The top's own abstract carries no antenna
+  values; the integration notes ask for diodes at its pins.
 - The top is not signed off on HEAD's layout. Its one whole sign-off run read to its end,
   top-signoff-24, failed record alone, on release 1.2's figures; top-signoff-24r wrote the new record
   but its verdict was lost with the machine. top-route-25 built the layout again from 909071b, whose
