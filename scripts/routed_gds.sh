@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# GDS of a level's routed layout before its ECO (5_2_route.odb), merged with its macros' GDS as the flow merges
-# its final GDS, so that scripts/strict_antenna.py can judge the routing before the top's ECO and its antenna
-# rounds, hours before the final GDS exists. No fill cells are in it; the flow's final GDS is the one handed off.
+# GDS of a level's routed layout before its ECO (5_2_route.odb), or of a checkpoint that the ECO writes
+# (5_3_eco_passN.odb), merged with its macros' GDS as the flow merges its final GDS, so that
+# scripts/strict_antenna.py can judge the routing before the top's ECO or between its passes, hours before the
+# final GDS exists. No fill cells are in it; the flow's final GDS is the one handed off.
 #
-# usage: scripts/routed_gds.sh [top|lane] [OUT.gds]     (default top, build/scripts/routed_gds/gpc_LEVEL_5_2_route.gds)
+# usage: scripts/routed_gds.sh [top|lane] [OUT.gds] [DATABASE]
+#   defaults: top, build/scripts/routed_gds/gpc_LEVEL_5_2_route.gds, 5_2_route.odb in the level's results
 set -eu -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,16 +20,17 @@ design=gpc_$level
 work=$root/build/$design
 results=$work/results/ihp-sg13g2/$design/base
 objects=$work/objects/ihp-sg13g2/$design/base
-out=${2:-$root/build/scripts/routed_gds/${design}_5_2_route.gds}
+database=${3:-5_2_route.odb}
+out=${2:-$root/build/scripts/routed_gds/${design}_${database%.odb}.gds}
 orfs=(make -s -j1 --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk"
       FLOW_HOME="$FLOW_HOME" WORK_HOME="$work")
 
-[ -f "$results/5_2_route.odb" ] || { echo "routed_gds: missing $results/5_2_route.odb"; exit 1; }
+[ -f "$results/$database" ] || { echo "routed_gds: missing $results/$database"; exit 1; }
 mkdir -p "$(dirname "$out")"
 
 # The DEF beside the flow's results, since the flow's KLayout technology finds its LEFs relative to the DEF
-def=$results/5_2_route.def
-echo "read_db $results/5_2_route.odb
+def=$results/${database%.odb}.def
+echo "read_db $results/$database
 write_def $def" | openroad -no_init -no_splash -exit -threads 4
 "${orfs[@]}" "$objects/klayout.lyt"
 
