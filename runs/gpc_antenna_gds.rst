@@ -1,5 +1,5 @@
-Antennas on the GDS (antenna-check-1, lane-base-26, top-route-26, top-route-26b)
-================================================================================
+Antennas on the GDS (antenna-check-1, lane-base-26, top-route-26, top-route-26b, top-route-26c)
+===============================================================================================
 
 The kit's antenna rule counts, for each gate, the metal area that each layer adds to its net while the
 chip is made, against the gate's area: 200 for a gate that no diffusion protects. A driver or diode
@@ -165,6 +165,52 @@ Metal3 and Metal4, which check_antennas sees too and which the ECO's antenna rou
 it shows no fault at a macro pin. The script stops with an error on a gate that lies in no instance
 (a gate at (1, 1) um), on a line that it cannot read and on a missing file (antenna-check-2).
 
+top-route-26c: the ECO of top-route-26b's routing
+-------------------------------------------------
+
+The ORFS ``finish`` target of the top in top-route-26b's clone, brought to 2723999 (whose flow is
+6f6c627's), from top-route-26b's 5_2_route.odb, at the pinned 12 threads, started at 06:43 UTC. The
+clone's ``make top-final``, tried first, wrote the lane's views again, which made the top's
+synthesis, its floorplan and its I/O placement run again before it was stopped; each of their
+databases equalled top-route-26b's by its checksum (1_synth ``305223d25e12``, 2_floorplan to
+3_2_place_iop ``0e31106c1fac``), so the later stages' files were dated after them again and the
+``finish`` target alone started from the routed database. Figures from the
+stage's log (extracted, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before the ECO
+     - setup -0.333 ns, hold -0.194 ns
+   * - Pass 1
+     - 253 new or resized cells, 544 nets routed again: 26,338 violations after the first
+       iteration, 0 after the twenty-first (1 h 59 min); check_antennas then 188 nets, 196 pins
+   * - Antenna round 1
+     - 302 diodes from the repair and 2 beside macro inputs and lane-driven gates that pass 1 added;
+       the 10 SRAM clock-pin diodes on the nets of the delay cells in front of those pins, as
+       intended; routing 11,221 violations to 0 in nineteen iterations (1 h 50 min); check_antennas
+       then 23 nets, 24 pins
+   * - Checkpoint after pass 1 (5_3_eco_pass1.odb, 10:46 UTC)
+     - setup -1.432 ns, hold +0.046 ns (functional mode with the shift-mode port budgets)
+   * - Pass 2
+     - 159 new or resized cells, 271 nets routed again; routing when the session ended
+
+top-antenna-26p1: the GDS after the ECO's first pass
+----------------------------------------------------
+
+``scripts/routed_gds.sh top OUT 5_3_eco_pass1.odb`` (21 s) and ``scripts/strict_antenna.py`` at 10
+threads beside the ECO (24 min 41 s, 3.3 GB): ``STRICT ANTENNA FAIL``, 58 gates over the limit, the
+worst at 636.7 from Metal3 (_41499_/B, net net37043 from wire37045, sg13g2_buf_8).
+``scripts/antenna_gates.tcl`` on the checkpoint: 25 inputs of 24 top standard cells on 24 nets, none
+inside or at a macro, and no net with a macro pin; Metal3 first over the limit on 19, Metal4 on 5.
+check_antennas on the checkpoint reports 23 nets and 24 pins, and every one of the 25 inputs but
+place31223/A is among them. place31223/A (sg13g2_buf_4, net _20665_ from _56036_) reads 200.0 here
+and 199.46 in check_antennas, on 5_2_route.odb and on the checkpoint alike: its net was not routed
+again, and the ECO's antenna rounds, which run only while check_antennas finds a net and repair with
+no margin, do not take it up.
+
 lane-base-26: the lane of 66b65dd
 ---------------------------------
 
@@ -178,9 +224,13 @@ diode beside each SRAM input, has none.
 Open
 ----
 
-* No final top GDS of HEAD's flow exists: the ECO's antenna rounds have not run with the diode step,
-  nor has ``make signoff``'s project check on the top's GDS; top-antenna-26 judged only the routing
-  before the ECO, without fill, and failed it, on top nets that check_antennas reports too.
+* No final top GDS of HEAD's flow exists: top-route-26c's ECO stopped with the session in its second
+  pass. Its routing before the ECO (top-antenna-26) and after the first pass and antenna round
+  (top-antenna-26p1) break the rule only on top nets, which check_antennas reports too, but for one
+  gate at the limit; no fault has been seen at a macro pin in HEAD's top.
+* place31223/A reads 200.0 on the GDS and 199.46 in check_antennas: the ECO's antenna rounds repair
+  to check_antennas' own limit, with no margin, so a gate within the estimate's error of the limit
+  can stay over it on the GDS.
 * A diode beside a pin protects the gates behind it from the metal on which the router joins it;
   the flow sets the diodes beside the pins but does not steer the router's layers, so the GDS check
   is what shows it.

@@ -945,3 +945,30 @@ cell area without the SRAMs and lanes.
      - 
      - 
      - gpc_antenna_gds.rst
+   * - top-route-26c
+     - the ORFS ``finish`` target of the top in top-route-26b's clone at 2723999 (6f6c627's flow),
+       from top-route-26b's 5_2_route.odb, 12 threads
+     - the ECO's second pass, when the session ended; pass 1 routed to 0 in twenty-one iterations
+       (1 h 59 min), antenna round 1 (304 diodes) to 0 in nineteen (1 h 50 min), check_antennas
+       188 nets before the round and 23 after it; checkpoint 5_3_eco_pass1.odb
+     - -0.333 before the ECO, -1.432 after pass 1 (extracted)
+     - 
+     - -0.194 before the ECO, +0.046 after pass 1 (extracted)
+     - 
+     - 0 after each routing
+     - 
+     - gpc_antenna_gds.rst
+   * - top-antenna-26p1
+     - ``scripts/routed_gds.sh`` and ``scripts/strict_antenna.py`` (10 threads, 25 min) on
+       top-route-26c's checkpoint after pass 1, ``scripts/antenna_gates.tcl`` and check_antennas on
+       the same database
+     - ``STRICT ANTENNA FAIL``, 58 gates on 25 inputs of 24 top standard cells (24 nets), worst
+       636.7 from Metal3 (_41499_/B); none inside or at a macro; check_antennas 23 nets, 24 pins,
+       all but place31223/A (200.0, 199.46 in check_antennas)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gpc_antenna_gds.rst

@@ -30,11 +30,13 @@ with the same deck outside the project's runs, not repeated here), and its lane 
 (lane-base-26: two gates at 201.6). HEAD's flow puts a diode beside each input of every SRAM and
 every lane and beside each gate that a lane drives (runs/gpc_antenna_gds.rst). HEAD's lane passes the
 check with no gate over the limit (lane-antenna-26) and lane sign-off (`SIGNOFF PASS gpc_lane:
-28 passed`, top-route-26). No final top GDS of HEAD's flow has been checked. On the top's routing
-before the ECO (top-route-26b, without fill) the check finds 371 gates over the limit, the worst at
-897.4 from Metal3 (top-antenna-26); they are the inputs of 158 top standard cells on 152 nets, none
-inside or at a macro, and check_antennas reports all but one of them (antenna-check-2), so they are
-the nets that the ECO's antenna rounds repair.
+28 passed`, top-route-26). No final top GDS of HEAD's flow exists: its ECO (top-route-26c) was
+stopped in its second pass. On the top's routing before the ECO (top-route-26b, without fill) the
+check finds 371 gates over the limit, the worst at 897.4 from Metal3 (top-antenna-26), and after the
+ECO's first pass and antenna round 58, the worst at 636.7 from Metal3 (top-antenna-26p1). All of them
+lie on top nets, 152 and then 24, none inside or at a macro, and check_antennas reports each of
+them but one, place31223/A, which reads 200.0 on the GDS and 199.46 in check_antennas
+(antenna-check-2, runs/gpc_antenna_gds.rst).
 
 top-route-24 is a clean `make -j2 signoff` of ca78f55 in a fresh clone, but it did not run
 unattended to its end: two session ends stopped it in the top's ECO. The ECO stage was started again
@@ -62,7 +64,7 @@ above (67e78d2, 6f6c627). ca78f55's flow is release 1.2's with two changes:
   generator, `flow/top/rail_feeds.tcl`, is no longer in the build; it runs at eec26fd.
 
 Between ca78f55 and HEAD come only the antenna diodes and `scripts/strict_antenna.py` with
-`scripts/routed_gds.sh`, the ECO's pass resume mode (`flow/top/eco.tcl` with
+`scripts/routed_gds.sh` and `scripts/antenna_gates.tcl`, the ECO's pass resume mode (`flow/top/eco.tcl` with
 `flow/top/eco_resume.tcl`, ECO_RESUME_FROM_PASS), which the flow's own ECO stage does not take, the
 gate slack table generator, `scripts/ir_model_probe.tcl` and `flow/top/rail_feeds.tcl`, which
 neither make nor CI runs, runs/signoff.csv, documents and run records.
@@ -112,7 +114,7 @@ project's timing over both netlists with each lane copy's parasitics.
 | Global route overflow, top | 0 | HEAD's flow: 11 (Metal3 2, Metal5 9); top-route-24: 1 (Metal5) | top-route-26b, top-route-24 | 6f6c627, ca78f55 |
 | Detailed route violations, top | 0 | 0 after routing (eight iterations) and after each of the ECO's routings; sign-off routing passed | top-route-24 | ca78f55, 7411b30 |
 | Antenna nets (check_antennas), lane and top | 0 | 0 and 0; HEAD's lane 0 | lane-signoff-24, top-signoff-24, top-route-26 | 7411b30, 67e78d2 |
-| Antennas on the GDS, each diode from its own metal (`scripts/strict_antenna.py`), lane and top | 0 gates over 200 | not met: HEAD's lane 0; HEAD's top no final GDS checked, 371 gates on its routing before the ECO; 66b65dd's top 8 nets, worst 1,047 on Metal4 (measured outside the project's runs), its lane 2 gates at 201.6 | lane-antenna-26, top-antenna-26, lane-base-26 | 67e78d2, 6f6c627, 66b65dd |
+| Antennas on the GDS, each diode from its own metal (`scripts/strict_antenna.py`), lane and top | 0 gates over 200 | not met: HEAD's lane 0; HEAD's top no final GDS, 371 gates on its routing before the ECO and 58 after the ECO's first pass, all on top nets; 66b65dd's top 8 nets, worst 1,047 on Metal4 (measured outside the project's runs), its lane 2 gates at 201.6 | lane-antenna-26, top-antenna-26, top-antenna-26p1, lane-base-26 | 67e78d2, 6f6c627, 66b65dd |
 | DRC markers, lane and top | 0 | 0 and 0 | lane-signoff-24, top-signoff-24 | 7411b30 |
 | LVS, lane and top | clean | clean and clean | lane-signoff-24, top-signoff-24 | 7411b30 |
 | Slew and capacitance, top | 0 pins | 0 at all three corners on the Liberty limits; 1 pin over the flow's own 1.0 ns transition limit (see Open) | top-signoff-24, top-route-24 | 7411b30 |
@@ -190,11 +192,20 @@ IR drop is static.
   check_antennas and sign-off do not see it, since the abstracts carry neither. HEAD's flow puts a
   diode beside each input of the ten SRAMs, in their bands at the floorplan, beside each lane input
   and beside each gate that a lane drives (runs/gpc_antenna_gds.rst). No final top GDS of HEAD's flow
-  has been checked; its routing before the ECO breaks the rule on 152 top nets (top-antenna-26), none
-  at a macro. The diodes' joins to their pins are not steered to a layer, so only the GDS check shows
-  whether each protects its pin. The first global route of HEAD's top overflows by 11 (Metal3 2,
+  exists: the ECO of top-route-26c stopped with the session in its second pass; its checkpoint after
+  the first pass stays in that build folder, outside the repository, for ECO_RESUME_FROM_PASS = 2
+  while the folder lasts. Its routing breaks the rule on
+  152 top nets before the ECO (top-antenna-26) and on 24 after the first pass and antenna round
+  (top-antenna-26p1), none at a macro. The ECO's antenna rounds repair to check_antennas' own limit
+  with no margin, and place31223/A stays at 200.0 on the GDS (199.46 in check_antennas), so the
+  final GDS can keep a gate at the limit. The diodes' joins to their pins are not steered to a
+  layer, so only the GDS check shows whether each protects its pin. The first global route of HEAD's top overflows by 11 (Metal3 2,
   Metal5 9; top-route-26b) against 1 in top-route-25. The top's own abstract carries no antenna
   values; the integration notes ask for diodes at its pins.
+- `make top-final` (and every target after it) in a built folder writes the lane's views again, whose
+  new dates make the top's flow run again from synthesis, though its databases through the I/O
+  placement came out the same by checksum (top-route-26c): make follows dates there, not content. Running the flow's `finish` target of the
+  top alone avoids it.
 - The top is not signed off on HEAD's layout. Its one whole sign-off run read to its end,
   top-signoff-24, failed record alone, on release 1.2's figures; top-signoff-24r wrote the new record
   but its verdict was lost with the machine. top-route-25 built the layout again from 909071b, whose
